@@ -1,0 +1,63 @@
+// -----------------------------------------------------------------------------
+// fakeregfile_32x46.sv  Model of the 32x46 register file macro
+// -----------------------------------------------------------------------------
+
+module fakeregfile_32x46 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [4:0]  raddr_in,
+  output logic [45:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [4:0]  waddr_in,
+  input  logic [45:0] wdata_in,
+  input  logic [45:0] wmask_in
+);
+
+  localparam int WORDS = 32;
+  localparam int BITS  = 46;
+
+  logic [BITS-1:0] memory [WORDS];
+  time             read_time;
+  time             write_time;
+  logic [4:0]      read_addr;
+  logic [4:0]      write_addr;
+
+  // Random start contents
+  initial begin
+    for (int word = 0; word < WORDS; word++) begin
+      memory[word] = BITS'({$urandom, $urandom});
+    end
+    rdata_out  = BITS'({$urandom, $urandom});
+    read_time  = 0;
+    write_time = 1;
+    read_addr  = '0;
+    write_addr = '0;
+  end
+
+  // Read port
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+      read_time <= $time;
+      read_addr <= raddr_in;
+    end
+  end
+
+  // Write port
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      write_time       <= $time;
+      write_addr       <= waddr_in;
+    end
+  end
+
+  // Same-edge collision
+  always @(read_time or write_time) begin
+    if (read_time == write_time && read_addr == write_addr) begin
+      $error("%m: word %0d read and written at one edge", read_addr);
+    end
+  end
+
+endmodule
