@@ -1,0 +1,129 @@
+// -----------------------------------------------------------------------------
+// kt_window_ring.sv  Window position, leaving bin and window macro access
+// -----------------------------------------------------------------------------
+
+module kt_window_ring
+  import kurtatsch_pkg::*;
+#(
+  localparam int WORDS     = WINDOW / 8,
+  localparam int ADDR_BITS = $clog2(WORDS),
+  localparam int POS_BITS  = $clog2(WINDOW)
+) (
+  input  logic                                       core_clk,
+  input  logic                                       core_rst_n,
+  input  logic                                       fill_init,
+
+  input  logic                                       s0_valid,
+  input  logic                                       s0_port,
+  input  logic [BIN_BITS-1:0]                        s1_bin,
+  output logic [BIN_BITS-1:0]                        s1_leave,
+  output logic                                       busy,
+
+  output logic [PORTS_PER_PIPE-1:0]                  rd_en,
+  output logic [PORTS_PER_PIPE-1:0][ADDR_BITS-1:0]   rd_addr,
+  input  logic [PORTS_PER_PIPE-1:0][63:0]            rd_data,
+  output logic [PORTS_PER_PIPE-1:0]                  wr_en,
+  output logic [PORTS_PER_PIPE-1:0][ADDR_BITS-1:0]   wr_addr,
+  output logic [PORTS_PER_PIPE-1:0][63:0]            wr_data,
+  output logic [PORTS_PER_PIPE-1:0][63:0]            wr_mask
+);
+
+  // ---------------------------------------------------------------------------
+  // Position and fill state
+  // ---------------------------------------------------------------------------
+
+  logic [PORTS_PER_PIPE-1:0][POS_BITS-1:0]  position;
+  logic [PORTS_PER_PIPE-1:0]                filled;
+  logic [PORTS_PER_PIPE-1:0][63:0]          current_word;
+  logic [PORTS_PER_PIPE-1:0][63:0]          next_word;
+  logic [PORTS_PER_PIPE-1:0]                fetch_pending;
+
+  logic [POS_BITS-1:0]                      arrival_position;
+  logic                                     word_end;
+  logic [ADDR_BITS-1:0]                     write_address;
+  logic [7:0]                               write_bytes;
+
+  assign arrival_position = position[s0_port];
+  assign word_end         = &arrival_position[2:0];
+
+  for (genvar p = 0; p < PORTS_PER_PIPE; p++) begin : port
+    logic arrival;
+
+    assign arrival = s0_valid & (s0_port == 1'(p));
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n || fill_init) begin
+        position[p] <= '0;
+        filled[p]   <= 1'b0;
+      end else if (arrival) begin
+        position[p] <= position[p] + 1'b1;
+        if (&position[p])
+          filled[p] <= 1'b1;
+      end
+    end
+
+    // Prefetch: the word after the next is read while the last byte of a
+    // word leaves, so the read never meets a write of the same word.
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n || fill_init) begin
+        rd_en[p]         <= 1'b0;
+        fetch_pending[p] <= 1'b0;
+      end else begin
+        rd_en[p]         <= arrival & word_end;
+        fetch_pending[p] <= rd_en[p];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (arrival && word_end) begin
+        rd_addr[p]      <= arrival_position[POS_BITS-1:3] + ADDR_BITS'(2);
+        current_word[p] <= next_word[p];
+      end
+      if (fetch_pending[p])
+        next_word[p] <= rd_data[p];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n)
+        wr_en[p] <= 1'b0;
+      else
+        wr_en[p] <= arrival;
+    end
+
+    assign wr_addr[p] = write_address;
+    assign wr_data[p] = {8{8'(s1_bin)}};
+
+    for (genvar b = 0; b < 8; b++) begin : lane
+      assign wr_mask[p][8 * b +: 8] = {8{write_bytes[b]}};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Leaving bin
+  // ---------------------------------------------------------------------------
+
+  logic [63:0]          leave_word;
+  logic [BIN_BITS-1:0]  leave_bin;
+
+  assign leave_word = current_word[s0_port];
+  assign leave_bin  = leave_word[8 * arrival_position[2:0] +: BIN_BITS];
+
+  always_ff @(posedge core_clk) begin
+    if (filled[s0_port])
+      s1_leave <= leave_bin;
+    else
+      s1_leave <= BIN_BITS'(HIST_BINS - 1);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window write of the arrival's bin
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    write_address <= arrival_position[POS_BITS-1:3];
+    write_bytes   <= 8'b1 << arrival_position[2:0];
+  end
+
+  assign busy = |{wr_en, rd_en, fetch_pending};
+
+endmodule
