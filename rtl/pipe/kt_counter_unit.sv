@@ -40,22 +40,242 @@ module kt_counter_unit
   output logic [COUNTER_BITS-1:0] byte_wr_mask
 );
 
-  assign idle = 1'b1;
-  assign clear_busy = '0;
-  assign snap_done = '0;
-  assign snap_packets = '0;
-  assign snap_bytes = '0;
-  assign pkt_rd_en = '0;
-  assign pkt_rd_addr = '0;
-  assign pkt_wr_en = '0;
-  assign pkt_wr_addr = '0;
-  assign pkt_wr_data = '0;
-  assign pkt_wr_mask = '0;
-  assign byte_rd_en = '0;
-  assign byte_rd_addr = '0;
-  assign byte_wr_en = '0;
-  assign byte_wr_addr = '0;
-  assign byte_wr_data = '0;
-  assign byte_wr_mask = '0;
+
+  localparam logic [COUNTER_BITS-1:0] FULL_MASK = '1;
+
+  logic                    snap_pending;
+  logic [4:0]              snap_pending_index;
+  logic                    snap_waiting;
+  logic [4:0]              snap_waiting_index;
+  logic                    clear_active;
+  logic [4:0]              clear_index;
+
+  logic                    stage0_valid;
+  logic                    stage0_snap;
+  logic [4:0]              stage0_index;
+  logic [LENGTH_BITS-1:0]  stage0_length;
+
+  logic                    stage1_valid;
+  logic                    stage1_snap;
+  logic [4:0]              stage1_index;
+  logic [LENGTH_BITS-1:0]  stage1_length;
+
+  logic                    stage2_valid;
+  logic                    stage2_snap;
+  logic [4:0]              stage2_index;
+  logic [LENGTH_BITS-1:0]  stage2_length;
+  logic [COUNTER_BITS-1:0] stage2_packets;
+  logic [COUNTER_BITS-1:0] stage2_bytes;
+  logic                    forward_stage3;
+  logic                    forward_write1;
+  logic                    forward_write2;
+
+  logic                    stage3_valid;
+  logic                    stage3_snap;
+  logic [4:0]              stage3_index;
+  logic [COUNTER_BITS-1:0] stage3_packets;
+  logic [COUNTER_BITS-1:0] stage3_bytes;
+
+  logic                    write1_valid;
+  logic [4:0]              write1_index;
+  logic [COUNTER_BITS-1:0] write1_packets;
+  logic [COUNTER_BITS-1:0] write1_bytes;
+  logic [COUNTER_BITS-1:0] write2_packets;
+  logic [COUNTER_BITS-1:0] write2_bytes;
+
+  logic                    stage0_load_update;
+  logic                    stage0_load_snap;
+  logic                    stage2_write;
+  logic                    stage3_write;
+  logic                    read_enable;
+  logic [COUNTER_BITS-1:0] base_packets;
+  logic [COUNTER_BITS-1:0] base_bytes;
+  logic [COUNTER_BITS-1:0] packet_increment;
+  logic [COUNTER_BITS-1:0] byte_increment;
+  logic [COUNTER_BITS-1:0] next_packets;
+  logic [COUNTER_BITS-1:0] next_bytes;
+
+  // ---------------------------------------------------------------------------
+  // Counter clear
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      clear_active <= 1'b0;
+      clear_index  <= '0;
+    end else if (clear_start) begin
+      clear_active <= 1'b1;
+      clear_index  <= '0;
+    end else if (clear_active) begin
+      clear_active <= (clear_index != 5'd31);
+      clear_index  <= clear_index + 5'd1;
+    end
+  end
+
+  assign clear_busy = clear_active | clear_start;
+
+  // ---------------------------------------------------------------------------
+  // Stage 0: update or snapshot, macro read
+  // ---------------------------------------------------------------------------
+
+  assign snap_waiting       = snap_pending | snap_req;
+  assign snap_waiting_index = snap_req ? snap_index : snap_pending_index;
+  assign stage0_load_update = upd_valid & ~clear_busy;
+  assign stage0_load_snap   = snap_waiting & ~upd_valid & ~clear_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      snap_pending       <= 1'b0;
+      snap_pending_index <= '0;
+    end else begin
+      snap_pending       <= snap_waiting & ~stage0_load_snap;
+      snap_pending_index <= snap_waiting_index;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stage0_valid <= 1'b0;
+    end else begin
+      stage0_valid <= stage0_load_update | stage0_load_snap;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stage0_snap   <= ~stage0_load_update;
+    stage0_index  <= stage0_load_update ? upd_index : snap_waiting_index;
+    stage0_length <= upd_length;
+  end
+
+  // The word written at this edge is not read; its value is forwarded instead
+  assign stage3_write = stage3_valid & ~stage3_snap;
+  assign read_enable  = stage0_valid & ~(stage3_write & (stage3_index == stage0_index));
+
+  assign pkt_rd_en    = read_enable;
+  assign pkt_rd_addr  = stage0_index;
+  assign byte_rd_en   = read_enable;
+  assign byte_rd_addr = stage0_index;
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: macro access, forwarding matches
+  // ---------------------------------------------------------------------------
+
+  assign stage2_write = stage2_valid & ~stage2_snap;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= stage0_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stage1_snap   <= stage0_snap;
+    stage1_index  <= stage0_index;
+    stage1_length <= stage0_length;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: read data registered, forwarding and add
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  // Writes still in flight when stage 2 adds: the update now in stage 2 (next
+  // in stage 3), the one in stage 3 (next written) and the one written last
+  always_ff @(posedge core_clk) begin
+    stage2_snap    <= stage1_snap;
+    stage2_index   <= stage1_index;
+    stage2_length  <= stage1_length;
+    stage2_packets <= pkt_rd_data;
+    stage2_bytes   <= byte_rd_data;
+    forward_stage3 <= stage2_write & (stage2_index == stage1_index);
+    forward_write1 <= stage3_write & (stage3_index == stage1_index);
+    forward_write2 <= write1_valid & (write1_index == stage1_index);
+  end
+
+  always_comb begin
+    if (forward_stage3) begin
+      base_packets = stage3_packets;
+      base_bytes   = stage3_bytes;
+    end else if (forward_write1) begin
+      base_packets = write1_packets;
+      base_bytes   = write1_bytes;
+    end else if (forward_write2) begin
+      base_packets = write2_packets;
+      base_bytes   = write2_bytes;
+    end else begin
+      base_packets = stage2_packets;
+      base_bytes   = stage2_bytes;
+    end
+  end
+
+  assign packet_increment = stage2_snap ? '0 : COUNTER_BITS'(1);
+  assign byte_increment   = stage2_snap ? '0 : COUNTER_BITS'(stage2_length);
+  assign next_packets     = base_packets + packet_increment;
+  assign next_bytes       = base_bytes + byte_increment;
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: write back
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stage3_valid <= 1'b0;
+      write1_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+      write1_valid <= stage3_write;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stage3_snap    <= stage2_snap;
+    stage3_index   <= stage2_index;
+    stage3_packets <= next_packets;
+    stage3_bytes   <= next_bytes;
+    write1_index   <= stage3_index;
+    write1_packets <= stage3_packets;
+    write1_bytes   <= stage3_bytes;
+    write2_packets <= write1_packets;
+    write2_bytes   <= write1_bytes;
+  end
+
+  // The clear owns the write port; nothing else is in flight while it runs
+  assign pkt_wr_en    = stage3_write | clear_active;
+  assign pkt_wr_addr  = clear_active ? clear_index : stage3_index;
+  assign pkt_wr_data  = clear_active ? '0 : stage3_packets;
+  assign pkt_wr_mask  = FULL_MASK;
+  assign byte_wr_en   = stage3_write | clear_active;
+  assign byte_wr_addr = clear_active ? clear_index : stage3_index;
+  assign byte_wr_data = clear_active ? '0 : stage3_bytes;
+  assign byte_wr_mask = FULL_MASK;
+
+  // ---------------------------------------------------------------------------
+  // Snapshot
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      snap_done    <= 1'b0;
+      snap_packets <= '0;
+      snap_bytes   <= '0;
+    end else begin
+      snap_done <= stage3_valid & stage3_snap;
+      if (stage3_valid && stage3_snap) begin
+        snap_packets <= stage3_packets;
+        snap_bytes   <= stage3_bytes;
+      end
+    end
+  end
+
+  assign idle = ~(upd_valid | snap_waiting | clear_busy | stage0_valid | stage1_valid | stage2_valid | stage3_valid);
 
 endmodule

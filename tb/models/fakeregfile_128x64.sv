@@ -18,8 +18,8 @@ module fakeregfile_128x64 (
   localparam int BITS  = 64;
 
   logic [BITS-1:0] memory [WORDS];
-  time             read_time;
-  time             write_time;
+  realtime         read_time;
+  realtime         write_time;
   logic [6:0]      read_addr;
   logic [6:0]      write_addr;
 
@@ -29,8 +29,8 @@ module fakeregfile_128x64 (
       memory[word] = BITS'({$urandom, $urandom});
     end
     rdata_out  = BITS'({$urandom, $urandom});
-    read_time  = 0;
-    write_time = 1;
+    read_time  = -1.0;
+    write_time = -2.0;
     read_addr  = '0;
     write_addr = '0;
   end
@@ -39,7 +39,7 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
-      read_time <= $time;
+      read_time <= $realtime;
       read_addr <= raddr_in;
     end
   end
@@ -48,7 +48,7 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      write_time       <= $time;
+      write_time       <= $realtime;
       write_addr       <= waddr_in;
     end
   end

@@ -22,8 +22,8 @@ module fakeregfile_128x64 (
   localparam logic [BITS-1:0] STUCK_MASK = BITS'(1) << 5;
 
   logic [BITS-1:0] memory [WORDS];
-  time             read_time;
-  time             write_time;
+  realtime         read_time;
+  realtime         write_time;
   logic [6:0]      read_addr;
   logic [6:0]      write_addr;
 
@@ -33,8 +33,8 @@ module fakeregfile_128x64 (
       memory[word] = BITS'({$urandom, $urandom});
     end
     rdata_out  = BITS'({$urandom, $urandom});
-    read_time  = 0;
-    write_time = 1;
+    read_time  = -1.0;
+    write_time = -2.0;
     read_addr  = '0;
     write_addr = '0;
   end
@@ -43,7 +43,7 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= (raddr_in == STUCK_WORD) ? (memory[raddr_in] | STUCK_MASK) : memory[raddr_in];
-      read_time <= $time;
+      read_time <= $realtime;
       read_addr <= raddr_in;
     end
   end
@@ -52,7 +52,7 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      write_time       <= $time;
+      write_time       <= $realtime;
       write_addr       <= waddr_in;
     end
   end
