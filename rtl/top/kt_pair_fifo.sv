@@ -1,0 +1,84 @@
+// -----------------------------------------------------------------------------
+// kt_pair_fifo.sv  Credit FIFO of one lane and pipe
+// -----------------------------------------------------------------------------
+
+module kt_pair_fifo #(
+  parameter int DEPTH = 4,
+  parameter int WIDTH = 61
+) (
+  input  logic             core_clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             write_valid,
+  input  logic [WIDTH-1:0] write_data,
+
+  output logic             read_valid,
+  output logic [WIDTH-1:0] read_data,
+  input  logic             read_pop,
+
+  output logic             credit
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]      entry [DEPTH];
+  logic [DEPTH-1:0]      entry_clk;
+  logic [DEPTH-1:0]      write_select;
+  logic [DEPTH-1:0]      read_select;
+  logic [COUNT_BITS-1:0] count;
+
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+
+  // One-hot pointers keep the late write enable one gate from the clock gates
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    kt_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (write_valid & write_select[k]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[k])
+    );
+
+    logic [WIDTH-1:0] word;
+
+    always_ff @(posedge entry_clk[k]) begin
+      word <= write_data;
+    end
+
+    assign entry[k] = word;
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      read_data = read_data | (entry[k] & {WIDTH{read_select[k]}});
+    end
+  end
+
+  assign read_valid = count != '0;
+
+  // ---------------------------------------------------------------------------
+  // Pointers, count and credit
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      count        <= '0;
+      credit       <= 1'b0;
+    end else begin
+      if (write_valid) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (read_pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      count  <= count + COUNT_BITS'(write_valid) - COUNT_BITS'(read_pop);
+      credit <= read_pop;
+    end
+  end
+
+endmodule

@@ -1,0 +1,249 @@
+// -----------------------------------------------------------------------------
+// kt_ring_master.sv  Configuration ring master and top registers
+// -----------------------------------------------------------------------------
+
+module kt_ring_master
+  import kurtatsch_pkg::*;
+(
+  input  logic                 ring_clk,
+  input  logic                 rst_n,
+
+  input  logic                 ring_in_valid,
+  input  logic [RING_BITS-1:0] ring_in_data,
+  output logic                 ring_out_valid,
+  output logic [RING_BITS-1:0] ring_out_data,
+
+  output logic                 pipe_out_valid,
+  output logic [RING_BITS-1:0] pipe_out_data,
+  input  logic                 pipe_in_valid,
+  input  logic [RING_BITS-1:0] pipe_in_data
+);
+
+  localparam int TARGET_BITS = RING_ADDR_BITS - PIPE_ADDR_BITS;
+
+  // ---------------------------------------------------------------------------
+  // Outer ring input
+  // ---------------------------------------------------------------------------
+
+  logic                 in_valid;
+  logic [RING_BITS-1:0] in_data;
+  logic                 in_open;
+  logic                 in_parity;
+  logic                 in_pass;
+  logic                 in_take;
+  logic                 beat;
+  logic                 header_beat;
+  logic                 data_beat;
+  logic                 for_block;
+  logic                 pass_beat;
+  logic                 accept;
+  logic                 drop;
+  logic                 access;
+  logic                 busy;
+
+  always_ff @(posedge ring_clk) begin
+    in_valid <= ring_in_valid;
+    in_data  <= ring_in_data;
+  end
+
+  // A beat sampled in the last cycle of reset is discarded
+  assign beat        = in_valid && in_open;
+  assign header_beat = beat && !in_parity;
+  assign data_beat   = beat && in_parity;
+  assign for_block   = in_data[RING_ID_LSB +: 8] == BLOCK_ID && !in_data[RING_RESPONSE_BIT];
+  assign pass_beat   = header_beat ? !for_block : data_beat && in_pass;
+  assign accept      = header_beat && for_block && !busy;
+  assign drop        = header_beat && for_block && busy;
+  assign access      = data_beat && in_take;
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      in_open   <= 1'b0;
+      in_parity <= 1'b0;
+      in_pass   <= 1'b0;
+      in_take   <= 1'b0;
+    end else begin
+      in_open <= 1'b1;
+      if (beat) begin
+        in_parity <= !in_parity;
+      end
+      if (header_beat) begin
+        in_pass <= !for_block;
+        in_take <= accept;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request and top registers
+  // ---------------------------------------------------------------------------
+
+  logic                      request_write;
+  logic [RING_ADDR_BITS-1:0] request_addr;
+  logic [TARGET_BITS-1:0]    target;
+  logic                      top_access;
+  logic                      pipe_access;
+  logic                      dropped;
+  logic [RING_BITS-1:0]      scratch;
+  logic [RING_BITS-1:0]      top_read;
+  logic [RING_BITS-1:0]      local_data;
+  logic [RING_BITS-1:0]      held_data;
+
+  always_ff @(posedge ring_clk) begin
+    if (accept) begin
+      request_write <= in_data[RING_WRITE_BIT];
+      request_addr  <= in_data[RING_ADDR_BITS-1:0];
+    end
+  end
+
+  assign target      = request_addr[PIPE_ADDR_BITS +: TARGET_BITS];
+  assign top_access  = access && target == '0;
+  assign pipe_access = access && target != '0 && target <= TARGET_BITS'(NUM_PIPES);
+
+  always_comb begin
+    case (request_addr)
+      REG_BLOCK_INFO:  top_read = {8'h00, BLOCK_VERSION, 8'(NUM_PIPES), BLOCK_ID};
+      REG_RING_STATUS: top_read = {31'b0, dropped};
+      REG_SCRATCH:     top_read = scratch;
+      default:         top_read = '0;
+    endcase
+  end
+
+  // Unmapped reads return 0, and every write echoes its data
+  assign local_data = request_write ? in_data : (target == '0) ? top_read : '0;
+
+  // A drop in the cycle of a RING_STATUS clear is kept
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      dropped <= 1'b0;
+      scratch <= '0;
+    end else begin
+      if (drop) begin
+        dropped <= 1'b1;
+      end else if (top_access && request_write && request_addr == REG_RING_STATUS && in_data[0]) begin
+        dropped <= 1'b0;
+      end
+      if (top_access && request_write && request_addr == REG_SCRATCH) begin
+        scratch <= in_data;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Internal ring through the partitions
+  // ---------------------------------------------------------------------------
+
+  logic                 pipe_data_pending;
+  logic                 pipe_waiting;
+  logic                 return_valid;
+  logic [RING_BITS-1:0] return_data;
+  logic                 return_parity;
+  logic                 return_response;
+  logic                 pipe_done;
+
+  assign pipe_done = return_valid && return_parity && return_response;
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      pipe_out_valid    <= 1'b0;
+      pipe_data_pending <= 1'b0;
+      pipe_waiting      <= 1'b0;
+      return_valid      <= 1'b0;
+      return_parity     <= 1'b0;
+      return_response   <= 1'b0;
+    end else begin
+      pipe_out_valid    <= pipe_access || pipe_data_pending;
+      pipe_data_pending <= pipe_access;
+      return_valid      <= pipe_in_valid;
+      if (pipe_access) begin
+        pipe_waiting <= 1'b1;
+      end else if (pipe_done) begin
+        pipe_waiting <= 1'b0;
+      end
+      if (return_valid) begin
+        return_parity   <= !return_parity;
+        return_response <= !return_parity && pipe_waiting && return_data[RING_RESPONSE_BIT];
+      end
+    end
+  end
+
+  // The hop count replaces the target field and is the pipe number
+  always_ff @(posedge ring_clk) begin
+    return_data <= pipe_in_data;
+    if (pipe_access) begin
+      pipe_out_data <= {BLOCK_ID, 1'b0, request_write, 6'b0,
+                        TARGET_BITS'(target - TARGET_BITS'(1)),
+                        request_addr[PIPE_ADDR_BITS-1:0]};
+    end else begin
+      pipe_out_data <= held_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Response and outer ring output
+  // ---------------------------------------------------------------------------
+
+  logic                 response_ready;
+  logic                 response_data_slot;
+  logic                 skid_valid;
+  logic [RING_BITS-1:0] skid_data;
+  logic [RING_BITS-1:0] response_header;
+
+  assign response_header = {BLOCK_ID, 1'b1, request_write, 6'b0, request_addr};
+
+  // The held word is the write data on its way out, then the response data
+  always_ff @(posedge ring_clk) begin
+    if (access) begin
+      held_data <= pipe_access ? in_data : local_data;
+    end else if (pipe_done) begin
+      held_data <= return_data;
+    end
+  end
+
+  // Passing beats keep their two-cycle latency. A beat that meets the second
+  // half of a response, which only a host breaking the one-request rule can
+  // cause, waits in the skid register, so later beats are delayed, not lost.
+  logic                 send_data;
+  logic                 send_skid;
+  logic                 send_pass;
+  logic                 send_header;
+  logic [RING_BITS-1:0] out_data;
+
+  assign send_data   = response_data_slot;
+  assign send_skid   = !send_data && skid_valid;
+  assign send_pass   = !send_data && !skid_valid && pass_beat;
+  assign send_header = !send_data && !skid_valid && !pass_beat && response_ready;
+
+  always_comb begin
+    out_data = in_data;
+    if (send_data) begin
+      out_data = held_data;
+    end else if (send_skid) begin
+      out_data = skid_data;
+    end else if (send_header) begin
+      out_data = response_header;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      busy               <= 1'b0;
+      response_ready     <= 1'b0;
+      response_data_slot <= 1'b0;
+      ring_out_valid     <= 1'b0;
+      skid_valid         <= 1'b0;
+    end else begin
+      busy               <= accept || (busy && !send_data);
+      response_ready     <= (access && !pipe_access) || pipe_done || (response_ready && !send_header);
+      response_data_slot <= send_header;
+      ring_out_valid     <= send_data || send_skid || send_pass || send_header;
+      skid_valid         <= (send_data || send_skid) && pass_beat;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_out_data <= out_data;
+    skid_data     <= in_data;
+  end
+
+endmodule
