@@ -27,6 +27,7 @@ module kt_pair_fifo #(
   logic [DEPTH-1:0]      write_select;
   logic [DEPTH-1:0]      read_select;
   logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] next_count;
 
   // ---------------------------------------------------------------------------
   // Entries
@@ -57,17 +58,19 @@ module kt_pair_fifo #(
     end
   end
 
-  assign read_valid = count != '0;
-
   // ---------------------------------------------------------------------------
   // Pointers, count and credit
   // ---------------------------------------------------------------------------
+
+  // The arbiter's grant starts from read_valid, so it comes straight from a flop
+  assign next_count = count + COUNT_BITS'(write_valid) - COUNT_BITS'(read_pop);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
       read_select  <= DEPTH'(1);
       count        <= '0;
+      read_valid   <= 1'b0;
       credit       <= 1'b0;
     end else begin
       if (write_valid) begin
@@ -76,8 +79,9 @@ module kt_pair_fifo #(
       if (read_pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count  <= count + COUNT_BITS'(write_valid) - COUNT_BITS'(read_pop);
-      credit <= read_pop;
+      count      <= next_count;
+      read_valid <= next_count != '0;
+      credit     <= read_pop;
     end
   end
 
