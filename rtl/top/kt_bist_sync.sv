@@ -18,17 +18,15 @@ module kt_bist_sync
   output logic [BIST_STATUS_BITS-1:0] bist_status
 );
 
-  localparam int ARM_BITS = $clog2(BIST_ARM_CYCLES);
-
   // ---------------------------------------------------------------------------
   // Run request into the core domain
   // ---------------------------------------------------------------------------
 
-  logic                run_synced;
-  logic                reset_synced;
-  logic                armed;
-  logic [ARM_BITS-1:0] quiet_cycles;
-  logic                quiet;
+  logic                       run_synced;
+  logic                       reset_synced;
+  logic                       armed;
+  logic [BIST_ARM_CYCLES-1:0] quiet_history;
+  logic                       quiet;
 
   kt_sync #(
     .WIDTH (2)
@@ -39,20 +37,20 @@ module kt_bist_sync
   );
 
   // A TAP that powered up in a random state must first be seen idle in
-  // Test-Logic-Reset, so that a stale run bit never starts BIST
+  // Test-Logic-Reset, so that a stale run bit never starts BIST. A shift
+  // register rather than a counter lets arming recover in a four-state
+  // simulation once the TAP has been reset after the core.
   assign quiet = reset_synced && !run_synced;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      armed        <= 1'b0;
-      quiet_cycles <= '0;
-      bist_run     <= 1'b0;
+      armed         <= 1'b0;
+      quiet_history <= '0;
+      bist_run      <= 1'b0;
     end else begin
-      if (!armed) begin
-        quiet_cycles <= quiet ? quiet_cycles + ARM_BITS'(1) : '0;
-        armed        <= quiet && quiet_cycles == ARM_BITS'(BIST_ARM_CYCLES - 1);
-      end
-      bist_run <= armed && run_synced;
+      armed         <= armed || quiet_history == '1;
+      quiet_history <= {quiet_history[BIST_ARM_CYCLES-2:0], quiet};
+      bist_run      <= armed && run_synced;
     end
   end
 
