@@ -12,6 +12,8 @@ source $sdc_dir/clocks.sdc
 set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low outside scan shift
 set_case_analysis 0 [get_ports scan_en]
+# The MBIST enable register is high, which its inverted output shows as 0
+set_case_analysis 0 [get_pins {u_mbist.bist_en$*/QN}]
 
 source $sdc_dir/ports.sdc
 source $sdc_dir/crossings.sdc
