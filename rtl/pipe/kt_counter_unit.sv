@@ -48,6 +48,7 @@ module kt_counter_unit
   logic                    snap_waiting;
   logic [4:0]              snap_waiting_index;
   logic                    clear_active;
+  logic                    clear_data;
   logic [4:0]              clear_index;
 
   logic                    stage0_valid;
@@ -67,8 +68,6 @@ module kt_counter_unit
   logic [COUNTER_BITS-1:0] stage2_packets;
   logic [COUNTER_BITS-1:0] stage2_bytes;
   logic                    forward_stage3;
-  logic                    forward_write1;
-  logic                    forward_write2;
 
   logic                    stage3_valid;
   logic                    stage3_snap;
@@ -80,14 +79,16 @@ module kt_counter_unit
   logic [4:0]              write1_index;
   logic [COUNTER_BITS-1:0] write1_packets;
   logic [COUNTER_BITS-1:0] write1_bytes;
-  logic [COUNTER_BITS-1:0] write2_packets;
-  logic [COUNTER_BITS-1:0] write2_bytes;
 
   logic                    stage0_load_update;
   logic                    stage0_load_snap;
   logic                    stage2_write;
   logic                    stage3_write;
   logic                    read_enable;
+  logic                    forward_write0;
+  logic                    forward_write1;
+  logic [COUNTER_BITS-1:0] read_packets;
+  logic [COUNTER_BITS-1:0] read_bytes;
   logic [COUNTER_BITS-1:0] base_packets;
   logic [COUNTER_BITS-1:0] base_bytes;
   logic [COUNTER_BITS-1:0] packet_increment;
@@ -102,12 +103,15 @@ module kt_counter_unit
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       clear_active <= 1'b0;
+      clear_data   <= 1'b0;
       clear_index  <= '0;
     end else if (clear_start) begin
       clear_active <= 1'b1;
+      clear_data   <= 1'b1;
       clear_index  <= '0;
     end else if (clear_active) begin
       clear_active <= (clear_index != 5'd31);
+      clear_data   <= (clear_index != 5'd31);
       clear_index  <= clear_index + 5'd1;
     end
   end
@@ -188,34 +192,37 @@ module kt_counter_unit
     end
   end
 
-  // Writes still in flight when stage 2 adds: the update now in stage 2 (next
-  // in stage 3), the one in stage 3 (next written) and the one written last
+  // Three writes can be missing from the read data. The two older ones, now
+  // in stage 3 and in the last write, are merged as the read data is
+  // registered. The youngest, now in stage 2, is taken from stage 3 at the
+  // add, which keeps one multiplexer level in front of the adders.
+  assign forward_write0 = stage3_write & (stage3_index == stage1_index);
+  assign forward_write1 = write1_valid & (write1_index == stage1_index);
+
+  always_comb begin
+    if (forward_write0) begin
+      read_packets = stage3_packets;
+      read_bytes   = stage3_bytes;
+    end else if (forward_write1) begin
+      read_packets = write1_packets;
+      read_bytes   = write1_bytes;
+    end else begin
+      read_packets = pkt_rd_data;
+      read_bytes   = byte_rd_data;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     stage2_snap    <= stage1_snap;
     stage2_index   <= stage1_index;
     stage2_length  <= stage1_length;
-    stage2_packets <= pkt_rd_data;
-    stage2_bytes   <= byte_rd_data;
+    stage2_packets <= read_packets;
+    stage2_bytes   <= read_bytes;
     forward_stage3 <= stage2_write & (stage2_index == stage1_index);
-    forward_write1 <= stage3_write & (stage3_index == stage1_index);
-    forward_write2 <= write1_valid & (write1_index == stage1_index);
   end
 
-  always_comb begin
-    if (forward_stage3) begin
-      base_packets = stage3_packets;
-      base_bytes   = stage3_bytes;
-    end else if (forward_write1) begin
-      base_packets = write1_packets;
-      base_bytes   = write1_bytes;
-    end else if (forward_write2) begin
-      base_packets = write2_packets;
-      base_bytes   = write2_bytes;
-    end else begin
-      base_packets = stage2_packets;
-      base_bytes   = stage2_bytes;
-    end
-  end
+  assign base_packets = forward_stage3 ? stage3_packets : stage2_packets;
+  assign base_bytes   = forward_stage3 ? stage3_bytes : stage2_bytes;
 
   assign packet_increment = stage2_snap ? '0 : COUNTER_BITS'(1);
   assign byte_increment   = stage2_snap ? '0 : COUNTER_BITS'(stage2_length);
@@ -244,18 +251,17 @@ module kt_counter_unit
     write1_index   <= stage3_index;
     write1_packets <= stage3_packets;
     write1_bytes   <= stage3_bytes;
-    write2_packets <= write1_packets;
-    write2_bytes   <= write1_bytes;
   end
 
-  // The clear owns the write port; nothing else is in flight while it runs
+  // The clear owns the write port. A copy of clear_active zeroes the data, so
+  // that the write enable path into the clock gates keeps a small load.
   assign pkt_wr_en    = stage3_write | clear_active;
   assign pkt_wr_addr  = clear_active ? clear_index : stage3_index;
-  assign pkt_wr_data  = clear_active ? '0 : stage3_packets;
+  assign pkt_wr_data  = clear_data ? '0 : stage3_packets;
   assign pkt_wr_mask  = FULL_MASK;
   assign byte_wr_en   = stage3_write | clear_active;
   assign byte_wr_addr = clear_active ? clear_index : stage3_index;
-  assign byte_wr_data = clear_active ? '0 : stage3_bytes;
+  assign byte_wr_data = clear_data ? '0 : stage3_bytes;
   assign byte_wr_mask = FULL_MASK;
 
   // ---------------------------------------------------------------------------
