@@ -13,6 +13,10 @@ module kt_decision_unit
 
   input  logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0][BYTES_BITS-1:0]  capacity,
   input  logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0][BYTES_BITS-1:0]  occupancy,
+  input  logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0]                  pending_charge,
+  input  logic [LENGTH_BITS-1:0]                                     pending_length,
+  input  logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0]                  pending_release,
+  input  logic [BYTES_BITS-1:0]                                      pending_bytes,
 
   input  logic                                                  s3_valid,
   input  logic                                                  s3_port,
@@ -75,21 +79,65 @@ module kt_decision_unit
   // S4 free capacity
   // ---------------------------------------------------------------------------
 
-  // F(i), C(i) and the total of one decision all come from the occupancy
-  // registers as they stand in this one cycle.
+  // The occupancy registers lag by the one charge and release still pending,
+  // which are added here. F(i), C(i) and the total of one decision all come
+  // from this one state.
+  localparam int WORK_BITS = BYTES_BITS + 2;
+
   logic [NUM_QUEUES-1:0][BYTES_BITS-1:0]  s4_free;
   logic [SUM_BITS-1:0]                    s4_total;
 
   for (genvar i = 0; i < NUM_QUEUES; i++) begin : free
-    logic [BYTES_BITS:0] difference;
+    logic [WORK_BITS-1:0]       used;
+    logic [WORK_BITS-1:0]       charge;
+    logic [WORK_BITS-1:0]       release_bytes;
+    logic [3:0][WORK_BITS-1:0]  level_rows;
+    logic [4:0][WORK_BITS-1:0]  room_rows;
+    logic [WORK_BITS-1:0]       level_sum;
+    logic [WORK_BITS-1:0]       level_carry;
+    logic [WORK_BITS-1:0]       room_sum;
+    logic [WORK_BITS-1:0]       room_carry;
+    logic [WORK_BITS-1:0]       level;
+    logic [WORK_BITS-1:0]       room;
 
-    assign difference = {1'b0, capacity[s3_port][i]} - {1'b0, occupancy[s3_port][i]};
+    assign used          = WORK_BITS'(occupancy[s3_port][i]);
+    assign charge        = pending_charge[s3_port][i] ? WORK_BITS'(pending_length) : '0;
+    assign release_bytes = pending_release[s3_port][i] ? WORK_BITS'(pending_bytes) : '0;
 
+    // level = occ + charge - release, room = cap - level
+    assign level_rows = {used, charge, ~release_bytes, WORK_BITS'(1)};
+    assign room_rows  = {WORK_BITS'(capacity[s3_port][i]), ~used, ~charge, release_bytes, WORK_BITS'(2)};
+
+    kt_csa_tree #(
+      .OPERANDS  (4),
+      .WIDTH     (WORK_BITS)
+    ) u_level (
+      .operands  (level_rows),
+      .sum       (level_sum),
+      .carry     (level_carry)
+    );
+
+    kt_csa_tree #(
+      .OPERANDS  (5),
+      .WIDTH     (WORK_BITS)
+    ) u_room (
+      .operands  (room_rows),
+      .sum       (room_sum),
+      .carry     (room_carry)
+    );
+
+    assign level = level_sum + level_carry;
+    assign room  = room_sum + room_carry;
+
+    // An occupancy that clamps at 0 leaves the whole capacity free. One that
+    // saturates at the top leaves none, which room already shows.
     always_ff @(posedge core_clk) begin
-      if (difference[BYTES_BITS])
+      if (level[WORK_BITS-1])
+        s4_free[i] <= capacity[s3_port][i];
+      else if (room[WORK_BITS-1])
         s4_free[i] <= '0;
       else
-        s4_free[i] <= difference[BYTES_BITS-1:0];
+        s4_free[i] <= room[BYTES_BITS-1:0];
     end
   end
 
@@ -122,28 +170,59 @@ module kt_decision_unit
     .carry     (negated_carry)
   );
 
-  // C(i) = C(i-1) + F(i), one carry-save level per queue
+  // C(i) of the lower half from its own tree. The upper half adds the sum of
+  // the lower half to a tree of its own queues, four full-adder levels at most.
+  localparam int HALF = NUM_QUEUES / 2;
+
   logic [NUM_QUEUES-1:0][SUM_BITS-1:0]  cumulative_sum;
   logic [NUM_QUEUES-1:0][SUM_BITS-1:0]  cumulative_carry;
 
-  assign cumulative_sum[0]   = SUM_BITS'(s4_free[0]);
-  assign cumulative_carry[0] = '0;
-  assign cumulative_sum[1]   = SUM_BITS'(s4_free[0]);
-  assign cumulative_carry[1] = SUM_BITS'(s4_free[1]);
+  for (genvar i = 0; i < HALF; i++) begin : lower
+    logic [i:0][SUM_BITS-1:0] operands;
 
-  for (genvar i = 2; i < NUM_QUEUES; i++) begin : cumulative
-    logic [SUM_BITS-1:0] a;
-    logic [SUM_BITS-1:0] b;
-    logic [SUM_BITS-1:0] c;
-    logic [SUM_BITS-1:0] majority;
+    for (genvar j = 0; j <= i; j++) begin : queue
+      assign operands[j] = SUM_BITS'(s4_free[j]);
+    end
 
-    assign a        = cumulative_sum[i-1];
-    assign b        = cumulative_carry[i-1];
-    assign c        = SUM_BITS'(s4_free[i]);
-    assign majority = (a & b) | (a & c) | (b & c);
+    kt_csa_tree #(
+      .OPERANDS  (i + 1),
+      .WIDTH     (SUM_BITS)
+    ) u_tree (
+      .operands  (operands),
+      .sum       (cumulative_sum[i]),
+      .carry     (cumulative_carry[i])
+    );
+  end
 
-    assign cumulative_sum[i]   = a ^ b ^ c;
-    assign cumulative_carry[i] = {majority[SUM_BITS-2:0], 1'b0};
+  for (genvar i = HALF; i < NUM_QUEUES; i++) begin : upper
+    logic [i-HALF:0][SUM_BITS-1:0]  own_operands;
+    logic [SUM_BITS-1:0]            own_sum;
+    logic [SUM_BITS-1:0]            own_carry;
+    logic [3:0][SUM_BITS-1:0]       operands;
+
+    for (genvar j = HALF; j <= i; j++) begin : queue
+      assign own_operands[j-HALF] = SUM_BITS'(s4_free[j]);
+    end
+
+    kt_csa_tree #(
+      .OPERANDS  (i - HALF + 1),
+      .WIDTH     (SUM_BITS)
+    ) u_own (
+      .operands  (own_operands),
+      .sum       (own_sum),
+      .carry     (own_carry)
+    );
+
+    assign operands = {cumulative_sum[HALF-1], cumulative_carry[HALF-1], own_sum, own_carry};
+
+    kt_csa_tree #(
+      .OPERANDS  (4),
+      .WIDTH     (SUM_BITS)
+    ) u_tree (
+      .operands  (operands),
+      .sum       (cumulative_sum[i]),
+      .carry     (cumulative_carry[i])
+    );
   end
 
   logic                                  s5_valid;

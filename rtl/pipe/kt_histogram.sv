@@ -5,9 +5,7 @@
 module kt_histogram
   import kurtatsch_pkg::*;
 #(
-  localparam int TAG_BITS  = DESC_LENGTH_LSB + LENGTH_BITS,
-  localparam int BANK_BITS = $clog2(HIST_BANKS),
-  localparam int LANE_BITS = $clog2(BANK_BINS)
+  localparam int TAG_BITS = DESC_LENGTH_LSB + LENGTH_BITS
 ) (
   input  logic                                       core_clk,
   input  logic                                       core_rst_n,
@@ -15,13 +13,16 @@ module kt_histogram
 
   input  logic                                       s1_valid,
   input  logic                                       s1_port,
-  input  logic [BIN_BITS-1:0]                        s1_bin,
-  input  logic [BIN_BITS-1:0]                        s1_leave,
+  input  logic [PORTS_PER_PIPE-1:0][HIST_BANKS-1:0]  s1_bank_select,
+  input  logic [BANK_BINS-1:0]                       s1_lane_select,
+  input  logic [PORTS_PER_PIPE-1:0][HIST_BANKS-1:0]  s1_leave_bank,
+  input  logic [BANK_BINS-1:0]                       s1_leave_lane,
   input  logic [TAG_BITS-1:0]                        s1_tag,
 
   output logic                                       s2_valid,
   output logic                                       s2_port,
-  output logic [BIN_BITS-1:0]                        s2_bin,
+  output logic [HIST_BANKS-2:0]                      s2_bank_below,
+  output logic [BANK_BINS-2:0]                       s2_lane_below,
   output logic [TAG_BITS-1:0]                        s2_tag,
   output logic [HIST_BANKS-2:0][COUNT_BITS-1:0]      s2_totals,
   output logic [BANK_BINS-2:0][COUNT_BITS-1:0]       s2_counts
@@ -29,60 +30,56 @@ module kt_histogram
 
   localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(WINDOW);
 
-  logic [PORTS_PER_PIPE-1:0][HIST_BINS-1:0][COUNT_BITS-1:0]   count;
-  logic [PORTS_PER_PIPE-1:0][HIST_BANKS-1:0][COUNT_BITS-1:0]  total;
+  logic [PORTS_PER_PIPE-1:0][HIST_BANKS-1:0][BANK_BINS-1:0][COUNT_BITS-1:0]  count;
+  logic [PORTS_PER_PIPE-1:0][HIST_BANKS-1:0][COUNT_BITS-1:0]                 total;
 
   // ---------------------------------------------------------------------------
   // Update by the arrival in S1
   // ---------------------------------------------------------------------------
 
-  logic                   moves;
-  logic [BANK_BITS-1:0]   enter_bank;
-  logic [BANK_BITS-1:0]   leave_bank;
-
-  assign moves      = s1_valid & (s1_bin != s1_leave);
-  assign enter_bank = s1_bin[BIN_BITS-1:LANE_BITS];
-  assign leave_bank = s1_leave[BIN_BITS-1:LANE_BITS];
-
+  // An arrival whose bin equals its leaving bin selects one counter both
+  // ways, which then keeps its value.
   for (genvar p = 0; p < PORTS_PER_PIPE; p++) begin : port
-    logic update;
-
-    assign update = moves & (s1_port == 1'(p));
-
-    for (genvar b = 0; b < HIST_BINS; b++) begin : bin
-      logic                   up;
-      logic                   down;
-      logic [COUNT_BITS-1:0]  flip;
-
-      assign up   = update & (s1_bin == BIN_BITS'(b));
-      assign down = update & (s1_leave == BIN_BITS'(b));
-
-      // Count by one either way: a bit flips when every bit below it is 1
-      // counting up, or 0 counting down.
-      assign flip[0] = up | down;
-      for (genvar i = 1; i < COUNT_BITS; i++) begin : chain
-        assign flip[i] = flip[i-1] & (count[p][b][i-1] ^ down);
-      end
-
-      always_ff @(posedge core_clk) begin
-        if (!core_rst_n || fill_init)
-          count[p][b] <= (b == HIST_BINS - 1) ? FULL : '0;
-        else
-          count[p][b] <= count[p][b] ^ flip;
-      end
-    end
-
     for (genvar k = 0; k < HIST_BANKS; k++) begin : bank
+      for (genvar b = 0; b < BANK_BINS; b++) begin : bin
+        logic                   up;
+        logic                   down;
+        logic [COUNT_BITS-1:0]  flip;
+
+        assign up   = s1_bank_select[p][k] & s1_lane_select[b];
+        assign down = s1_leave_bank[p][k] & s1_leave_lane[b];
+
+        // Count by one either way: a bit flips when every bit below it is 1
+        // counting up, or 0 counting down.
+        for (genvar i = 0; i < COUNT_BITS; i++) begin : flips
+          if (i == 0) begin : lowest
+            assign flip[i] = up ^ down;
+          end else begin : higher
+            assign flip[i] = (up ^ down) & (&(count[p][k][b][i-1:0] ^ {i{down}}));
+          end
+        end
+
+        always_ff @(posedge core_clk) begin
+          if (!core_rst_n || fill_init)
+            count[p][k][b] <= (k == HIST_BANKS - 1 && b == BANK_BINS - 1) ? FULL : '0;
+          else
+            count[p][k][b] <= count[p][k][b] ^ flip;
+        end
+      end
+
       logic                   up;
       logic                   down;
       logic [COUNT_BITS-1:0]  flip;
 
-      assign up   = update & (enter_bank == BANK_BITS'(k)) & (leave_bank != BANK_BITS'(k));
-      assign down = update & (leave_bank == BANK_BITS'(k)) & (enter_bank != BANK_BITS'(k));
+      assign up   = s1_bank_select[p][k];
+      assign down = s1_leave_bank[p][k];
 
-      assign flip[0] = up | down;
-      for (genvar i = 1; i < COUNT_BITS; i++) begin : chain
-        assign flip[i] = flip[i-1] & (total[p][k][i-1] ^ down);
+      for (genvar i = 0; i < COUNT_BITS; i++) begin : flips
+        if (i == 0) begin : lowest
+          assign flip[i] = up ^ down;
+        end else begin : higher
+          assign flip[i] = (up ^ down) & (&(total[p][k][i-1:0] ^ {i{down}}));
+        end
       end
 
       always_ff @(posedge core_clk) begin
@@ -102,6 +99,16 @@ module kt_histogram
   // already hold the previous arrival, so back-to-back arrivals need no bypass.
   // The top bank and the top bin of a bank are never below a bin, so they
   // are not read.
+  logic [BANK_BINS-2:0][COUNT_BITS-1:0]  bank_counts;
+
+  always_comb begin
+    bank_counts = '0;
+    for (int p = 0; p < PORTS_PER_PIPE; p++)
+      for (int k = 0; k < HIST_BANKS; k++)
+        if (s1_bank_select[p][k])
+          bank_counts = bank_counts | count[p][k][BANK_BINS-2:0];
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       s2_valid <= 1'b0;
@@ -109,12 +116,28 @@ module kt_histogram
       s2_valid <= s1_valid;
   end
 
+  // Masks of the banks and lanes below the arrival's bin
+  logic [HIST_BANKS-1:0]  bank_select;
+  logic [HIST_BANKS-2:0]  bank_below;
+  logic [BANK_BINS-2:0]   lane_below;
+
+  assign bank_select = s1_bank_select[0] | s1_bank_select[1];
+
+  for (genvar k = 0; k < HIST_BANKS - 1; k++) begin : bank_mask
+    assign bank_below[k] = |bank_select[HIST_BANKS-1:k+1];
+  end
+
+  for (genvar b = 0; b < BANK_BINS - 1; b++) begin : lane_mask
+    assign lane_below[b] = |s1_lane_select[BANK_BINS-1:b+1];
+  end
+
   always_ff @(posedge core_clk) begin
-    s2_port   <= s1_port;
-    s2_bin    <= s1_bin;
-    s2_tag    <= s1_tag;
+    s2_port       <= s1_port;
+    s2_bank_below <= bank_below;
+    s2_lane_below <= lane_below;
+    s2_tag        <= s1_tag;
     s2_totals <= total[s1_port][HIST_BANKS-2:0];
-    s2_counts <= count[s1_port][BANK_BINS * enter_bank +: BANK_BINS-1];
+    s2_counts <= bank_counts;
   end
 
 endmodule

@@ -5,20 +5,24 @@
 module kt_occupancy
   import kurtatsch_pkg::*;
 (
-  input  logic                                                  core_clk,
-  input  logic                                                  core_rst_n,
+  input  logic                                                       core_clk,
+  input  logic                                                       core_rst_n,
 
-  input  logic                                                  occ_valid,
-  input  logic [OCC_BITS-1:0]                                   occ_data,
-  input  logic                                                  occ_open,
+  input  logic                                                       occ_valid,
+  input  logic [OCC_BITS-1:0]                                        occ_data,
+  input  logic                                                       occ_open,
 
-  input  logic                                                  charge_valid,
-  input  logic                                                  charge_port,
-  input  logic [NUM_QUEUES-1:0]                                 charge_queue,
-  input  logic [LENGTH_BITS-1:0]                                charge_length,
+  input  logic                                                       charge_valid,
+  input  logic                                                       charge_port,
+  input  logic [NUM_QUEUES-1:0]                                      charge_queue,
+  input  logic [LENGTH_BITS-1:0]                                     charge_length,
 
   output logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0][BYTES_BITS-1:0]  occupancy,
-  output logic [PORTS_PER_PIPE*NUM_QUEUES-1:0]                  underflow
+  output logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0]                  pending_charge,
+  output logic [LENGTH_BITS-1:0]                                     pending_length,
+  output logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0]                  pending_release,
+  output logic [BYTES_BITS-1:0]                                      pending_bytes,
+  output logic [PORTS_PER_PIPE*NUM_QUEUES-1:0]                       underflow
 );
 
   localparam int QUEUE_BITS = $clog2(NUM_QUEUES);
@@ -51,26 +55,45 @@ module kt_occupancy
   end
 
   // ---------------------------------------------------------------------------
-  // Charge and release per queue
+  // Pending charge and release
   // ---------------------------------------------------------------------------
 
-  logic release_valid;
+  // A release sampled at edge e and the charge of the descriptor accepted at
+  // e-6 wait here together for one cycle and enter the occupancy at e+2. The
+  // decision unit adds both to what it reads, so a decision sees them one
+  // cycle earlier.
+  for (genvar p = 0; p < PORTS_PER_PIPE; p++) begin : port_pending
+    for (genvar i = 0; i < NUM_QUEUES; i++) begin : queue
+      always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+          pending_charge[p][i]  <= 1'b0;
+          pending_release[p][i] <= 1'b0;
+        end else begin
+          pending_charge[p][i]  <= charge_valid & (charge_port == 1'(p)) & charge_queue[i];
+          pending_release[p][i] <= occ_valid_q & open_seen_q & (release_port == 1'(p))
+                                 & (release_queue == QUEUE_BITS'(i));
+        end
+      end
+    end
+  end
 
-  assign release_valid = occ_valid_q & open_seen_q;
+  always_ff @(posedge core_clk) begin
+    pending_length <= charge_length;
+    pending_bytes  <= release_bytes;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Occupancy update
+  // ---------------------------------------------------------------------------
 
   for (genvar p = 0; p < PORTS_PER_PIPE; p++) begin : port
     for (genvar i = 0; i < NUM_QUEUES; i++) begin : queue
-      logic                    charged;
-      logic                    released;
-      logic [WORK_BITS-1:0]    level;
-
-      assign charged  = charge_valid & (charge_port == 1'(p)) & charge_queue[i];
-      assign released = release_valid & (release_port == 1'(p)) & (release_queue == QUEUE_BITS'(i));
+      logic [WORK_BITS-1:0] level;
 
       // occ + charge - release, clamped to the 28-bit range
       assign level = WORK_BITS'(occupancy[p][i])
-                   + (charged ? WORK_BITS'(charge_length) : '0)
-                   - (released ? WORK_BITS'(release_bytes) : '0);
+                   + (pending_charge[p][i] ? WORK_BITS'(pending_length) : '0)
+                   - (pending_release[p][i] ? WORK_BITS'(pending_bytes) : '0);
 
       always_ff @(posedge core_clk) begin
         if (!core_rst_n)

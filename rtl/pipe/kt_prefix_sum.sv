@@ -6,8 +6,6 @@ module kt_prefix_sum
   import kurtatsch_pkg::*;
 #(
   localparam int TAG_BITS   = DESC_LENGTH_LSB + LENGTH_BITS,
-  localparam int BANK_BITS  = $clog2(HIST_BANKS),
-  localparam int LANE_BITS  = $clog2(BANK_BINS),
   localparam int QUANT_BITS = $clog2(WINDOW) + 1
 ) (
   input  logic                                       core_clk,
@@ -15,7 +13,8 @@ module kt_prefix_sum
 
   input  logic                                       s2_valid,
   input  logic                                       s2_port,
-  input  logic [BIN_BITS-1:0]                        s2_bin,
+  input  logic [HIST_BANKS-2:0]                      s2_bank_below,
+  input  logic [BANK_BINS-2:0]                       s2_lane_below,
   input  logic [TAG_BITS-1:0]                        s2_tag,
   input  logic [HIST_BANKS-2:0][COUNT_BITS-1:0]      s2_totals,
   input  logic [BANK_BINS-2:0][COUNT_BITS-1:0]       s2_counts,
@@ -29,29 +28,22 @@ module kt_prefix_sum
   output logic [QUANT_BITS-1:0]                      s4_quantile
 );
 
-  // Banks below the arrival's bank, then bins below it in its own bank. The
-  // top bank and the top bin of a bank are never below anything.
   localparam int OPERANDS = (HIST_BANKS - 1) + (BANK_BINS - 1);
 
   // ---------------------------------------------------------------------------
   // S3 masked operands in carry-save form
   // ---------------------------------------------------------------------------
 
-  logic [BANK_BITS-1:0]                    bank;
-  logic [LANE_BITS-1:0]                    lane;
-  logic [OPERANDS-1:0][QUANT_BITS-1:0]     operands;
-  logic [QUANT_BITS-1:0]                   sum;
-  logic [QUANT_BITS-1:0]                   carry;
+  logic [OPERANDS-1:0][QUANT_BITS-1:0]  operands;
+  logic [QUANT_BITS-1:0]                sum;
+  logic [QUANT_BITS-1:0]                carry;
 
-  assign bank = s2_bin[BIN_BITS-1:LANE_BITS];
-  assign lane = s2_bin[LANE_BITS-1:0];
-
-  for (genvar k = 0; k < HIST_BANKS - 1; k++) begin : below_bank
-    assign operands[k] = (bank > BANK_BITS'(k)) ? QUANT_BITS'(s2_totals[k]) : '0;
+  for (genvar k = 0; k < HIST_BANKS - 1; k++) begin : bank_total
+    assign operands[k] = s2_bank_below[k] ? QUANT_BITS'(s2_totals[k]) : '0;
   end
 
-  for (genvar b = 0; b < BANK_BINS - 1; b++) begin : below_bin
-    assign operands[HIST_BANKS - 1 + b] = (lane > LANE_BITS'(b)) ? QUANT_BITS'(s2_counts[b]) : '0;
+  for (genvar b = 0; b < BANK_BINS - 1; b++) begin : lane_count
+    assign operands[HIST_BANKS - 1 + b] = s2_lane_below[b] ? QUANT_BITS'(s2_counts[b]) : '0;
   end
 
   kt_csa_tree #(

@@ -5,7 +5,8 @@
 module kt_rank_unit
   import kurtatsch_pkg::*;
 #(
-  localparam int TAG_BITS = DESC_LENGTH_LSB + LENGTH_BITS
+  localparam int TAG_BITS  = DESC_LENGTH_LSB + LENGTH_BITS,
+  localparam int LANE_BITS = $clog2(BANK_BINS)
 ) (
   input  logic                                       core_clk,
   input  logic                                       core_rst_n,
@@ -23,6 +24,8 @@ module kt_rank_unit
   output logic                                       s1_valid,
   output logic                                       s1_port,
   output logic [BIN_BITS-1:0]                        s1_bin,
+  output logic [PORTS_PER_PIPE-1:0][HIST_BANKS-1:0]  s1_bank_select,
+  output logic [BANK_BINS-1:0]                       s1_lane_select,
   output logic [TAG_BITS-1:0]                        s1_tag
 );
 
@@ -66,7 +69,7 @@ module kt_rank_unit
 
   assign difference = {1'b0, s0_rank_q} - {1'b0, rank_offset[s0_port_q]};
   assign shifted    = difference[RANK_BITS-1:0] >> rank_shift[s0_port_q];
-  assign beyond     = |shifted[RANK_BITS-1:BIN_BITS];
+  assign beyond     = shifted > RANK_BITS'(HIST_BINS - 1);
 
   always_comb begin
     if (difference[RANK_BITS])
@@ -88,6 +91,31 @@ module kt_rank_unit
     s1_port <= s0_port_q;
     s1_bin  <= bin;
     s1_tag  <= s0_tag_q;
+  end
+
+  // Bin split into one-hot bank and lane, so that each histogram counter
+  // needs one AND gate instead of a comparator on s1_bin.
+  logic [BIN_BITS-LANE_BITS-1:0] bank;
+  logic [LANE_BITS-1:0]          lane;
+
+  assign bank = bin[BIN_BITS-1:LANE_BITS];
+  assign lane = bin[LANE_BITS-1:0];
+
+  for (genvar p = 0; p < PORTS_PER_PIPE; p++) begin : port
+    for (genvar k = 0; k < HIST_BANKS; k++) begin : bank_select
+      always_ff @(posedge core_clk) begin
+        if (!core_rst_n)
+          s1_bank_select[p][k] <= 1'b0;
+        else
+          s1_bank_select[p][k] <= s0_valid & (s0_port_q == 1'(p)) & (bank == k[BIN_BITS-LANE_BITS-1:0]);
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANK_BINS; b++) begin : lane_select
+    always_ff @(posedge core_clk) begin
+      s1_lane_select[b] <= (lane == b[LANE_BITS-1:0]);
+    end
   end
 
 endmodule

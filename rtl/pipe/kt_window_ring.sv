@@ -7,7 +7,8 @@ module kt_window_ring
 #(
   localparam int WORDS     = WINDOW / 8,
   localparam int ADDR_BITS = $clog2(WORDS),
-  localparam int POS_BITS  = $clog2(WINDOW)
+  localparam int POS_BITS  = $clog2(WINDOW),
+  localparam int LANE_BITS = $clog2(BANK_BINS)
 ) (
   input  logic                                       core_clk,
   input  logic                                       core_rst_n,
@@ -16,7 +17,8 @@ module kt_window_ring
   input  logic                                       s0_valid,
   input  logic                                       s0_port,
   input  logic [BIN_BITS-1:0]                        s1_bin,
-  output logic [BIN_BITS-1:0]                        s1_leave,
+  output logic [PORTS_PER_PIPE-1:0][HIST_BANKS-1:0]  s1_leave_bank,
+  output logic [BANK_BINS-1:0]                       s1_leave_lane,
   output logic                                       busy,
 
   output logic [PORTS_PER_PIPE-1:0]                  rd_en,
@@ -40,8 +42,12 @@ module kt_window_ring
 
   logic [POS_BITS-1:0]                      arrival_position;
   logic                                     word_end;
+  logic [PORTS_PER_PIPE-1:0]                s1_arrival;
+  logic [ADDR_BITS-1:0]                     s1_address;
+  logic [7:0]                               s1_bytes;
   logic [ADDR_BITS-1:0]                     write_address;
   logic [7:0]                               write_bytes;
+  logic [7:0]                               write_bin;
 
   assign arrival_position = position[s0_port];
   assign word_end         = &arrival_position[2:0];
@@ -84,14 +90,17 @@ module kt_window_ring
     end
 
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n)
-        wr_en[p] <= 1'b0;
-      else
-        wr_en[p] <= arrival;
+      if (!core_rst_n) begin
+        s1_arrival[p] <= 1'b0;
+        wr_en[p]      <= 1'b0;
+      end else begin
+        s1_arrival[p] <= arrival;
+        wr_en[p]      <= s1_arrival[p];
+      end
     end
 
     assign wr_addr[p] = write_address;
-    assign wr_data[p] = {8{8'(s1_bin)}};
+    assign wr_data[p] = {8{write_bin}};
 
     for (genvar b = 0; b < 8; b++) begin : lane
       assign wr_mask[p][8 * b +: 8] = {8{write_bytes[b]}};
@@ -102,28 +111,57 @@ module kt_window_ring
   // Leaving bin
   // ---------------------------------------------------------------------------
 
+  // Registered as one-hot bank and lane, as the rank unit does for the
+  // arrival's bin.
   logic [63:0]          leave_word;
   logic [BIN_BITS-1:0]  leave_bin;
 
   assign leave_word = current_word[s0_port];
-  assign leave_bin  = leave_word[8 * arrival_position[2:0] +: BIN_BITS];
 
-  always_ff @(posedge core_clk) begin
+  always_comb begin
     if (filled[s0_port])
-      s1_leave <= leave_bin;
+      leave_bin = leave_word[8 * arrival_position[2:0] +: BIN_BITS];
     else
-      s1_leave <= BIN_BITS'(HIST_BINS - 1);
+      leave_bin = BIN_BITS'(HIST_BINS - 1);
+  end
+
+  logic [BIN_BITS-LANE_BITS-1:0] leave_bank;
+  logic [LANE_BITS-1:0]          leave_lane;
+
+  assign leave_bank = leave_bin[BIN_BITS-1:LANE_BITS];
+  assign leave_lane = leave_bin[LANE_BITS-1:0];
+
+  for (genvar p = 0; p < PORTS_PER_PIPE; p++) begin : port_leave
+    for (genvar k = 0; k < HIST_BANKS; k++) begin : bank_select
+      always_ff @(posedge core_clk) begin
+        if (!core_rst_n)
+          s1_leave_bank[p][k] <= 1'b0;
+        else
+          s1_leave_bank[p][k] <= s0_valid & (s0_port == 1'(p)) & (leave_bank == k[BIN_BITS-LANE_BITS-1:0]);
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANK_BINS; b++) begin : lane_select
+    always_ff @(posedge core_clk) begin
+      s1_leave_lane[b] <= (leave_lane == b[LANE_BITS-1:0]);
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Window write of the arrival's bin
   // ---------------------------------------------------------------------------
 
+  // The write is registered once more after S1, so that the macro pins are
+  // driven from registers of their own rather than from s1_bin.
   always_ff @(posedge core_clk) begin
-    write_address <= arrival_position[POS_BITS-1:3];
-    write_bytes   <= 8'b1 << arrival_position[2:0];
+    s1_address    <= arrival_position[POS_BITS-1:3];
+    s1_bytes      <= 8'b1 << arrival_position[2:0];
+    write_address <= s1_address;
+    write_bytes   <= s1_bytes;
+    write_bin     <= 8'(s1_bin);
   end
 
-  assign busy = |{wr_en, rd_en, fetch_pending};
+  assign busy = |{s1_arrival, wr_en, rd_en, fetch_pending};
 
 endmodule

@@ -194,24 +194,29 @@ module kurtatsch_pipe
   logic                   s0_port;
   logic                   s1_valid;
   logic                   s1_port;
-  logic [BIN_BITS-1:0]    s1_bin;
-  logic [BIN_BITS-1:0]    s1_leave;
-  logic [TAG_BITS-1:0]    s1_tag;
+  logic [BIN_BITS-1:0]                        s1_bin;
+  logic [PORTS_PER_PIPE-1:0][HIST_BANKS-1:0]  s1_bank_select;
+  logic [BANK_BINS-1:0]                       s1_lane_select;
+  logic [PORTS_PER_PIPE-1:0][HIST_BANKS-1:0]  s1_leave_bank;
+  logic [BANK_BINS-1:0]                       s1_leave_lane;
+  logic [TAG_BITS-1:0]                        s1_tag;
 
   kt_rank_unit u_rank_unit (
-    .core_clk     (core_clk),
-    .core_rst_n   (pipe_rst_n),
-    .desc_valid   (desc_valid),
-    .desc_data    (desc_data),
-    .desc_ready   (desc_ready),
-    .rank_offset  (rank_offset),
-    .rank_shift   (rank_shift),
-    .s0_valid     (s0_valid),
-    .s0_port      (s0_port),
-    .s1_valid     (s1_valid),
-    .s1_port      (s1_port),
-    .s1_bin       (s1_bin),
-    .s1_tag       (s1_tag)
+    .core_clk        (core_clk),
+    .core_rst_n      (pipe_rst_n),
+    .desc_valid      (desc_valid),
+    .desc_data       (desc_data),
+    .desc_ready      (desc_ready),
+    .rank_offset     (rank_offset),
+    .rank_shift      (rank_shift),
+    .s0_valid        (s0_valid),
+    .s0_port         (s0_port),
+    .s1_valid        (s1_valid),
+    .s1_port         (s1_port),
+    .s1_bin          (s1_bin),
+    .s1_bank_select  (s1_bank_select),
+    .s1_lane_select  (s1_lane_select),
+    .s1_tag          (s1_tag)
   );
 
   // ---------------------------------------------------------------------------
@@ -234,21 +239,22 @@ module kurtatsch_pipe
   logic [PORTS_PER_PIPE-1:0][WINDOW_BITS-1:0]    bist_window_wr_mask;
 
   kt_window_ring u_window_ring (
-    .core_clk    (core_clk),
-    .core_rst_n  (pipe_rst_n),
-    .fill_init   (fill_init),
-    .s0_valid    (s0_valid),
-    .s0_port     (s0_port),
-    .s1_bin      (s1_bin),
-    .s1_leave    (s1_leave),
-    .busy        (window_busy),
-    .rd_en       (window_rd_en),
-    .rd_addr     (window_rd_addr),
-    .rd_data     (window_rd_data),
-    .wr_en       (window_wr_en),
-    .wr_addr     (window_wr_addr),
-    .wr_data     (window_wr_data),
-    .wr_mask     (window_wr_mask)
+    .core_clk       (core_clk),
+    .core_rst_n     (pipe_rst_n),
+    .fill_init      (fill_init),
+    .s0_valid       (s0_valid),
+    .s0_port        (s0_port),
+    .s1_bin         (s1_bin),
+    .s1_leave_bank  (s1_leave_bank),
+    .s1_leave_lane  (s1_leave_lane),
+    .busy           (window_busy),
+    .rd_en          (window_rd_en),
+    .rd_addr        (window_rd_addr),
+    .rd_data        (window_rd_data),
+    .wr_en          (window_wr_en),
+    .wr_addr        (window_wr_addr),
+    .wr_data        (window_wr_data),
+    .wr_mask        (window_wr_mask)
   );
 
   for (genvar p = 0; p < PORTS_PER_PIPE; p++) begin : window
@@ -282,26 +288,30 @@ module kurtatsch_pipe
 
   logic                                     s2_valid;
   logic                                     s2_port;
-  logic [BIN_BITS-1:0]                      s2_bin;
+  logic [HIST_BANKS-2:0]                    s2_bank_below;
+  logic [BANK_BINS-2:0]                     s2_lane_below;
   logic [TAG_BITS-1:0]                      s2_tag;
   logic [HIST_BANKS-2:0][COUNT_BITS-1:0]    s2_totals;
   logic [BANK_BINS-2:0][COUNT_BITS-1:0]     s2_counts;
 
   kt_histogram u_histogram (
-    .core_clk    (core_clk),
-    .core_rst_n  (pipe_rst_n),
-    .fill_init   (fill_init),
-    .s1_valid    (s1_valid),
-    .s1_port     (s1_port),
-    .s1_bin      (s1_bin),
-    .s1_leave    (s1_leave),
-    .s1_tag      (s1_tag),
-    .s2_valid    (s2_valid),
-    .s2_port     (s2_port),
-    .s2_bin      (s2_bin),
-    .s2_tag      (s2_tag),
-    .s2_totals   (s2_totals),
-    .s2_counts   (s2_counts)
+    .core_clk        (core_clk),
+    .core_rst_n      (pipe_rst_n),
+    .fill_init       (fill_init),
+    .s1_valid        (s1_valid),
+    .s1_port         (s1_port),
+    .s1_bank_select  (s1_bank_select),
+    .s1_lane_select  (s1_lane_select),
+    .s1_leave_bank   (s1_leave_bank),
+    .s1_leave_lane   (s1_leave_lane),
+    .s1_tag          (s1_tag),
+    .s2_valid        (s2_valid),
+    .s2_port         (s2_port),
+    .s2_bank_below   (s2_bank_below),
+    .s2_lane_below   (s2_lane_below),
+    .s2_tag          (s2_tag),
+    .s2_totals       (s2_totals),
+    .s2_counts       (s2_counts)
   );
 
   // ---------------------------------------------------------------------------
@@ -320,7 +330,8 @@ module kurtatsch_pipe
     .core_rst_n   (pipe_rst_n),
     .s2_valid     (s2_valid),
     .s2_port      (s2_port),
-    .s2_bin       (s2_bin),
+    .s2_bank_below  (s2_bank_below),
+    .s2_lane_below  (s2_lane_below),
     .s2_tag       (s2_tag),
     .s2_totals    (s2_totals),
     .s2_counts    (s2_counts),
@@ -336,16 +347,24 @@ module kurtatsch_pipe
   // S4 to S7 decision and occupancy
   // ---------------------------------------------------------------------------
 
-  logic                     charge_valid;
-  logic                     charge_port;
-  logic [NUM_QUEUES-1:0]    charge_queue;
-  logic [LENGTH_BITS-1:0]   charge_length;
+  logic                                       charge_valid;
+  logic                                       charge_port;
+  logic [NUM_QUEUES-1:0]                      charge_queue;
+  logic [LENGTH_BITS-1:0]                     charge_length;
+  logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0]  pending_charge;
+  logic [LENGTH_BITS-1:0]                     pending_length;
+  logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0]  pending_release;
+  logic [BYTES_BITS-1:0]                      pending_bytes;
 
   kt_decision_unit u_decision_unit (
     .core_clk       (core_clk),
     .core_rst_n     (pipe_rst_n),
-    .capacity       (capacity),
-    .occupancy      (occupancy),
+    .capacity         (capacity),
+    .occupancy        (occupancy),
+    .pending_charge   (pending_charge),
+    .pending_length   (pending_length),
+    .pending_release  (pending_release),
+    .pending_bytes    (pending_bytes),
     .s3_valid       (s3_valid),
     .s3_port        (s3_port),
     .s4_valid       (s4_valid),
@@ -370,9 +389,13 @@ module kurtatsch_pipe
     .charge_valid   (charge_valid),
     .charge_port    (charge_port),
     .charge_queue   (charge_queue),
-    .charge_length  (charge_length),
-    .occupancy      (occupancy),
-    .underflow      (underflow)
+    .charge_length    (charge_length),
+    .occupancy        (occupancy),
+    .pending_charge   (pending_charge),
+    .pending_length   (pending_length),
+    .pending_release  (pending_release),
+    .pending_bytes    (pending_bytes),
+    .underflow        (underflow)
   );
 
   assign pipe_busy = s0_valid | s1_valid | s2_valid | window_busy | decision_busy;
