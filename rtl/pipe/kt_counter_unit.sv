@@ -40,8 +40,8 @@ module kt_counter_unit
   output logic [COUNTER_BITS-1:0] byte_wr_mask
 );
 
-
   localparam logic [COUNTER_BITS-1:0] FULL_MASK = '1;
+  localparam logic [4:0]              LAST_WORD = 5'd31;
 
   logic                    snap_pending;
   logic [4:0]              snap_pending_index;
@@ -67,7 +67,7 @@ module kt_counter_unit
   logic [LENGTH_BITS-1:0]  stage2_length;
   logic [COUNTER_BITS-1:0] stage2_packets;
   logic [COUNTER_BITS-1:0] stage2_bytes;
-  logic                    forward_stage3;
+  logic                    add_from_stage3;
 
   logic                    stage3_valid;
   logic                    stage3_snap;
@@ -75,18 +75,18 @@ module kt_counter_unit
   logic [COUNTER_BITS-1:0] stage3_packets;
   logic [COUNTER_BITS-1:0] stage3_bytes;
 
-  logic                    write1_valid;
-  logic [4:0]              write1_index;
-  logic [COUNTER_BITS-1:0] write1_packets;
-  logic [COUNTER_BITS-1:0] write1_bytes;
+  logic                    last_valid;
+  logic [4:0]              last_index;
+  logic [COUNTER_BITS-1:0] last_packets;
+  logic [COUNTER_BITS-1:0] last_bytes;
 
   logic                    stage0_load_update;
   logic                    stage0_load_snap;
   logic                    stage2_write;
   logic                    stage3_write;
   logic                    read_enable;
-  logic                    forward_write0;
-  logic                    forward_write1;
+  logic                    read_from_stage3;
+  logic                    read_from_last;
   logic [COUNTER_BITS-1:0] read_packets;
   logic [COUNTER_BITS-1:0] read_bytes;
   logic [COUNTER_BITS-1:0] base_packets;
@@ -110,8 +110,8 @@ module kt_counter_unit
       clear_data   <= 1'b1;
       clear_index  <= '0;
     end else if (clear_active) begin
-      clear_active <= (clear_index != 5'd31);
-      clear_data   <= (clear_index != 5'd31);
+      clear_active <= (clear_index != LAST_WORD);
+      clear_data   <= (clear_index != LAST_WORD);
       clear_index  <= clear_index + 5'd1;
     end
   end
@@ -161,10 +161,8 @@ module kt_counter_unit
   assign byte_rd_addr = stage0_index;
 
   // ---------------------------------------------------------------------------
-  // Stage 1: macro access, forwarding matches
+  // Stage 1: macro read data
   // ---------------------------------------------------------------------------
-
-  assign stage2_write = stage2_valid & ~stage2_snap;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -181,7 +179,7 @@ module kt_counter_unit
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: read data registered, forwarding and add
+  // Stage 2: forwarding and add
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge core_clk) begin
@@ -196,16 +194,17 @@ module kt_counter_unit
   // in stage 3 and in the last write, are merged as the read data is
   // registered. The youngest, now in stage 2, is taken from stage 3 at the
   // add, which keeps one multiplexer level in front of the adders.
-  assign forward_write0 = stage3_write & (stage3_index == stage1_index);
-  assign forward_write1 = write1_valid & (write1_index == stage1_index);
+  assign read_from_stage3 = stage3_write & (stage3_index == stage1_index);
+  assign read_from_last   = last_valid & (last_index == stage1_index);
+  assign stage2_write     = stage2_valid & ~stage2_snap;
 
   always_comb begin
-    if (forward_write0) begin
+    if (read_from_stage3) begin
       read_packets = stage3_packets;
       read_bytes   = stage3_bytes;
-    end else if (forward_write1) begin
-      read_packets = write1_packets;
-      read_bytes   = write1_bytes;
+    end else if (read_from_last) begin
+      read_packets = last_packets;
+      read_bytes   = last_bytes;
     end else begin
       read_packets = pkt_rd_data;
       read_bytes   = byte_rd_data;
@@ -213,16 +212,16 @@ module kt_counter_unit
   end
 
   always_ff @(posedge core_clk) begin
-    stage2_snap    <= stage1_snap;
-    stage2_index   <= stage1_index;
-    stage2_length  <= stage1_length;
-    stage2_packets <= read_packets;
-    stage2_bytes   <= read_bytes;
-    forward_stage3 <= stage2_write & (stage2_index == stage1_index);
+    stage2_snap     <= stage1_snap;
+    stage2_index    <= stage1_index;
+    stage2_length   <= stage1_length;
+    stage2_packets  <= read_packets;
+    stage2_bytes    <= read_bytes;
+    add_from_stage3 <= stage2_write & (stage2_index == stage1_index);
   end
 
-  assign base_packets = forward_stage3 ? stage3_packets : stage2_packets;
-  assign base_bytes   = forward_stage3 ? stage3_bytes : stage2_bytes;
+  assign base_packets = add_from_stage3 ? stage3_packets : stage2_packets;
+  assign base_bytes   = add_from_stage3 ? stage3_bytes : stage2_bytes;
 
   assign packet_increment = stage2_snap ? '0 : COUNTER_BITS'(1);
   assign byte_increment   = stage2_snap ? '0 : COUNTER_BITS'(stage2_length);
@@ -236,10 +235,10 @@ module kt_counter_unit
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       stage3_valid <= 1'b0;
-      write1_valid <= 1'b0;
+      last_valid   <= 1'b0;
     end else begin
       stage3_valid <= stage2_valid;
-      write1_valid <= stage3_write;
+      last_valid   <= stage3_write;
     end
   end
 
@@ -248,9 +247,9 @@ module kt_counter_unit
     stage3_index   <= stage2_index;
     stage3_packets <= next_packets;
     stage3_bytes   <= next_bytes;
-    write1_index   <= stage3_index;
-    write1_packets <= stage3_packets;
-    write1_bytes   <= stage3_bytes;
+    last_index     <= stage3_index;
+    last_packets   <= stage3_packets;
+    last_bytes     <= stage3_bytes;
   end
 
   // The clear owns the write port. A copy of clear_active zeroes the data, so

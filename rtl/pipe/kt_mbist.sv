@@ -45,7 +45,6 @@ module kt_mbist (
   input  logic [45:0] m3_rd_data
 );
 
-
   typedef enum logic [1:0] {
     ZEROS = 2'd0,
     ONES  = 2'd1,

@@ -25,7 +25,6 @@ module kt_reg_bridge
   input  logic [RING_BITS-1:0]      core_rdata
 );
 
-
   logic                      request_pending;
   logic                      request;
   logic                      request_write;

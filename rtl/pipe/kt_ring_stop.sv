@@ -21,7 +21,6 @@ module kt_ring_stop
   input  logic [RING_BITS-1:0]      acc_rdata
 );
 
-
   localparam int HOP_MSB = RING_TARGET_LSB + 3;
 
   logic                 in_valid;
