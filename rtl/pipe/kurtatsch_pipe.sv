@@ -297,6 +297,7 @@ module kurtatsch_pipe
   kt_histogram u_histogram (
     .core_clk        (core_clk),
     .core_rst_n      (pipe_rst_n),
+    .scan_en         (scan_en),
     .fill_init       (fill_init),
     .s1_valid        (s1_valid),
     .s1_port         (s1_port),
