@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------------------
+# bist.sdc  Top memory BIST at speed
+# ------------------------------------------------------------------------------
+
+set sdc_dir         [file dirname [info script]]
+set core_period     833
+set ring_port_clock ring_clk
+set tap_port_clock  tap_tck
+
+source $sdc_dir/clocks.sdc
+
+# BIST runs with the functional clocks and the TAP running
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable is low outside scan shift
+set_case_analysis 0 [get_ports scan_en]
+
+# The MBIST enable registers sit inside the partitions and are held by their
+# own BIST mode
+
+source $sdc_dir/ports.sdc
+source $sdc_dir/resets.sdc
+source $sdc_dir/crossings.sdc

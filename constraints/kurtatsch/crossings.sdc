@@ -1,0 +1,29 @@
+# ------------------------------------------------------------------------------
+# crossings.sdc  Top clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# Each crossing is bounded to one core_clk period, well inside the two
+# synchroniser stages that follow it.
+set crossing_bound 833
+
+# ------------------------------------------------------------------------------
+# MBIST run request, tap_tck to core_clk
+# ------------------------------------------------------------------------------
+
+set run_sync [get_cells {u_bist_sync.u_run_sync.sync_stage0*}]
+
+# Run bit and Test-Logic-Reset flag from TAP registers into their synchroniser
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tap_tck] -to $run_sync
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from [get_clocks tap_tck] -to $run_sync
+
+# ------------------------------------------------------------------------------
+# MBIST status, core_clk to tap_tck
+# ------------------------------------------------------------------------------
+
+set status_sync [get_cells {u_bist_sync.u_status_sync.sync_stage0*}]
+
+# Done and fail are held until the next run and are synchronised bit by bit
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $status_sync
+# Asynchronous clocks have no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to $status_sync

@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------------------
+# ports.sdc  Top port drivers, loads and budgets
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival $ring_port_clock]
+set tap  [at_mean_arrival $tap_port_clock]
+
+# ------------------------------------------------------------------------------
+# Descriptors from the ingress lanes
+# ------------------------------------------------------------------------------
+
+set_input_delay  -max 375 {*}$core [get_ports {desc_valid[*] desc_data[*]}]
+set_input_delay  -min 0   {*}$core [get_ports {desc_valid[*] desc_data[*]}]
+set_output_delay -max 375 {*}$core [get_ports {desc_ready[*]}]
+set_output_delay -min 0   {*}$core [get_ports {desc_ready[*]}]
+
+# ------------------------------------------------------------------------------
+# Decisions and occupancy updates
+# ------------------------------------------------------------------------------
+
+set_output_delay -max 335 {*}$core [get_ports {dec_valid[*] dec_data[*]}]
+set_output_delay -min 0   {*}$core [get_ports {dec_valid[*] dec_data[*]}]
+set_input_delay  -max 415 {*}$core [get_ports {occ_valid[*] occ_data[*]}]
+set_input_delay  -min 0   {*}$core [get_ports {occ_valid[*] occ_data[*]}]
+
+# ------------------------------------------------------------------------------
+# Configuration ring
+# ------------------------------------------------------------------------------
+
+set ring_budget [expr {0.40 * [get_property [get_clocks $ring_port_clock] period]}]
+
+set_input_delay  -max $ring_budget {*}$ring [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
+set_input_delay  -min 0            {*}$ring [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
+set_output_delay -max $ring_budget {*}$ring [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -min 0            {*}$ring [get_ports {ring_out_valid ring_out_data[*]}]
+
+# ------------------------------------------------------------------------------
+# Test access port
+# ------------------------------------------------------------------------------
+
+set tap_budget [expr {0.40 * [get_property [get_clocks $tap_port_clock] period]}]
+
+set_input_delay  -max $tap_budget {*}$tap [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay  -min 0           {*}$tap [get_ports {tap_tms tap_tdi tap_trst_n}]
+# TDO is launched on the falling edge. In the test modes that edge is of
+# core_clk, half a period before the next rise, so the tester strobes TDO a
+# full period after the fall instead.
+set tdo_edge [expr {$tap_port_clock eq "core_clk" ? "-clock_fall" : ""}]
+
+set_output_delay -max $tap_budget {*}$tap {*}$tdo_edge [get_ports tap_tdo]
+set_output_delay -min 0           {*}$tap {*}$tdo_edge [get_ports tap_tdo]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_budget [expr {0.40 * $core_period}]
+
+set_input_delay  -max $scan_budget {*}$core [get_ports {scan_in[*] scan_en}]
+set_input_delay  -min 0            {*}$core [get_ports {scan_in[*] scan_en}]
+set_output_delay -max $scan_budget {*}$core [get_ports {scan_out[*]}]
+set_output_delay -min 0            {*}$core [get_ports {scan_out[*]}]
