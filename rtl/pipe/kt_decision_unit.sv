@@ -8,8 +8,8 @@ module kt_decision_unit
   localparam int TAG_BITS   = DESC_LENGTH_LSB + LENGTH_BITS,
   localparam int QUANT_BITS = $clog2(WINDOW) + 1
 ) (
-  input  logic                                                  core_clk,
-  input  logic                                                  core_rst_n,
+  input  logic                                                       core_clk,
+  input  logic                                                       core_rst_n,
 
   input  logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0][BYTES_BITS-1:0]  capacity,
   input  logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0][BYTES_BITS-1:0]  occupancy,
@@ -18,28 +18,30 @@ module kt_decision_unit
   input  logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0]                  pending_release,
   input  logic [BYTES_BITS-1:0]                                      pending_bytes,
 
-  input  logic                                                  s3_valid,
-  input  logic                                                  s3_port,
-  input  logic                                                  s4_valid,
-  input  logic                                                  s4_port,
-  input  logic [TAG_BITS-1:0]                                   s4_tag,
-  input  logic [QUANT_BITS-1:0]                                 s4_quantile,
+  input  logic                                                       s3_valid,
+  input  logic                                                       s3_port,
+  input  logic                                                       s4_valid,
+  input  logic                                                       s4_port,
+  input  logic [TAG_BITS-1:0]                                        s4_tag,
+  input  logic [QUANT_BITS-1:0]                                      s4_quantile,
 
-  output logic                                                  charge_valid,
-  output logic                                                  charge_port,
-  output logic [NUM_QUEUES-1:0]                                 charge_queue,
-  output logic [LENGTH_BITS-1:0]                                charge_length,
+  output logic                                                       charge_valid,
+  output logic                                                       charge_port,
+  output logic [NUM_QUEUES-1:0]                                      charge_queue,
+  output logic [LENGTH_BITS-1:0]                                     charge_length,
 
-  output logic                                                  dec_valid,
-  output logic [DEC_BITS-1:0]                                   dec_data,
-  output logic                                                  busy
+  output logic                                                       dec_valid,
+  output logic [DEC_BITS-1:0]                                        dec_data,
+  output logic                                                       busy
 );
 
   localparam int SUM_BITS   = CAP_SUM_BITS;
+  localparam int WORK_BITS  = BYTES_BITS + 2;
   localparam int PROD_BITS  = QUANT_BITS + SUM_BITS;
   localparam int FOLD_BITS  = PROD_BITS + 1;
   localparam int SCALE      = $clog2(WINDOW);
   localparam int QUEUE_BITS = $clog2(NUM_QUEUES);
+  localparam int HALF       = NUM_QUEUES / 2;
 
   // ---------------------------------------------------------------------------
   // Total capacity per port
@@ -82,8 +84,6 @@ module kt_decision_unit
   // The occupancy registers lag by the one charge and release still pending,
   // which are added here. F(i), C(i) and the total of one decision all come
   // from this one state.
-  localparam int WORK_BITS = BYTES_BITS + 2;
-
   logic [NUM_QUEUES-1:0][BYTES_BITS-1:0]  s4_free;
   logic [SUM_BITS-1:0]                    s4_total;
 
@@ -105,8 +105,16 @@ module kt_decision_unit
     assign release_bytes = pending_release[s3_port][i] ? WORK_BITS'(pending_bytes) : '0;
 
     // level = occ + charge - release, room = cap - level
-    assign level_rows = {used, charge, ~release_bytes, WORK_BITS'(1)};
-    assign room_rows  = {WORK_BITS'(capacity[s3_port][i]), ~used, ~charge, release_bytes, WORK_BITS'(2)};
+    assign level_rows[0] = used;
+    assign level_rows[1] = charge;
+    assign level_rows[2] = ~release_bytes;
+    assign level_rows[3] = WORK_BITS'(1);
+
+    assign room_rows[0]  = WORK_BITS'(capacity[s3_port][i]);
+    assign room_rows[1]  = ~used;
+    assign room_rows[2]  = ~charge;
+    assign room_rows[3]  = release_bytes;
+    assign room_rows[4]  = WORK_BITS'(2);
 
     kt_csa_tree #(
       .OPERANDS  (4),
@@ -172,8 +180,6 @@ module kt_decision_unit
 
   // C(i) of the lower half from its own tree. The upper half adds the sum of
   // the lower half to a tree of its own queues, four full-adder levels at most.
-  localparam int HALF = NUM_QUEUES / 2;
-
   logic [NUM_QUEUES-1:0][SUM_BITS-1:0]  cumulative_sum;
   logic [NUM_QUEUES-1:0][SUM_BITS-1:0]  cumulative_carry;
 
@@ -225,6 +231,7 @@ module kt_decision_unit
     );
   end
 
+  // Stage registers
   logic                                  s5_valid;
   logic                                  s5_port;
   logic [TAG_BITS-1:0]                   s5_tag;
@@ -284,8 +291,8 @@ module kt_decision_unit
       .carry     (carry)
     );
 
-    assign difference = sum + carry;
-    assign quantile_met[i]  = ~difference[FOLD_BITS-1];
+    assign difference      = sum + carry;
+    assign quantile_met[i] = ~difference[FOLD_BITS-1];
   end
 
   logic                    s6_valid;
@@ -303,11 +310,11 @@ module kt_decision_unit
   end
 
   always_ff @(posedge core_clk) begin
-    s6_port   <= s5_port;
-    s6_tag    <= s5_tag;
-    s6_empty  <= s5_empty;
+    s6_port         <= s5_port;
+    s6_tag          <= s5_tag;
+    s6_empty        <= s5_empty;
     s6_quantile_met <= quantile_met;
-    s6_fits   <= s5_fits;
+    s6_fits         <= s5_fits;
   end
 
   // ---------------------------------------------------------------------------
@@ -326,11 +333,11 @@ module kt_decision_unit
 
   for (genvar i = 0; i < NUM_QUEUES; i++) begin : select
     if (i == 0) begin : lowest
-      assign first_candidate[i] = candidates[i];
-      assign first_quantile_met[i]    = s6_quantile_met[i];
+      assign first_candidate[i]    = candidates[i];
+      assign first_quantile_met[i] = s6_quantile_met[i];
     end else begin : higher
-      assign first_candidate[i] = candidates[i] & ~|candidates[i-1:0];
-      assign first_quantile_met[i]    = s6_quantile_met[i] & ~|s6_quantile_met[i-1:0];
+      assign first_candidate[i]    = candidates[i] & ~|candidates[i-1:0];
+      assign first_quantile_met[i] = s6_quantile_met[i] & ~|s6_quantile_met[i-1:0];
     end
   end
 
@@ -359,10 +366,10 @@ module kt_decision_unit
   end
 
   always_ff @(posedge core_clk) begin
-    dec_data[DEC_DROP_BIT]                    <= ~enqueue;
-    dec_data[DEC_QUEUE_LSB +: QUEUE_BITS]     <= enqueue ? enqueue_queue : drop_queue;
-    dec_data[DEC_PORT_BIT]                    <= s6_port;
-    dec_data[TAG_BITS-1:0]                    <= s6_tag;
+    dec_data[DEC_DROP_BIT]                <= ~enqueue;
+    dec_data[DEC_QUEUE_LSB +: QUEUE_BITS] <= enqueue ? enqueue_queue : drop_queue;
+    dec_data[DEC_PORT_BIT]                <= s6_port;
+    dec_data[TAG_BITS-1:0]                <= s6_tag;
   end
 
   assign busy = s3_valid | s4_valid | s5_valid | s6_valid | dec_valid;

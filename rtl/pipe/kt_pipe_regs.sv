@@ -51,8 +51,8 @@ module kt_pipe_regs
   // Request capture
   // ---------------------------------------------------------------------------
 
-  // The bridge holds address and data while core_valid is high; they are
-  // copied once, then decoded from the copy.
+  // The bridge holds address and data while core_valid is high. They are
+  // copied once and decoded from the copy.
   logic                       served;
   logic                       request_write;
   logic [PIPE_ADDR_BITS-1:0]  request_addr;

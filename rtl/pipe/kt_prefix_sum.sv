@@ -28,6 +28,7 @@ module kt_prefix_sum
   output logic [QUANT_BITS-1:0]                      s4_quantile
 );
 
+  // Bank totals below the arrival's bank, then counts below its bin
   localparam int OPERANDS = (HIST_BANKS - 1) + (BANK_BINS - 1);
 
   // ---------------------------------------------------------------------------
@@ -55,16 +56,15 @@ module kt_prefix_sum
     .carry     (carry)
   );
 
-  logic                    s3_valid_q;
   logic [TAG_BITS-1:0]     s3_tag;
   logic [QUANT_BITS-1:0]   s3_sum;
   logic [QUANT_BITS-1:0]   s3_carry;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
-      s3_valid_q <= 1'b0;
+      s3_valid <= 1'b0;
     else
-      s3_valid_q <= s2_valid;
+      s3_valid <= s2_valid;
   end
 
   always_ff @(posedge core_clk) begin
@@ -74,8 +74,6 @@ module kt_prefix_sum
     s3_carry <= carry;
   end
 
-  assign s3_valid = s3_valid_q;
-
   // ---------------------------------------------------------------------------
   // S4 resolved quantile
   // ---------------------------------------------------------------------------
@@ -84,7 +82,7 @@ module kt_prefix_sum
     if (!core_rst_n)
       s4_valid <= 1'b0;
     else
-      s4_valid <= s3_valid_q;
+      s4_valid <= s3_valid;
   end
 
   always_ff @(posedge core_clk) begin

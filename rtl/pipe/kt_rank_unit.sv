@@ -6,7 +6,8 @@ module kt_rank_unit
   import kurtatsch_pkg::*;
 #(
   localparam int TAG_BITS  = DESC_LENGTH_LSB + LENGTH_BITS,
-  localparam int LANE_BITS = $clog2(BANK_BINS)
+  localparam int LANE_BITS = $clog2(BANK_BINS),
+  localparam int BANK_BITS = BIN_BITS - LANE_BITS
 ) (
   input  logic                                       core_clk,
   input  logic                                       core_rst_n,
@@ -33,8 +34,8 @@ module kt_rank_unit
   // S0 input register
   // ---------------------------------------------------------------------------
 
-  // The pins are registered as they are; acceptance is worked out behind the
-  // register from a copy of desc_ready, so that no logic sits before it.
+  // The pins are registered unchanged. Acceptance is formed behind the
+  // register from a copy of desc_ready, so that no logic sits in front of it.
   logic                  desc_valid_q;
   logic                  ready_seen_q;
   logic                  s0_port_q;
@@ -66,6 +67,8 @@ module kt_rank_unit
   logic [RANK_BITS-1:0]  shifted;
   logic                  beyond;
   logic [BIN_BITS-1:0]   bin;
+  logic [BANK_BITS-1:0]  bank;
+  logic [LANE_BITS-1:0]  lane;
 
   assign difference = {1'b0, s0_rank_q} - {1'b0, rank_offset[s0_port_q]};
   assign shifted    = difference[RANK_BITS-1:0] >> rank_shift[s0_port_q];
@@ -80,6 +83,9 @@ module kt_rank_unit
       bin = shifted[BIN_BITS-1:0];
   end
 
+  assign bank = bin[BIN_BITS-1:LANE_BITS];
+  assign lane = bin[LANE_BITS-1:0];
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       s1_valid <= 1'b0;
@@ -93,28 +99,22 @@ module kt_rank_unit
     s1_tag  <= s0_tag_q;
   end
 
-  // Bin split into one-hot bank and lane, so that each histogram counter
-  // needs one AND gate instead of a comparator on s1_bin.
-  logic [BIN_BITS-LANE_BITS-1:0] bank;
-  logic [LANE_BITS-1:0]          lane;
-
-  assign bank = bin[BIN_BITS-1:LANE_BITS];
-  assign lane = bin[LANE_BITS-1:0];
-
+  // The bin also leaves as one-hot bank and lane, so that each histogram
+  // counter needs one AND gate instead of a comparator on s1_bin.
   for (genvar p = 0; p < PORTS_PER_PIPE; p++) begin : port
     for (genvar k = 0; k < HIST_BANKS; k++) begin : bank_select
       always_ff @(posedge core_clk) begin
         if (!core_rst_n)
           s1_bank_select[p][k] <= 1'b0;
         else
-          s1_bank_select[p][k] <= s0_valid & (s0_port_q == 1'(p)) & (bank == k[BIN_BITS-LANE_BITS-1:0]);
+          s1_bank_select[p][k] <= s0_valid & (s0_port_q == 1'(p)) & (bank == BANK_BITS'(k));
       end
     end
   end
 
   for (genvar b = 0; b < BANK_BINS; b++) begin : lane_select
     always_ff @(posedge core_clk) begin
-      s1_lane_select[b] <= (lane == b[LANE_BITS-1:0]);
+      s1_lane_select[b] <= (lane == LANE_BITS'(b));
     end
   end
 

@@ -41,6 +41,8 @@ module kt_reset_ctrl
   // Pin registers
   // ---------------------------------------------------------------------------
 
+  // The reset pin is registered once and fans out to the partition from
+  // there. Only the port enables below also take the pin directly.
   logic bist_run_q;
   logic bist_previous;
 
@@ -90,13 +92,13 @@ module kt_reset_ctrl
 
   always_ff @(posedge core_clk) begin
     if (!pipe_rst_n) begin
-      state        <= RESET;
-      bist_waiting <= 1'b0;
-      regs_open    <= 1'b0;
+      state         <= RESET;
+      bist_waiting  <= 1'b0;
+      regs_open     <= 1'b0;
       counters_open <= 1'b0;
-      fill_init    <= 1'b0;
-      clear_start  <= 1'b0;
-      bist_start   <= 1'b0;
+      fill_init     <= 1'b0;
+      clear_start   <= 1'b0;
+      bist_start    <= 1'b0;
     end else begin
       state         <= state_next;
       regs_open     <= (state_next == RUN) || (state_next == DRAIN) || (state_next == TEST);
