@@ -43,6 +43,15 @@ module kt_decision_unit
   localparam int QUEUE_BITS = $clog2(NUM_QUEUES);
   localparam int HALF       = NUM_QUEUES / 2;
 
+  // Carry of a full-adder row, without its top bit
+  function automatic logic [WORK_BITS-2:0] majority(logic [WORK_BITS-1:0] a,
+                                                    logic [WORK_BITS-1:0] b,
+                                                    logic [WORK_BITS-1:0] c);
+    logic [WORK_BITS-1:0] carry;
+    carry = (a & b) | (a & c) | (b & c);
+    return carry[WORK_BITS-2:0];
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Total capacity per port
   // ---------------------------------------------------------------------------
@@ -87,55 +96,38 @@ module kt_decision_unit
   logic [NUM_QUEUES-1:0][BYTES_BITS-1:0]  s4_free;
   logic [SUM_BITS-1:0]                    s4_total;
 
+  // Each 1 of a two's complement goes into the free bit 0 of a carry row,
+  // so level takes one full-adder level and room two.
   for (genvar i = 0; i < NUM_QUEUES; i++) begin : free
-    logic [WORK_BITS-1:0]       used;
-    logic [WORK_BITS-1:0]       charge;
-    logic [WORK_BITS-1:0]       release_bytes;
-    logic [3:0][WORK_BITS-1:0]  level_rows;
-    logic [4:0][WORK_BITS-1:0]  room_rows;
-    logic [WORK_BITS-1:0]       level_sum;
-    logic [WORK_BITS-1:0]       level_carry;
-    logic [WORK_BITS-1:0]       room_sum;
-    logic [WORK_BITS-1:0]       room_carry;
-    logic [WORK_BITS-1:0]       level;
-    logic [WORK_BITS-1:0]       room;
+    logic [WORK_BITS-1:0]  capacity_bytes;
+    logic [WORK_BITS-1:0]  used;
+    logic [WORK_BITS-1:0]  charge;
+    logic [WORK_BITS-1:0]  release_bytes;
+    logic [WORK_BITS-1:0]  level_sum;
+    logic [WORK_BITS-1:0]  level_carry;
+    logic [WORK_BITS-1:0]  partial_sum;
+    logic [WORK_BITS-1:0]  partial_carry;
+    logic [WORK_BITS-1:0]  room_sum;
+    logic [WORK_BITS-1:0]  room_carry;
+    logic [WORK_BITS-1:0]  level;
+    logic [WORK_BITS-1:0]  room;
 
-    assign used          = WORK_BITS'(occupancy[s3_port][i]);
-    assign charge        = pending_charge[s3_port][i] ? WORK_BITS'(pending_length) : '0;
-    assign release_bytes = pending_release[s3_port][i] ? WORK_BITS'(pending_bytes) : '0;
+    assign capacity_bytes = WORK_BITS'(capacity[s3_port][i]);
+    assign used           = WORK_BITS'(occupancy[s3_port][i]);
+    assign charge         = pending_charge[s3_port][i] ? WORK_BITS'(pending_length) : '0;
+    assign release_bytes  = pending_release[s3_port][i] ? WORK_BITS'(pending_bytes) : '0;
 
-    // level = occ + charge - release, room = cap - level
-    assign level_rows[0] = used;
-    assign level_rows[1] = charge;
-    assign level_rows[2] = ~release_bytes;
-    assign level_rows[3] = WORK_BITS'(1);
+    // level = occ + charge - release
+    assign level_sum   = used ^ charge ^ ~release_bytes;
+    assign level_carry = {majority(used, charge, ~release_bytes), 1'b1};
+    assign level       = level_sum + level_carry;
 
-    assign room_rows[0]  = WORK_BITS'(capacity[s3_port][i]);
-    assign room_rows[1]  = ~used;
-    assign room_rows[2]  = ~charge;
-    assign room_rows[3]  = release_bytes;
-    assign room_rows[4]  = WORK_BITS'(2);
-
-    kt_csa_tree #(
-      .OPERANDS  (4),
-      .WIDTH     (WORK_BITS)
-    ) u_level (
-      .operands  (level_rows),
-      .sum       (level_sum),
-      .carry     (level_carry)
-    );
-
-    kt_csa_tree #(
-      .OPERANDS  (5),
-      .WIDTH     (WORK_BITS)
-    ) u_room (
-      .operands  (room_rows),
-      .sum       (room_sum),
-      .carry     (room_carry)
-    );
-
-    assign level = level_sum + level_carry;
-    assign room  = room_sum + room_carry;
+    // room = cap - level = cap + release - occ - charge
+    assign partial_sum   = capacity_bytes ^ release_bytes ^ ~used;
+    assign partial_carry = {majority(capacity_bytes, release_bytes, ~used), 1'b1};
+    assign room_sum      = partial_sum ^ partial_carry ^ ~charge;
+    assign room_carry    = {majority(partial_sum, partial_carry, ~charge), 1'b1};
+    assign room          = room_sum + room_carry;
 
     // An occupancy that clamps at 0 leaves the whole capacity free. One that
     // saturates at the top leaves none, which room already shows.
