@@ -69,7 +69,7 @@
   ],
   "bench": null,
   "spec": null,
-  "model": null,
+  "model": "tb/kt_model_pkg.sv",
   "macros": [
     "kurtatsch_pipe",
     "fakeregfile_128x64",

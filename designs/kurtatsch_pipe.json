@@ -19,7 +19,8 @@
     "rtl/pipe/kt_reset_ctrl.sv",
     "rtl/pipe/kt_ring_stop.sv",
     "rtl/pipe/kt_sram.sv",
-    "rtl/pipe/kt_window_ring.sv"
+    "rtl/pipe/kt_window_ring.sv",
+    "rtl/pipe/kurtatsch_pipe.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,7 +49,7 @@
   ],
   "bench": null,
   "spec": null,
-  "model": null,
+  "model": "tb/kt_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_32x46"
