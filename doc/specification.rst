@@ -1,0 +1,900 @@
+.. -----------------------------------------------------------------------------
+.. specification.rst  Design specification, floorplan and clocking
+.. -----------------------------------------------------------------------------
+
+==================================
+Kurtatsch-TM Design Specification
+==================================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+Kurtatsch-TM is the rank-to-queue admission block of the traffic manager in
+a 12.8 Tb/s switch. For each packet descriptor it chooses one of the eight
+strict-priority queues of the egress port, or drops the packet. The choice
+compares the quantile of the packet rank among the last 1,024 ranks of
+its port with the cumulative free capacity of the queues of that port, so that
+packets of low rank go to the lower-numbered queues while those have room. The
+packet buffer reports released bytes, and the block tracks the occupancy of
+each queue from those reports and from the enqueues it decides.
+
+The chip has eight egress pipes of 1.6 Tb/s, each with two 800GbE ports.
+The block takes one descriptor per cycle per pipe at 1.2 GHz and returns
+each decision seven cycles after its input register. It is built in ASAP7
+as a strip of about 7:1 between the ingress pipelines to the north and the
+packet buffer to the south.
+
+The exact behaviour at the ports and registers is given in the Interface
+Specification. This document describes how the block is built and derives
+its sizes and margins.
+
+1.2 Levels
+----------
+
+The block has two levels, which are listed in the following table. The
+cell counts are the planning estimates at 64 histogram bins. The first
+floorplan is sized from them and is redone from the first synthesis count.
+
+===========  ==================  ===========  ==============================  =========  ===================
+Level        Module              Cells        Macros                          Signal     Supply layers
+===========  ==================  ===========  ==============================  =========  ===================
+Partition    ``kurtatsch_pipe``  37,000       2 ``fakeregfile_128x64``,       M1 to M6   M1, M2, M5, M6
+                                              2 ``fakeregfile_32x46``
+Top          ``kurtatsch``       45,000 to    8 partitions (32 macros)        M1 to M7   M1, M2, M5, M6 in
+                                 55,000 own                                              the spine, M7 to M9
+                                                                                         over the strip
+===========  ==================  ===========  ==============================  =========  ===================
+
+The partition serves one pipe and is hardened once. The top places it
+eight times as ``u_pipe0`` to ``u_pipe7`` from west to east. The estimate of the top
+includes the 64 pair FIFOs of section 4.1, which hold about 18,000
+flops.
+
+The histogram size ``HIST_BINS`` moves the partition size most. It is 64
+and may be set between 16 and 128 once the first synthesis gives the area.
+At 16 bins a partition loses about a third of its cells, and the
+throughput is unchanged.
+
+1.3 Targets
+-----------
+
+The targets of the block are listed in the following table.
+
+===============================  =============================================
+Item                             Target
+===============================  =============================================
+Corner                           SS, 0.63 V, 100 C, 5% OCV, hold also at FF
+Core clock                       1.2 GHz (833 ps)
+Ring clock                       250 MHz (4 ns)
+TAP clock                        50 MHz (20 ns)
+Clock uncertainty                25 ps setup, 8 ps hold
+Throughput                       1 decision per cycle per partition, 8 at the
+                                 top
+Latency                          7 cycles from the input register to the
+                                 decision register
+Utilization                      62% in the partitions at the start
+Channels between partitions      at most 12 um
+SLVT cells                       at most 28% of cells
+Hold buffers                     under 7% of cell area
+Static IR drop                   3% per rail at 1.25 times the workload power
+Scan chains                      within 2% of each other in a partition, at
+                                 most 1,000 flops
+===============================  =============================================
+
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The three clocks are mutually asynchronous. Each is created on the port of
+the same name. They are listed in the following table.
+
+============  ==========  =======  ============================================
+Clock         Port edge   Period   Domain
+============  ==========  =======  ============================================
+core_clk      north       833 ps   distributor, partitions, MBIST
+ring_clk      west        4.0 ns   ring master, ring stops, ring side of the
+                                   register bridges
+tap_tck       west        20 ns    TAP and its registers, top only
+============  ==========  =======  ============================================
+
+``core_clk`` enters at the middle of the north edge, so that the tree
+reaches both ends of the strip with equal latency. The partitions
+receive ``core_clk`` and ``ring_clk`` on their north edge from the spine.
+
+In test mode (``test_mode`` = 1) all registers are clocked from
+``core_clk``. The ring and TCK domains receive their clock through a test
+clock multiplexer (``kt_clock_mux``) that selects ``core_clk``. The top has
+one for its ring master and one for its TAP, and each partition has one
+in front of its ring domain, so that a partition can be timed and tested
+alone. Scan shift and capture therefore use the core tree in all domains,
+and the ring and TCK logic is designed to meet 833 ps as well.
+
+2.2 Modes
+---------
+
+Timing is closed in four modes. The following table gives the clock period
+and the values that each mode holds by case analysis.
+
+=========  ========  =========  ========  ===============  ==========================
+Mode       core_clk  test_mode  scan_en   MBIST enable     Use
+=========  ========  =========  ========  ===============  ==========================
+func       833 ps    0          0         0                mission mode, all three
+                                                           clocks
+shift      10 ns     1          free      0                scan shift at 100 MHz
+capture    833 ps    1          0         free             at-speed capture
+bist       833 ps    0          0         1                memory BIST at 1.2 GHz,
+                                                           TAP running
+=========  ========  =========  ========  ===============  ==========================
+
+The MBIST enable is the register in each partition that switches the
+macros from the functional ports to the BIST controller. Capture leaves it
+free, because scan patterns can load it with 1, and the paths from the SRAM
+test bypass to the BIST comparators must then be timed. Shift leaves
+``scan_en`` free so that the scan enable tree and the paths around the last
+shift cycle are timed at 100 MHz.
+
+2.3 Resets
+----------
+
+Each register has a synchronous reset or none. There is no asynchronous
+reset, because the ASAP7 scan flops have none. The three reset pins of the
+top are handled as follows:
+
+- ``core_rst_n`` passes a two-stage synchronizer (``kt_sync``) at the west
+  end and then a balanced tree of repeater flops. Each consumer sits two
+  flops behind the synchronizer: a trunk flop at the west end or above
+  ``u_pipe4``, then a leaf flop next to the consumer. Each distributor
+  segment, each lane FIFO and each partition's ``core_rst_n`` pin therefore
+  sees reset assert and release at the same edge.
+- ``ring_rst_n`` passes a separate synchronizer and a balanced tree of
+  ring-domain repeater flops to the ring master, the ring return repeater
+  and each partition's ``ring_rst_n`` pin.
+- ``tap_trst_n`` passes a two-stage synchronizer clocked by ``tap_tck``.
+  The TAP also resets after five TCK cycles with TMS high.
+
+The partition pins ``core_rst_n`` and ``ring_rst_n`` are synchronous and
+active low in their clock domains. Each partition registers them once more
+before use.
+
+2.4 Minimum reset lengths
+-------------------------
+
+The minimum lengths are given in the Interface Specification, section 12.1.
+They are derived as follows.
+
+A register that has a reset needs it at one edge. Valid bits, pointers,
+credit counters and handshake registers all have resets, so no pipeline
+needs to be flushed by a longer reset. A reset pin that is asynchronous at
+the top is sampled by a synchronizer, and a low level of L cycles is
+sampled low at no fewer than L - 1 consecutive edges. Only an edge that
+falls within the setup and hold window of one of the two transitions can
+resolve either way. The balanced trees behind the synchronizers pass the
+level on unchanged.
+
+=============  ============  ===============  ========================================
+Reset          Pin minimum   Seen by logic    Use of the cycles
+=============  ============  ===============  ========================================
+core_rst_n     4 core        at least 3       1 edge to reset, 2 for a pulse that the
+                                              pad or board shortens by up to a cycle
+                                              at each end
+ring_rst_n     4 ring        at least 3       as for the core reset, in ring cycles
+tap_trst_n     3 TCK         at least 2       1 edge to enter Test-Logic-Reset, 1 for
+                                              a shortened pulse
+=============  ============  ===============  ========================================
+
+No reset has to outlast a handshake between clocks. The register bridge
+recovers by its handshake rules. Its ring side raises a new request only once
+its synchronized acknowledge is low, and its core side serves a request
+that is still high after a core reset as a new access. The TAP reset needs
+TCK, because it is sampled on TCK. This departs from the asynchronous TRST
+of IEEE 1149.1, and the Integration Notes state it.
+
+2.5 Resets alone and together
+-----------------------------
+
+Each reset may come alone, in mid-traffic and in any phase of the other
+clocks. The Interface Specification, section 12.2, lists what each resets.
+The design keeps the other domains consistent as follows:
+
+- A core reset alone leaves the ring side running. A ring access pending
+  at a partition waits at its bridge and is performed after the
+  initialization, possibly twice, which is harmless because only a counter
+  read has a side effect. The packet buffer must discard the pipe's packets
+  in flight and send no releases for them afterwards, or the releases of
+  old packets would cancel the charges of new ones. BIST arming is lost,
+  so the TAP must pass through Test-Logic-Reset again before a BIST run.
+- A ring reset alone loses the messages in flight. The core side of each
+  bridge completes or abandons its access, and the host sends again.
+- A TAP reset alone clears the run bit, which has no effect on a running
+  BIST, because a fall of ``bist_run`` is ignored.
+
+When resets overlap, each has the effect it has alone, and the block is in its
+reset state once the last has ended. No port accepts a transfer while the
+logic behind it is in reset or initializing. ``desc_ready`` is low,
+occupancy updates are discarded, and ring requests wait at the bridge.
+
+2.6 Clock domain crossings
+--------------------------
+
+Each crossing passes ``kt_sync`` synchronizers, on single control bits or
+on bits that are held stable while the other side uses them. The crossings are listed
+in the following table.
+
+=======================  ================  ==========================================
+Crossing                 Place             Scheme
+=======================  ================  ==========================================
+core_rst_n, ring_rst_n   west end          two-stage synchronizer per pin
+tap_trst_n               west end          two-stage synchronizer on TCK
+ring to core             each partition    four-phase req and ack. Address, write
+                                           bit and write data are held in ring
+                                           registers while req is high.
+core to ring             each partition    ack synchronized, read data held in a
+                                           core register while ack is high
+TCK to core              west end          run bit and Test-Logic-Reset flag, each
+                                           from a TCK register, then the arming
+                                           filter of section 4.3
+core to TCK              west end          done and fail of each pipe. Done passes
+                                           one more stage, so a capture that shows
+                                           done also shows the final fail bits.
+=======================  ================  ==========================================
+
+The data paths of each crossing are bounded to one ``core_clk`` period with
+a maximum delay and carry no hold check. The two synchronizer stages that
+follow give the data at least one more period to settle.
+
+
+3 Partition
+===========
+
+3.1 Units
+---------
+
+The units of the partition are listed in the following table in the order
+of the data flow.
+
+====================  ===================================================  ===================
+Unit                  Function                                             Storage
+====================  ===================================================  ===================
+Rank unit             bin from rank, offset and shift                      rank maps
+Window ring           last 1,024 bins of each port, one byte each,         2 macros, word
+                      written with byte masks, read one word ahead         buffers
+Histogram             HIST_BINS counters of 11 bits per port, in banks     about 1,600 flops
+                      of 8 bins with an 11-bit total per bank
+Prefix-sum unit       quantile q, 0 to 1,024                               pipeline
+Decision unit         free and cumulative free capacity, q x B against     16 queues
+                      C(i) x 1,024, queue select
+Occupancy             28-bit occupancy per queue, charges and releases     16 registers
+Counter unit          packet and byte counts of enqueues and drops,        2 macros
+                      read-modify-write with forwarding
+Ring stop, bridge     ring-clock stop, handshake into the core domain      none
+Register file         RANK_MAP, CAPACITY, STATUS, counter holding          flops
+                      register
+MBIST controller      March C- on the four macros, byte-mask test on the   none
+                      window rings
+Reset control         reset, counter clear, BIST drain and refill          none
+SRAM wrappers         macro, clock gates, BIST multiplexers, test bypass   none
+====================  ===================================================  ===================
+
+3.2 Pipeline
+------------
+
+The partition decides in seven stages from its input register to its
+decision register. The stages are listed in the following table.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+S0     input register at the north pins
+S1     rank unit
+S2     histogram update and registered state read (the quantile loop)
+S3     prefix sum in carry-save form
+S4     q, and the partial products of q x B
+S5     q x B reduced to two rows
+S6     C(i) x 1,024 folded into each pair of rows, the sign of each sum,
+       F(i) against length, queue select, occupancy charge
+S7     decision register at the south pins
+=====  ======================================================================
+
+The multiply and the compares never resolve a full carry chain in one
+stage. The product q x B has 42 bits and is kept in carry-save form from S3
+to S6. Each compare q x B <= C(i) x 1,024 is taken as the sign of one folded
+sum. A propagated 42-bit add followed by eight compares in one stage would
+take about 1,200 ps at the slow corner.
+
+3.3 Quantile loop
+-----------------
+
+Each quantile must count all earlier arrivals of its port. The histogram
+update of arrival n and the state read for arrival n + 1 of the same port
+both take place in S2, in consecutive cycles. The read takes the bank
+counts and bank totals from registers, so the adder tree that follows is
+outside the loop. No stage can be added inside the loop without forwarding
+of the arrivals in flight.
+
+The leaving bin of arrival n comes from a word buffer that is filled one
+word ahead. An arrival writes its bin into byte pos[2:0] of word pos[9:3]
+of its port's macro with a byte mask, and the byte that it replaces is the
+leaving bin. The buffer of word w is read while arrivals still write word
+w - 1, so the macro never reads and writes one word at one edge.
+
+Until a port has had 1,024 arrivals since reset or BIST, its leaving bin is
+HIST_BINS - 1, and the reset histogram holds 1,024 entries in that bin. The
+macro contents are therefore not used before they are written, and the
+macros need no clearing.
+
+3.4 Decision and occupancy
+--------------------------
+
+The decision rule and the occupancy timing are given in the Interface
+Specification, sections 5 and 6. The occupancy of the 16 queues is held in
+flops and is read by the decision unit in its last stages. By then it holds
+the charge of the descriptor accepted four edges earlier, but not the
+charges of the three descriptors in between (CHARGE_LAG = 4). An occupancy
+update passes the port register at the south pins and reaches the
+occupancy registers in time for the decision of a descriptor accepted two
+edges before it was sampled (RELEASE_LEAD = 2). In each cycle one step
+combines the charge and the release of a queue, with saturation at 0 and
+at 2^28 - 1.
+
+The capacity registers must leave headroom for the charges that are not
+yet seen. The Integration Notes, section 3, derive the amount.
+
+3.5 Counter unit
+----------------
+
+The counter unit trails the decision and is off the decision path, so it
+takes as many stages as its timing needs. Each decision reads the word
+{kind, port, queue} of both counter macros, adds 1 and its length, and
+writes the words back. Consecutive decisions of one counter would read a
+word at the edge at which the previous one writes it, so each write still
+in flight is forwarded to a later read of its word. The macro never reads a
+word at the edge that writes it.
+
+A ring read of a counter takes one decision slot, because the read ports of
+the counter macros are busy in each cycle at full rate. The partition
+lowers ``desc_ready`` for one cycle, and the snapshot is served in the
+first cycle in which no update needs the read port. It reads both macros'
+words into a holding register, with in-flight writes forwarded, and all
+four ring words of that counter are served from it. This keeps a 46-bit
+count from tearing across the two 32-bit words. The workload has no
+counter reads.
+
+After a core reset the counter unit clears all 32 words of both macros in
+32 cycles, with ``desc_ready`` low.
+
+3.6 Register access
+-------------------
+
+The ring stop runs on ``ring_clk``. It consumes requests with hop count 0,
+forwards the others with the hop count decreased, and forwards responses.
+The register bridge carries the access into the core domain by a
+four-phase handshake. The core-domain register file serves it, holds
+``core_done`` low during reset and initialization, and for a counter read
+also during BIST.
+
+3.7 Memory BIST in a running partition
+--------------------------------------
+
+A rising edge of ``bist_run`` starts BIST. The reset control lowers
+``desc_ready`` and waits until S0 to S7 and the counter pipeline are empty,
+so that all accepted descriptors are decided and counted. The MBIST
+controller then takes the four macros through their wrappers and runs
+March C-, with a byte-mask test on the window macros. When it ends, the
+partition sets ``bist_done`` and ``bist_fail`` and initializes as after a
+core reset (window fill state, histograms, counter clear) before
+``desc_ready`` rises.
+
+Without that initialization the window bytes would keep their last March
+values while the histogram flops kept their counts. For the next 1,024
+arrivals the leaving bins would be wrong, bin counts would wrap and about
+seven eighths of the traffic would be dropped with free queues. BIST
+therefore clears the statistics and the histograms. It keeps the occupancy,
+the capacities, the rank maps and STATUS, and releases keep being applied
+while it runs.
+
+3.8 Reset control
+-----------------
+
+The reset control of the partition steps through the states listed in the
+following table.
+
+========  =================================================  ===============
+State     Action                                             desc_ready
+========  =================================================  ===============
+RESET     partition held in reset                            low
+CLEAR     counter clear, window fill state                   low
+RUN       mission mode                                       high, low for
+                                                             one cycle per
+                                                             snapshot
+DRAIN     wait for S0 to S7 and the counters to empty        low
+TEST      MBIST controller owns the macros                   low
+========  =================================================  ===============
+
+CLEAR follows RESET and TEST. A rising edge of ``bist_run`` during the
+CLEAR after a reset is kept and leads to DRAIN when the clear ends. During
+DRAIN, TEST and the CLEAR after TEST a rising edge is ignored.
+
+
+4 Top
+=====
+
+4.1 Distributor
+---------------
+
+Each ingress lane has a two-entry skid FIFO at its north pins with a
+registered ``desc_ready``. Two entries are needed because the source sees
+``desc_ready`` one cycle late and may send once more after the FIFO has
+filled. The head of the lane FIFO goes onto the lane bus when the pair of
+that lane and the descriptor's pipe has a credit. A lane whose head has no
+credit waits, and the other lanes go on.
+
+Each lane bus carries a valid bit and the 64-bit descriptor, 65 wires, and
+runs the length of the spine in both directions from the lane. Above each
+partition sit eight pair FIFOs, one per source lane, which store 61 bits
+(the pipe field is implied). A round-robin arbiter takes the head of one
+pair FIFO into the spine register that drives the partition's ``desc_*``
+pins, whenever that register is empty or its content is accepted. Each pop
+returns a credit to its lane. Order is kept per lane and pipe, and the
+order of a port's arrivals is the order in which its partition's input
+register takes them.
+
+One flop stage drives at most four partition pitches of lane bus, about
+450 um. At the slow corner a repeated M4 or M6 wire takes about 1 ps per um
+(an estimate until the first placed timing), which leaves about 350 ps of
+the period for clock-to-output, the FIFO write decode, setup and
+uncertainty. A pair whose lane and pipe are four or more pitches apart
+therefore has one repeater stage on its bus and one on its credit wire.
+
+The depth of each pair FIFO equals its credit round trip, so that one lane
+can stream to one pipe at one descriptor per cycle. The round trip of a
+pair without repeaters is given in the following table.
+
+=======  ===================================================================
+Edge     Event
+=======  ===================================================================
+t        lane register drives the descriptor onto the bus, credit taken
+t + 1    pair FIFO writes it
+t + 2    arbiter pops it into the spine register, credit register set
+t + 3    credit reaches the lane's credit counter
+t + 4    the same credit is used again
+=======  ===================================================================
+
+A pair with h repeater stages has a round trip of 4 + 2h cycles and as many
+entries. The sizes that result are listed in the following table.
+
+=====================  =====  ======  =========  =============
+Pairs                  h      Depth   Count      Entries
+=====================  =====  ======  =========  =============
+lane and pipe 0 to 3   0      4       44         176
+pitches apart
+4 to 7 pitches apart   1      6       20         120
+Total                                 64         296 (18,056
+                                                 flops)
+=====================  =====  ======  =========  =============
+
+The entry clocks are gated by their write enables, so the FIFO flops draw
+clock power only when written.
+
+4.2 Ring master
+---------------
+
+The ring master sits at the west end and terminates the configuration ring.
+It passes messages for other blocks and all responses through with a
+latency of 2 ``ring_clk`` cycles, serves the top registers itself and
+answers unmapped addresses. A request for pipe p is sent around the
+internal ring from ``u_pipe0`` to ``u_pipe7`` with hop count p, and pipe 7's
+``ring_out`` returns to the master along the spine. The return crosses the
+whole strip and has one ring-domain repeater stage, so that it meets 833 ps
+in capture mode, when the ring logic runs on ``core_clk``.
+
+The ring has no backpressure and no reserved slot for a response. The
+interface rule is therefore one request outstanding on the whole ring,
+writes included. The master drops a second request for this block and sets
+RING_STATUS[0], and each ring stop drops a second request likewise.
+
+4.3 TAP and BIST control
+------------------------
+
+The TAP has the instructions IDCODE, MBIST_CTRL, MBIST_STATUS and BYPASS
+(Interface Specification, section 10). Its run bit and a registered
+Test-Logic-Reset flag cross into the core domain at the west end. The BIST
+control arms only after it has seen, since the end of the last core reset,
+the TAP in Test-Logic-Reset with the run bit low for 4 consecutive core
+cycles. Until armed it holds the core-domain ``bist_run`` low. The filter
+is a shift register rather than a counter, so that a four-state simulation
+leaves the unknown state once the TAP has been reset.
+
+Arming is needed because TRST is sampled on TCK. A TAP whose TCK was
+stopped keeps its power-up state, and a random state in Exit1-DR with a 1
+shifted into the run register reaches Update-DR at the first TMS-high
+cycle of a TMS reset. Without arming that would start BIST in live traffic.
+
+The armed run bit reaches the partitions' ``bist_run`` pins through
+repeater flops, with one more stage for ``u_pipe4`` to ``u_pipe7``. Done and
+fail return the same way and are synchronized into the TCK domain for the
+MBIST_STATUS capture.
+
+4.4 Reset tree
+--------------
+
+The reset tree of section 2.3 puts each core consumer two flops behind the
+synchronizer. A staggered release would let a lane send against a credit
+into a pair FIFO still in reset, which loses the descriptor and the credit.
+With the balanced tree all distributor segments and partitions leave reset
+at the same edge.
+
+
+5 Floorplan
+===========
+
+5.1 Strip
+---------
+
+The die is a strip with the partitions in one row along the south edge and
+the spine along the north edge. The main sizes are listed in the following
+table.
+
+==================  ================  ==================================================
+Item                Size              Derivation
+==================  ================  ==================================================
+Partition core      about 100 x 95    (5,100 um2 cells + 770 um2 macros) / 0.62
+                    um                (section 5.2), height over width 0.95
+Partition outline   about 102 x 97    core plus 1.08 um on each side for pins and
+                    um                the ends of the grid
+Channels            10 um             plain routing, at most 12 um, no cells
+Spine               about 36 um       wires at the widest cut over the tracks left
+                                      by the straps (section 5.3)
+South strip         about 4 um        port buffers of the decision and occupancy
+                                      pins
+West end            about 20 um       ring master, TAP, reset and test control, 236
+                                      west pins
+East end            10 um             pipe 7's ring output turns north into the
+                                      spine
+Die                 about 918 x 137   20 + 8 x 102 + 7 x 10 + 10 wide, 4 + 97 + 36
+                    um                high, a strip of about 7:1
+==================  ================  ==================================================
+
+The channels hold no cells. Rows shorter than 14 um beside a macro get no
+taps, so cells there would fail the tap check. The ring hop from one
+partition to the next crosses its channel as a plain wire.
+
+5.2 Partition area
+------------------
+
+The partition area follows from its cells and macros. The requirements'
+estimate of 37,000 cells, at an average of 0.138 um2 a cell in the
+7.5-track library (a flop is 0.29 um2), gives 5,100 um2. The macros are
+listed in the following table.
+
+======================  =====  ===============  ========
+Macro                   Count  Size (um)        Area
+======================  =====  ===============  ========
+fakeregfile_128x64      2      8.36 x 33.60     562 um2
+fakeregfile_32x46       2      6.08 x 16.80     204 um2
+Total                                           766 um2
+======================  =====  ===============  ========
+
+At 62% utilization the core is (5,100 + 766) / 0.62 = 9,460 um2, which is
+about 100 x 95 um. The floorplan script computes the core from the
+synthesized cell area in the same way.
+
+5.3 Spine width
+---------------
+
+The spine carries the lane buses, the credit wires, the ring return, the
+scan chains of the partitions and the BIST status. The widest cut lies
+between ``u_pipe0`` and ``u_pipe1``, where the scan and status wires of
+seven partitions still run west. The wires that cross it are counted in the
+following table.
+
+========================  ==========================================  =======
+Group                     Count                                       Wires
+========================  ==========================================  =======
+Lane buses                8 x 65                                      520
+Credit wires              pairs with the lane and pipe on opposite    14
+                          sides of the cut, 1 x 7 x 2
+Ring return               valid and 32 data bits                      33
+Scan                      in and out of 10 chains, 7 partitions       140
+BIST status and run       done and 4 fail bits of 7 partitions, run   36
+Resets, test, clocks      trunk lines and trees                       8
+Total                                                                 751
+========================  ==========================================  =======
+
+At the middle cut the credit wires peak at 32, but scan and status fall to
+100, so that cut carries 694 wires. The spine routes east-west on M4 (48 nm
+pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um). Its M6
+straps take about 14% of the M6 tracks, which leaves 34.2 tracks per um. At
+60% track use, which leaves room for vias and the pins of the cells in the
+spine, 751 wires need 751 / (0.6 x 34.2) = 36.6 um. The spine is therefore
+about 36 um wide. The spine cells (about 8,000 um2) fill only about a
+quarter of its area, so the width is set by the wires.
+
+5.4 Pins
+--------
+
+The pin sides follow the data flow. They are listed in the following table.
+
+==========  ======  ===========================================================  ======
+Level       Edge    Pins                                                         Layer
+==========  ======  ===========================================================  ======
+Partition   north   clocks, resets, ``test_mode``, ``scan_*``, ``desc_*``,        M5
+                    ``bist_*`` (98 pins)
+Partition   south   ``dec_*``, ``occ_*`` (83 pins)                               M5
+Partition   west    ``ring_in_*``, between the west macros                       M4
+Partition   east    ``ring_out_*``, between the east macros                      M4
+Top         north   ``desc_*`` of lane i above ``u_pipe<i>``, ``core_clk`` at     M5
+                    the middle
+Top         south   ``dec_*`` and ``occ_*`` of pipe i under ``u_pipe<i>``         M5
+Top         west    ring, TAP, scan, ``test_mode``, resets, ``ring_clk`` (236     M4, M6
+                    pins on 137 um)
+==========  ======  ===========================================================  ======
+
+5.5 Macros
+----------
+
+Inside a partition the data flows from north to south. The macros sit on
+the side edges next to the logic that uses them, with their pins facing the
+core. Their placement is given in the following table.
+
+==================  ====================  =====  =====  ======  ==========
+Macro               Master                Edge   Half   Orient  Pins face
+==================  ====================  =====  =====  ======  ==========
+window, port 0      fakeregfile_128x64    west   north  MY      east
+window, port 1      fakeregfile_128x64    east   north  R0      west
+packet counters     fakeregfile_32x46     west   south  MY      east
+byte counters       fakeregfile_32x46     east   south  R0      west
+==================  ====================  =====  =====  ======  ==========
+
+Each macro is flush with its edge of the core and centred at three quarters
+(window rings) or one quarter (counters) of the core height, next to the
+histograms and the counter logic respectively. Macro origins lie on a 2.16
+um step from the core's lower edge, a whole number of rows (8) and of M4
+tracks (45), so that the M4 pins sit on tracks and the rows stop cleanly at
+the macro edges. A 1.08 um halo surrounds each macro. In front of the pins
+a strip is kept free of logic by a soft blockage, sized for five hold
+buffers per macro input at 70% fill, because the macro inputs need hold
+buffers at the fast corner.
+
+The input registers sit at the north pins and the decision registers at the
+south pins.
+
+5.6 Partition port budgets
+--------------------------
+
+The port budgets of the partition are derived from those of the top, so
+that meeting both levels meets the flat path. The top pins have 375 ps
+for descriptor inputs and ``desc_ready``, 415 ps for occupancy inputs,
+335 ps for decision outputs and 40% of the period for the ring and TAP
+ports. The partition budgets are given in the following table.
+
+========================  ==========  ============================================
+Ports                     Budget      Derivation
+========================  ==========  ============================================
+desc_valid, desc_data,    417 ps in   from a spine register just north of the
+core_rst_n, bist_run                  partition. The register-to-register path
+                                      is split in half between the top (clock
+                                      to output and up to 100 um of wire) and
+                                      the partition (input buffer and wire to
+                                      S0).
+bist_done, bist_fail      417 ps out  into a repeater flop in the spine, split
+                                      in half as above
+desc_ready                450 ps out  the top's arbiter pops a pair FIFO and
+                                      loads the spine register from it, so the
+                                      top gets the larger share
+dec_valid, dec_data       420 ps out  335 ps at the top pins plus 85 ps for the
+                                      south strip port buffer, 4 um of wire and
+                                      the skew between the partition's
+                                      registers and the top's clock
+occ_valid, occ_data       500 ps in   415 ps at the top pins plus the same 85 ps
+ring_in, ring_out         55% in and  partition to partition through a 10 um
+                          out         channel. Both ends are budgeted, so the
+                                      two budgets must add to more than the
+                                      period plus the channel.
+ring_rst_n                50% in      from a ring-domain leaf flop in the spine
+scan_in, scan_en          55% in      from the top's last chain flop or the
+                                      scan enable tree
+scan_out                  40% out     into a lockup latch in the spine
+========================  ==========  ============================================
+
+The ring budgets are fractions of the ring domain clock, which is
+``core_clk`` in capture mode. The desc_*, dec_* and occ_* paths have no logic
+before the first or after the last register at either level.
+
+
+6 Power
+=======
+
+6.1 Grid
+--------
+
+The grid of each level is listed in the following table.
+
+==========  ====================================  ===========================================
+Level       Region                                Layers
+==========  ====================================  ===========================================
+Partition   whole core                            M1 and M2 rails, M5 and M6 straps, M5 over
+                                                  the macros' M4 supply pins, supply pins
+                                                  on M6
+Top         spine, west end, south strip          M1 and M2 rails, M5 and M6 straps
+Top         whole strip                           M7 straps onto the partitions' M6 pins,
+                                                  M8 and M9 mesh
+==========  ====================================  ===========================================
+
+The partition M5 and M6 straps are on a 5.376 um pitch, with a denser M5
+pitch of 2.688 um over the macros.
+
+6.2 Bumps
+---------
+
+Bumps sit on a 50 um pitch over the whole strip, with VDD and VSS
+alternating in both directions. On the 918 x 137 um die that gives 18
+columns and 3 rows centred on the die, 27 bumps of each net. The bumps are
+the supply sources of the top, taken as the footprints of their pads on M9.
+
+6.3 Static drop
+---------------
+
+The requirements allow a static drop of 3% per rail at 1.25 times the power
+of full-rate random-rank arrivals on all pipes. Static drop scales with
+current, so sign-off at the workload power allows 3% / 1.25 = 2.4%.
+The drops of the two levels add, and the limit is shared as 0.4% in the
+partition and 2.0% at the top.
+
+The top spreads the current of each bump over 50 um of mesh to the
+partitions' M6 pins. At about 2.5 W/mm2 (an estimate until the workload
+power is measured) that gives about 2.0% with the pad footprints as
+sources. A partition is fed over all of its M6 pins, and its grid drops
+about 0.2%, so its 0.4% leaves a margin of two. At 0.7 V, the supply of
+the typical corner, the shares are 2.8 mV and 14 mV.
+
+6.4 Macro power
+---------------
+
+Each ``fakeregfile_128x64`` is budgeted at 3.0 mW and each
+``fakeregfile_32x46`` at 1.5 mW, which gives 9.0 mW per partition and
+72 mW for the block. The kit's Liberty views of these macros carry a
+placeholder internal energy of 1.345 pJ at each edge of each clock pin. A
+counter macro accessed in each cycle would then read 2 pins x 2 edges x
+1.345 pJ x 1.2 GHz = 6.5 mW against its 1.5 mW budget, and sign-off adds the
+budget on top. The macros' power views are therefore run-time copies of
+the kit's Liberty without internal power, made by a committed script, and
+each macro counts its budget and no more. The macro clocks are still gated to
+their accesses.
+
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Each register is a scan flop with a synchronous reset, so a reset does not
+disturb a shift. Chains are stitched by placement after the first global
+placement. Each partition has 10 chains whose lengths lie within 2% of each
+other. The top has 80 chains at its west pins. Each carries one partition
+chain and a share of the top-level flops in the spine segment above that
+partition, so that no chain leaves its segment of the strip.
+
+No chain may exceed 1,000 flops. The top-level flops (about 20,500, mostly
+the pair FIFOs) add about 260 to each of the 80 chains, so a partition
+chain may hold at most about 740 flops, and a partition at most about 7,400.
+The partition estimate is about 5,000 flops. All of these are estimates
+until the first synthesis count.
+
+A lockup latch (``kt_lockup``) sits wherever a chain crosses between clock
+trees. That includes each hop between a partition and the top, in both
+directions, and each crossing between the core tree and the trees behind
+the ring and TCK multiplexers. The clock gates are opened by ``scan_en``
+during shift.
+
+In test mode the SRAM wrappers return a registered copy of their write data
+on the read-data output, so the logic around the macros is scan-tested. The
+macros themselves are tested by memory BIST. The test multiplexer on the
+SRAM read path is one of the known timing risks of the block and is timed in all
+four modes.
+
+7.2 Memory BIST
+---------------
+
+Each partition has an MBIST controller, which tests its four macros at
+1.2 GHz with March C- and a byte-mask test on the window rings. BIST is run
+and read through the IEEE 1149.1 TAP at the top (Interface Specification,
+sections 10 and 11). It must pass in simulation of the routed netlist and
+must fail with a macro model that has a stuck bit.
+
+The kit's Verilog models of the fakeregfile macros have other ports than
+their LEF or do not compile, and they OR their writes. The project
+therefore writes models with the pins of the LEF: two clocks, a per-bit
+write mask, overwrite, random contents at start, a failed assertion on a
+read of a word written at the same edge, and a stuck-bit variant of each.
+Both sign-off configurations name them as the macros' models.
+
+7.3 Background
+--------------
+
+The reference document "IDDQ testing outline" is background only. The
+block has no IDDQ mode.
+
+
+8 Verification
+==============
+
+8.1 Model and benches
+---------------------
+
+The specification and a reference model (a SystemVerilog package) come
+before the RTL. The model predicts each decision of a partition from the
+rules of the Interface Specification. Each level has a self-checking bench
+written from the Interface Specification by another author than the RTL's.
+The workload run of each bench offers full-rate random-rank arrivals (lane i
+to pipe 7 - i at the top) with releases that keep the queues partly free,
+and prints ``FIGURE decisions_per_cycle`` over a steady-state window. The
+goals are 1.0 at the partition and 8.0 at the top.
+
+The runs of both benches are listed in the following table.
+
+=================  ==================  ==================================================
+Bench              Run                 Purpose
+=================  ==================  ==================================================
+partition          workload            throughput and activity for power
+partition          same_bin            back-to-back arrivals of one port in one bin
+partition          counters            back-to-back enqueues and drops of one queue, and
+                                       an A-B-A pattern
+partition          counter_read        ring reads of counters under update, a byte count
+                                       across a carry of bit 31
+partition          bist_traffic        BIST started in mid-traffic, decisions checked
+                                       against a model restarted at the fill phase
+partition          resets              each reset alone and together at minimum length,
+                                       in mid-traffic, with an access in the first cycle
+                                       after each
+partition          ring_reset_sweep    ring and core resets in each cycle of a bridge
+                                       transfer
+partition          config              configuration writes under traffic
+top                workload            throughput at 8 decisions per cycle
+top                random_routing      random lanes to random pipes, per-pair order
+top                ring                top registers, pass-through, a second request while
+                                       one is outstanding
+top                tap_bist            BIST through the TAP under traffic, status read
+top                tap_random_state    random TAP state with TCK stopped, then core reset
+                                       and traffic, no BIST start
+top                reset_release       core reset release with traffic queued in all
+                                       distributor segments
+top                resets              each reset alone and together, random start state
+=================  ==================  ==================================================
+
+8.2 Project checks
+------------------
+
+The project scripts cover what the sign-off command does not measure.
+They are listed in the following table.
+
+======================  =====================================================
+Check                   Content
+======================  =====================================================
+Scan shift              a pattern through each chain of both levels
+Routed MBIST            BIST on the routed netlist, passing with the good
+                        macro models and failing with the stuck-bit ones
+Four-state reset        no control output unknown after reset
+Flat timing             the whole strip in all modes, across both levels
+Floorplan and scan      utilization, channel width, pin sides, macro
+                        orientation, keep-outs, chain lengths, lockups,
+                        routing layers, SLVT share, hold-buffer area
+======================  =====================================================
+
+8.3 Estimates and status
+------------------------
+
+The kit's fakeregfile Liberty has a typical corner only (0.7 V, 25 C). Its
+read data follows ``rclk`` by 218 ps, with 50 ps setup and hold. Sign-off
+applies a 10% derate to these views at each corner. All slack on paths to
+and from the macros, including the window read into S2 and the counter
+read-modify-write, is therefore an estimate.
+
+At the time of writing nothing has been run. Each figure in this document
+is a planning estimate, and the runs record will hold the measured ones.
