@@ -54,8 +54,10 @@ module fakeregfile_32x46 (
   end
 
   // Same-edge collision
+  // Checked from 100 ns on, because before the power-on reset has acted the
+  // enables come from a random start state.
   always @(read_time or write_time) begin
-    if (read_time == write_time && read_addr == write_addr) begin
+    if (read_time == write_time && read_addr == write_addr && read_time >= 100ns) begin
       $error("%m: word %0d read and written at one edge", read_addr);
     end
   end
