@@ -117,7 +117,7 @@ A decision does not see the charges of the three descriptors accepted just
 before it (CHARGE_LAG - 1 = 3). It does see the releases of the updates
 sampled in the two cycles after its acceptance (RELEASE_LEAD = 2). The
 occupancy that a decision uses can therefore be lower than the occupancy
-at its acceptance by these amounts:
+at its acceptance by the amounts in the following table.
 
 ====================================  ====================  ===============
 Source                                Count                 Bytes

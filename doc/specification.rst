@@ -48,9 +48,9 @@ Top          ``kurtatsch``       45,000 to    8 partitions (32 macros)        M1
                                                                                          over the strip
 ===========  ==================  ===========  ==============================  =========  ===================
 
-The partition serves one pipe and is hardened once. The top places it
-eight times as ``u_pipe0`` to ``u_pipe7`` from west to east. The estimate of the top
-includes the 64 pair FIFOs of section 4.1, which hold about 18,000
+The partition serves one pipe and is hardened once. The top places it eight
+times as ``u_pipe0`` to ``u_pipe7`` from west to east. The estimate of the
+top includes the 64 pair FIFOs of section 4.1, which hold about 18,000
 flops.
 
 The histogram size ``HIST_BINS`` moves the partition size most. It is 64
@@ -175,7 +175,7 @@ the top is sampled by a synchronizer, and a low level of L cycles is
 sampled low at no fewer than L - 1 consecutive edges. Only an edge that
 falls within the setup and hold window of one of the two transitions can
 resolve either way. The balanced trees behind the synchronizers pass the
-level on unchanged.
+level on unchanged. The following table shows how each minimum is used.
 
 =============  ============  ===============  ========================================
 Reset          Pin minimum   Seen by logic    Use of the cycles
@@ -189,8 +189,8 @@ tap_trst_n     3 TCK         at least 2       1 edge to enter Test-Logic-Reset, 
 =============  ============  ===============  ========================================
 
 No reset has to outlast a handshake between clocks. The register bridge
-recovers by its handshake rules. Its ring side raises a new request only once
-its synchronized acknowledge is low, and its core side serves a request
+recovers by its handshake rules. Its ring side raises a new request only
+once its synchronized acknowledge is low, and its core side serves a request
 that is still high after a core reset as a new access. The TAP reset needs
 TCK, because it is sampled on TCK. This departs from the asynchronous TRST
 of IEEE 1149.1, and the Integration Notes state it.
@@ -214,17 +214,17 @@ The design keeps the other domains consistent as follows:
 - A TAP reset alone clears the run bit, which has no effect on a running
   BIST, because a fall of ``bist_run`` is ignored.
 
-When resets overlap, each has the effect it has alone, and the block is in its
-reset state once the last has ended. No port accepts a transfer while the
+When resets overlap, each has the effect it has alone, and the block is
+in its reset state once the last has ended. No port accepts a transfer while the
 logic behind it is in reset or initializing. ``desc_ready`` is low,
 occupancy updates are discarded, and ring requests wait at the bridge.
 
 2.6 Clock domain crossings
 --------------------------
 
-Each crossing passes ``kt_sync`` synchronizers, on single control bits or
-on bits that are held stable while the other side uses them. The crossings are listed
-in the following table.
+Each crossing passes ``kt_sync`` synchronizers, on single control bits
+or on bits that are held stable while the other side uses them. The
+crossings are listed in the following table.
 
 =======================  ================  ==========================================
 Crossing                 Place             Scheme
