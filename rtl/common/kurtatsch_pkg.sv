@@ -15,8 +15,8 @@ package kurtatsch_pkg;
   localparam int PORTS_PER_PIPE   = 2;
   localparam int NUM_PIPES        = 8;
   localparam int NUM_LANES        = 8;
-  localparam int PIPE_SCAN_CHAINS = 10;
-  localparam int SCAN_CHAINS      = 80;
+  localparam int PIPE_SCAN_CHAINS = 12;
+  localparam int SCAN_CHAINS      = 96;
 
   // Widths
   localparam int DESC_BITS      = 64;

@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------------------
+# place.mk  Top scan stitching and placement settings
+# ------------------------------------------------------------------------------
+
+# Scan chains, each through one partition chain and a segment of top flops
+SCAN_CHAINS          := $(shell sed -n 's/.*localparam int SCAN_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/common/kurtatsch_pkg.sv)
+PIPE_SCAN_CHAINS     := $(shell sed -n 's/.*localparam int PIPE_SCAN_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/common/kurtatsch_pkg.sv)
+SCAN_IN              := scan_in
+SCAN_OUT             := scan_out
+PIPE_SCAN_IN         := scan_in
+PIPE_SCAN_OUT        := scan_out
+PIPE_CLOCK_PIN       := core_clk
+SCAN_LOCKUP_CELL     := DLLx1_ASAP7_75t_R
+SCAN_CLOCK_PASS      := BUF* INV* HB* ICG*
+SCAN_NO_END          := *sync_stage0*
+
+# Global placement
+PLACE_DENSITY        := 0.60
+
+# Routing layers, which the placer's congestion estimate uses too
+ROUTE_LAYERS_SIGNAL  := M2-M7
+ROUTE_LAYERS_CLOCK   := M4-M7
+
+# The stage's own hash leaves out the stitching script, so its date counts
+$(LEVEL_DIR)/place/done: flow/kurtatsch/stitch.tcl
