@@ -65,6 +65,11 @@ name      = "dec_*"
 modes     = ["shift"]
 output_ns = [0.0, 0.335]
 
+# Each scan chain ends in a lockup latch, so scan_out leaves half a period late
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0.0, 25.0]
+
 [[timing.port]]
 name       = "*"
 input_pct  = [0.0, 40.0]
@@ -97,6 +102,11 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree and at each chain end"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

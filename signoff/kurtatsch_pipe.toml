@@ -67,11 +67,11 @@ input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name      = "scan_in*"
-input_pct = [0.0, 55.0]
+input_pct = [0.0, 65.0]
 
 [[timing.port]]
 name       = "scan_out*"
-output_pct = [0.0, 40.0]
+output_pct = [0.0, 25.0]
 
 [[timing.port]]
 name      = "*"
@@ -96,9 +96,33 @@ lef   = "$kit/lef/fakeregfile_32x46.lef"
 lib   = { slow = "$kit/lib/NLDM/fakeregfile_32x46.lib", typical = "build/views/fakeregfile_32x46.lib", fast = "$kit/lib/NLDM/fakeregfile_32x46.lib" }
 model = ["tb/models/fakeregfile_32x46.sv"]
 
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "the descriptor's pipe field has already chosen the partition at the top"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.request", "u_reg_bridge.ack"]
+reason = "register bridge handshake: req into the core domain and ack back into the ring domain, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.request_write", "u_reg_bridge.request_addr", "u_reg_bridge.request_wdata", "u_reg_bridge.response_rdata"]
+reason = "request fields are held in ring registers while req is high and read data in a core register while ack is high, and each side loads them only after its synchronised req or ack"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree and at each chain end"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -59,9 +59,12 @@ set_output_delay -min 0           {*}$tap {*}$tdo_edge [get_ports tap_tdo]
 # Scan
 # ------------------------------------------------------------------------------
 
-set scan_budget [expr {0.40 * $core_period}]
+# Each chain ends in a lockup latch, which passes its data on in the low
+# phase of the clock, so scan_out leaves half a period late.
+set scan_input  [expr {0.40 * $core_period}]
+set scan_output [expr {0.25 * $core_period}]
 
-set_input_delay  -max $scan_budget {*}$core [get_ports {scan_in[*] scan_en}]
+set_input_delay  -max $scan_input  {*}$core [get_ports {scan_in[*] scan_en}]
 set_input_delay  -min 0            {*}$core [get_ports {scan_in[*] scan_en}]
-set_output_delay -max $scan_budget {*}$core [get_ports {scan_out[*]}]
+set_output_delay -max $scan_output {*}$core [get_ports {scan_out[*]}]
 set_output_delay -min 0            {*}$core [get_ports {scan_out[*]}]

@@ -52,8 +52,10 @@ set_input_delay  -min 0            {*}$ring [get_ports ring_rst_n]
 # Scan
 # ------------------------------------------------------------------------------
 
-set scan_input  [expr {0.55 * $core_period}]
-set scan_output [expr {0.40 * $core_period}]
+# Each chain ends in a lockup latch, which passes its data on in the low
+# phase of the clock, so scan data crosses a hop half a period late.
+set scan_input  [expr {0.65 * $core_period}]
+set scan_output [expr {0.25 * $core_period}]
 
 set_input_delay  -max $scan_input  {*}$core [get_ports {scan_in[*] scan_en}]
 set_input_delay  -min 0            {*}$core [get_ports {scan_in[*] scan_en}]
