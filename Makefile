@@ -1,0 +1,109 @@
+# ------------------------------------------------------------------------------
+# Makefile  Build flow from RTL through placement
+# ------------------------------------------------------------------------------
+
+LEVEL     ?= kurtatsch_pipe
+BUILD     ?= build/flow
+LEVEL_DIR := $(BUILD)/$(LEVEL)
+STAGES    := synth floorplan place
+
+include flow/common/platform.mk
+include tools/tools.mk
+include $(foreach stage,$(STAGES),flow/$(LEVEL)/$(stage).mk)
+
+OPENROAD  := openroad -exit -no_init
+SHELL     := /bin/bash
+
+.PHONY: all synth-pipe place-pipe check-floorplan picture $(STAGES) FORCE
+.DELETE_ON_ERROR:
+
+all: place-pipe
+
+synth-pipe:
+	$(MAKE) LEVEL=kurtatsch_pipe synth
+
+place-pipe:
+	$(MAKE) LEVEL=kurtatsch_pipe place picture
+
+$(STAGES): %: $(LEVEL_DIR)/%/done
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+# A stage runs again when the content of one of its inputs changes, not its
+# date. Each stage keeps a hash of its input files and of the settings given
+# on the command line, and the hash file is rewritten only when it differs.
+COMMON_TCL       := $(wildcard flow/common/*.tcl)
+COMMON_FILES     := Makefile flow/common/platform.mk $(TOOL_FILES)
+SDC_FILES        := $(wildcard $(dir $(SDC_FUNC))*.sdc)
+
+synth_files      := $(COMMON_FILES) $(RTL_SOURCES) $(SDC_FILES) flow/$(LEVEL)/synth.mk
+
+floorplan_files  := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) flow/scan/swap.tcl \
+                    $(LEVEL_DIR)/synth/$(FLOW_TOP).v flow/$(LEVEL)/floorplan.mk \
+                    $(foreach script,floorplan macros pins pdn,flow/$(LEVEL)/$(script).tcl)
+
+place_files      := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) flow/scan/stitch.tcl \
+                    $(LEVEL_DIR)/floorplan/$(FLOW_TOP).odb flow/$(LEVEL)/place.mk flow/$(LEVEL)/place.tcl
+
+$(LEVEL_DIR)/floorplan/inputs.sha256: $(LEVEL_DIR)/synth/done
+$(LEVEL_DIR)/place/inputs.sha256:     $(LEVEL_DIR)/floorplan/done
+
+$(LEVEL_DIR)/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $($*_files) && echo '$(MAKEOVERRIDES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(LEVEL) $* inputs changed"; fi
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# Every setting reaches the stage scripts as an environment variable.
+.EXPORT_ALL_VARIABLES:
+
+FLOW_DONT_USE      := $(SYNTH_DONT_USE)
+FLOW_DIR           := $(CURDIR)/flow
+FLOW_LEVEL_DIR     := $(CURDIR)/$(LEVEL_DIR)
+FLOW_LEVEL_SCRIPTS := $(CURDIR)/flow/$(LEVEL)
+FLOW_SDC           := $(CURDIR)/$(SDC_FUNC)
+FLOW_THREADS       := $(PNR_THREADS)
+
+SYNTH_TOP          := $(FLOW_TOP)
+SYNTH_OUT          := $(CURDIR)/$(LEVEL_DIR)/synth
+SYNTH_SOURCES       = $(RTL_SOURCES)
+SYNTH_SDC           = $(SDC_FUNC)
+SYNTH_CELL_LIBS     = $(SLOW_CELL_LIBS)
+SYNTH_MACRO_LIBS    = $(MACRO_LIBS)
+SYNTH_TECH_LEF      = $(TECH_LEF)
+SYNTH_CELL_LEFS     = $(CELL_LEFS)
+SYNTH_MACRO_LEFS    = $(MACRO_LEFS)
+
+$(LEVEL_DIR)/synth/done: $(LEVEL_DIR)/synth/inputs.sha256
+	@echo "flow: $(LEVEL) synth, log $(@D)/synth.log"
+	@rm -f $@
+	$(call run_synth,$(SYNTH_SCRIPT),$(@D)/synth.log)
+	@touch $@
+
+FLOW_NETLIST       := $(CURDIR)/$(LEVEL_DIR)/synth/$(FLOW_TOP).v
+$(LEVEL_DIR)/%/done: FLOW_STAGE_DIR = $(CURDIR)/$(@D)
+
+$(LEVEL_DIR)/%/done: $(LEVEL_DIR)/%/inputs.sha256
+	@echo "flow: $(LEVEL) $*, log $(@D)/$*.log"
+	@rm -f $@
+	$(call run_pnr,flow/$(LEVEL)/$*.tcl,$(@D)/$*.log)
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Checks and pictures
+# ------------------------------------------------------------------------------
+
+CHECK_DEF          := $(CURDIR)/$(LEVEL_DIR)/place/$(FLOW_TOP).def
+CHECK_CHAINS       := $(CURDIR)/$(LEVEL_DIR)/place/scan_chains.txt
+PICTURE            := $(CURDIR)/$(LEVEL_DIR)/place/$(FLOW_TOP).png
+
+check-floorplan: $(LEVEL_DIR)/place/done
+	$(OPENROAD) scripts/check/floorplan.tcl 2>&1 | tee $(LEVEL_DIR)/place/check.log; exit $${PIPESTATUS[0]}
+
+picture: $(LEVEL_DIR)/place/done
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $(LEVEL_DIR)/place/picture.log 2>&1

@@ -1,0 +1,122 @@
+# ------------------------------------------------------------------------------
+# load.tcl  Views, constraints and databases between stages
+# ------------------------------------------------------------------------------
+
+proc flow_read_views {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(SLOW_CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+# Constraints, wire values and cell bars are not kept in the database, so
+# every stage reads them again.
+proc flow_read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  source $::env(WIRE_RC_TCL)
+  set_dont_use $::env(FLOW_DONT_USE)
+  flow_hook constraints
+}
+
+proc flow_open {stage} {
+  flow_read_views
+  read_db $::env(FLOW_LEVEL_DIR)/$stage/$::env(FLOW_TOP).odb
+  flow_read_constraints
+}
+
+proc flow_save {} {
+  set stem $::env(FLOW_STAGE_DIR)/$::env(FLOW_TOP)
+  write_db      $stem.odb
+  write_def     $stem.def
+  write_verilog $stem.v
+}
+
+# Optional tool-specific additions, sourced by name when the make include
+# points at a folder of them.
+proc flow_hook {name} {
+  if {![info exists ::env(FLOW_HOOK_DIR)]} {
+    return
+  }
+  set hook $::env(FLOW_HOOK_DIR)/$name.tcl
+  if {[file exists $hook]} {
+    puts "flow: hook $hook"
+    uplevel #0 [list source $hook]
+  }
+}
+
+proc flow_report {name args} {
+  set file $::env(FLOW_STAGE_DIR)/reports/$name.rpt
+  file mkdir [file dirname $file]
+  uplevel 1 [concat $args [list > $file]]
+}
+
+proc flow_um {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc flow_dbu {um} {
+  expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# ------------------------------------------------------------------------------
+# Areas
+# ------------------------------------------------------------------------------
+
+proc flow_master_area {master} {
+  expr {[flow_um [$master getWidth]] * [flow_um [$master getHeight]]}
+}
+
+proc flow_inst_area {inst} {
+  flow_master_area [$inst getMaster]
+}
+
+# Standard cells by default, macros with -macros. Taps and fill are counted
+# apart because the utilization target is set by the netlist alone.
+proc flow_cell_area {{kind cells}} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set is_macro [$master isBlock]
+    set is_physical [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}}]
+    switch $kind {
+      cells    { set counted [expr {!$is_macro && !$is_physical}] }
+      macros   { set counted $is_macro }
+      physical { set counted $is_physical }
+    }
+    if {$counted} {
+      set area [expr {$area + [flow_inst_area $inst]}]
+    }
+  }
+  return $area
+}
+
+proc flow_core_area {} {
+  set core [[ord::get_db_block] getCoreArea]
+  expr {[flow_um [$core dx]] * [flow_um [$core dy]]}
+}
+
+# ------------------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------------------
+
+# Exactly one macro of the given master whose instance name fits the pattern.
+proc flow_find_macro {pattern master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "find: '$pattern' matches [llength $found] macros, not one"
+  }
+  set inst [lindex $found 0]
+  if {[[$inst getMaster] getName] ne $master_name} {
+    error "find: [$inst getName] is a [[$inst getMaster] getName], not a $master_name"
+  }
+  return $inst
+}
