@@ -100,6 +100,26 @@ lib   = { slow = "$kit/lib/NLDM/fakeregfile_32x46.lib", typical = "build/views/f
 model = ["tb/models/fakeregfile_32x46.sv"]
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n", "tap_trst_n"]
+to     = ["u_reset_tree.u_core_sync.sync_stage0", "u_reset_tree.u_ring_sync.sync_stage0", "u_reset_tree.u_tap_sync.sync_stage0"]
+reason = "asynchronous reset pins, each into a two-stage synchroniser of its own clock at the west end"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_run", "u_tap.reset_state"]
+reason = "MBIST run bit and Test-Logic-Reset flag, both TAP registers, into the core domain for arming"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist_status_east.stage", "u_pipe*.bist_done", "u_pipe*.bist_fail"]
+reason = "MBIST done and fail are held until the next run and enter the TCK domain bit by bit, done one stage after fail"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
