@@ -1,0 +1,600 @@
+// -----------------------------------------------------------------------------
+// kt_top_runs.svh  Runs selected by +test
+// -----------------------------------------------------------------------------
+
+  localparam int TARGET_RANDOM = -1;
+  localparam int TARGET_MIRROR = -2;
+
+  // ---------------------------------------------------------------------------
+  // Directed descriptors and releases
+  // ---------------------------------------------------------------------------
+
+  // Queues one descriptor on a lane's script, watched by its handle. Runs
+  // call this between edges, so the bench cycle presents it at the next edge.
+  function automatic int unsigned script_descriptor(int lane, int pipe, int port, int rank, int length);
+    int unsigned handle;
+    handle = (lane << 27) | int'(lane_serial[lane] & 27'h7ff_ffff);
+    lane_serial[lane]++;
+    watched_decision[handle] = '0;
+    watched_arrival[handle]  = -1;
+    lane_script[lane].push_back(make_desc(pipe, port, rank, length, int'(handle)));
+    return handle;
+  endfunction
+
+  // One descriptor on an idle lane, and the edge of its handshake
+  task automatic send_directed(input int lane, input int pipe, input int port, input int rank,
+                               input int length, output int unsigned handle,
+                               output longint accept_edge);
+    @(negedge core_clk);
+    handle = script_descriptor(lane, pipe, port, rank, length);
+    do
+      @(posedge core_clk);
+    while (!lane_taken[lane]);
+    accept_edge = cycle;
+  endtask
+
+  // Edge at which a watched handle reached its partition, waiting for it
+  task automatic await_decision(input int unsigned handle, output longint arrival, output dec_t word);
+    int waited;
+    waited = 0;
+    while (watched_arrival[handle] < 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    arrival = watched_arrival[handle];
+    word    = watched_decision[handle];
+    if (arrival < 0)
+      report_error($sformatf("directed handle %h was never decided", handle));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common traffic shapes
+  // ---------------------------------------------------------------------------
+
+  function automatic void typical_traffic();
+    length_low      = 64;
+    length_high     = 1518;
+    length_zero_pct = 0;
+    length_top_pct  = 0;
+    rank_repeat_pct = 0;
+    rank_low        = 0;
+    rank_high       = 16'hffff;
+    release_enable  = 1;
+    release_pct     = 100;
+  endfunction
+
+  function automatic void rough_traffic();
+    typical_traffic();
+    length_zero_pct = 3;
+    length_top_pct  = 3;
+    rank_repeat_pct = 30;
+    release_pct     = random_range(40, 100);
+  endfunction
+
+  task automatic run_cycles(input int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  task automatic expect_full_rate(input string where, input int cycles);
+    real per_cycle;
+    measure_throughput(cycles, per_cycle);
+    note($sformatf("%s: %0.3f decisions per cycle over %0d cycles", where, per_cycle, cycles));
+    if (window_decisions != longint'(cycles) * NUM_PIPES)
+      report_error($sformatf("%s: %0d decisions in %0d cycles, expected %0d", where, window_decisions,
+                             cycles, cycles * NUM_PIPES));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    real per_cycle;
+    watchdog_ns = 30000;
+    power_on(1);
+    typical_traffic();
+    set_lanes(1, TARGET_MIRROR, 0);
+    configure_pipes('1, 2, 3072);
+    run_cycles(600);
+    measure_throughput(2000, per_cycle);
+    $display("FIGURE decisions_per_cycle %0.3f", per_cycle);
+    $display("FIGURE window_start_ns %0d", window_start_ns);
+    $display("FIGURE window_end_ns %0d", window_end_ns);
+    if (window_decisions != longint'(window_cycles) * NUM_PIPES)
+      report_error($sformatf("workload: %0d decisions in %0d cycles, expected one per pipe and cycle",
+                             window_decisions, window_cycles));
+    drain(2000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // random_routing
+  // ---------------------------------------------------------------------------
+
+  task automatic run_random_routing();
+    watchdog_ns = 40000;
+    power_on(1);
+    configure_pipes('1, 2, 1024);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe += 3)
+      set_rank_map(pipe, random_below(2), random_range(0, 16'h8000), random_range(6, 12));
+    for (int phase = 0; phase < 4; phase++) begin
+      rough_traffic();
+      set_lanes(1, TARGET_RANDOM, 0);
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        lane_idle_pct[lane] = random_below(4) == 0 ? 0 : random_range(5, 70);
+      // One phase aims every lane at a single pipe
+      if (phase == 2)
+        set_lanes(1, random_below(NUM_PIPES), 0);
+      run_cycles(1500);
+      set_lanes(0, TARGET_RANDOM, 0);
+      run_cycles(random_range(0, 40));
+    end
+    drain(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ring
+  // ---------------------------------------------------------------------------
+
+  task automatic run_ring();
+    word_t data;
+    word_t scratch;
+    int    responses_before;
+    bit    answered;
+    int    counter;
+
+    watchdog_ns = 50000;
+    power_on(1);
+
+    // Top registers and unmapped space
+    ring_expect(REG_BLOCK_INFO, {8'h00, BLOCK_VERSION, 8'(NUM_PIPES), BLOCK_ID});
+    ring_expect(REG_RING_STATUS, '0);
+    ring_expect(REG_SCRATCH, '0);
+    scratch = random32();
+    ring_write(REG_SCRATCH, scratch);
+    ring_expect(REG_SCRATCH, scratch);
+    ring_write(REG_BLOCK_INFO, '1);
+    ring_expect(REG_BLOCK_INFO, {8'h00, BLOCK_VERSION, 8'(NUM_PIPES), BLOCK_ID});
+    ring_write(16'h0003, '1);
+    ring_expect(16'h0003, '0);
+    ring_expect(16'h0fff, '0);
+    for (int target = 9; target < 16; target += 3) begin
+      ring_write({4'(target), 12'(random32())}, random32());
+      ring_expect({4'(target), 12'(random32())}, '0);
+    end
+
+    // Every pipe through the internal ring, the model judging the data
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      ring_read(pipe_address(pipe, REG_PIPE_INFO), data);
+      ring_read(pipe_address(pipe, REG_RANK_MAP + 12'(pipe % 2)), data);
+    end
+    for (int pipe = 0; pipe < NUM_PIPES; pipe += NUM_PIPES - 1) begin
+      ring_write(pipe_address(pipe, REG_PIPE_INFO), '1);
+      ring_read(pipe_address(pipe, REG_PIPE_INFO), data);
+      ring_write(pipe_address(pipe, REG_OCCUPANCY + 12'd3), '1);
+      ring_read(pipe_address(pipe, REG_OCCUPANCY + 12'd3), data);
+      ring_write(pipe_address(pipe, 12'h0ff), '1);
+      ring_read(pipe_address(pipe, 12'h0ff), data);
+      ring_read(pipe_address(pipe, REG_STATUS), data);
+      ring_read(pipe_address(pipe, REG_COUNTER), data);
+    end
+    configure_pipes(8'b1010_0101, 2, 1536);
+    set_rank_map(5, 1, 16'h1200, 9);
+    for (int queue = 0; queue < 3; queue++)
+      ring_read(pipe_address(5, REG_CAPACITY + 12'(NUM_QUEUES + queue)), data);
+
+    // Traffic, with other blocks' messages on the ring from here on
+    typical_traffic();
+    rank_repeat_pct  = 20;
+    ring_foreign_pct = 35;
+    set_lanes(1, TARGET_RANDOM, 10);
+    run_cycles(600);
+
+    // Reads and configuration under traffic
+    for (int pipe = 0; pipe < NUM_PIPES; pipe += 5) begin
+      ring_read(pipe_address(pipe, REG_OCCUPANCY + 12'(random_below(16))), data);
+      counter = random_below(32);
+      for (int word = 0; word < 4; word++)
+        ring_read(pipe_address(pipe, REG_COUNTER + 12'(counter * 4 + word)), data);
+    end
+    set_capacity(2, 0, 1, 3000);
+    set_capacity(7, 1, 0, 9000);
+    set_rank_map(5, 0, 16'h0400, 8);
+    run_cycles(400);
+    counter = counter_index(0, 0, 0);
+    ring_read(pipe_address(0, REG_COUNTER + 12'(counter * 4 + 0)), data);
+    ring_read(pipe_address(0, REG_COUNTER + 12'(counter * 4 + 2)), data);
+    run_cycles(200);
+    ring_read(pipe_address(0, REG_COUNTER + 12'(counter * 4 + 2)), data);
+    ring_read(pipe_address(0, REG_COUNTER + 12'(counter * 4 + 3)), data);
+    ring_read(pipe_address(0, REG_COUNTER + 12'(counter * 4 + 0)), data);
+    ring_read(pipe_address(0, REG_COUNTER + 12'(counter * 4 + 1)), data);
+
+    // Release underflow on an unconfigured queue, then clear it
+    release_inject[6].push_back(make_occ(1, 5, 100));
+    run_cycles(40);
+    ring_read(pipe_address(6, REG_STATUS), data);
+    ring_write(pipe_address(6, REG_STATUS), 32'h0000_2000);
+    ring_read(pipe_address(6, REG_STATUS), data);
+
+    // A second request while one is open is dropped and flagged
+    responses_before = responses;
+    queue_request(1'b0, pipe_address(7, REG_PIPE_INFO), '0, TAG_REQUEST);
+    queue_request(1'b1, REG_SCRATCH, ~scratch, TAG_EXTRA);
+    wait_response(responses_before, answered);
+    if (!answered)
+      report_error("no response to the request before the dropped one");
+    repeat (200)
+      @(posedge ring_clk);
+    if (responses != responses_before + 1)
+      report_error($sformatf("%0d responses to two requests, one expected", responses - responses_before));
+    if (extra_requests != 1)
+      report_error("the second request did not reach the block while the first was open");
+    ring_expect(REG_RING_STATUS, 32'h1);
+    ring_expect(REG_SCRATCH, scratch);
+    ring_write(REG_RING_STATUS, 32'h0);
+    ring_expect(REG_RING_STATUS, 32'h1);
+    ring_write(REG_RING_STATUS, 32'h1);
+    ring_expect(REG_RING_STATUS, 32'h0);
+
+    set_lanes(0, TARGET_RANDOM, 0);
+    drain(3000);
+    ring_foreign_pct = 0;
+    counter = counter_index(0, 1, 0);
+    for (int word = 0; word < 4; word++)
+      ring_read(pipe_address(2, REG_COUNTER + 12'(counter * 4 + word)), data);
+    for (int queue = 0; queue < 2; queue++)
+      ring_read(pipe_address(7, REG_OCCUPANCY + 12'(queue)), data);
+    run_cycles(MODEL_DELAY + 20);
+    note($sformatf("ring: %0d responses, %0d beats of other blocks passed", responses, ring_foreign_beats));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tap_bist
+  // ---------------------------------------------------------------------------
+
+  task automatic run_tap_bist();
+    logic [BIST_STATUS_BITS-1:0] status;
+    word_t                       data;
+    int                          polls;
+
+    watchdog_ns = 60000;
+    power_on(1);
+
+    // IDCODE is selected by the reset, BYPASS by its own and unused codes
+    tap_move(1'b0, 1);
+    tap_expect_idcode();
+    tap_expect_bypass(IR_BYPASS);
+    tap_expect_bypass(4'(random_range(2, 7)));
+    tap_instruction(IR_IDCODE);
+    tap_expect_idcode();
+    tap_instruction(IR_MBIST_STATUS);
+    read_bist_status(status);
+    if (status !== '0)
+      report_error($sformatf("MBIST_STATUS %h before any run, expected 0", status));
+
+    // Traffic before and through BIST
+    typical_traffic();
+    set_lanes(1, TARGET_MIRROR, 0);
+    configure_pipes(8'b0011_1100, 2, 2048);
+    run_cycles(600);
+    write_bist_run(1'b1);
+    bist_requests.push_back(tap_update_edge);
+    note($sformatf("BIST requested at edge %0d", tap_update_edge));
+
+    // A TAP reset does not stop a running BIST
+    // A counter read waits until BIST has ended
+    tap_move(1'b1, 5);
+    tap_move(1'b0, 1);
+    ring_response_limit = 4000;
+    ring_read(pipe_address(3, REG_COUNTER + 12'(counter_index(0, 0, 0) * 4)), data);
+    ring_response_limit = 600;
+
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      read_bist_status(status);
+      polls++;
+    end while (status[7:0] !== 8'hff && polls < 60);
+    note($sformatf("MBIST_STATUS %h after %0d reads", status, polls));
+    if (status[7:0] !== 8'hff)
+      report_error($sformatf("BIST not done in every pipe: MBIST_STATUS %h", status));
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      if (status[8 + 4 * pipe +: 4] !== 4'b0000)
+        report_error($sformatf("BIST fail %b in pipe %0d", status[8 + 4 * pipe +: 4], pipe));
+
+    // Traffic after BIST, judged against windows restarted from the fill phase
+    run_cycles(600);
+    expect_full_rate("after BIST", 600);
+    tap_instruction(IR_IDCODE);
+    tap_expect_idcode();
+    drain(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tap_random_state
+  // ---------------------------------------------------------------------------
+
+  task automatic run_tap_random_state();
+    logic [BIST_STATUS_BITS-1:0] status;
+    logic [63:0]                 data;
+
+    watchdog_ns = 40000;
+    tap_trst_n  = 1'b1;
+    power_on(0);
+
+    // TCK stopped: whatever state the TAP woke in, no BIST starts
+    configure_pipes(8'b1000_0001, 2, 2048);
+    typical_traffic();
+    set_lanes(1, TARGET_MIRROR, 0);
+    run_cycles(400);
+    expect_full_rate("TCK stopped", 1200);
+
+    // Worst case: run=1 shifted, TAP left in Exit1-DR, core reset, then
+    // five TMS-high cycles pass Update-DR on the way to Test-Logic-Reset
+    tck_running = 1;
+    tap_trst(TRST_CYCLES);
+    tap_move(1'b1, 2);
+    tdo_checked = 1;
+    tap_move(1'b0, 1);
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(64'h1, 1, data, 1);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    run_cycles(INIT_EDGES + RESET_REACH + 40);
+    tap_move(1'b1, 5);
+    run_cycles(200);
+    configure_pipes(8'b0100_0010, 2, 2048);
+    expect_full_rate("after the TAP reset from Exit1-DR", 1500);
+
+    tap_move(1'b0, 1);
+    tap_instruction(IR_MBIST_STATUS);
+    read_bist_status(status);
+    if (status !== '0)
+      report_error($sformatf("MBIST_STATUS %h: a BIST ran", status));
+    drain(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_release
+  // ---------------------------------------------------------------------------
+
+  task automatic run_reset_release();
+    int lengths [4] = '{CORE_RESET_CYCLES, 5, 9, 23};
+    watchdog_ns = 20000;
+    power_on(1);
+    typical_traffic();
+    set_lanes(1, TARGET_MIRROR, 0);
+    run_cycles(300);
+    expect_full_rate("before core reset", 200);
+    foreach (lengths[i]) begin
+      run_cycles(random_range(0, 60));
+      core_reset_pulse(lengths[i]);
+      run_cycles(INIT_EDGES + RESET_REACH + 40);
+      expect_full_rate($sformatf("after a core reset of %0d cycles", lengths[i]), 400);
+    end
+    drain(2000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+  // ---------------------------------------------------------------------------
+
+  // A read whose answer is the same before and after any reset
+  task automatic issue_constant_read(input int pipe, output int responses_before);
+    responses_before = responses;
+    queue_request(1'b0, pipe_address(pipe, REG_PIPE_INFO), '0, TAG_REQUEST);
+  endtask
+
+  task automatic run_resets();
+    word_t data;
+    int    responses_before;
+    bit    answered;
+    int    pipe;
+
+    watchdog_ns = 60000;
+    power_on(1);
+    configure_pipes(8'b0100_0010, 2, 1536);
+    typical_traffic();
+    set_lanes(1, TARGET_RANDOM, 15);
+    run_cycles(500);
+
+    // Core reset alone at its minimum length. Occupancy updates sent while
+    // it and its init last are discarded, and a write follows at once.
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      begin
+        run_cycles(8);
+        release_junk = 1;
+        run_cycles(12);
+        release_junk = 0;
+        run_cycles(12);
+        set_capacity(6, 0, 0, 5000);
+      end
+    join
+    run_cycles(300);
+    for (int p = 0; p < NUM_PIPES; p++)
+      ring_read(pipe_address(p, REG_STATUS), data);
+    ring_read(pipe_address(6, REG_CAPACITY), data);
+
+    // Core reset in each phase of a ring access to u_pipe0, which spans
+    // about 30 ring cycles
+    pipe = 0;
+    for (int offset = 0; offset < 140; offset += 5) begin
+      issue_constant_read(pipe, responses_before);
+      run_cycles(offset);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_response(responses_before, answered);
+      if (!answered)
+        report_error($sformatf("read of pipe %0d lost across a core reset %0d cycles after it", pipe, offset));
+      run_cycles(random_range(0, 30));
+    end
+    run_cycles(200);
+
+    // Ring reset alone in each phase of an access to u_pipe3; the access in
+    // flight gets no response, the next one, sent at once, gets one
+    pipe = 3;
+    for (int offset = 0; offset < 32; offset += 1) begin
+      issue_constant_read(pipe, responses_before);
+      repeat (offset)
+        @(posedge ring_clk);
+      ring_reset_pulse(RING_RESET_CYCLES);
+      ring_read(pipe_address(pipe, REG_PIPE_INFO), data);
+      ring_expect(REG_RING_STATUS, '0);
+    end
+    ring_write(REG_SCRATCH, 32'h5a5a_0f0f);
+    ring_expect(REG_SCRATCH, 32'h5a5a_0f0f);
+
+    // TAP resets alone: TRST, then TMS high, each followed by a scan
+    tap_move(1'b0, 1);
+    tap_instruction(IR_BYPASS);
+    tap_trst(TRST_CYCLES);
+    tap_move(1'b1, TAP_SYNC_STAGES);
+    tap_move(1'b0, 1);
+    tap_expect_idcode();
+    tap_instruction(IR_BYPASS);
+    tap_move(1'b1, 5);
+    tap_move(1'b0, 1);
+    tap_expect_idcode();
+
+    // All three together at their minimum lengths
+    tap_instruction(IR_BYPASS);
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      ring_reset_pulse(RING_RESET_CYCLES);
+      tap_trst(TRST_CYCLES);
+    join
+    fork
+      ring_read(pipe_address(0, REG_PIPE_INFO), data);
+      begin
+        tap_move(1'b1, TAP_SYNC_STAGES);
+        tap_move(1'b0, 1);
+        tap_expect_idcode();
+      end
+    join
+    run_cycles(INIT_EDGES + RESET_REACH);
+    ring_expect(REG_SCRATCH, '0);
+    configure_pipes(8'b0001_1000, 1, 4096);
+    run_cycles(400);
+    drain(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // timing
+  // ---------------------------------------------------------------------------
+
+  // Distributor latency, charge lag and release lead seen from the pins
+  task automatic run_timing();
+    int unsigned handle;
+    int unsigned handles [8];
+    longint      accept_edge;
+    longint      arrival;
+    longint      latency;
+    dec_t        word;
+    int          low;
+    int          high;
+
+    watchdog_ns = 10000;
+    power_on(1);
+    set_capacity(3, 0, 0, 1000);
+    release_enable = 0;
+
+    // One descriptor at a time on every lane and pipe
+    low  = 1 << 30;
+    high = 0;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+        send_directed(lane, pipe, 1, 0, 0, handle, accept_edge);
+        await_decision(handle, arrival, word);
+        latency = arrival - accept_edge;
+        if (latency < low)
+          low = int'(latency);
+        if (latency > high)
+          high = int'(latency);
+      end
+    note($sformatf("idle distributor latency %0d to %0d edges", low, high));
+
+    // Eight back-to-back descriptors of 300 bytes into a 1000-byte queue:
+    // the first four see no charge
+    @(negedge core_clk);
+    for (int i = 0; i < 8; i++)
+      handles[i] = script_descriptor(4, 3, 0, 0, 300);
+    for (int i = 0; i < 8; i++) begin
+      await_decision(handles[i], arrival, word);
+      if (word[DEC_DROP_BIT] !== (i >= 6))
+        report_error($sformatf("charge lag: descriptor %0d of 8 %s, expected %s", i,
+                               word[DEC_DROP_BIT] ? "dropped" : "enqueued", (i >= 6) ? "drop" : "enqueue"));
+      if (i > 0 && arrival != watched_arrival[handles[i-1]] + 1)
+        report_error("charge lag: the eight descriptors did not arrive back to back");
+    end
+
+    // Queue 0 now holds 1800 bytes. A release sampled RELEASE_LEAD + 1 edges
+    // after the arrival is not seen, one RELEASE_LEAD edges after it is.
+    timed_release_trial(RELEASE_LEAD + 1, 1800, 1'b1);
+    for (int i = 0; i < 4; i++) begin
+      send_directed(4, 3, 0, 0, 300, handle, accept_edge);
+      await_decision(handle, arrival, word);
+    end
+    run_cycles(20);
+    timed_release_trial(RELEASE_LEAD, 1200, 1'b0);
+    drain(1000);
+  endtask
+
+  // Sends a 300-byte descriptor on lane 4 to u_pipe3 port 0 and a release of
+  // queue 0 sampled lead edges after its predicted arrival. The idle latency
+  // is taken from a length-0 probe just before.
+  task automatic timed_release_trial(input int lead, input int bytes, input bit expect_drop);
+    int unsigned handle;
+    longint      accept_edge;
+    longint      arrival;
+    longint      latency;
+    longint      predicted;
+    dec_t        word;
+
+    send_directed(4, 3, 1, 0, 0, handle, accept_edge);
+    await_decision(handle, arrival, word);
+    latency = arrival - accept_edge;
+    run_cycles(10);
+    @(negedge core_clk);
+    handle    = script_descriptor(4, 3, 0, 0, 300);
+    predicted = cycle + 2 + latency;
+    timed_release[3][predicted + lead] = make_occ(0, 0, bytes);
+    await_decision(handle, arrival, word);
+    if (arrival != predicted)
+      report_error($sformatf("timed release: arrival at edge %0d, predicted %0d", arrival, predicted));
+    else if (word[DEC_DROP_BIT] !== expect_drop)
+      report_error($sformatf("release sampled %0d edges after the arrival at edge %0d: %s, expected %s",
+                             lead, arrival, word[DEC_DROP_BIT] ? "drop" : "enqueue",
+                             expect_drop ? "drop" : "enqueue"));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // End of every run
+  // ---------------------------------------------------------------------------
+
+  task automatic finish_run();
+    int never;
+    if (lanes_holding() || outstanding > 0)
+      drain(3000);
+    run_cycles(MODEL_DELAY + DECISION_OFFSET + 8);
+    never = 0;
+    foreach (sent[handle])
+      if (!sent[handle].lossable)
+        never++;
+    if (never > 0)
+      report_error($sformatf("%0d descriptors taken by the top were never decided", never));
+    foreach (models[pipe]) begin
+      if (!models[pipe].quiet())
+        report_error($sformatf("model of u_pipe%0d still holds work at the end", pipe));
+      if (models[pipe].decisions != pipe_decisions[pipe])
+        report_error($sformatf("model of u_pipe%0d judged %0d of %0d decisions", pipe,
+                               models[pipe].decisions, pipe_decisions[pipe]));
+    end
+    errors += model_errors();
+    note($sformatf("decisions per pipe %0p, distributor latency %0d to %0d edges, %0d releases",
+                   pipe_decisions, latency_low, latency_high, releases_sent));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
