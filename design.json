@@ -67,7 +67,28 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "kurtatsch_tb",
+    "files": [
+      "tb/kt_model_pkg.sv",
+      "tb/kurtatsch_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random_routing",
+      "+test=ring",
+      "+test=tap_bist",
+      "+test=tap_random_state",
+      "+test=reset_release",
+      "+test=resets",
+      "+test=timing"
+    ]
+  },
   "spec": null,
   "model": "tb/kt_model_pkg.sv",
   "macros": [
