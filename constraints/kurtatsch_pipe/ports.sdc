@@ -2,7 +2,11 @@
 # ports.sdc  Partition port drivers, loads and budgets
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views for the top are written with timing_views set to 1 and no
+# driver, because the view would count the driver into every arc.
+if {![info exists timing_views] || !$timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
