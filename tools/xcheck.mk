@@ -1,0 +1,146 @@
+# ------------------------------------------------------------------------------
+# xcheck.mk  Four-state reset check of RTL and netlists
+# ------------------------------------------------------------------------------
+
+# The including Makefile keeps its own default goal
+xcheck_default_goal := $(.DEFAULT_GOAL)
+
+XCHECK_DIR         := build/xcheck
+XCHECK_FLOW_DIR    ?= $(or $(BUILD),build/flow)
+XCHECK_STAGES      ?= $(or $(STAGES),synth floorplan place)
+XCHECK_SEED        := 1
+XCHECK_THREADS     := 4
+
+# Files given here replace the RTL files of the same name
+XCHECK_REPLACE     ?=
+
+XCHECK_PACKAGE     := rtl/common/kurtatsch_pkg.sv
+xcheck_units        = $(foreach file,$(filter-out $(XCHECK_PACKAGE), \
+                        $(filter %.sv,$(shell git ls-tree -r --name-only HEAD -- $(1)))), \
+                        $(abspath $(or $(filter %/$(notdir $(file)),$(XCHECK_REPLACE)),$(file))))
+xcheck_sources      = $(abspath $(XCHECK_PACKAGE)) $(call xcheck_units,$(1))
+
+XCHECK_MACRO_MODELS = $(abspath $(wildcard tb/models/*.sv))
+
+# ------------------------------------------------------------------------------
+# Cell models
+# ------------------------------------------------------------------------------
+
+# The kit models only its RVT cells. The LVT and SLVT cells have the same
+# functions, so their models are run-time copies with the cell names changed.
+XCHECK_KIT_MODELS  := $(PLATFORM_DIR)/verilog/stdcell
+XCHECK_KIT_FILES   := $(wildcard $(XCHECK_KIT_MODELS)/asap7sc7p5t_*.v) $(XCHECK_KIT_MODELS)/empty.v
+XCHECK_VT_TAGS     := $(foreach vt,$(VT_FLAVOURS),$(VT_TAG_$(vt)))
+XCHECK_CELLS       := $(XCHECK_DIR)/cells
+
+$(XCHECK_CELLS)/done: $(XCHECK_KIT_FILES)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for tag in $(XCHECK_VT_TAGS); do \
+	  for file in $(XCHECK_KIT_FILES); do \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$tag/g" $$file > $(@D)/$$(basename $$file .v)_$$tag.v; \
+	  done; \
+	done
+	@touch $@
+
+xcheck_cell_files   = $(foreach tag,$(XCHECK_VT_TAGS),$(foreach file,$(XCHECK_KIT_FILES), \
+                        -v $(abspath $(XCHECK_CELLS))/$(basename $(notdir $(file)))_$(tag).v))
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+# A run is a name and the plusargs of the testbench
+XCHECK_kurtatsch_pipe_RTL      = $(call xcheck_sources,rtl/common rtl/pipe)
+XCHECK_kurtatsch_pipe_TB      := tb/xcheck/kt_xcheck_pipe_tb.sv
+XCHECK_kurtatsch_pipe_RUNS    := resets:
+
+XCHECK_kurtatsch_RTL           = $(call xcheck_sources,rtl/common rtl/pipe rtl/top)
+XCHECK_kurtatsch_TB           := tb/xcheck/kt_xcheck_top_tb.sv
+XCHECK_kurtatsch_RUNS         := tck_running:+tck=running tck_stopped:+tck=stopped
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+# The newest netlist is that of the last stage whose run is not older than
+# the run of the stage before it.
+xcheck_newest       = newest=; \
+	previous=; \
+	for stage in $(XCHECK_STAGES); do \
+	  marker=$(XCHECK_FLOW_DIR)/$(1)/$$stage/done; \
+	  [ -f $$marker ] || break; \
+	  [ -z "$$previous" ] || [ ! $$previous -nt $$marker ] || break; \
+	  [ ! -f $(XCHECK_FLOW_DIR)/$(1)/$$stage/$(1).v ] || newest=$(CURDIR)/$(XCHECK_FLOW_DIR)/$(1)/$$stage/$(1).v; \
+	  previous=$$marker; \
+	done
+
+# $(1) level, $(2) view, $(3) simulator options. A view without a file list
+# is skipped.
+define xcheck_view
+	@[ ! -f $(XCHECK_DIR)/$(1)/$(2)/files.f ] || \
+	for run in $(XCHECK_$(1)_RUNS); do \
+	  name=$${run%%:*}; \
+	  plusargs=$${run#*:}; \
+	  log=$(XCHECK_DIR)/$(1)/$(2)/$$name.log; \
+	  $(SIM) sim -f $(XCHECK_DIR)/$(1)/$(2)/files.f --top $(basename $(notdir $(XCHECK_$(1)_TB))) \
+	    --seed $(XCHECK_SEED) --threads $(XCHECK_THREADS) $(3) $$plusargs > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $$log; then \
+	    echo "xcheck: $(1) $(2) $$name PASS"; \
+	  else \
+	    echo "xcheck: $(1) $(2) $$name FAIL, exit $$status, see $$log"; \
+	    grep -h '^XCHECK' $$log | tail -4 | sed 's/^/  /'; \
+	    echo "$(2) $$name" >> $(XCHECK_DIR)/$(1)/failed; \
+	  fi; \
+	done
+endef
+
+define xcheck_level
+	@rm -rf $(XCHECK_DIR)/$(1)
+	@mkdir -p $(XCHECK_DIR)/$(1)/rtl
+
+	@printf '%s\n' $(XCHECK_$(1)_RTL) $(XCHECK_MACRO_MODELS) $(call xcheck_cell_files) \
+	  $(abspath $(XCHECK_$(1)_TB)) > $(XCHECK_DIR)/$(1)/rtl/files.f
+	$(call xcheck_view,$(1),rtl,)
+
+	@$(call xcheck_newest,$(1)); \
+	netlist=$$newest; \
+	$(call xcheck_newest,kurtatsch_pipe); \
+	pipe_netlist=$$newest; \
+	if [ -z "$$netlist" ]; then \
+	  echo "xcheck: $(1) has no netlist in the flow yet"; \
+	  exit 0; \
+	fi; \
+	pipe_files=; \
+	if [ $(1) != kurtatsch_pipe ]; then \
+	  pipe_files="$${pipe_netlist:-$(call xcheck_units,rtl/common rtl/pipe)}"; \
+	fi; \
+	mkdir -p $(XCHECK_DIR)/$(1)/netlist; \
+	echo "xcheck: $(1) netlist" $$netlist $$pipe_files | sed 's|$(CURDIR)/||g'; \
+	printf '%s\n' $(abspath $(XCHECK_PACKAGE)) $$netlist $$pipe_files $(XCHECK_MACRO_MODELS) \
+	  $(call xcheck_cell_files) $(abspath $(XCHECK_$(1)_TB)) > $(XCHECK_DIR)/$(1)/netlist/files.f
+	$(call xcheck_view,$(1),netlist,-nospecify)
+
+	@if [ -s $(XCHECK_DIR)/$(1)/failed ]; then \
+	  echo "xcheck: $(1) FAIL"; \
+	  exit 1; \
+	fi; \
+	echo "xcheck: $(1) PASS"
+endef
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: xcheck xcheck-pipe xcheck-top
+
+xcheck: xcheck-pipe xcheck-top
+
+xcheck-pipe: $(XCHECK_CELLS)/done
+	$(call xcheck_level,kurtatsch_pipe)
+
+xcheck-top: $(XCHECK_CELLS)/done
+	$(call xcheck_level,kurtatsch)
+
+.DEFAULT_GOAL := $(xcheck_default_goal)
