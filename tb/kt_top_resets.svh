@@ -29,24 +29,52 @@
     occ_data      = '0;
     ring_in_valid = 1'b0;
     ring_in_data  = '0;
-    cycle             = 0;
-    ring_cycle        = 0;
-    bench_live        = 0;
-    ring_live         = 0;
-    input_header_next = 1;
-    model_access_pipe = -1;
-    tdo_checked       = 0;
-    release_enable    = 0;
-    release_junk      = 0;
-    window_open       = 0;
-    outstanding       = 0;
+
+    // Core domain
+    cycle           = 0;
+    bench_live      = 0;
+    core_reset_seen = 0;
+    reset_reached   = 0;
+    outstanding     = 0;
+    release_enable  = 0;
+    release_junk    = 0;
+    releases_sent   = 0;
     set_lanes(0, -1, 0);
     foreach (lane_serial[lane]) begin
       lane_serial[lane]  = random32() & 32'h00ff_ffff;
       lane_holding[lane] = 0;
+      lane_taken[lane]   = 0;
       lane_accepts[lane] = 0;
+      lane_rank[lane]    = 0;
+      lane_script[lane].delete();
+      ready_rise[lane]   = -1;
+    end
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      release_inject[pipe].delete();
+      timed_release[pipe].delete();
     end
     create_models();
+
+    // Ring and TAP
+    ring_cycle         = 0;
+    ring_live          = 0;
+    ring_foreign_pct   = 0;
+    ring_foreign_beats = 0;
+    ring_reset_seen    = 0;
+    ring_reset_closing = 0;
+    ring_reset_edge    = 0;
+    ring_release_edge  = 0;
+    input_header_next  = 1;
+    input_passing      = 0;
+    input_ours         = 0;
+    request_open       = 0;
+    request_pipe       = -1;
+    extra_requests     = 0;
+    model_access_pipe  = -1;
+    response_half      = 0;
+    responses          = 0;
+    tdo_checked        = 0;
+    tap_update_edge    = 0;
   endfunction
 
   // ---------------------------------------------------------------------------

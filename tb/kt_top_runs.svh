@@ -47,6 +47,12 @@
       report_error($sformatf("directed handle %h was never decided", handle));
   endtask
 
+  function automatic string kind_text(bit drop);
+    string text;
+    text = drop ? "drop" : "enqueue";
+    return text;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Common traffic shapes
   // ---------------------------------------------------------------------------
@@ -59,8 +65,10 @@
     rank_repeat_pct = 0;
     rank_low        = 0;
     rank_high       = 16'hffff;
-    release_enable  = 1;
-    release_pct     = 100;
+    release_enable     = 1;
+    release_pct        = 100;
+    release_delay_low  = 16;
+    release_delay_high = 96;
   endfunction
 
   function automatic void rough_traffic();
@@ -94,13 +102,16 @@
     watchdog_ns = 30000;
     power_on(1);
     typical_traffic();
+    release_delay_low  = 8;
+    release_delay_high = 48;
     set_lanes(1, TARGET_MIRROR, 0);
-    configure_pipes('1, 2, 3072);
+    configure_pipes('1, 4, 4096);
     run_cycles(600);
     measure_throughput(2000, per_cycle);
     $display("FIGURE decisions_per_cycle %0.3f", per_cycle);
     $display("FIGURE window_start_ns %0d", window_start_ns);
     $display("FIGURE window_end_ns %0d", window_end_ns);
+    note($sformatf("window: %0d decisions, %0d drops", window_decisions, window_drops));
     if (window_decisions != longint'(window_cycles) * NUM_PIPES)
       report_error($sformatf("workload: %0d decisions in %0d cycles, expected one per pipe and cycle",
                              window_decisions, window_cycles));
@@ -419,21 +430,21 @@
     // Core reset in each phase of a ring access to u_pipe0, which spans
     // about 30 ring cycles
     pipe = 0;
-    for (int offset = 0; offset < 140; offset += 5) begin
+    for (int offset = 0; offset < 140; offset += (offset < 64) ? 1 : 5) begin
       issue_constant_read(pipe, responses_before);
+      wait (ring_transmit.size() == 0);
       run_cycles(offset);
       core_reset_pulse(CORE_RESET_CYCLES);
       wait_response(responses_before, answered);
       if (!answered)
         report_error($sformatf("read of pipe %0d lost across a core reset %0d cycles after it", pipe, offset));
-      run_cycles(random_range(0, 30));
     end
     run_cycles(200);
 
     // Ring reset alone in each phase of an access to u_pipe3; the access in
     // flight gets no response, the next one, sent at once, gets one
     pipe = 3;
-    for (int offset = 0; offset < 32; offset += 1) begin
+    for (int offset = 0; offset < 36; offset += 1) begin
       issue_constant_read(pipe, responses_before);
       repeat (offset)
         @(posedge ring_clk);
@@ -522,7 +533,7 @@
       await_decision(handles[i], arrival, word);
       if (word[DEC_DROP_BIT] !== (i >= 6))
         report_error($sformatf("charge lag: descriptor %0d of 8 %s, expected %s", i,
-                               word[DEC_DROP_BIT] ? "dropped" : "enqueued", (i >= 6) ? "drop" : "enqueue"));
+                               kind_text(word[DEC_DROP_BIT]), kind_text(i >= 6)));
       if (i > 0 && arrival != watched_arrival[handles[i-1]] + 1)
         report_error("charge lag: the eight descriptors did not arrive back to back");
     end
@@ -563,8 +574,7 @@
       report_error($sformatf("timed release: arrival at edge %0d, predicted %0d", arrival, predicted));
     else if (word[DEC_DROP_BIT] !== expect_drop)
       report_error($sformatf("release sampled %0d edges after the arrival at edge %0d: %s, expected %s",
-                             lead, arrival, word[DEC_DROP_BIT] ? "drop" : "enqueue",
-                             expect_drop ? "drop" : "enqueue"));
+                             lead, arrival, kind_text(word[DEC_DROP_BIT]), kind_text(expect_drop)));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -590,8 +600,8 @@
                                models[pipe].decisions, pipe_decisions[pipe]));
     end
     errors += model_errors();
-    note($sformatf("decisions per pipe %0p, distributor latency %0d to %0d edges, %0d releases",
-                   pipe_decisions, latency_low, latency_high, releases_sent));
+    note($sformatf("%0d decisions (%0d drops), per pipe %0p, distributor latency %0d to %0d edges, %0d releases",
+                   decisions_total, drops_total, pipe_decisions, latency_low, latency_high, releases_sent));
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -16,7 +16,9 @@
   localparam int MODEL_RESET_LAG = RESET_REACH + DECISION_OFFSET;
 
   // BIST runs March C- over 128 words at least, so no partition takes a
-  // descriptor from shortly after the run request until this many edges.
+  // descriptor from BIST_REACH edges after the run request (synchronizer,
+  // arming, repeaters and drain) until BIST_QUIET_EDGES.
+  localparam int BIST_REACH       = 64;
   localparam int BIST_QUIET_EDGES = 640;
 
   kt_pipe_model models [NUM_PIPES];
@@ -67,21 +69,41 @@
   // Statistics
   longint pipe_decisions [NUM_PIPES];
   longint decisions_total;
+  longint drops_total;
   longint last_arrival   [NUM_PIPES];
   int     latency_low;
   int     latency_high;
 
+  // Every piece of bench state is set here, since gate-level runs start
+  // the bench's own variables at random values
   function automatic void create_models();
     for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
       models[pipe]               = new($sformatf("u_pipe%0d", pipe));
       model_reset_previous[pipe] = 1;
       model_waiting[pipe]        = 0;
       model_wait_limit[pipe]     = 0;
+      model_events[pipe].delete();
       last_arrival[pipe]         = -1;
+      pipe_decisions[pipe]       = 0;
       buffer_accept_from[pipe]   = 0;
+      for (int slot = 0; slot < TRACE_DEPTH; slot++) begin
+        trace_arrival_valid[pipe][slot] = 0;
+        trace_arrival[pipe][slot]       = '0;
+        trace_dec_valid[pipe][slot]     = 0;
+        trace_dec[pipe][slot]           = '0;
+        trace_occ_valid[pipe][slot]     = 0;
+        trace_occ[pipe][slot]           = '0;
+      end
     end
-    latency_low  = 1 << 30;
-    latency_high = 0;
+    core_resets.delete();
+    bist_requests.delete();
+    decisions_total  = 0;
+    drops_total      = 0;
+    window_open      = 0;
+    window_cycles    = 0;
+    window_decisions = 0;
+    latency_low      = 1 << 30;
+    latency_high     = 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -122,6 +144,7 @@
     longint      release_edge;
     int unsigned handle;
     int unsigned head;
+    int          position;
     sent_t       record;
     int          slot;
     dec_t        copied;
@@ -133,6 +156,11 @@
     if (arrival <= last_arrival[pipe])
       report_error($sformatf("u_pipe%0d: two decisions for edge %0d", pipe, arrival));
     last_arrival[pipe] = arrival;
+    foreach (bist_requests[i])
+      if (arrival >= bist_requests[i] + BIST_REACH && arrival < bist_requests[i] + BIST_QUIET_EDGES)
+        report_error($sformatf("u_pipe%0d took a descriptor at edge %0d while BIST ran", pipe, arrival));
+    if (word[DEC_DROP_BIT])
+      drops_total++;
     if (arrival_in_reset(arrival, release_edge))
       report_error($sformatf("u_pipe%0d took a descriptor at edge %0d, inside a core reset or its init (release edge %0d)",
                              pipe, arrival, release_edge));
@@ -157,27 +185,27 @@
       report_error($sformatf("u_pipe%0d: fields not copied: seen %s, sent port %0d length %0d",
                              pipe, dec_text(word), desc_port(record.word), desc_length(record.word)));
 
-    // Order per lane and pipe; descriptors lost to a core reset are skipped
-    while (pair_order[record.lane][record.pipe].size() > 0) begin
-      head = pair_order[record.lane][record.pipe][0];
-      if (head == handle || (sent.exists(head) && !sent[head].lossable))
+    // Order per lane and pipe: earlier descriptors still waiting were lost or
+    // overtaken, unless a core reset may have discarded them
+    position = -1;
+    foreach (pair_order[record.lane][record.pipe][i])
+      if (pair_order[record.lane][record.pipe][i] == handle) begin
+        position = i;
         break;
-      void'(pair_order[record.lane][record.pipe].pop_front());
-      if (sent.exists(head))
-        sent.delete(head);
+      end
+    for (int i = 0; i < position; i++) begin
+      head = pair_order[record.lane][record.pipe].pop_front();
+      if (!sent.exists(head))
+        continue;
+      if (!sent[head].lossable) begin
+        report_error($sformatf("lane %0d to pipe %0d: handle %h overtaken by %h, lost or out of order",
+                               record.lane, record.pipe, head, handle));
+        outstanding--;
+      end
+      sent.delete(head);
     end
-    if (pair_order[record.lane][record.pipe].size() == 0
-        || pair_order[record.lane][record.pipe][0] != handle) begin
-      report_error($sformatf("lane %0d to pipe %0d: handle %h decided out of order", record.lane,
-                             record.pipe, handle));
-      foreach (pair_order[record.lane][record.pipe][i])
-        if (pair_order[record.lane][record.pipe][i] == handle) begin
-          pair_order[record.lane][record.pipe].delete(i);
-          break;
-        end
-    end else begin
+    if (position >= 0)
       void'(pair_order[record.lane][record.pipe].pop_front());
-    end
 
     // Descriptors held across a core reset are discarded with the distributor
     if (record.lossable) begin
@@ -293,6 +321,7 @@
   bit     window_open;
   longint window_cycles;
   longint window_decisions;
+  longint window_drops;
   longint window_start_ns;
   longint window_end_ns;
 
@@ -301,13 +330,17 @@
       return;
     window_cycles++;
     for (int pipe = 0; pipe < NUM_PIPES; pipe++)
-      if (dec_valid[pipe] === 1'b1)
+      if (dec_valid[pipe] === 1'b1) begin
         window_decisions++;
+        if (dec_data[pipe*DEC_BITS + DEC_DROP_BIT])
+          window_drops++;
+      end
   endfunction
 
   task automatic measure_throughput(input int cycles, output real per_cycle);
     @(posedge core_clk);
     window_decisions = 0;
+    window_drops     = 0;
     window_cycles    = 0;
     window_start_ns  = longint'($time);
     window_open      = 1;
