@@ -12,8 +12,8 @@ kit  = "$FLOW_HOME/platforms/asap7"
 
 [files]
 synth = "$flow/synth/kurtatsch.v"
-def   = "$flow/final.def"
-gds   = "$flow/final.gds"
+def   = "$flow/final/kurtatsch.def"
+gds   = "$flow/final/kurtatsch.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -83,9 +83,9 @@ load_ff    = 10
 
 [[macro]]
 name = "kurtatsch_pipe"
-lef  = "$pipe/kurtatsch_pipe.lef"
-gds  = "$pipe/final.gds"
-lib  = { slow = "$pipe/kurtatsch_pipe_slow.lib", typical = "$pipe/kurtatsch_pipe_typical.lib", fast = "$pipe/kurtatsch_pipe_fast.lib" }
+lef  = "$pipe/abstract/kurtatsch_pipe.lef"
+gds  = "$pipe/final/kurtatsch_pipe.gds"
+lib  = { slow = "$pipe/abstract/kurtatsch_pipe_slow.lib", typical = "$pipe/abstract/kurtatsch_pipe_typical.lib", fast = "$pipe/abstract/kurtatsch_pipe_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -11,8 +11,8 @@ kit  = "$FLOW_HOME/platforms/asap7"
 
 [files]
 synth = "$flow/synth/kurtatsch_pipe.v"
-def   = "$flow/final.def"
-gds   = "$flow/final.gds"
+def   = "$flow/final/kurtatsch_pipe.def"
+gds   = "$flow/final/kurtatsch_pipe.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
