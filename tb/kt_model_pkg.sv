@@ -25,6 +25,10 @@ package kt_model_pkg;
   localparam int COUNTER_SLACK  = 24;
   localparam int OCC_SLACK      = 16;
 
+  // A response beat seen at a ring_clk falling edge is taken by the next stop
+  // at the following rising edge, up to this many core edges later.
+  localparam int RING_LEAVE     = 6;
+
   // ---------------------------------------------------------------------------
   // Field helpers
   // ---------------------------------------------------------------------------
@@ -310,6 +314,8 @@ package kt_model_pkg;
     endfunction
 
     function void clear_counters();
+      while (pending_reads.size() > 0)
+        judge_read(pending_reads.pop_front());
       for (int c = 0; c < COUNTERS; c++) begin
         packets[c] = 0;
         bytes[c]   = 0;
@@ -317,6 +323,10 @@ package kt_model_pkg;
         counter_history[c].push_back('{cycle, 0, 0});
       end
       holding_valid = 0;
+
+      // Counter reads wait for the clear, so an open one snapshots after it
+      if (access_open && access.begin_edge < cycle + COUNTER_SLACK)
+        access.begin_edge = cycle + COUNTER_SLACK;
     endfunction
 
     function void restart_windows();
@@ -491,7 +501,7 @@ package kt_model_pkg;
         port         = addr - int'(REG_RANK_MAP);
         offset[port] = int'(data[15:0]);
         shift[port]  = int'(data[19:16]);
-        foreach (switched[port][h])
+        for (int h = 0; h < switched[port].size(); h++)
           switched[port][h] = 1'b1;
       end else if (change_port(addr, port)) begin
         capacity[port][(addr - int'(REG_CAPACITY)) % NUM_QUEUES] = longint'(data[BYTES_BITS-1:0]);
@@ -603,7 +613,7 @@ package kt_model_pkg;
         return;
       end
       bin = rank_to_bin(desc_rank(exp_arrival.desc), offset[port], shift[port]);
-      foreach (windows[port][h]) begin
+      for (int h = 0; h < windows[port].size(); h++) begin
         dec   = decide(exp_arrival.desc, windows[port][h].quantile(bin));
         known = 0;
         foreach (exp_candidates[c])
@@ -708,17 +718,17 @@ package kt_model_pkg;
                        exp_edge, desc_rank(exp_arrival.desc), dec_text(dec_data), dec_text(exp_data)));
       new_bin = rank_to_bin(desc_rank(exp_arrival.desc), offset[port], shift[port]);
       if (windows[port].size() > 1 && ok) begin
-        foreach (windows[port][h]) begin
+        for (int h = 0; h < windows[port].size(); h++) begin
           dec = decide(exp_arrival.desc, windows[port][h].quantile(new_bin));
           if (dec == dec_data) begin
             survivors.push_back(windows[port][h]);
-            flags.push_back(1'b1);
+            flags.push_back(switched[port][h]);
           end
         end
         windows[port]  = survivors;
         switched[port] = flags;
       end
-      foreach (windows[port][h])
+      for (int h = 0; h < windows[port].size(); h++)
         windows[port][h].insert(new_bin);
       settle(port);
       account(exp_edge, dec_data);
@@ -765,6 +775,11 @@ package kt_model_pkg;
       access      = '{write, addr, data, cycle + 1, -1};
       if (write && (change_port(addr, port) || addr == int'(REG_STATUS)))
         changes.push_back('{addr, data, cycle + 1, -1});
+
+      // Every window starts the new rank map's free window on the old map
+      if (write && is_rank_map(addr))
+        for (int h = 0; h < switched[port].size(); h++)
+          switched[port][h] = 1'b0;
     endfunction
 
     // Last response beat seen on ring_out, with its data word
@@ -774,10 +789,10 @@ package kt_model_pkg;
         return;
       end
       access_open     = 0;
-      access.end_edge = cycle;
+      access.end_edge = cycle + RING_LEAVE;
       foreach (changes[c])
         if (changes[c].end_edge < 0)
-          changes[c].end_edge = cycle;
+          changes[c].end_edge = cycle + RING_LEAVE;
       if (access.write) begin
         if (data != access.data)
           fail($sformatf("write response to %03h echoes %h, expected %h", access.addr, data, access.data));
@@ -867,7 +882,7 @@ package kt_model_pkg;
           holding_index = index;
           holding_candidates.delete();
           current_packets = -1;
-          foreach (counter_history[index][e]) begin
+          for (int e = 0; e < counter_history[index].size(); e++) begin
             if (counter_history[index][e].cycle <= read.begin_edge - COUNTER_SLACK) begin
               current_packets = counter_history[index][e].packets;
               current_bytes   = counter_history[index][e].bytes;
