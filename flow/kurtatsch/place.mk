@@ -21,5 +21,15 @@ PLACE_DENSITY        := 0.60
 ROUTE_LAYERS_SIGNAL  := M2-M7
 ROUTE_LAYERS_CLOCK   := M4-M7
 
-# The stage's own hash leaves out the stitching script, so its date counts
-$(LEVEL_DIR)/place/done: flow/kurtatsch/stitch.tcl
+# The stage's own hash leaves out these scripts, so their dates count
+$(LEVEL_DIR)/place/done: flow/kurtatsch/regions.tcl flow/kurtatsch/stitch.tcl
+
+# Spine fences. A lane bus repeater stands four partition pitches from its
+# lane, as the RTL's repeater spacing assumes.
+SPINE_HOP_PITCHES    := 4
+SPINE_REGION_TYPE    := EXCLUSIVE
+SPINE_LOCAL_NET_PINS := 32
+SPINE_SPAN_NET_PINS  := 2000
+
+# Scan flops that the repairs may size, once swapped in
+SCAN_FLOP_RESIZE     := */SDFH* */SDFL*

@@ -1,0 +1,270 @@
+# ------------------------------------------------------------------------------
+# stitch.tcl  Top scan chains through the partition chains
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A flop's clock tree is named by the port or cell that roots it. Buffers,
+# inverters and clock gates stay within one tree; the test clock
+# multiplexers of the ring and TCK domains start trees of their own.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      set ports [$net getBTerms]
+      if {$ports eq {}} {
+        return "undriven:[$net getName]"
+      }
+      return "port:[[lindex $ports 0] getName]"
+    }
+    set inst [$driver getInst]
+    if {![matches_any [[$inst getMaster] getName] $::env(SCAN_CLOCK_PASS)]} {
+      return "cell:[$inst getName]"
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set net [$input getNet]
+  }
+  error "stitch: clock trace from [$net getName] does not end"
+}
+
+# Takes a pin off its constant and removes the tie cell once nothing else
+# reads it.
+proc untie {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $term disconnect
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [$net getBTerms] eq {} && $driver ne "NULL"} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+proc term_net {term name} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $term connect $net
+  }
+  return $net
+}
+
+proc port_bit {name index} {
+  set port [[ord::get_db_block] findBTerm "$name\[$index\]"]
+  if {$port eq "NULL"} {
+    error "stitch: no port $name\[$index\]"
+  }
+  return $port
+}
+
+proc pin_bit {inst name index} {
+  set iterm [$inst findITerm "$name\[$index\]"]
+  if {$iterm eq "NULL"} {
+    error "stitch: [$inst getName] has no pin $name\[$index\]"
+  }
+  return $iterm
+}
+
+# A lockup latch is clocked by the tree that launches into it, so the data
+# it passes on waits for the low phase of that clock.
+proc add_lockup {name data_net clock_net x y} {
+  set latch [odb::dbInst_create [ord::get_db_block] $::lockup_master $name]
+  [$latch findITerm D]   connect $data_net
+  [$latch findITerm CLK] connect $clock_net
+  set net [odb::dbNet_create [ord::get_db_block] "${name}_q"]
+  [$latch findITerm Q] connect $net
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $net
+}
+
+set ::lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+if {$::lockup_master eq "NULL"} {
+  error "stitch: no cell $::env(SCAN_LOCKUP_CELL)"
+}
+
+# ------------------------------------------------------------------------------
+# Chains and partitions
+# ------------------------------------------------------------------------------
+
+# Top chain k runs through chain k mod 10 of pipe k / 10, so each
+# partition's chains start and end above their own partition.
+set chains      [expr {$::env(SCAN_CHAINS)}]
+set pipe_chains [expr {$::env(PIPE_SCAN_CHAINS)}]
+set pipe_count  [expr {$::env(PIPE_COUNT)}]
+if {$chains != $pipe_count * $pipe_chains} {
+  error "stitch: $chains chains do not split into $pipe_count partitions of $pipe_chains"
+}
+
+set pipes {}
+for {set index 0} {$index < $pipe_count} {incr index} {
+  set pipe [$block findInst [format $::env(PIPE_INSTANCE) $index]]
+  if {$pipe eq "NULL" || [[$pipe getMaster] getName] ne $::env(PIPE_MASTER)} {
+    error "stitch: no partition [format $::env(PIPE_INSTANCE) $index]"
+  }
+  lappend pipes $pipe
+}
+
+# ------------------------------------------------------------------------------
+# Top flops by place
+# ------------------------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set domain_of([$inst getName]) $root
+  lassign [inst_centre $inst] x y
+  lappend flops [list $inst $x $y]
+}
+set total [llength $flops]
+
+set roots {}
+foreach name [array names domain_of] {
+  dict incr roots $domain_of($name)
+}
+dict for {root count} $roots {
+  puts "stitch: $count top flops on $root"
+}
+
+# West to east, one slice of equal count for each chain. Within a slice the
+# trees come one after the other, each walked from the partition's north
+# edge up into the spine. The core_clk tree comes last, so that every chain
+# ends on one of its flops, as the scan outputs are timed against core_clk.
+set main_root [lindex [lsort -integer -decreasing -stride 2 -index 1 $roots] 0]
+set by_x [lsort -integer -index 1 $flops]
+set chain_lists {}
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+  set slice  [lrange $by_x $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  set groups [dict create]
+  foreach entry $slice {
+    dict lappend groups $domain_of([[lindex $entry 0] getName]) $entry
+  }
+  set group_order {}
+  foreach root [lsort [dict keys $groups]] {
+    if {$root ne $main_root} {
+      lappend group_order $root
+    }
+  }
+  if {[dict exists $groups $main_root]} {
+    lappend group_order $main_root
+  }
+
+  set members {}
+  foreach root $group_order {
+    foreach entry [lsort -integer -index 2 [dict get $groups $root]] {
+      lappend members [lindex $entry 0]
+    }
+  }
+
+  # A chain must not end on the first stage of a synchronizer
+  set end_index [expr {[llength $members] - 1}]
+  while {$end_index >= 0 && [matches_any [[lindex $members $end_index] getName] $::env(SCAN_NO_END)]} {
+    incr end_index -1
+  }
+  if {$end_index < 0} {
+    error "stitch: chain $chain holds only flops that may not end a chain"
+  }
+  set end_flop [lindex $members $end_index]
+  lappend chain_lists [concat [lreplace $members $end_index $end_index] [list $end_flop]]
+}
+
+# ------------------------------------------------------------------------------
+# Connect
+# ------------------------------------------------------------------------------
+
+set report [open $::env(FLOW_STAGE_DIR)/scan_chains.txt w]
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set pipe       [lindex $pipes [expr {$chain / $pipe_chains}]]
+  set pipe_chain [expr {$chain % $pipe_chains}]
+  set members    [lindex $chain_lists $chain]
+
+  # Top input into the partition chain
+  set in_port [port_bit $::env(SCAN_IN) $chain]
+  set in_net  [term_net $in_port [$in_port getName]]
+  set pipe_in [pin_bit $pipe $::env(PIPE_SCAN_IN) $pipe_chain]
+  untie $pipe_in
+  $pipe_in connect $in_net
+
+  # Partition chain out through a lockup clocked at the partition's clock pin
+  set pipe_out   [pin_bit $pipe $::env(PIPE_SCAN_OUT) $pipe_chain]
+  set net        [term_net $pipe_out "[$pipe getName]_scan_out_$pipe_chain"]
+  set pipe_clock [[$pipe findITerm $::env(PIPE_CLOCK_PIN)] getNet]
+  set box        [$pipe_out getBBox]
+  set name       [format "scan_lockup_%d_0" $chain]
+  set net        [add_lockup $name $net $pipe_clock [$box xMin] [expr {[$box yMax] + [flow_dbu 1.0]}]]
+  set chain_lockups 1
+
+  puts $report "chain $chain [$in_port getName]"
+  puts $report "  partition [$pipe getName] chain $pipe_chain"
+  puts $report "  lockup $name"
+
+  set previous NULL
+  foreach flop $members {
+    set root $domain_of([$flop getName])
+    if {$previous ne "NULL" && $domain_of([$previous getName]) ne $root} {
+      lassign [inst_centre $previous] x y
+      set name [format "scan_lockup_%d_%d" $chain $chain_lockups]
+      set net  [add_lockup $name $net [[$previous findITerm CLK] getNet] $x $y]
+      puts $report "  lockup $name"
+      incr chain_lockups
+    }
+    [$flop findITerm SI] connect $net
+    puts $report "  flop [$flop getName] $root"
+    set net [term_net [$flop findITerm QN] "[$flop getName]_QN"]
+    set previous $flop
+  }
+
+  # The output port was tied low until now
+  set out_port [port_bit $::env(SCAN_OUT) $chain]
+  untie $out_port
+  $out_port connect $net
+
+  puts $report "  [$out_port getName]"
+  puts $report "  length [llength $members] top flops, lockups $chain_lockups"
+  incr lockups $chain_lockups
+}
+close $report
+
+global_connect
+puts "stitch: $total top flops in $chains chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}], $lockups lockup latches"
