@@ -14,6 +14,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low outside scan shift
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan enable is low, so no register samples scan_in in this mode
+set_false_path -from [get_ports {scan_in[*]}]
+# Scan enable is low, so scan_out carries no data in this mode
+set_false_path -to [get_ports {scan_out[*]}]
+
 source $sdc_dir/ports.sdc
 source $sdc_dir/resets.sdc
 source $sdc_dir/crossings.sdc
