@@ -75,6 +75,16 @@
     responses          = 0;
     tdo_checked        = 0;
     tap_update_edge    = 0;
+    tap_state          = TEST_LOGIC_RESET;
+    tap_state_known    = 0;
+    trst_sync[0]       = 1;
+    trst_sync[1]       = 1;
+    tms_high_run       = 0;
+    tdo_samples        = 0;
+    response_latency_high = 0;
+    request_edge       = 0;
+    request_core_edge  = 0;
+    request_counter    = 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -91,6 +101,8 @@
       reset_reached    = 0;
       core_resets.push_back('{cycle, -1});
       flush_buffers();
+      foreach (first_after[pipe])
+        first_after[pipe] = -1;
       foreach (ready_rise[lane])
         ready_rise[lane] = -1;
     end else if (core_rst_n === 1'b1 && core_reset_seen) begin
@@ -150,12 +162,31 @@
       report_error("desc_ready did not rise after core reset");
       return;
     end
+    if (rise > core_release_edge + LANE_READY_BOUND)
+      report_error($sformatf("desc_ready rose %0d edges after the core reset pin, bound %0d",
+                             rise - core_release_edge, LANE_READY_BOUND));
     if (rise - reset_reach_edge < core_release_edge - core_reset_edge)
       report_error($sformatf("desc_ready low for %0d edges, shorter than the core reset of %0d",
                              rise - reset_reach_edge, core_release_edge - core_reset_edge));
     note($sformatf("core reset of %0d edges: desc_ready low from pin +%0d to release +%0d",
                    core_release_edge - core_reset_edge, reset_reach_edge - core_reset_edge,
                    rise - core_release_edge));
+  endfunction
+
+  // With lanes streaming to every pipe, each partition takes its first
+  // descriptor as soon as its init ends. The reset reaches its pin within
+  // RESET_REACH edges of the pin of the top.
+  function automatic void check_first_arrivals(longint start, int bound, string after);
+    longint latest;
+    latest = 0;
+    foreach (first_after[pipe])
+      if (first_after[pipe] - start > latest)
+        latest = first_after[pipe] - start;
+    note($sformatf("first descriptors after %s: up to %0d edges later, bound %0d", after, latest, bound));
+    foreach (first_after[pipe])
+      if (first_after[pipe] < 0 || first_after[pipe] > start + bound)
+        report_error($sformatf("u_pipe%0d took its first descriptor after %s at edge %0d, bound %0d",
+                               pipe, after, first_after[pipe], start + bound));
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -8,6 +8,7 @@
   // balanced reset tree. The same tree delays the assertion, so ring_out is
   // free until one edge later than that after the first low sample.
   localparam int RING_PASS_LATENCY   = 2;
+  localparam int RING_RESPONSE_BOUND = 64;
   localparam int RING_RECOVERY_EDGES = 4;
   localparam int RING_RESET_REACH    = RING_RECOVERY_EDGES + 1;
   int          ring_response_limit = 600;
@@ -42,6 +43,10 @@
   word_t       request_data;
   int          request_pipe;
   int          extra_requests;
+  longint      request_edge;
+  int          response_latency_high;
+  longint      request_core_edge;
+  bit          request_counter;
   int          model_access_pipe;
 
   // Response framing
@@ -130,10 +135,14 @@
       end else if (request_open) begin
         extra_requests++;
       end else begin
-        request_open   = 1;
-        input_ours     = 1;
-        request_header = beat;
-        request_pipe   = address_pipe(beat[15:0]);
+        request_open      = 1;
+        input_ours        = 1;
+        request_header    = beat;
+        request_pipe      = address_pipe(beat[15:0]);
+        request_edge      = ring_cycle;
+        request_core_edge = cycle;
+        request_counter   = request_pipe >= 0 && !beat[RING_WRITE_BIT]
+                            && beat[11:0] >= REG_COUNTER && beat[11:0] < REG_COUNTER + 12'h080;
       end
     end else begin
       if (input_passing)
@@ -192,6 +201,11 @@
                                beat, request_data));
       if (request_pipe >= 0)
         model_event(request_pipe, EVENT_END, 0, 0, beat);
+      if (!response_may_wait() && ring_cycle - request_edge > response_latency_high)
+        response_latency_high = int'(ring_cycle - request_edge);
+      if (ring_cycle - request_edge > RING_RESPONSE_BOUND && !response_may_wait())
+        report_error($sformatf("response to %h left %0d ring cycles after the request, bound %0d",
+                               request_header[15:0], ring_cycle - request_edge, RING_RESPONSE_BOUND));
       model_access_pipe = -1;
       request_open      = 0;
       responses++;
@@ -211,6 +225,23 @@
     end
     response_half   = 1;
     response_header = beat;
+  endfunction
+
+  // A partition access may wait through a core reset and its init, and a
+  // counter read through BIST
+  function automatic bit response_may_wait();
+    if (request_pipe < 0)
+      return 0;
+    foreach (core_resets[i])
+      if (core_resets[i].assert_edge <= cycle
+          && (core_resets[i].release_edge < 0
+              || core_resets[i].release_edge + RESET_REACH + PIPE_INIT_BOUND >= request_core_edge))
+        return 1;
+    if (request_counter)
+      foreach (bist_requests[i])
+        if (bist_requests[i] <= cycle && bist_requests[i] + BIST_BOUND + BIST_REACH >= request_core_edge)
+          return 1;
+    return 0;
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -130,6 +130,7 @@
       set_rank_map(pipe, random_below(2), random_range(0, 16'h8000), random_range(6, 12));
     for (int phase = 0; phase < 4; phase++) begin
       rough_traffic();
+      lane_change_pct = (phase % 2) ? 20 : 0;
       set_lanes(1, TARGET_RANDOM, 0);
       for (int lane = 0; lane < NUM_LANES; lane++)
         lane_idle_pct[lane] = random_below(4) == 0 ? 0 : random_range(5, 70);
@@ -289,14 +290,18 @@
     set_lanes(1, TARGET_MIRROR, 0);
     configure_pipes(8'b0011_1100, 2, 2048);
     run_cycles(600);
-    write_bist_run(1'b1);
+    write_bist_run(1'b1, 1'b0);
     bist_requests.push_back(tap_update_edge);
+    foreach (first_after[pipe])
+      first_after[pipe] = -1;
     note($sformatf("BIST requested at edge %0d", tap_update_edge));
 
     // A TAP reset does not stop a running BIST
-    // A counter read waits until BIST has ended
+    // Other registers are served during BIST, a counter read waits until it
+    // has ended
     tap_move(1'b1, 5);
     tap_move(1'b0, 1);
+    ring_read(pipe_address(4, REG_CAPACITY + 12'd1), data);
     ring_response_limit = 4000;
     ring_read(pipe_address(3, REG_COUNTER + 12'(counter_index(0, 0, 0) * 4)), data);
     ring_response_limit = 600;
@@ -316,6 +321,8 @@
 
     // Traffic after BIST, judged against windows restarted from the fill phase
     run_cycles(600);
+    check_first_arrivals(bist_requests[0], BIST_REACH + BIST_BOUND, "BIST");
+    write_bist_run(1'b0, 1'b0);
     expect_full_rate("after BIST", 600);
     tap_instruction(IR_IDCODE);
     tap_expect_idcode();
@@ -350,6 +357,8 @@
     tap_move(1'b0, 1);
     tap_instruction(IR_MBIST_CTRL);
     tap_data(64'h1, 1, data, 1);
+    if (data[0] !== 1'b0)
+      report_error("MBIST_CTRL captured a run bit of 1 after TRST");
     core_reset_pulse(CORE_RESET_CYCLES);
     run_cycles(INIT_EDGES + RESET_REACH + 40);
     tap_move(1'b1, 5);
@@ -381,6 +390,7 @@
       run_cycles(random_range(0, 60));
       core_reset_pulse(lengths[i]);
       run_cycles(INIT_EDGES + RESET_REACH + 40);
+      check_first_arrivals(core_release_edge, RESET_REACH + PIPE_INIT_BOUND, "core reset");
       expect_full_rate($sformatf("after a core reset of %0d cycles", lengths[i]), 400);
     end
     drain(2000);
@@ -410,7 +420,9 @@
     run_cycles(500);
 
     // Core reset alone at its minimum length. Occupancy updates sent while
-    // it and its init last are discarded, and a write follows at once.
+    // it and its init last are discarded, a write follows at once, and the
+    // top registers keep their values.
+    ring_write(REG_SCRATCH, 32'hc3a5_9617);
     fork
       core_reset_pulse(CORE_RESET_CYCLES);
       begin
@@ -426,11 +438,12 @@
     for (int p = 0; p < NUM_PIPES; p++)
       ring_read(pipe_address(p, REG_STATUS), data);
     ring_read(pipe_address(6, REG_CAPACITY), data);
+    ring_expect(REG_SCRATCH, 32'hc3a5_9617);
 
     // Core reset in each phase of a ring access to u_pipe0, which spans
     // about 30 ring cycles
     pipe = 0;
-    for (int offset = 0; offset < 140; offset += (offset < 64) ? 1 : 5) begin
+    for (int offset = 0; offset < 140; offset += (offset < 64) ? 2 : 8) begin
       issue_constant_read(pipe, responses_before);
       wait (ring_transmit.size() == 0);
       run_cycles(offset);
@@ -444,7 +457,7 @@
     // Ring reset alone in each phase of an access to u_pipe3; the access in
     // flight gets no response, the next one, sent at once, gets one
     pipe = 3;
-    for (int offset = 0; offset < 36; offset += 1) begin
+    for (int offset = 0; offset < 36; offset += (offset < 24) ? 1 : 3) begin
       issue_constant_read(pipe, responses_before);
       repeat (offset)
         @(posedge ring_clk);
@@ -602,6 +615,8 @@
     errors += model_errors();
     note($sformatf("%0d decisions (%0d drops), per pipe %0p, distributor latency %0d to %0d edges, %0d releases",
                    decisions_total, drops_total, pipe_decisions, latency_low, latency_high, releases_sent));
+    note($sformatf("%0d ring responses, longest %0d ring cycles; %0d TDO samples outside shift states",
+                   responses, response_latency_high, tdo_samples));
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -21,6 +21,13 @@
   localparam int BIST_REACH       = 64;
   localparam int BIST_QUIET_EDGES = 640;
 
+  // Bounds of the specification: a lane's desc_ready rises within 16 edges
+  // of the core_rst_n pin, a partition's within 48 edges of its own reset
+  // pin, and a BIST run takes at most 16,384 cycles.
+  localparam int LANE_READY_BOUND = 16;
+  localparam int PIPE_INIT_BOUND  = 48;
+  localparam int BIST_BOUND       = 16384;
+
   kt_pipe_model models [NUM_PIPES];
 
   // ---------------------------------------------------------------------------
@@ -71,6 +78,7 @@
   longint decisions_total;
   longint drops_total;
   longint last_arrival   [NUM_PIPES];
+  longint first_after    [NUM_PIPES];
   int     latency_low;
   int     latency_high;
 
@@ -84,6 +92,7 @@
       model_wait_limit[pipe]     = 0;
       model_events[pipe].delete();
       last_arrival[pipe]         = -1;
+      first_after[pipe]          = -1;
       pipe_decisions[pipe]       = 0;
       buffer_accept_from[pipe]   = 0;
       for (int slot = 0; slot < TRACE_DEPTH; slot++) begin
@@ -161,6 +170,13 @@
         report_error($sformatf("u_pipe%0d took a descriptor at edge %0d while BIST ran", pipe, arrival));
     if (word[DEC_DROP_BIT])
       drops_total++;
+    if (first_after[pipe] < 0 && core_resets.size() > 1
+        && core_resets[core_resets.size()-1].release_edge >= 0
+        && arrival >= core_resets[core_resets.size()-1].release_edge)
+      first_after[pipe] = arrival;
+    if (first_after[pipe] < 0 && bist_requests.size() > 0
+        && arrival >= bist_requests[bist_requests.size()-1] + BIST_QUIET_EDGES)
+      first_after[pipe] = arrival;
     if (arrival_in_reset(arrival, release_edge))
       report_error($sformatf("u_pipe%0d took a descriptor at edge %0d, inside a core reset or its init (release edge %0d)",
                              pipe, arrival, release_edge));

@@ -45,6 +45,7 @@
   int unsigned rank_repeat_pct  = 0;
   int unsigned rank_low         = 0;
   int unsigned rank_high        = 16'hffff;
+  int unsigned lane_change_pct  = 0;
 
   // ---------------------------------------------------------------------------
   // Lanes
@@ -131,6 +132,15 @@
   function automatic void drive_lane(int lane);
     if (lane_taken[lane])
       lane_holding[lane] = 0;
+
+    // A descriptor not taken may be withdrawn or replaced
+    if (lane_holding[lane] && !lane_taken[lane] && lane_enable[lane] && chance(lane_change_pct)) begin
+      if (chance(50))
+        lane_holding[lane] = 0;
+      else
+        lane_word[lane] = new_descriptor(lane);
+    end
+
     if (!lane_holding[lane] && lane_script[lane].size() > 0) begin
       lane_word[lane]    = lane_script[lane].pop_front();
       lane_holding[lane] = 1;

@@ -8,6 +8,67 @@
   bit     tdo_checked;
   longint tap_update_edge;
 
+  // TAP state as the bench expects it, behind the same two-stage TRST
+  // synchronizer
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE,
+    SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state;
+  bit         tap_state_known;
+  bit         trst_sync [2];
+  int         tms_high_run;
+  int         tdo_samples;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return tms ? UPDATE_IR : SHIFT_IR;
+      default:          return tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // TDO set at the falling edge belongs to the state before this rising edge
+  always @(posedge tap_tck) begin
+    bit reset_now;
+    if (tdo_checked && tap_state_known && tap_state != SHIFT_DR && tap_state != SHIFT_IR) begin
+      tdo_samples++;
+      if (tap_tdo !== 1'b0)
+        report_error($sformatf("tap_tdo %b outside Shift-DR and Shift-IR, in %s", tap_tdo,
+                               tap_state.name()));
+    end
+    reset_now    = !trst_sync[1];
+    trst_sync[1] = trst_sync[0];
+    trst_sync[0] = tap_trst_n;
+    tms_high_run = tap_tms ? tms_high_run + 1 : 0;
+    if (reset_now || tms_high_run >= 5) begin
+      tap_state       = TEST_LOGIC_RESET;
+      tap_state_known = 1;
+    end else begin
+      tap_state = tap_next(tap_state, tap_tms);
+    end
+  end
+
+  function automatic void expect_tap_state(tap_state_t state, string where);
+    if (!tap_state_known || tap_state != state)
+      report_error($sformatf("%s: TAP expected in %s", where, state.name()));
+  endfunction
+
   // TMS and TDI change on the falling edge, TDO is taken on the rising edge
   task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
     @(negedge tap_tck);
@@ -38,6 +99,8 @@
   task automatic tap_instruction(input logic [IR_BITS-1:0] code);
     logic [IR_BITS-1:0] captured;
     bit                 tdo;
+    #1ns;
+    expect_tap_state(RUN_TEST_IDLE, "instruction scan");
     tap_move(1'b1, 2);
     tap_move(1'b0, 2);
     for (int i = 0; i < IR_BITS; i++) begin
@@ -56,6 +119,8 @@
                           input bit stop_in_exit = 0);
     bit tdo;
     data_out = '0;
+    #1ns;
+    expect_tap_state(RUN_TEST_IDLE, "data scan");
     tap_move(1'b1, 1);
     tap_move(1'b0, 2);
     for (int i = 0; i < length; i++) begin
@@ -104,9 +169,12 @@
     status = data[BIST_STATUS_BITS-1:0];
   endtask
 
-  // Writes the run bit; a 1 starts BIST in every partition once armed
-  task automatic write_bist_run(input bit run);
+  // Writes the run bit; a 1 starts BIST in every partition once armed.
+  // Capture-DR loads the run bit as it was.
+  task automatic write_bist_run(input bit run, input bit previous);
     logic [63:0] data;
     tap_instruction(IR_MBIST_CTRL);
     tap_data({63'b0, run}, 1, data);
+    if (data[0] !== previous)
+      report_error($sformatf("MBIST_CTRL captured run bit %b, expected %b", data[0], previous));
   endtask
