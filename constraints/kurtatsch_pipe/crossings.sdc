@@ -36,3 +36,18 @@ set core_to_ring [get_cells {
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
 # Asynchronous clocks have no hold relation
 set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
+
+# ------------------------------------------------------------------------------
+# Scan chain hops between clock domains
+# ------------------------------------------------------------------------------
+
+# A chain changes clock domain only behind a lockup latch, which the layout
+# adds when it stitches the chains, so the netlist before that has none.
+set scan_lockups [get_cells -quiet {scan_lockup_*}]
+
+if {[llength $scan_lockups]} {
+    # Scan enable is low in this mode, so these hops carry no data
+    set_max_delay $crossing_bound -ignore_clock_latency -from $scan_lockups -to [get_pins {*/SI}]
+    # Scan hops between asynchronous clocks have no hold relation here
+    set_false_path -hold -from $scan_lockups -to [get_pins {*/SI}]
+}
