@@ -148,4 +148,8 @@ equiv-pipe:
 equiv-top:
 	$(call equiv_run,kurtatsch)
 
+# A Makefile that exports all variables would expand the file lists for
+# every recipe, so none of these reach the environment
+unexport $(filter EQUIV_% equiv_%,$(.VARIABLES))
+
 .DEFAULT_GOAL := $(equiv_default_goal)

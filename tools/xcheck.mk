@@ -143,4 +143,8 @@ xcheck-pipe: $(XCHECK_CELLS)/done
 xcheck-top: $(XCHECK_CELLS)/done
 	$(call xcheck_level,kurtatsch)
 
+# A Makefile that exports all variables would expand the file lists for
+# every recipe, so none of these reach the environment
+unexport $(filter XCHECK_% xcheck_%,$(.VARIABLES))
+
 .DEFAULT_GOAL := $(xcheck_default_goal)
