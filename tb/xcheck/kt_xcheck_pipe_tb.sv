@@ -213,7 +213,7 @@ module kt_xcheck_pipe_tb;
       return;
     end
     if (failure == "") begin
-      failure = $sformatf("%0d unknown control outputs", unknowns);
+      failure = "unknown control outputs";
     end
     $display("XCHECK FAIL kurtatsch_pipe: %s in %0d cycles, %0d unknown, %0d decisions, %0d ring beats",
              failure, checked_cycles, unknowns, decisions, ring_beats);

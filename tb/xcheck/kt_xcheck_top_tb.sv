@@ -293,7 +293,7 @@ module kt_xcheck_top_tb;
       return;
     end
     if (failure == "") begin
-      failure = $sformatf("%0d unknown control outputs", unknowns);
+      failure = "unknown control outputs";
     end
     $display("XCHECK FAIL kurtatsch, %s: %s in %s", mode, failure, summary());
     $fatal(1, "four-state reset check failed");
