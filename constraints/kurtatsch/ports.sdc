@@ -47,6 +47,7 @@ set tap_budget [expr {0.40 * [get_property [get_clocks $tap_port_clock] period]}
 
 set_input_delay  -max $tap_budget {*}$tap [get_ports {tap_tms tap_tdi tap_trst_n}]
 set_input_delay  -min 0           {*}$tap [get_ports {tap_tms tap_tdi tap_trst_n}]
+
 # TDO is launched on the falling edge. In the test modes that edge is of
 # core_clk, half a period before the next rise, so the tester strobes TDO a
 # full period after the fall instead.

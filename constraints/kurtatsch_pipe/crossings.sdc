@@ -46,8 +46,8 @@ set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
 set scan_lockups [get_cells -quiet {scan_lockup_*}]
 
 if {[llength $scan_lockups]} {
-    # Scan enable is low in this mode, so these hops carry no data
+    # Scan enable is held low in this mode, so these hops carry no data
     set_max_delay $crossing_bound -ignore_clock_latency -from $scan_lockups -to [get_pins {*/SI}]
-    # Scan hops between asynchronous clocks have no hold relation here
+    # With scan enable held low no register samples SI, so no hop needs a hold check
     set_false_path -hold -from $scan_lockups -to [get_pins {*/SI}]
 }
