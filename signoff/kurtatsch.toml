@@ -2,7 +2,8 @@
 # kurtatsch.toml  Top sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = "signoff/kurtatsch.limits.toml"
+# The bump feed points are read off the floorplan's M9 straps into their own file
+include = ["signoff/kurtatsch.limits.toml", "scripts/power/bumps.toml"]
 design  = "design.json"
 
 [vars]
@@ -133,70 +134,3 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# Bumps stand on a 50 um grid from (25, 15) um, VDD and VSS alternating in
-# both directions. Each pad feeds the M9 strap of its own net that runs
-# 4 um west (VDD) or east (VSS) of its column, at three points under the pad.
-[power]
-sources.VDD = [
-    ["M9", 21.0, 9.0], ["M9", 21.0, 15.0], ["M9", 21.0, 21.0],
-    ["M9", 21.0, 109.0], ["M9", 21.0, 115.0], ["M9", 21.0, 121.0],
-    ["M9", 71.0, 59.0], ["M9", 71.0, 65.0], ["M9", 71.0, 71.0],
-    ["M9", 121.0, 9.0], ["M9", 121.0, 15.0], ["M9", 121.0, 21.0],
-    ["M9", 121.0, 109.0], ["M9", 121.0, 115.0], ["M9", 121.0, 121.0],
-    ["M9", 171.0, 59.0], ["M9", 171.0, 65.0], ["M9", 171.0, 71.0],
-    ["M9", 221.0, 9.0], ["M9", 221.0, 15.0], ["M9", 221.0, 21.0],
-    ["M9", 221.0, 109.0], ["M9", 221.0, 115.0], ["M9", 221.0, 121.0],
-    ["M9", 271.0, 59.0], ["M9", 271.0, 65.0], ["M9", 271.0, 71.0],
-    ["M9", 321.0, 9.0], ["M9", 321.0, 15.0], ["M9", 321.0, 21.0],
-    ["M9", 321.0, 109.0], ["M9", 321.0, 115.0], ["M9", 321.0, 121.0],
-    ["M9", 371.0, 59.0], ["M9", 371.0, 65.0], ["M9", 371.0, 71.0],
-    ["M9", 421.0, 9.0], ["M9", 421.0, 15.0], ["M9", 421.0, 21.0],
-    ["M9", 421.0, 109.0], ["M9", 421.0, 115.0], ["M9", 421.0, 121.0],
-    ["M9", 471.0, 59.0], ["M9", 471.0, 65.0], ["M9", 471.0, 71.0],
-    ["M9", 521.0, 9.0], ["M9", 521.0, 15.0], ["M9", 521.0, 21.0],
-    ["M9", 521.0, 109.0], ["M9", 521.0, 115.0], ["M9", 521.0, 121.0],
-    ["M9", 571.0, 59.0], ["M9", 571.0, 65.0], ["M9", 571.0, 71.0],
-    ["M9", 621.0, 9.0], ["M9", 621.0, 15.0], ["M9", 621.0, 21.0],
-    ["M9", 621.0, 109.0], ["M9", 621.0, 115.0], ["M9", 621.0, 121.0],
-    ["M9", 671.0, 59.0], ["M9", 671.0, 65.0], ["M9", 671.0, 71.0],
-    ["M9", 721.0, 9.0], ["M9", 721.0, 15.0], ["M9", 721.0, 21.0],
-    ["M9", 721.0, 109.0], ["M9", 721.0, 115.0], ["M9", 721.0, 121.0],
-    ["M9", 771.0, 59.0], ["M9", 771.0, 65.0], ["M9", 771.0, 71.0],
-    ["M9", 821.0, 9.0], ["M9", 821.0, 15.0], ["M9", 821.0, 21.0],
-    ["M9", 821.0, 109.0], ["M9", 821.0, 115.0], ["M9", 821.0, 121.0],
-    ["M9", 871.0, 59.0], ["M9", 871.0, 65.0], ["M9", 871.0, 71.0],
-]
-sources.VSS = [
-    ["M9", 29.0, 59.0], ["M9", 29.0, 65.0], ["M9", 29.0, 71.0],
-    ["M9", 79.0, 9.0], ["M9", 79.0, 15.0], ["M9", 79.0, 21.0],
-    ["M9", 79.0, 109.0], ["M9", 79.0, 115.0], ["M9", 79.0, 121.0],
-    ["M9", 129.0, 59.0], ["M9", 129.0, 65.0], ["M9", 129.0, 71.0],
-    ["M9", 179.0, 9.0], ["M9", 179.0, 15.0], ["M9", 179.0, 21.0],
-    ["M9", 179.0, 109.0], ["M9", 179.0, 115.0], ["M9", 179.0, 121.0],
-    ["M9", 229.0, 59.0], ["M9", 229.0, 65.0], ["M9", 229.0, 71.0],
-    ["M9", 279.0, 9.0], ["M9", 279.0, 15.0], ["M9", 279.0, 21.0],
-    ["M9", 279.0, 109.0], ["M9", 279.0, 115.0], ["M9", 279.0, 121.0],
-    ["M9", 329.0, 59.0], ["M9", 329.0, 65.0], ["M9", 329.0, 71.0],
-    ["M9", 379.0, 9.0], ["M9", 379.0, 15.0], ["M9", 379.0, 21.0],
-    ["M9", 379.0, 109.0], ["M9", 379.0, 115.0], ["M9", 379.0, 121.0],
-    ["M9", 429.0, 59.0], ["M9", 429.0, 65.0], ["M9", 429.0, 71.0],
-    ["M9", 479.0, 9.0], ["M9", 479.0, 15.0], ["M9", 479.0, 21.0],
-    ["M9", 479.0, 109.0], ["M9", 479.0, 115.0], ["M9", 479.0, 121.0],
-    ["M9", 529.0, 59.0], ["M9", 529.0, 65.0], ["M9", 529.0, 71.0],
-    ["M9", 579.0, 9.0], ["M9", 579.0, 15.0], ["M9", 579.0, 21.0],
-    ["M9", 579.0, 109.0], ["M9", 579.0, 115.0], ["M9", 579.0, 121.0],
-    ["M9", 629.0, 59.0], ["M9", 629.0, 65.0], ["M9", 629.0, 71.0],
-    ["M9", 679.0, 9.0], ["M9", 679.0, 15.0], ["M9", 679.0, 21.0],
-    ["M9", 679.0, 109.0], ["M9", 679.0, 115.0], ["M9", 679.0, 121.0],
-    ["M9", 729.0, 59.0], ["M9", 729.0, 65.0], ["M9", 729.0, 71.0],
-    ["M9", 779.0, 9.0], ["M9", 779.0, 15.0], ["M9", 779.0, 21.0],
-    ["M9", 779.0, 109.0], ["M9", 779.0, 115.0], ["M9", 779.0, 121.0],
-    ["M9", 829.0, 59.0], ["M9", 829.0, 65.0], ["M9", 829.0, 71.0],
-    ["M9", 879.0, 9.0], ["M9", 879.0, 15.0], ["M9", 879.0, 21.0],
-    ["M9", 879.0, 109.0], ["M9", 879.0, 115.0], ["M9", 879.0, 121.0],
-]
