@@ -8,6 +8,7 @@ module kt_bist_sync
   input  logic                        core_clk,
   input  logic                        rst_n,
   input  logic                        tck,
+  input  logic                        trst_n,
 
   input  logic                        tap_run,
   input  logic                        tap_reset_state,
@@ -24,22 +25,37 @@ module kt_bist_sync
 
   logic                       run_synced;
   logic                       reset_synced;
+  logic                       trst_synced;
+  logic                       trst_seen;
+  logic                       trst_released;
   logic                       armed;
   logic [BIST_ARM_CYCLES-1:0] quiet_history;
   logic                       quiet;
 
   kt_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_run_sync (
     .clk (core_clk),
-    .d   ({tap_run, tap_reset_state}),
-    .q   ({run_synced, reset_synced})
+    .d   ({tap_run, tap_reset_state, trst_n}),
+    .q   ({run_synced, reset_synced, trst_synced})
   );
 
-  // A TAP that powered up in a random state must first be seen idle in
-  // Test-Logic-Reset, so that a stale run bit never starts BIST. A shift
-  // register rather than a counter lets arming recover in a four-state
-  // simulation once the TAP has been reset after the core.
+  // The TAP state counts only after a TRST pulse seen since the end of core
+  // reset, because a TAP whose TCK never ran keeps a random state that may
+  // hold a run bit of 1. Taking TRST from its pin keeps the gate known even
+  // in a four-state simulation with TCK stopped.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      trst_seen     <= 1'b0;
+      trst_released <= 1'b0;
+    end else begin
+      trst_seen     <= trst_seen || !trst_synced;
+      trst_released <= trst_released || (trst_seen && trst_synced);
+    end
+  end
+
+  // After TRST the TAP must also be seen idle in Test-Logic-Reset with run
+  // low, so that a run bit set before the reset never starts BIST.
   assign quiet = reset_synced && !run_synced;
 
   always_ff @(posedge core_clk) begin
@@ -48,7 +64,7 @@ module kt_bist_sync
       quiet_history <= '0;
       bist_run      <= 1'b0;
     end else begin
-      armed         <= armed || quiet_history == '1;
+      armed         <= armed || (trst_released && quiet_history == '1);
       quiet_history <= {quiet_history[BIST_ARM_CYCLES-2:0], quiet};
       bist_run      <= armed && run_synced;
     end

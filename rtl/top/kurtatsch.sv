@@ -311,6 +311,7 @@ module kurtatsch
     .core_clk        (core_clk),
     .rst_n           (core_west_rst_n),
     .tck             (tck_clock),
+    .trst_n          (tap_trst_n),
     .tap_run         (tap_run),
     .tap_reset_state (tap_reset_state),
     .bist_run        (bist_run),
