@@ -9,6 +9,7 @@ STAGES    := synth floorplan place
 
 include flow/common/platform.mk
 include tools/tools.mk
+include tools/equiv.mk tools/xcheck.mk
 include $(foreach stage,$(STAGES),flow/$(LEVEL)/$(stage).mk)
 
 OPENROAD  := openroad -exit -no_init
