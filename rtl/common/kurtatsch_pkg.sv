@@ -5,7 +5,7 @@
 package kurtatsch_pkg;
 
   // Sizes
-  localparam int HIST_BINS        = 96;
+  localparam int HIST_BINS        = 64;
   localparam int BANK_BINS        = 8;
   localparam int HIST_BANKS       = HIST_BINS / BANK_BINS;
   localparam int BIN_BITS         = $clog2(HIST_BINS);
