@@ -13,32 +13,56 @@ set placed    0
 # South edge, straight below each partition
 # ------------------------------------------------------------------------------
 
-# Decision and occupancy ports join a partition pin with no logic between,
-# so each port goes on the same track as its partition pin. The wire then
-# crosses the south strip straight and short, which the 85 ps left of the
-# port budget needs.
+# Decision and occupancy ports join a partition pin with no register
+# between, at most through a few buffers or inverters, so each port goes
+# on the same track as its partition pin. The wire then crosses the south
+# strip straight and short, which the port budget needs.
+proc pipe_pin_of {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return $iterm
+      }
+      set signals {}
+      foreach other [$inst getITerms] {
+        if {[[$other getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend signals $other
+        }
+      }
+      if {[llength $signals] == 2} {
+        foreach other $signals {
+          if {$other ne $iterm} {
+            set next [$other getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
 set south_layer $::env(PIN_LAYER_NORTH_SOUTH)
 set south_y     [flow_um [$die yMin]]
-set south_ports [flow_port_bits {dec_valid dec_data occ_valid occ_data}]
-foreach pipe $pipes {
-  set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [lsearch -exact $south_ports [$bterm getName]] < 0} {
-      continue
+set south_count [dict create]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(dec|occ)_} [$bterm getName]]} {
+    set pipe_pin [pipe_pin_of $bterm]
+    if {$pipe_pin eq "NULL"} {
+      error "pins: [$bterm getName] reaches no partition pin"
     }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $pipe} {
-        continue
-      }
-      set box [$iterm getBBox]
-      set x [flow_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-      place_pin -pin_name [$bterm getName] -layer $south_layer -location [list $x $south_y] -force_to_die_boundary
-      incr count
-    }
+    set box [$pipe_pin getBBox]
+    set x [flow_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_pin -pin_name [$bterm getName] -layer $south_layer -location [list $x $south_y] -force_to_die_boundary
+    dict incr south_count [[$pipe_pin getInst] getName]
+    incr placed
   }
-  incr placed $count
-  puts "pins: [$pipe getName] $count south pins below their partition pins"
+}
+dict for {pipe count} $south_count {
+  puts "pins: $pipe $count south pins below their partition pins"
 }
 
 # ------------------------------------------------------------------------------

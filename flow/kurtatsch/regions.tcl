@@ -44,8 +44,9 @@ set west_box [list [$core xMin] [$core yMin] [expr {[[[lindex $pipes 0] getBBox]
 # ------------------------------------------------------------------------------
 
 # Lane FIFO i and the pair FIFOs and arbiter of pipe p sit above their own
-# partition. A lane bus repeater sits the hop's distance from its lane,
-# and so does the credit repeater of a far pair. Ring, TAP, BIST and reset
+# partition. A lane bus repeater sits the hop's distance from its lane. The
+# credit repeater of a far pair sits halfway, rounded towards the lane,
+# since the lane's credit counter adds logic to the second half. Ring, TAP, BIST and reset
 # control gather at the west end by the west pins.
 proc segment_of {name} {
   set hop $::hop
@@ -59,7 +60,8 @@ proc segment_of {name} {
     return [expr {$lane - $stage * $hop}]
   }
   if {[regexp {^g_spine\[(\d+)\]\.g_pair\[(\d+)\]\.g_far\.} $name -> pipe lane]} {
-    return [expr {$pipe > $lane ? $lane + $hop : $lane - $hop}]
+    set middle [expr {($pipe + $lane) / 2.0}]
+    return [expr {int($pipe > $lane ? floor($middle) : ceil($middle))}]
   }
   if {[regexp {^g_spine\[(\d+)\]\.} $name -> pipe]} {
     return $pipe
@@ -146,6 +148,45 @@ foreach inst [$block getInsts] {
 }
 set by_name [array size spine_place]
 
+# Buffers between a south edge port and its partition pin stay free of the
+# fences, so that they stand in the south strip beside both.
+set die_bottom [[$block getDieArea] yMin]
+foreach bterm [$block getBTerms] {
+  set south 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] <= $die_bottom} {
+        set south 1
+      }
+    }
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$south && $net ne "NULL" && $depth < 4} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [info exists south_free($inst)]} {
+        continue
+      }
+      set signals {}
+      foreach other [$inst getITerms] {
+        if {[[$other getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend signals $other
+        }
+      }
+      if {[llength $signals] == 2} {
+        set south_free($inst) 1
+        foreach other $signals {
+          if {$other ne $iterm} {
+            set next [$other getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+}
+
 # Partitions count as the segment above them
 foreach pipe $pipes {
   set spine_place($pipe) [lsearch -exact $pipes $pipe]
@@ -160,7 +201,7 @@ set fixed [expr {$by_name + [llength $pipes]}]
 set limit $::env(SPINE_LOCAL_NET_PINS)
 set logic {}
 foreach inst $cells {
-  if {![info exists spine_place($inst)] && ![[$inst getMaster] isSequential]} {
+  if {![info exists spine_place($inst)] && ![info exists south_free($inst)] && ![[$inst getMaster] isSequential]} {
     lappend logic $inst
   }
 }
@@ -244,7 +285,7 @@ set share 0.75
 while {1} {
   set progress 0
   foreach inst $cells {
-    if {[info exists spine_place($inst)]} {
+    if {[info exists spine_place($inst)] || [info exists south_free($inst)]} {
       continue
     }
     set known {}
@@ -279,12 +320,12 @@ foreach inst $cells {
 }
 set free {}
 foreach inst $cells {
-  if {![info exists spine_place($inst)]} {
+  if {![info exists spine_place($inst)] && ![info exists south_free($inst)]} {
     lappend free [$inst getName]
   }
 }
-puts [format "regions: %d cells by name, %d by their logic, %d by span, %d left free" \
-  $by_name $by_logic $by_span [llength $free]]
+puts [format "regions: %d cells by name, %d by their logic, %d by span, %d south port buffers, %d left free" \
+  $by_name $by_logic $by_span [array size south_free] [llength $free]]
 if {$free ne {}} {
   puts "regions: free [lrange $free 0 9]"
 }
