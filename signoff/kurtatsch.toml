@@ -112,6 +112,12 @@ reason = "asynchronous reset pins, each into a two-stage synchroniser of its own
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["tap_trst_n"]
+to     = ["u_bist_sync.u_run_sync.sync_stage0"]
+reason = "the TRST pin gates BIST arming and is synchronised into the core domain at the west end"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_tap.bist_run", "u_tap.reset_state"]
 reason = "MBIST run bit and Test-Logic-Reset flag, both TAP registers, into the core domain for arming"
 

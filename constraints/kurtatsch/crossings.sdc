@@ -17,6 +17,11 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tap_tck] -
 # Asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks tap_tck] -to $run_sync
 
+# The TRST pin itself also enters this synchroniser, as an asynchronous input
+# that gates BIST arming. Its bound counts from its arrival at the pin, one
+# TAP port budget after the TCK edge that launched it.
+set_max_delay [expr {$tap_budget + $crossing_bound}] -ignore_clock_latency -from [get_ports tap_trst_n] -to $run_sync
+
 # ------------------------------------------------------------------------------
 # MBIST status, core_clk to tap_tck
 # ------------------------------------------------------------------------------
