@@ -108,3 +108,4 @@ check-floorplan: $(LEVEL_DIR)/place/done
 
 picture: $(LEVEL_DIR)/place/done
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $(LEVEL_DIR)/place/picture.log 2>&1
+include scripts/ci/ci.mk

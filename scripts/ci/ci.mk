@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------------
+# ci.mk  Continuous integration steps
+# ------------------------------------------------------------------------------
+
+# Mutants join the function steps once both benches pass (see the README)
+CI_FUNCTION  := lock,design,bench
+CI_DIR       := build/ci
+PIPE_PLACED  := build/flow/kurtatsch_pipe/place
+TOP_PLACED   := build/flow/kurtatsch/place
+
+CI_STEPS     := ci-lock ci-function-pipe ci-function-top \
+                ci-flow-pipe ci-floorplan-pipe ci-slack-pipe \
+                ci-flow-top ci-floorplan-top ci-slack-top \
+                ci-early-pipe ci-early-top \
+                equiv-pipe equiv-top xcheck-pipe xcheck-top
+
+.PHONY: ci $(CI_STEPS) views
+
+ci:
+	CI_STEPS="$(CI_STEPS)" scripts/ci/checks.sh
+
+# ------------------------------------------------------------------------------
+# Sign-off command
+# ------------------------------------------------------------------------------
+
+ci-lock:
+	signoff lock
+
+ci-function-pipe:
+	signoff run signoff/kurtatsch_pipe.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-pipe
+
+ci-function-top:
+	signoff run signoff/kurtatsch.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-top
+
+ci-early-pipe: views
+	signoff run signoff/kurtatsch_pipe.toml --early $(PIPE_PLACED)/kurtatsch_pipe.def --out $(CI_DIR)/early-pipe
+
+ci-early-top: views
+	signoff run signoff/kurtatsch.toml --early $(TOP_PLACED)/kurtatsch.def --out $(CI_DIR)/early-top
+
+views:
+	tclsh scripts/views/macro_power_views.tcl build/views
+
+# ------------------------------------------------------------------------------
+# Flow at full size
+# ------------------------------------------------------------------------------
+
+ci-flow-pipe:
+	$(MAKE) LEVEL=kurtatsch_pipe place
+
+ci-flow-top:
+	$(MAKE) LEVEL=kurtatsch place
+
+ci-floorplan-pipe:
+	$(MAKE) LEVEL=kurtatsch_pipe check-floorplan
+
+ci-floorplan-top:
+	$(MAKE) LEVEL=kurtatsch check-floorplan
+
+ci-slack-pipe:
+	tclsh scripts/ci/slack.tcl kurtatsch_pipe $(PIPE_PLACED) signoff/pending
+
+ci-slack-top:
+	tclsh scripts/ci/slack.tcl kurtatsch $(TOP_PLACED) signoff/pending
