@@ -8,6 +8,10 @@ CI_DIR       := build/ci
 PIPE_PLACED  := build/flow/kurtatsch_pipe/place
 TOP_PLACED   := build/flow/kurtatsch/place
 
+# A level's sources and constraints are exported to sub-makes, so each level
+# is made in an environment without the other level's.
+CI_MAKE      := env -u RTL_SOURCES -u SDC_FUNC $(MAKE)
+
 CI_STEPS     := ci-lock ci-function-pipe ci-function-top \
                 ci-flow-pipe ci-floorplan-pipe ci-slack-pipe \
                 ci-flow-top ci-floorplan-top ci-slack-top \
@@ -46,16 +50,16 @@ views:
 # ------------------------------------------------------------------------------
 
 ci-flow-pipe:
-	$(MAKE) LEVEL=kurtatsch_pipe place
+	$(CI_MAKE) LEVEL=kurtatsch_pipe place
 
 ci-flow-top:
-	$(MAKE) LEVEL=kurtatsch place
+	$(CI_MAKE) LEVEL=kurtatsch place
 
 ci-floorplan-pipe:
-	$(MAKE) LEVEL=kurtatsch_pipe check-floorplan
+	$(CI_MAKE) LEVEL=kurtatsch_pipe check-floorplan
 
 ci-floorplan-top:
-	$(MAKE) LEVEL=kurtatsch check-floorplan
+	$(CI_MAKE) LEVEL=kurtatsch check-floorplan
 
 ci-slack-pipe:
 	tclsh scripts/ci/slack.tcl kurtatsch_pipe $(PIPE_PLACED) signoff/pending
