@@ -644,11 +644,17 @@ core reset as follows:
 3. Shift 1 into the run bit and pass Update-DR.
 
 A partition starts BIST on a rising edge of its ``bist_run`` after its core
-reset has ended. A rising edge during the initialization after a core
-reset is kept, and BIST starts when the initialization is complete. A
-rising edge while BIST or the initialization after it runs is ignored, and
-a falling edge has no effect. A second run needs the run bit to be cleared
-and set again.
+reset has ended. The partition sees a rising edge at edge e when it samples
+``bist_run`` low at edge e - 1 and high at edge e. The edge counts when e
+is at or after the first edge at which ``core_rst_n`` is sampled high. A
+rising edge during the initialization after a core reset is kept, and BIST
+starts when the initialization is complete. A rising edge while BIST or
+the initialization after it runs is ignored, and a falling edge has no
+effect. A second run needs the run bit to be cleared and set again.
+
+A rising edge seen at edge e that starts BIST or is kept clears
+``bist_done`` and ``bist_fail[3:0]`` at edge e + 1, without waiting for
+the drain of step 1 below. An ignored rising edge leaves both unchanged.
 
 11.2 Sequence
 -------------
@@ -661,7 +667,8 @@ A partition runs BIST in these steps:
    a byte-mask test.
 3. ``bist_done`` rises and ``bist_fail[3:0]`` shows the failing macros (bit 0
    window port 0, bit 1 window port 1, bit 2 packet counters, bit 3 byte
-   counters). Both hold until the next start or core reset.
+   counters). Both hold until a core reset or the next rising edge of
+   ``bist_run`` that counts (section 11.1).
 4. The partition initializes as after a core reset. The windows restart
    filled with bin HIST_BINS - 1 (section 5.2), the counters are cleared
    and the holding register is emptied.

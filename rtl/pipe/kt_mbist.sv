@@ -7,6 +7,7 @@ module kt_mbist (
   input  logic        core_rst_n,
 
   input  logic        start,
+  input  logic        clear,
   output logic        busy,
   output logic        done,
   output logic [3:0]  fail,
@@ -210,6 +211,8 @@ module kt_mbist (
         index       <= '0;
         write_phase <= 1'b0;
         done        <= 1'b0;
+      end else if (clear) begin
+        done        <= 1'b0;
       end
     end else if (flushing) begin
       flush_count <= flush_count + 2'd1;
@@ -306,7 +309,7 @@ module kt_mbist (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       fail <= '0;
-    end else if (start && !running) begin
+    end else if ((start || clear) && !running) begin
       fail <= '0;
     end else begin
       fail[0] <= fail[0] | (check_window  & (m0_rd_data != check_value));

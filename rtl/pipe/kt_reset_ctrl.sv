@@ -23,7 +23,8 @@ module kt_reset_ctrl
   output logic  counters_open,
   output logic  fill_init,
   output logic  clear_start,
-  output logic  bist_start
+  output logic  bist_start,
+  output logic  bist_clear
 );
 
   typedef enum logic [2:0] {
@@ -56,16 +57,18 @@ module kt_reset_ctrl
   // Sequence
   // ---------------------------------------------------------------------------
 
-  // A rising edge of bist_run during the clear after a core reset is kept
-  // and served once the clear is done. During a BIST run and its own
-  // clear it is ignored.
+  // A rising edge of bist_run from the first cycle out of reset until the
+  // counter clear is done is kept and served after the clear. During a BIST
+  // run and its own clear it is ignored.
   logic bist_rise;
+  logic bist_early;
   logic bist_waiting;
   logic clear_done;
   logic drained;
   logic test_done;
 
   assign bist_rise  = bist_run_q & ~bist_previous;
+  assign bist_early = bist_rise & ~occ_open & ((state == RESET) || (state == CLEAR));
   assign clear_done = ~clear_start & ~clear_busy;
   assign drained    = ~pipe_busy & counter_idle & ~snap_pending;
   assign test_done  = ~bist_start & ~bist_busy;
@@ -77,7 +80,7 @@ module kt_reset_ctrl
         state_next = CLEAR;
       CLEAR:
         if (clear_done)
-          state_next = (bist_waiting || (bist_rise && !occ_open)) ? DRAIN : RUN;
+          state_next = (bist_waiting || bist_early) ? DRAIN : RUN;
       RUN:
         if (bist_rise)
           state_next = DRAIN;
@@ -106,12 +109,16 @@ module kt_reset_ctrl
       fill_init     <= (state == TEST) && (state_next == CLEAR);
       clear_start   <= (state != CLEAR) && (state_next == CLEAR);
       bist_start    <= (state == DRAIN) && (state_next == TEST);
-      if (state == CLEAR && !occ_open && bist_rise)
+      if (bist_early)
         bist_waiting <= 1'b1;
       else if (state_next != CLEAR)
         bist_waiting <= 1'b0;
     end
   end
+
+  // The BIST result of the last run clears at the edge after the request
+  // is seen, not at the start of the test, which waits for the drain.
+  assign bist_clear = pipe_rst_n & (bist_early | (bist_rise & (state == RUN)));
 
   // ---------------------------------------------------------------------------
   // Port enables

@@ -57,6 +57,7 @@ module kurtatsch_pipe
   logic  clear_start;
   logic  clear_busy;
   logic  bist_start;
+  logic  bist_clear;
   logic  bist_busy;
   logic  bist_en;
   logic  counter_idle;
@@ -83,7 +84,8 @@ module kurtatsch_pipe
     .counters_open  (counters_open),
     .fill_init      (fill_init),
     .clear_start    (clear_start),
-    .bist_start     (bist_start)
+    .bist_start     (bist_start),
+    .bist_clear     (bist_clear)
   );
 
   // ---------------------------------------------------------------------------
@@ -517,6 +519,7 @@ module kurtatsch_pipe
     .core_clk    (core_clk),
     .core_rst_n  (pipe_rst_n),
     .start       (bist_start),
+    .clear       (bist_clear),
     .busy        (bist_busy),
     .done        (bist_done),
     .fail        (bist_fail),
