@@ -200,7 +200,7 @@
         report_error($sformatf("write response to %h echoes %h, expected %h", request_header[15:0],
                                beat, request_data));
       if (request_pipe >= 0)
-        model_event(request_pipe, EVENT_END, 0, 0, beat);
+        model_event(request_pipe, EVENT_END, 0, 0, beat, request_counter);
       if (!response_may_wait() && ring_cycle - request_edge > response_latency_high)
         response_latency_high = int'(ring_cycle - request_edge);
       if (ring_cycle - request_edge > RING_RESPONSE_BOUND && !response_may_wait())

@@ -290,6 +290,7 @@
     set_lanes(1, TARGET_MIRROR, 0);
     configure_pipes(8'b0011_1100, 2, 2048);
     run_cycles(600);
+    lane_enable[4] = 0;
     write_bist_run(1'b1, 1'b0);
     bist_requests.push_back(tap_update_edge);
     foreach (first_after[pipe])
@@ -297,14 +298,18 @@
     note($sformatf("BIST requested at edge %0d", tap_update_edge));
 
     // A TAP reset does not stop a running BIST
-    // Other registers are served during BIST, a counter read waits until it
-    // has ended
+    // Other registers are served during BIST. A counter read waits until it
+    // and its init have ended and returns the cleared counter, exactly 0
+    // while lane 4, the only one that feeds u_pipe3, is held.
     tap_move(1'b1, 5);
     tap_move(1'b0, 1);
     ring_read(pipe_address(4, REG_CAPACITY + 12'd1), data);
     ring_response_limit = 4000;
     ring_read(pipe_address(3, REG_COUNTER + 12'(counter_index(0, 0, 0) * 4)), data);
     ring_response_limit = 600;
+    if (data !== '0)
+      report_error($sformatf("counter read through BIST returned %h, not the cleared counter", data));
+    lane_enable[4] = 1;
 
     tap_instruction(IR_MBIST_STATUS);
     polls = 0;

@@ -61,6 +61,7 @@
     bit     write;
     int     address;
     word_t  data;
+    bit     counter;
   } model_event_t;
 
   localparam int EVENT_BEGIN = 0;
@@ -270,7 +271,9 @@
   // desc_ready is rebuilt from the arrivals: low through init and BIST until
   // the first arrival after them. Init ends by RESET_REACH edges after the
   // rebuilt reset pin rises even with no arrival, so that releases to an
-  // idle pipe count from then on.
+  // idle pipe count from then on. A counter read that waited through BIST
+  // is answered only after the init that follows it, so its response ends
+  // BIST for the model too.
   function automatic void step_model(int pipe);
     longint edge_index;
     int     slot;
@@ -296,6 +299,10 @@
     end
     if (edge_index >= model_wait_limit[pipe])
       model_waiting[pipe] = 0;
+    foreach (model_events[pipe][i])
+      if (model_events[pipe][i].edge_index == edge_index && model_events[pipe][i].kind == EVENT_END
+          && model_events[pipe][i].counter && reset_n)
+        model_waiting[pipe] = 0;
     model_reset_previous[pipe] = reset_n;
     ready = reset_n && (!model_waiting[pipe] || arrival_valid);
     if (arrival_valid)
@@ -318,8 +325,9 @@
     end
   endfunction
 
-  function automatic void model_event(int pipe, int kind, bit write, int address, word_t data);
-    model_events[pipe].push_back('{cycle, kind, write, address, data});
+  function automatic void model_event(int pipe, int kind, bit write, int address, word_t data,
+                                      bit counter = 0);
+    model_events[pipe].push_back('{cycle, kind, write, address, data, counter});
   endfunction
 
   function automatic int model_errors();
