@@ -18,6 +18,9 @@ flow_hook place
 global_placement -density $::env(PLACE_DENSITY) -skip_routability
 source $::env(FLOW_DIR)/scan/stitch.tcl
 
+# The constraints name the lockup latches, which exist only from here on
+flow_read_constraints
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
