@@ -46,7 +46,8 @@ floorplan_files  := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) flow/scan/swap.tc
                     $(foreach script,floorplan macros pins pdn,flow/$(LEVEL)/$(script).tcl)
 
 place_files      := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) flow/scan/stitch.tcl \
-                    $(LEVEL_DIR)/floorplan/$(FLOW_TOP).odb flow/$(LEVEL)/place.mk flow/$(LEVEL)/place.tcl
+                    $(LEVEL_DIR)/floorplan/$(FLOW_TOP).odb flow/$(LEVEL)/place.mk flow/$(LEVEL)/place.tcl \
+                    $(wildcard flow/$(LEVEL)/regions.tcl flow/$(LEVEL)/stitch.tcl)
 
 $(LEVEL_DIR)/floorplan/inputs.sha256: $(LEVEL_DIR)/synth/done
 $(LEVEL_DIR)/place/inputs.sha256:     $(LEVEL_DIR)/floorplan/done
