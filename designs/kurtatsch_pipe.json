@@ -47,7 +47,27 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "kurtatsch_pipe_tb",
+    "files": [
+      "tb/kt_model_pkg.sv",
+      "tb/kurtatsch_pipe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=same_bin +seed=2",
+      "+test=counters +seed=3",
+      "+test=counter_read +seed=4",
+      "+test=bist_traffic +seed=5",
+      "+test=resets +seed=6",
+      "+test=ring_reset_sweep +seed=7",
+      "+test=config +seed=8"
+    ]
+  },
   "spec": null,
   "model": "tb/kt_model_pkg.sv",
   "macros": [

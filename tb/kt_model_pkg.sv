@@ -15,15 +15,10 @@ package kt_model_pkg;
   localparam longint COUNTER_MASK = (64'd1 << COUNTER_BITS) - 1;
   localparam int     COUNTERS     = 2 * PORTS_PER_PIPE * NUM_QUEUES;
 
-  // Pipeline edges around a core reset during which the old state may still
-  // show. A reset pin register in front of the pipeline moves every effect by
-  // one edge, and the pin timing does not say whether there is one.
-  localparam int RESET_GRACE    = 2;
-
-  // Read windows, in core edges before the first request beat. A snapshot or
-  // occupancy read under traffic may return any value of this span.
-  localparam int COUNTER_SLACK  = 24;
-  localparam int OCC_SLACK      = 16;
+  // A snapshot holds every decision accepted before the request. The
+  // occupancy register may trail the occupancy steps by up to a pipeline.
+  localparam int COUNTER_SLACK  = 1;
+  localparam int OCC_SLACK      = DEC_LATENCY + 1;
 
   // A response beat seen at a ring_clk falling edge is taken by the next stop
   // at the following rising edge, up to this many core edges later.
@@ -234,7 +229,6 @@ package kt_model_pkg;
     // Expected decision register after the latest step
     bit           exp_valid;
     bit           exp_free;
-    bit           exp_optional;
     dec_t         exp_data;
     dec_t         exp_candidates [$];
     int           exp_hypotheses [$];
@@ -325,8 +319,8 @@ package kt_model_pkg;
       holding_valid = 0;
 
       // Counter reads wait for the clear, so an open one snapshots after it
-      if (access_open && access.begin_edge < cycle + COUNTER_SLACK)
-        access.begin_edge = cycle + COUNTER_SLACK;
+      if (access_open && access.begin_edge < cycle)
+        access.begin_edge = cycle;
     endfunction
 
     function void restart_windows();
@@ -356,29 +350,28 @@ package kt_model_pkg;
       cycle++;
       accepted = desc_valid && ready;
 
-      // Core reset
+      // Core reset: the decision due at the first low edge still leaves, and
+      // everything accepted after it is lost
+      if (in_reset && !cleared) begin
+        clear_state();
+        cleared = 1;
+      end
       if (!rst_n) begin
         if (!in_reset) begin
           in_reset   = 1;
           cleared    = 0;
           reset_edge = cycle;
         end
-        bist_previous = bist_run;
       end else if (in_reset) begin
-        in_reset      = 0;
-        in_init       = 1;
-        release_edge  = cycle;
-        if (!cleared) begin
-          clear_state();
-          cleared = 1;
-        end
-        bist_previous = bist_run;
+        in_reset     = 0;
+        in_init      = 1;
+        release_edge = cycle;
       end
 
       // End of init or of BIST seen on desc_ready
       if (!in_reset && in_init && ready)
         in_init = 0;
-      if (bist_active && !ready && cycle > bist_start_edge + RESET_GRACE)
+      if (bist_active && !ready && cycle >= bist_start_edge + 2)
         bist_ready_fell = 1;
       if (bist_active && bist_ready_fell && ready) begin
         bist_active = 0;
@@ -386,28 +379,22 @@ package kt_model_pkg;
         clear_counters();
       end
 
-      // BIST start on a rising edge of bist_run
-      if (!in_reset) begin
-        if (bist_run && !bist_previous && !bist_active) begin
-          bist_active     = 1;
-          bist_ready_fell = 0;
-          bist_start_edge = cycle;
-          bist_count++;
-        end
-        bist_previous = bist_run;
+      // BIST start on a rising edge of bist_run. One during the init after
+      // a core reset runs before desc_ready first rises, so it only lengthens
+      // the init as seen here.
+      if (!in_reset && !in_init && bist_run && !bist_previous && !bist_active) begin
+        bist_active     = 1;
+        bist_ready_fell = 0;
+        bist_start_edge = cycle;
+        bist_count++;
       end
+      bist_previous = bist_run;
 
       // Record this edge's arrival and release
       if (accepted && !in_reset && !in_init)
         arrivals[cycle] = '{1'b1, desc};
       if (occ_valid && !in_reset && !in_init)
         releases[cycle] = occ;
-
-      // Full clear once the grace edges of a reset have passed
-      if (in_reset && !cleared && cycle >= reset_edge + RESET_GRACE) begin
-        clear_state();
-        cleared = 1;
-      end
 
       // Occupancy updates that decisions from now on include
       while (release_done < cycle - DEC_LATENCY + RELEASE_LEAD) begin
@@ -593,7 +580,6 @@ package kt_model_pkg;
 
       exp_valid    = 0;
       exp_free     = 0;
-      exp_optional = in_reset && cycle < reset_edge + RESET_GRACE;
       exp_edge     = k;
       exp_candidates.delete();
       exp_hypotheses.delete();
@@ -602,8 +588,6 @@ package kt_model_pkg;
         return;
       exp_arrival = arrivals[k];
       arrivals.delete(k);
-      if (in_reset && !exp_optional)
-        return;
 
       exp_valid = 1;
       port      = desc_port(exp_arrival.desc);
@@ -649,23 +633,16 @@ package kt_model_pkg;
       checked = 1;
       ok      = 1;
       if (!exp_valid) begin
-        if (dec_valid && !exp_optional) begin
+        if (dec_valid) begin
           fail($sformatf("decision with no descriptor: %s", dec_text(dec_data)));
-          ok = 0;
-        end
-        if (dec_valid && exp_optional) begin
-          fail($sformatf("decision near reset with no descriptor: %s", dec_text(dec_data)));
           ok = 0;
         end
         return ok;
       end
       if (!dec_valid) begin
-        if (!exp_optional) begin
-          fail($sformatf("missing decision for the descriptor accepted at edge %0d: %s",
-                         exp_edge, dec_text(exp_data)));
-          ok = 0;
-        end
-        return ok;
+        fail($sformatf("missing decision for the descriptor accepted at edge %0d: %s",
+                       exp_edge, dec_text(exp_data)));
+        return 0;
       end
 
       // Free window: only the descriptor's own fields are fixed

@@ -66,8 +66,10 @@ module kurtatsch_pipe_tb;
   // ---------------------------------------------------------------------------
 
   localparam int RING_TIMEOUT     = 400;
-  localparam int BIST_TIMEOUT     = 40000;
-  localparam int INIT_LIMIT       = 256;
+  localparam int RING_LIMIT       = 64;
+  localparam int BIST_LIMIT       = 16384;
+  localparam int BIST_TIMEOUT     = 20000;
+  localparam int INIT_LIMIT       = 48;
   localparam int WATCHDOG_US      = 800;
 
   string         test_name;
@@ -176,7 +178,14 @@ module kurtatsch_pipe_tb;
   int           enqueues_seen;
   int           drops_seen;
   int           bist_runs;
+  int           snapshots;
+  int           held_counter;
+  int           access_cycles;
   int           init_cycles;
+  int           bist_edge;
+  int           bist_cycles;
+  bit           disturbed;
+  bit           done_cleared;
   int           window_start;
   int           window_decisions;
   bit           window_open;
@@ -221,16 +230,17 @@ module kurtatsch_pipe_tb;
       default: ;
     endcase
     case (phase)
+      // The partition registers its reset pin once, so every effect of
+      // the first low edge shows in the registers loaded one edge later.
       RESET: begin
+        held_counter = -1;
         if (rst_applied) begin
           phase      = INIT;
           phase_edge = core_count;
           outstanding.delete();
-        end else if (core_count >= phase_edge + RESET_GRACE - 1) begin
+        end else if (core_count > phase_edge) begin
           if (ready_now)
             error("desc_ready high during core reset");
-          if (dec_valid && core_count >= phase_edge + RESET_GRACE)
-            error("dec_valid high during core reset");
           if (bist_done || bist_fail != 0)
             error("BIST status not cleared by core reset");
         end
@@ -240,16 +250,21 @@ module kurtatsch_pipe_tb;
           init_cycles = core_count - phase_edge;
           if (init_cycles < CLEAR_CYCLES - 1)
             error($sformatf("desc_ready rose %0d edges after core reset, before the counter clear", init_cycles));
+          if (init_cycles > INIT_LIMIT)
+            error($sformatf("desc_ready rose %0d edges after core reset", init_cycles));
           phase = RUN;
-        end else if (core_count > phase_edge + INIT_LIMIT && core_count == phase_edge + INIT_LIMIT + 1)
+        end else if (core_count == phase_edge + INIT_LIMIT + 1)
           error("desc_ready did not rise after core reset");
         if (done_now)
           error("bist_done high during init");
       end
       RUN: begin
         if (bist_applied && !bist_previous) begin
-          phase      = BIST;
-          phase_edge = core_count;
+          phase        = BIST;
+          phase_edge   = core_count;
+          done_cleared = 0;
+          if (verbose)
+            $display("BIST start at edge %0d, bist_done %0d", core_count, done_now);
         end else begin
           if (!ready_now)
             ready_low_run++;
@@ -258,14 +273,19 @@ module kurtatsch_pipe_tb;
         end
       end
       BIST: begin
-        if (core_count >= phase_edge + RESET_GRACE && ready_now)
+        if (core_count >= phase_edge + 2 && ready_now)
           error("desc_ready high during BIST");
-        if (core_count == phase_edge + RESET_GRACE + 1 && done_now)
+        if (!done_now && !done_cleared && verbose)
+          $display("bist_done low at edge %0d", core_count);
+        if (!done_now)
+          done_cleared = 1;
+        else if (core_count == phase_edge + 2)
           error("bist_done not cleared by the BIST start");
-        if (core_count > phase_edge + RESET_GRACE + 1 && done_now) begin
+        if (core_count > phase_edge + 2 && done_now && done_cleared) begin
           if (bist_fail != 0)
             error($sformatf("bist_fail %b with good macro models", bist_fail));
           phase      = BIST_INIT;
+          bist_edge  = phase_edge;
           phase_edge = core_count;
         end
         if (core_count == phase_edge + BIST_TIMEOUT)
@@ -276,17 +296,23 @@ module kurtatsch_pipe_tb;
           error("bist_done fell before the next start");
         if (ready_now) begin
           init_cycles = core_count - phase_edge;
+          bist_cycles = core_count - bist_edge;
           if (init_cycles < CLEAR_CYCLES - 1)
             error($sformatf("desc_ready rose %0d edges after bist_done, before the counter clear", init_cycles));
-          phase = RUN;
+          if (bist_cycles > BIST_LIMIT)
+            error($sformatf("BIST took %0d edges", bist_cycles));
+          phase        = RUN;
+          held_counter = -1;
           bist_runs++;
-        end else if (core_count == phase_edge + INIT_LIMIT)
+        end else if (core_count == phase_edge + BIST_TIMEOUT)
           error("desc_ready did not rise after BIST");
       end
       default: ;
     endcase
     bist_previous = bist_applied;
     done_previous = done_now;
+    if (phase != RUN)
+      disturbed = 1;
     if (scan_out != '0)
       error("scan_out not tied low");
 
@@ -331,7 +357,7 @@ module kurtatsch_pipe_tb;
     // Next release, none while the partition would discard it
     occ_valid = 1'b0;
     occ_data  = '0;
-    if (core_rst_n && phase != RESET && phase != INIT && phase != BIST_INIT && !(phase == BIST && done_now)) begin
+    if (core_rst_n && phase != RESET && phase != INIT) begin
       if (injected.size() > 0) begin
         occ_valid = 1'b1;
         occ_data  = injected.pop_front();
@@ -352,6 +378,7 @@ module kurtatsch_pipe_tb;
     word_t header;
     word_t data;
     int    cycle;
+    int    ring;
   } message_t;
 
   message_t responses [$];
@@ -360,10 +387,14 @@ module kurtatsch_pipe_tb;
   int       ring_reset_cycles;
   bit       beat_odd;
   word_t    beat_header;
+  int       beat_edge;
   int       ring_count;
+  int       ring_edge;
 
-  always @(posedge ring_clk)
+  always @(posedge ring_clk) begin
     ring_reset_sampled <= !ring_rst_n;
+    ring_edge++;
+  end
 
   always @(negedge ring_clk) begin
     ring_count++;
@@ -376,12 +407,15 @@ module kurtatsch_pipe_tb;
       ring_reset_cycles = 0;
       if (!beat_odd) begin
         beat_header = ring_out_data;
+        beat_edge   = ring_edge;
         beat_odd    = 1'b1;
       end else begin
-        if (beat_header[RING_RESPONSE_BIT])
-          responses.push_back('{beat_header, ring_out_data, core_count});
+        if (beat_edge != ring_edge - 1)
+          error("ring message beats not on consecutive cycles");
+        if (beat_header[RING_RESPONSE_BIT] && beat_header[RING_TARGET_LSB +: 4] == 0)
+          responses.push_back('{beat_header, ring_out_data, core_count, beat_edge});
         else
-          forwarded.push_back('{beat_header, ring_out_data, core_count});
+          forwarded.push_back('{beat_header, ring_out_data, core_count, beat_edge});
         beat_odd = 1'b0;
       end
     end else begin
@@ -396,9 +430,6 @@ module kurtatsch_pipe_tb;
   // Ring accesses
   // ---------------------------------------------------------------------------
 
-  int  snapshots;
-  int  held_counter;
-  int  access_cycles;
 
   function automatic word_t request_header(bit write, int hop, int addr);
     word_t header;
@@ -441,6 +472,7 @@ module kurtatsch_pipe_tb;
     message_t message;
     bit       seen;
     int       start;
+    int       first;
     int       index;
 
     header = request_header(write, 0, addr);
@@ -452,9 +484,13 @@ module kurtatsch_pipe_tb;
       @(negedge ring_clk);
     if (tracked)
       model.ring_begin(write, addr, wdata);
-    start = core_count;
+    start     = core_count;
+    first     = ring_count;
+    disturbed = (phase != RUN);
     ring_beats(header, write ? wdata : word_t'(0));
     wait_response(message, seen, limit);
+    if (seen && !disturbed && ring_count - first > RING_LIMIT)
+      error($sformatf("response to %03h after %0d ring cycles", addr, ring_count - first));
     rdata = '0;
     if (!seen) begin
       error($sformatf("no response to %s of %03h", write ? "write" : "read", addr));
@@ -837,6 +873,14 @@ module kurtatsch_pipe_tb;
     core_cycles(50);
     bist_request = 1;
 
+    // Other registers are served during BIST, and releases still apply
+    read_register(int'(REG_PIPE_INFO));
+    write_register(capacity_addr(1, 2), word_t'(7000));
+    read_register(capacity_addr(1, 2));
+    injected.push_back(make_occ(1, 5, 1 << 20));
+    if (phase != BIST)
+      error("BIST ended before the register accesses made during it");
+
     // A counter read waits for the end of BIST
     ring_access(1'b0, counter_addr(0, 0, 0, 0), '0, data, 1, BIST_TIMEOUT / 4);
     if (bist_runs != 1)
@@ -917,6 +961,12 @@ module kurtatsch_pipe_tb;
     ring_access(1'b1, capacity_addr(1, 3), word_t'(30000), data, 1, RING_TIMEOUT, 1);
     wait_run();
     program_queues(15000);
+    core_cycles(1500);
+
+    // Core reset sampled low at 3 edges, the partition's own minimum
+    core_reset(3);
+    wait_run();
+    program_queues(11000);
     core_cycles(1500);
     check_registers(1);
   endtask
@@ -1031,6 +1081,69 @@ module kurtatsch_pipe_tb;
   // config
   // ---------------------------------------------------------------------------
 
+  // Forwarding, a foreign block id and a request that meets a pending one
+  task automatic ring_stop_checks();
+    word_t    header;
+    word_t    data;
+    int       driven;
+    message_t message;
+    bit       seen;
+
+    // Requests with a hop count and responses pass after one register stage
+    for (int n = 0; n < 6; n++) begin
+      header = request_header(n % 2, 1 + n, int'($urandom_range(4095, 0)));
+      if (n >= 4)
+        header[RING_RESPONSE_BIT] = 1'b1;
+      header[RING_ID_LSB +: 8] = 8'($urandom_range(255, 0));
+      data = word_t'($urandom());
+      forwarded.delete();
+      @(negedge ring_clk);
+      driven = ring_edge + 1;
+      ring_beats(header, data);
+      ring_cycles(4);
+      if (!header[RING_RESPONSE_BIT])
+        header[RING_TARGET_LSB +: 4] = header[RING_TARGET_LSB +: 4] - 1;
+      if (forwarded.size() != 1)
+        error($sformatf("%0d messages forwarded for %h", forwarded.size(), header));
+      else if (forwarded[0].header != header || forwarded[0].data != data)
+        error($sformatf("forwarded %h %h, expected %h %h", forwarded[0].header, forwarded[0].data,
+                        header, data));
+      else if (forwarded[0].ring != driven + 1)
+        error($sformatf("forwarding took %0d ring cycles", forwarded[0].ring - driven));
+    end
+    if (responses.size() > 0)
+      error("response to a forwarded message");
+
+    // The block id is neither checked nor changed
+    header = request_header(1'b0, 0, int'(REG_PIPE_INFO));
+    header[RING_ID_LSB +: 8] = 8'h12;
+    @(negedge ring_clk);
+    ring_beats(header, '0);
+    wait_response(message, seen, RING_TIMEOUT);
+    if (!seen || message.header != (header | (word_t'(1) << RING_RESPONSE_BIT))
+        || message.data != word_t'(HIST_BINS))
+      error($sformatf("request with block id 12: response %0d %h %h", seen, message.header, message.data));
+
+    // A second request while one is pending gets no response
+    @(negedge ring_clk);
+    model.ring_begin(1'b0, int'(REG_PIPE_INFO), '0);
+    ring_beats(request_header(1'b0, 0, int'(REG_PIPE_INFO)), '0);
+    ring_beats(request_header(1'b1, 0, capacity_addr(1, 7)), 32'h0000_7777);
+    wait_response(message, seen, RING_TIMEOUT);
+    if (!seen || message.header != (request_header(1'b0, 0, int'(REG_PIPE_INFO)) | (word_t'(1) << RING_RESPONSE_BIT)))
+    begin
+      error("no response to the first of two requests");
+      model.ring_abort();
+    end else
+      model.ring_end(message.data);
+    ring_cycles(RING_TIMEOUT / 4);
+    if (responses.size() > 0)
+      error("response to a request that met a pending one");
+    responses.delete();
+    forwarded.delete();
+    read_register(capacity_addr(1, 7));
+  endtask
+
   task automatic run_config();
     word_t data;
     int    port;
@@ -1046,6 +1159,8 @@ module kurtatsch_pipe_tb;
       read_register(addr);
     read_register(12'h7ff);
     read_register(12'hfff);
+
+    ring_stop_checks();
 
     // Rank-map and capacity writes under traffic
     program_queues(12000);
