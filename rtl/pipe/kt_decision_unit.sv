@@ -18,6 +18,7 @@ module kt_decision_unit
   input  logic [PORTS_PER_PIPE-1:0][NUM_QUEUES-1:0]                  pending_release,
   input  logic [BYTES_BITS-1:0]                                      pending_bytes,
 
+  input  logic                                                       s2_port,
   input  logic                                                       s3_valid,
   input  logic                                                       s3_port,
   input  logic                                                       s4_valid,
@@ -93,8 +94,17 @@ module kt_decision_unit
   // The occupancy registers lag by the one charge and release still pending,
   // which are added here. F(i), C(i) and the total of one decision all come
   // from this one state.
+  logic [NUM_QUEUES-1:0]                  s3_queue_port;
   logic [NUM_QUEUES-1:0][BYTES_BITS-1:0]  s4_free;
   logic [SUM_BITS-1:0]                    s4_total;
+
+  // Each queue takes its port select from a copy of the S3 port register.
+  // One register driving all 460 select inputs set the critical path through
+  // its buffer tree.
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < NUM_QUEUES; i++)
+      s3_queue_port[i] <= s2_port;
+  end
 
   // Each 1 of a two's complement goes into the free bit 0 of a carry row,
   // so level takes one full-adder level and room two.
@@ -111,11 +121,13 @@ module kt_decision_unit
     logic [WORK_BITS-1:0]  room_carry;
     logic [WORK_BITS-1:0]  level;
     logic [WORK_BITS-1:0]  room;
+    logic                  port;
 
-    assign capacity_bytes = WORK_BITS'(capacity[s3_port][i]);
-    assign used           = WORK_BITS'(occupancy[s3_port][i]);
-    assign charge         = pending_charge[s3_port][i] ? WORK_BITS'(pending_length) : '0;
-    assign release_bytes  = pending_release[s3_port][i] ? WORK_BITS'(pending_bytes) : '0;
+    assign port           = s3_queue_port[i];
+    assign capacity_bytes = WORK_BITS'(capacity[port][i]);
+    assign used           = WORK_BITS'(occupancy[port][i]);
+    assign charge         = pending_charge[port][i] ? WORK_BITS'(pending_length) : '0;
+    assign release_bytes  = pending_release[port][i] ? WORK_BITS'(pending_bytes) : '0;
 
     // level = occ + charge - release
     assign level_sum   = used ^ charge ^ ~release_bytes;
@@ -133,7 +145,7 @@ module kt_decision_unit
     // saturates at the top leaves none, which room already shows.
     always_ff @(posedge core_clk) begin
       if (level[WORK_BITS-1])
-        s4_free[i] <= capacity[s3_port][i];
+        s4_free[i] <= capacity_bytes[BYTES_BITS-1:0];
       else if (room[WORK_BITS-1])
         s4_free[i] <= '0;
       else

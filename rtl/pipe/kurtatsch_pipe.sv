@@ -368,6 +368,7 @@ module kurtatsch_pipe
     .pending_length   (pending_length),
     .pending_release  (pending_release),
     .pending_bytes    (pending_bytes),
+    .s2_port        (s2_port),
     .s3_valid       (s3_valid),
     .s3_port        (s3_port),
     .s4_valid       (s4_valid),
