@@ -9,8 +9,8 @@ Kurtatsch-TM Integration Notes
 1 Block in the chip
 ===================
 
-Kurtatsch-TM is a strip of about 918 x 137 um between the ingress
-pipelines and the packet buffer. Its north edge takes descriptors from the
+Kurtatsch-TM is a strip of 894.78 x 138.51 um in its current floorplan,
+between the ingress pipelines and the packet buffer. Its north edge takes descriptors from the
 eight ingress lanes, with lane i above pipe i. Its south edge returns
 decisions to the packet buffer and takes the occupancy updates of the buffer,
 with pipe i under its partition. The configuration ring, the TAP, scan,
@@ -59,17 +59,25 @@ Step  Action
 ``tap_trst_n`` is sampled on ``tap_tck`` through a two-stage synchronizer.
 This departs from the asynchronous TRST of IEEE 1149.1. TCK must run while
 TRST is low, or the TAP keeps its power-up state. Where TCK cannot run
-during reset, the TAP is reset later by five TCK cycles with TMS high.
+during reset, the TAP can be reset later by five TCK cycles with TMS high,
+but that reset does not arm memory BIST (section 2.3).
 
-2.3 TAP after a core reset
---------------------------
+2.3 BIST after a core reset
+---------------------------
 
-After each core reset the TAP must pass through Test-Logic-Reset before a
-BIST run is accepted. The block arms BIST only after it has seen the TAP in
-Test-Logic-Reset with the run bit low for 4 consecutive core cycles since
-the end of the core reset. Until then a run bit of 1 has no effect. This
-keeps a TAP that powered up in a random state from starting BIST in live
-traffic.
+After each core reset a BIST run needs a TRST pulse with TCK running. The
+block also takes the ``tap_trst_n`` pin into the core domain through its
+own synchronizer. It arms BIST once it has seen the pin low and then high
+since the end of the core reset, and after that the TAP in
+Test-Logic-Reset with the run bit low for 4 consecutive core cycles. Until
+then a run bit of 1 has no effect. A TAP reset by TMS alone never arms
+BIST.
+
+The rule keeps a TAP that powered up in a random state, or whose TCK never
+ran, from starting BIST in live traffic. It also keeps ``bist_run`` at a
+known 0 in a four-state simulation with TCK stopped. Arming completes a few
+core cycles after TRST rises, well before the TAP can load an instruction,
+so the host needs no wait between the pulse and the run.
 
 2.4 One reset alone
 -------------------
@@ -82,12 +90,14 @@ The chip must handle a reset of one domain as follows:
   afterwards (section 3.4). CAPACITY and RANK_MAP return to their
   reset values, so the host writes the configuration again. A ring access
   pending at the pipe is performed after the reset, or is undone by it if
-  it was performed just before.
+  it was performed just before. BIST arming is lost, and the next BIST run
+  needs a TRST pulse first (section 2.3).
 - Ring reset. Messages in flight are lost. A pending access may or may not
   have taken effect and gets no response. The host resets its beat
   parity, waits as in step 4 of section 2.1 and reads back the register
   before it repeats a write.
 - TAP reset. The run bit is cleared, and a BIST run in progress continues.
+  A reset by TRST also arms BIST if the core reset has ended (section 2.3).
 
 
 3 Packet buffer
@@ -187,8 +197,8 @@ The ring host must follow these rules:
 
 BIST is run and read through the TAP in these steps:
 
-1. After the last core reset, take the TAP through Test-Logic-Reset, by
-   TRST with TCK running or by five TCK cycles with TMS high.
+1. After the last core reset, hold ``tap_trst_n`` low for at least 3 TCK
+   cycles with TCK running. A TAP reset by TMS alone does not arm BIST.
 2. Load MBIST_CTRL (1000) into the instruction register, shift 1 into the
    run bit and pass Update-DR. All partitions start BIST.
 3. Load MBIST_STATUS (1001) and capture and shift its 40 bits until bits
@@ -211,17 +221,21 @@ until BIST has ended.
 
 ``test_mode`` is static. It is 0 in mission mode and in BIST, and 1 only in
 scan test, where all registers are clocked from ``core_clk``. ``ring_clk``
-and ``tap_tck`` are not needed in scan test. The 80 scan chains enter and
-leave on the west edge, shift at 100 MHz and capture at 1.2 GHz. Their
-order and lengths are in the scan chain definitions of the hand-off.
+and ``tap_tck`` are not needed in scan test. The 96 scan chains enter and
+leave on the west edge, shift at 100 MHz and capture at 1.2 GHz. Each
+passes 233 or 234 flops of the top and one chain of a partition (485 or
+486 flops), so no chain holds more than 720 flops. A lockup latch sits at
+each hop between clock trees, including every hop between the top and a
+partition. Their order and lengths are in the scan chain definitions of
+the hand-off.
 
 
 7 Hand-off
 ==========
 
-``make handoff`` builds the hand-off views from the routed databases of both
-levels into ``build/handoff/``, one folder per level. The views are listed
-in the following table.
+The hand-off views are built from the routed databases of both levels into
+``build/handoff/``, one folder per level. The views are listed in the
+following table.
 
 ==================  ==================================================================
 View                Content
@@ -237,4 +251,6 @@ Scan chains         chain definitions of each level, in shift order
 Simulation          results of the netlist BIST and scan shift simulations
 ==================  ==================================================================
 
-At the time of writing no hand-off view has been built.
+Nothing has been routed yet, so no hand-off view exists, and the Makefile
+has no target for them yet. The block is not signed off. Its sign-off runs
+so far cover the lock, design, bench and early checks only.
