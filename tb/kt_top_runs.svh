@@ -270,8 +270,13 @@
     word_t                       data;
     int                          polls;
 
-    watchdog_ns = 60000;
+    watchdog_ns = 40000;
     power_on(1);
+
+    // Arming needs no TRST: a core reset while the TAP rests in
+    // Test-Logic-Reset, then TMS high, must arm BIST
+    core_reset_pulse(CORE_RESET_CYCLES);
+    tap_move(1'b1, 5);
 
     // IDCODE is selected by the reset, BYPASS by its own and unused codes
     tap_move(1'b0, 1);
@@ -311,12 +316,14 @@
       report_error($sformatf("counter read through BIST returned %h, not the cleared counter", data));
     lane_enable[4] = 1;
 
+    // Each status scan takes 45 TCK cycles, and BIST ends within 16,384
+    // core cycles, about 16 scans
     tap_instruction(IR_MBIST_STATUS);
     polls = 0;
     do begin
       read_bist_status(status);
       polls++;
-    end while (status[7:0] !== 8'hff && polls < 60);
+    end while (status[7:0] !== 8'hff && polls < 20);
     note($sformatf("MBIST_STATUS %h after %0d reads", status, polls));
     if (status[7:0] !== 8'hff)
       report_error($sformatf("BIST not done in every pipe: MBIST_STATUS %h", status));

@@ -80,6 +80,7 @@
   longint drops_total;
   longint last_arrival   [NUM_PIPES];
   longint first_after    [NUM_PIPES];
+  bit     bist_overrun   [NUM_PIPES];
   int     latency_low;
   int     latency_high;
 
@@ -94,6 +95,7 @@
       model_events[pipe].delete();
       last_arrival[pipe]         = -1;
       first_after[pipe]          = -1;
+      bist_overrun[pipe]         = 0;
       pipe_decisions[pipe]       = 0;
       buffer_accept_from[pipe]   = 0;
       for (int slot = 0; slot < TRACE_DEPTH; slot++) begin
@@ -167,8 +169,12 @@
       report_error($sformatf("u_pipe%0d: two decisions for edge %0d", pipe, arrival));
     last_arrival[pipe] = arrival;
     foreach (bist_requests[i])
-      if (arrival >= bist_requests[i] + BIST_REACH && arrival < bist_requests[i] + BIST_QUIET_EDGES)
-        report_error($sformatf("u_pipe%0d took a descriptor at edge %0d while BIST ran", pipe, arrival));
+      if (arrival >= bist_requests[i] + BIST_REACH && arrival < bist_requests[i] + BIST_QUIET_EDGES
+          && !bist_overrun[pipe]) begin
+        report_error($sformatf("u_pipe%0d took a descriptor at edge %0d, %0d edges after the BIST request",
+                               pipe, arrival, arrival - bist_requests[i]));
+        bist_overrun[pipe] = 1;
+      end
     if (word[DEC_DROP_BIT])
       drops_total++;
     if (first_after[pipe] < 0 && core_resets.size() > 1
