@@ -72,7 +72,7 @@ module kt_csa_tree #(
       assign majority = (a & b) | (a & c) | (b & c);
 
       assign row[TARGET + 2 * g]     = a ^ b ^ c;
-      assign row[TARGET + 2 * g + 1] = {majority[WIDTH-2:0], 1'b0};
+      assign row[TARGET + 2 * g + 1] = majority << 1;
     end
 
     for (genvar r = 0; r < INPUTS - 3 * GROUPS; r++) begin : pass

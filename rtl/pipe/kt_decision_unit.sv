@@ -44,13 +44,10 @@ module kt_decision_unit
   localparam int QUEUE_BITS = $clog2(NUM_QUEUES);
   localparam int HALF       = NUM_QUEUES / 2;
 
-  // Carry of a full-adder row, without its top bit
-  function automatic logic [WORK_BITS-2:0] majority(logic [WORK_BITS-1:0] a,
+  function automatic logic [WORK_BITS-1:0] majority(logic [WORK_BITS-1:0] a,
                                                     logic [WORK_BITS-1:0] b,
                                                     logic [WORK_BITS-1:0] c);
-    logic [WORK_BITS-1:0] carry;
-    carry = (a & b) | (a & c) | (b & c);
-    return carry[WORK_BITS-2:0];
+    return (a & b) | (a & c) | (b & c);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -131,14 +128,14 @@ module kt_decision_unit
 
     // level = occ + charge - release
     assign level_sum   = used ^ charge ^ ~release_bytes;
-    assign level_carry = {majority(used, charge, ~release_bytes), 1'b1};
+    assign level_carry = (majority(used, charge, ~release_bytes) << 1) | WORK_BITS'(1);
     assign level       = level_sum + level_carry;
 
     // room = cap - level = cap + release - occ - charge
     assign partial_sum   = capacity_bytes ^ release_bytes ^ ~used;
-    assign partial_carry = {majority(capacity_bytes, release_bytes, ~used), 1'b1};
+    assign partial_carry = (majority(capacity_bytes, release_bytes, ~used) << 1) | WORK_BITS'(1);
     assign room_sum      = partial_sum ^ partial_carry ^ ~charge;
-    assign room_carry    = {majority(partial_sum, partial_carry, ~charge), 1'b1};
+    assign room_carry    = (majority(partial_sum, partial_carry, ~charge) << 1) | WORK_BITS'(1);
     assign room          = room_sum + room_carry;
 
     // An occupancy that clamps at 0 leaves the whole capacity free. One that

@@ -11,7 +11,9 @@ module kt_pipe_regs
   input  logic                                                  core_valid,
   input  logic                                                  core_write,
   input  logic [PIPE_ADDR_BITS-1:0]                             core_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [RING_BITS-1:0]                                  core_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                                                  core_done,
   output logic [RING_BITS-1:0]                                  core_rdata,
 
@@ -56,7 +58,7 @@ module kt_pipe_regs
   logic                       served;
   logic                       request_write;
   logic [PIPE_ADDR_BITS-1:0]  request_addr;
-  logic [RING_BITS-1:0]       request_data;
+  logic [BYTES_BITS-1:0]      request_data;
   logic                       accept;
 
   assign accept = (state == IDLE) & core_valid & ~served & regs_open;
@@ -65,7 +67,7 @@ module kt_pipe_regs
     if (accept) begin
       request_write <= core_write;
       request_addr  <= core_addr;
-      request_data  <= core_wdata;
+      request_data  <= core_wdata[BYTES_BITS-1:0];
     end
   end
 

@@ -11,7 +11,9 @@ module kurtatsch_pipe
   input  logic                         ring_rst_n,
   input  logic                         test_mode,
   input  logic                         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [PIPE_SCAN_CHAINS-1:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [PIPE_SCAN_CHAINS-1:0]  scan_out,
 
   input  logic                         desc_valid,
