@@ -180,7 +180,8 @@
                                ring_expected[0].beat, ring_cycle,
                                out_valid ? $sformatf("%h", beat) : "idle"));
       if (response_half)
-        report_error("ring response split by a pass-through beat");
+        report_error($sformatf("response %h to request %h split by a pass-through beat at ring edge %0d",
+                               response_header, request_header, ring_cycle));
       response_half = 0;
       void'(ring_expected.pop_front());
       return;

@@ -95,6 +95,8 @@ module kurtatsch_tb;
 
   // A run stops at the thirtieth error
   function automatic void report_error(string text);
+    if (errors >= 30)
+      return;
     errors++;
     $display("ERROR %0.3f ns: %s", $realtime, text);
     if (errors >= 30) begin
