@@ -1,21 +1,21 @@
 # ------------------------------------------------------------------------------
-# Makefile  Build flow from RTL through placement
+# Makefile  Build flow from RTL through global routing
 # ------------------------------------------------------------------------------
 
 LEVEL     ?= kurtatsch_pipe
 BUILD     ?= build/flow
 LEVEL_DIR := $(BUILD)/$(LEVEL)
-STAGES    := synth floorplan place
+STAGES    := synth floorplan place cts groute
 
 include flow/common/platform.mk
 include tools/tools.mk
 include tools/equiv.mk tools/xcheck.mk
-include $(foreach stage,$(STAGES),flow/$(LEVEL)/$(stage).mk)
+include $(wildcard $(foreach stage,$(STAGES),flow/$(LEVEL)/$(stage).mk))
 
 OPENROAD  := openroad -exit -no_init
 SHELL     := /bin/bash
 
-.PHONY: all synth-pipe place-pipe check-floorplan picture $(STAGES) FORCE
+.PHONY: all synth-pipe place-pipe groute-pipe check-floorplan picture picture-groute $(STAGES) FORCE
 .DELETE_ON_ERROR:
 
 all: place-pipe
@@ -25,6 +25,9 @@ synth-pipe:
 
 place-pipe:
 	$(MAKE) LEVEL=kurtatsch_pipe place picture
+
+groute-pipe:
+	$(MAKE) LEVEL=kurtatsch_pipe groute picture-groute
 
 $(STAGES): %: $(LEVEL_DIR)/%/done
 
@@ -49,8 +52,16 @@ place_files      := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) flow/scan/stitch.
                     $(LEVEL_DIR)/floorplan/$(FLOW_TOP).odb flow/$(LEVEL)/place.mk flow/$(LEVEL)/place.tcl \
                     $(wildcard flow/$(LEVEL)/regions.tcl flow/$(LEVEL)/stitch.tcl)
 
+cts_files        := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) \
+                    $(LEVEL_DIR)/place/$(FLOW_TOP).odb flow/$(LEVEL)/cts.mk flow/$(LEVEL)/cts.tcl
+
+groute_files     := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) \
+                    $(LEVEL_DIR)/cts/$(FLOW_TOP).odb flow/$(LEVEL)/groute.mk flow/$(LEVEL)/groute.tcl
+
 $(LEVEL_DIR)/floorplan/inputs.sha256: $(LEVEL_DIR)/synth/done
 $(LEVEL_DIR)/place/inputs.sha256:     $(LEVEL_DIR)/floorplan/done
+$(LEVEL_DIR)/cts/inputs.sha256:       $(LEVEL_DIR)/place/done
+$(LEVEL_DIR)/groute/inputs.sha256:    $(LEVEL_DIR)/cts/done
 
 $(LEVEL_DIR)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -109,4 +120,9 @@ check-floorplan: $(LEVEL_DIR)/place/done
 
 picture: $(LEVEL_DIR)/place/done
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $(LEVEL_DIR)/place/picture.log 2>&1
+
+picture-groute: CHECK_DEF = $(CURDIR)/$(LEVEL_DIR)/groute/$(FLOW_TOP).def
+picture-groute: PICTURE   = $(CURDIR)/$(LEVEL_DIR)/groute/$(FLOW_TOP).png
+picture-groute: $(LEVEL_DIR)/groute/done
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $(LEVEL_DIR)/groute/picture.log 2>&1
 include scripts/ci/ci.mk

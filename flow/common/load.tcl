@@ -27,6 +27,24 @@ proc flow_open {stage} {
   flow_read_constraints
 }
 
+# Stages after the clock tree repair hold at the fast corner and setup at the
+# slow one, so they load both. The macros have one view, used at both.
+proc flow_open_corners {stage} {
+  define_corners slow fast
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(SLOW_CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+  read_db $::env(FLOW_LEVEL_DIR)/$stage/$::env(FLOW_TOP).odb
+  flow_read_constraints
+}
+
 proc flow_save {} {
   set stem $::env(FLOW_STAGE_DIR)/$::env(FLOW_TOP)
   write_db      $stem.odb
