@@ -24,7 +24,7 @@ each queue from those reports and from the enqueues it decides.
 The chip has eight egress pipes of 1.6 Tb/s, each with two 800GbE ports.
 The block takes one descriptor per cycle per pipe at 1.2 GHz and returns
 each decision seven cycles after its input register. It is built in ASAP7
-as a strip of about 7:1 between the ingress pipelines to the north and the
+as a strip of about 6.5:1 between the ingress pipelines to the north and the
 packet buffer to the south.
 
 The exact behaviour at the ports and registers is given in the Interface
@@ -35,26 +35,42 @@ its sizes and margins.
 ----------
 
 The block has two levels, which are listed in the following table. The
-cell counts are the planning estimates at 64 histogram bins. The first
-floorplan is sized from them and is redone from the first synthesis count.
+cell counts are those of the flow's synthesis at 64 histogram bins. The
+requirements estimated 37,000 cells for a partition and 30,000 for the top.
 
 ===========  ==================  ===========  ==============================  =========  ===================
 Level        Module              Cells        Macros                          Signal     Supply layers
 ===========  ==================  ===========  ==============================  =========  ===================
-Partition    ``kurtatsch_pipe``  37,000       2 ``fakeregfile_128x64``,       M1 to M6   M1, M2, M5, M6
+Partition    ``kurtatsch_pipe``  39,236       2 ``fakeregfile_128x64``,       M1 to M6   M1, M2, M5, M6
                                               2 ``fakeregfile_32x46``
-Top          ``kurtatsch``       45,000 to    8 partitions (32 macros)        M1 to M7   M1, M2, M5, M6 in
-                                 55,000 own                                              the spine, M7 to M9
+Top          ``kurtatsch``       45,425 own   8 partitions (32 macros)        M1 to M7   M1, M2, M5, M6 in
+                                                                                         the spine, M7 to M9
                                                                                          over the strip
 ===========  ==================  ===========  ==============================  =========  ===================
 
 The partition serves one pipe and is hardened once. The top places it eight
-times as ``u_pipe0`` to ``u_pipe7`` from west to east. The estimate of the
-top includes the 64 pair FIFOs of section 4.1, which hold about 18,000
-flops.
+times as ``u_pipe0`` to ``u_pipe7`` from west to east. A partition has
+5,826 registers and 5,140 um2 of area, of which 766 um2 are macros. The top
+has 22,369 registers of its own, most of them in the 64 pair FIFOs of
+section 4.1, which hold 18,056 flops. The requirements' top estimate left
+these out.
 
-The histogram size ``HIST_BINS`` moves the partition size most. It is 64
-and may be set between 16 and 128 once the first synthesis gives the area.
+The histogram size ``HIST_BINS`` moves the partition size most. It may lie
+between 16 and 128 and was set from the first full-size syntheses, which
+are listed in the following table.
+
+==========  ==========================
+HIST_BINS   Cells, flow's synthesis
+==========  ==========================
+64          37,478
+80          39,504
+96          42,043
+==========  ==========================
+
+The value of 64 comes nearest the estimate of 37,000 cells. A trial
+synthesis with full-adder cells allowed gave fewer cells (31,331 at 64 bins
+and 35,821 at 96), but the flow bars those cells for timing, so its own
+count decides. Later RTL changes brought the partition to 39,236 cells.
 At 16 bins a partition loses about a third of its cells, and the
 throughput is unchanged.
 
@@ -156,7 +172,9 @@ top are handled as follows:
   ring-domain repeater flops to the ring master, the ring return repeater
   and each partition's ``ring_rst_n`` pin.
 - ``tap_trst_n`` passes a two-stage synchronizer clocked by ``tap_tck``.
-  The TAP also resets after five TCK cycles with TMS high.
+  The TAP also resets after five TCK cycles with TMS high. A second
+  synchronizer, clocked by ``core_clk``, takes the pin into the BIST
+  arming logic of section 4.3.
 
 The partition pins ``core_rst_n`` and ``ring_rst_n`` are synchronous and
 active low in their clock domains. Each partition registers them once more
@@ -193,7 +211,8 @@ recovers by its handshake rules. Its ring side raises a new request only
 once its synchronized acknowledge is low, and its core side serves a request
 that is still high after a core reset as a new access. The TAP reset needs
 TCK, because it is sampled on TCK. This departs from the asynchronous TRST
-of IEEE 1149.1, and the Integration Notes state it.
+of IEEE 1149.1, and the Integration Notes state it. The core-domain copy of
+the pin needs no longer pulse, because 3 TCK cycles are 72 core cycles.
 
 2.5 Resets alone and together
 -----------------------------
@@ -208,7 +227,7 @@ The design keeps the other domains consistent as follows:
   read has a side effect. The packet buffer must discard the pipe's packets
   in flight and send no releases for them afterwards, or the releases of
   old packets would cancel the charges of new ones. BIST arming is lost,
-  so the TAP must pass through Test-Logic-Reset again before a BIST run.
+  so a TRST pulse with TCK running is needed before the next BIST run.
 - A ring reset alone loses the messages in flight. The core side of each
   bridge completes or abandons its access, and the host sends again.
 - A TAP reset alone clears the run bit, which has no effect on a running
@@ -230,7 +249,9 @@ crossings are listed in the following table.
 Crossing                 Place             Scheme
 =======================  ================  ==========================================
 core_rst_n, ring_rst_n   west end          two-stage synchronizer per pin
-tap_trst_n               west end          two-stage synchronizer on TCK
+tap_trst_n               west end          two-stage synchronizer on TCK, and a
+                                           second one on ``core_clk`` for the
+                                           arming filter of section 4.3
 ring to core             each partition    four-phase req and ack. Address, write
                                            bit and write data are held in ring
                                            registers while req is high.
@@ -246,7 +267,10 @@ core to TCK              west end          done and fail of each pipe. Done pass
 
 The data paths of each crossing are bounded to one ``core_clk`` period with
 a maximum delay and carry no hold check. The two synchronizer stages that
-follow give the data at least one more period to settle.
+follow give the data at least one more period to settle. The path from the
+``tap_trst_n`` pin into the core-domain synchronizer is bounded from the
+pin, by its input budget plus the same period. A bound from the TCK clock
+took in the pin's 8 ns budget and missed by 7.2 ns.
 
 
 3 Partition
@@ -445,11 +469,13 @@ order of a port's arrivals is the order in which its partition's input
 register takes them.
 
 One flop stage drives at most four partition pitches of lane bus, about
-450 um. At the slow corner a repeated M4 or M6 wire takes about 1 ps per um
-(an estimate until the first placed timing), which leaves about 350 ps of
-the period for clock-to-output, the FIFO write decode, setup and
-uncertainty. A pair whose lane and pipe are four or more pitches apart
-therefore has one repeater stage on its bus and one on its credit wire.
+440 um. At the slow corner a repeated M4 or M6 wire takes about 1 ps per um,
+which leaves about 350 ps of the period for clock-to-output, the FIFO write
+decode, setup and uncertainty. A pair whose lane and pipe are four or more
+pitches apart therefore has one repeater stage on its bus and one on its
+credit wire. The budget is tight. At the top's placement, with global-route
+wire estimates, lane 7's bus to its repeater is among the worst paths at
+-94 ps (section 8.3).
 
 The depth of each pair FIFO equals its credit round trip, so that one lane
 can stream to one pipe at one descriptor per cycle. The round trip of a
@@ -502,18 +528,27 @@ RING_STATUS[0], and each ring stop drops a second request likewise.
 ------------------------
 
 The TAP has the instructions IDCODE, MBIST_CTRL, MBIST_STATUS and BYPASS
-(Interface Specification, section 10). Its run bit and a registered
-Test-Logic-Reset flag cross into the core domain at the west end. The BIST
-control arms only after it has seen, since the end of the last core reset,
-the TAP in Test-Logic-Reset with the run bit low for 4 consecutive core
-cycles. Until armed it holds the core-domain ``bist_run`` low. The filter
-is a shift register rather than a counter, so that a four-state simulation
-leaves the unknown state once the TAP has been reset.
+(Interface Specification, section 10). Its run bit, a registered
+Test-Logic-Reset flag and the ``tap_trst_n`` pin cross into the core domain
+at the west end (``kt_bist_sync``). The BIST control arms in two steps
+after the end of each core reset:
+
+1. It waits until it has seen ``tap_trst_n`` low and then high.
+2. It then waits until it has seen the TAP in Test-Logic-Reset with the run
+   bit low for 4 consecutive core cycles.
+
+Until armed it holds the core-domain ``bist_run`` low. A TAP reset by TMS
+alone never arms BIST, so a BIST run after a core reset needs a TRST pulse
+with TCK running.
 
 Arming is needed because TRST is sampled on TCK. A TAP whose TCK was
 stopped keeps its power-up state, and a random state in Exit1-DR with a 1
 shifted into the run register reaches Update-DR at the first TMS-high
 cycle of a TMS reset. Without arming that would start BIST in live traffic.
+The first step takes the pin itself rather than the TAP state, so that the
+arming stays at a known 0 in a four-state simulation with TCK stopped.
+Armed from the TAP state alone, ``bist_run`` went unknown at every
+partition in that simulation, and no decisions were made.
 
 The armed run bit reaches the partitions' ``bist_run`` pins through
 repeater flops, with one more stage for ``u_pipe4`` to ``u_pipe7``. Done and
@@ -537,30 +572,41 @@ at the same edge.
 ---------
 
 The die is a strip with the partitions in one row along the south edge and
-the spine along the north edge. The main sizes are listed in the following
-table.
+the spine along the north edge. All partitions are placed in orientation
+R0. The main sizes of the current floorplans are listed in the following
+table. The top rounds its offsets and pitch up to 0.432 um in x (sites and
+M5 tracks) and 2.16 um in y (rows and M4 tracks), so that the partitions'
+pins land on the top's tracks.
 
 ==================  ================  ==================================================
 Item                Size              Derivation
 ==================  ================  ==================================================
-Partition core      about 100 x 95    (5,100 um2 cells + 770 um2 macros) / 0.62
-                    um                (section 5.2), height over width 0.95
-Partition outline   about 102 x 97    core plus 1.08 um on each side for pins and
-                    um                the ends of the grid
-Channels            10 um             plain routing, at most 12 um, no cells
-Spine               about 36 um       wires at the widest cut over the tracks left
-                                      by the straps (section 5.3)
-South strip         about 4 um        port buffers of the decision and occupancy
-                                      pins
-West end            about 20 um       ring master, TAP, reset and test control, 236
-                                      west pins
-East end            10 um             pipe 7's ring output turns north into the
+Partition core      93.96 x 89.10 um  (cell area + 766 um2 macros) / 0.62, height
+                                      over width 0.95 (section 5.2)
+Partition outline   96.12 x 91.26 um  core plus 1.08 um on each side for pins and
+                                      the ends of the grid
+Partition pitch     109.728 um        outline plus a 10 um channel, rounded up
+Channels            10.314 um         plain routing, at most 12 um, no cells
+Spine               36.18 um          wires at the widest cut over the tracks left
+                                      by the straps (section 5.3), 36 um rounded up
+South strip         5.4 um            port buffers of the decision and occupancy
+                                      pins, 4 um rounded up
+West end            20.088 um         ring master, TAP, reset and test control,
+                                      268 west pins
+East end            about 5 um        pipe 7's ring output turns north into the
                                       spine
-Die                 about 918 x 137   20 + 8 x 102 + 7 x 10 + 10 wide, 4 + 97 + 36
-                    um                high, a strip of about 7:1
+Die                 894.78 x 138.51   a strip of 6.46:1
+                    um
 ==================  ================  ==================================================
 
-The channels hold no cells. Rows shorter than 14 um beside a macro get no
+The top's floorplan was made from an earlier abstract of the partition,
+99.414 x 94.770 um, which sets the pitch and die above. The partition as
+placed now is 96.12 x 91.26 um, and the strip will be redrawn around its
+rebuilt abstract. By the same rules that gives channels of 10.152 um and a
+die of about 867 x 135 um.
+
+Tap cells stand every 25 um along each row at both levels. The channels
+hold no cells. Rows shorter than 14 um beside a macro get no
 taps, so cells there would fail the tap check. The ring hop from one
 partition to the next crosses its channel as a plain wire.
 
@@ -580,9 +626,13 @@ fakeregfile_32x46       2      6.08 x 16.80     204 um2
 Total                                           766 um2
 ======================  =====  ===============  ========
 
-At 62% utilization the core is (5,100 + 766) / 0.62 = 9,460 um2, which is
-about 100 x 95 um. The floorplan script computes the core from the
-synthesized cell area in the same way.
+At 62% utilization the estimate gives a core of (5,100 + 766) / 0.62 =
+9,460 um2, about 100 x 95 um. The floorplan script computes the core from
+the synthesized cell area instead. The netlist of the placed partition has
+4,425 um2 of cells, so the core is (4,425 + 766) / 0.62 = 8,372 um2, which
+at a height over width of 0.95 is 330 rows and 93.96 x 89.10 um. After
+placement, with the scan flops, buffers and sizing, the cells and macros
+fill 69.7% of the core.
 
 5.3 Spine width
 ---------------
@@ -600,20 +650,23 @@ Lane buses                8 x 65                                      520
 Credit wires              pairs with the lane and pipe on opposite    14
                           sides of the cut, 1 x 7 x 2
 Ring return               valid and 32 data bits                      33
-Scan                      in and out of 10 chains, 7 partitions       140
+Scan                      in and out of 12 chains, 7 partitions       168
 BIST status and run       done and 4 fail bits of 7 partitions, run   36
 Resets, test, clocks      trunk lines and trees                       8
-Total                                                                 751
+Total                                                                 779
 ========================  ==========================================  =======
 
 At the middle cut the credit wires peak at 32, but scan and status fall to
-100, so that cut carries 694 wires. The spine routes east-west on M4 (48 nm
+116, so that cut carries 710 wires. The spine routes east-west on M4 (48 nm
 pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um). Its M6
-straps take about 14% of the M6 tracks, which leaves 34.2 tracks per um. At
-60% track use, which leaves room for vias and the pins of the cells in the
-spine, 751 wires need 751 / (0.6 x 34.2) = 36.6 um. The spine is therefore
-about 36 um wide. The spine cells (about 8,000 um2) fill only about a
-quarter of its area, so the width is set by the wires.
+straps take about 14% of the M6 tracks, which leaves 34.2 tracks per um.
+The spine was sized at 60% track use for 10 chains a partition, which
+leaves room for vias and the pins of the cells in the spine, and came to
+about 36 um. With 12 chains the 779 wires of the widest cut take 779 /
+(36.18 x 34.2) = 63% of the tracks of the 36.18 um spine. The top's first
+routing will show whether that cut needs about 2 um more. The top's cells
+(10,025 um2 at the floorplan) fill about a quarter of the spine, west end
+and south strip, so the width is set by the wires.
 
 5.4 Pins
 --------
@@ -624,15 +677,15 @@ The pin sides follow the data flow. They are listed in the following table.
 Level       Edge    Pins                                                         Layer
 ==========  ======  ===========================================================  ======
 Partition   north   clocks, resets, ``test_mode``, ``scan_*``, ``desc_*``,        M5
-                    ``bist_*`` (98 pins)
+                    ``bist_*`` (102 pins)
 Partition   south   ``dec_*``, ``occ_*`` (83 pins)                               M5
 Partition   west    ``ring_in_*``, between the west macros                       M4
 Partition   east    ``ring_out_*``, between the east macros                      M4
 Top         north   ``desc_*`` of lane i above ``u_pipe<i>``, ``core_clk`` at     M5
                     the middle
 Top         south   ``dec_*`` and ``occ_*`` of pipe i under ``u_pipe<i>``         M5
-Top         west    ring, TAP, scan, ``test_mode``, resets, ``ring_clk`` (236     M4, M6
-                    pins on 137 um)
+Top         west    ring, TAP, scan, ``test_mode``, resets, ``ring_clk`` (268     M4
+                    pins on 136 um)
 ==========  ======  ===========================================================  ======
 
 5.5 Macros
@@ -653,13 +706,26 @@ byte counters       fakeregfile_32x46     east   south  R0      west
 
 Each macro is flush with its edge of the core and centred at three quarters
 (window rings) or one quarter (counters) of the core height, next to the
-histograms and the counter logic respectively. Macro origins lie on a 2.16
-um step from the core's lower edge, a whole number of rows (8) and of M4
-tracks (45), so that the M4 pins sit on tracks and the rows stop cleanly at
-the macro edges. A 1.08 um halo surrounds each macro. In front of the pins
-a strip is kept free of logic by a soft blockage, sized for five hold
-buffers per macro input at 70% fill, because the macro inputs need hold
-buffers at the fast corner.
+histograms and the counter logic respectively. Macro origins lie on
+multiples of 2.16 um in y from the die origin. That step is 45 M4 tracks,
+and from the core edge at 1.08 um it is a whole number of rows, so that the
+M4 pins sit on tracks and the rows stop cleanly at the macro edges. In the
+current floorplan the window macros sit at y = 51.84 um and the counter
+macros at y = 15.12 um. A 1.08 um halo surrounds each macro.
+
+The macro inputs need hold buffers at the fast corner. In front of the
+pins a strip is therefore kept free of logic by a soft blockage, sized for
+five hold buffers per macro input at 70% fill. The strips are given in the
+following table.
+
+==================  ======  ========
+Macro               Inputs  Strip
+==================  ======  ========
+fakeregfile_128x64  144     2.23 um
+fakeregfile_32x46   104     3.22 um
+==================  ======  ========
+
+After placement the four strips are 18% filled.
 
 The input registers sit at the north pins and the decision registers at the
 south pins.
@@ -697,13 +763,16 @@ ring_in, ring_out         55% in and  partition to partition through a 10 um
                                       two budgets must add to more than the
                                       period plus the channel.
 ring_rst_n                50% in      from a ring-domain leaf flop in the spine
-scan_in, scan_en          55% in      from the top's last chain flop or the
-                                      scan enable tree
-scan_out                  40% out     into a lockup latch in the spine
+scan_in, scan_en          65% in      from a lockup latch of the top or the scan
+                                      enable tree
+scan_out                  25% out     from the lockup latch at the end of the
+                                      partition's chain, into the top
 ========================  ==========  ============================================
 
 The ring budgets are fractions of the ring domain clock, which is
-``core_clk`` in capture mode. The desc_*, dec_* and occ_* paths have no logic
+``core_clk`` in capture mode. Each scan chain ends in a lockup latch, which
+passes its data on in the low phase of the clock, so scan data crosses each
+hop half a period late and the two scan budgets add to 90% of the period. The desc_*, dec_* and occ_* paths have no logic
 before the first or after the last register at either level.
 
 
@@ -726,16 +795,33 @@ Top         whole strip                           M7 straps onto the partitions'
                                                   M8 and M9 mesh
 ==========  ====================================  ===========================================
 
-The partition M5 and M6 straps are on a 5.376 um pitch, with a denser M5
-pitch of 2.688 um over the macros.
+The straps are given in the following table. The partition's M6 straps are
+its supply pins, and the top's M7 straps land on them.
+
+==========  =====  ========  ========  ====================================
+Level       Layer  Width     Pitch     Place
+==========  =====  ========  ========  ====================================
+Partition   M5     0.12 um   5.376 um  whole core
+Partition   M5     0.12 um   2.688 um  over the macros
+Partition   M6     0.288 um  5.376 um  whole core, supply pins
+Top         M5     0.12 um   5.376 um  spine, west end, south strip
+Top         M6     0.288 um  5.376 um  spine, west end, south strip
+Top         M7     0.544 um  10.752    whole strip
+                             um
+Top         M8     1.6 um    8 um      whole strip
+Top         M9     1.6 um    8 um      whole strip
+==========  =====  ========  ========  ====================================
 
 6.2 Bumps
 ---------
 
 Bumps sit on a 50 um pitch over the whole strip, with VDD and VSS
-alternating in both directions. On the 918 x 137 um die that gives 18
+alternating in both directions. On the 894.78 x 138.51 um die that gives 18
 columns and 3 rows centred on the die, 27 bumps of each net. The bumps are
-the supply sources of the top, taken as the footprints of their pads on M9.
+the supply sources of the top, taken as the footprints of their 16 um pads
+on M9. A script reads the feed points off the floorplan's M9 straps under
+each pad into the file that the top's sign-off configuration includes, so
+that they follow the floorplan.
 
 6.3 Static drop
 ---------------
@@ -776,18 +862,25 @@ their accesses.
 
 Each register is a scan flop with a synchronous reset, so a reset does not
 disturb a shift. Chains are stitched by placement after the first global
-placement. Each partition has 10 chains whose lengths lie within 2% of each
-other. The top has 80 chains at its west pins. Each carries one partition
-chain and a share of the top-level flops in the spine segment above that
-partition, so that no chain leaves its segment of the strip.
+placement. The chains of both levels are given in the following table.
 
-No chain may exceed 1,000 flops. The top-level flops (about 20,500, mostly
-the pair FIFOs) add about 260 to each of the 80 chains, so a partition
-chain may hold at most about 740 flops, and a partition at most about 7,400.
-The partition estimate is about 5,000 flops. All of these are estimates
-until the first synthesis count.
+==========  ======  ==================  =============
+Level       Chains  Flops per chain     Lockup latches
+==========  ======  ==================  =============
+Partition   12      485 or 486          14
+Top         96      233 or 234 own,     110
+                    719 or 720 in all
+==========  ======  ==================  =============
 
-A lockup latch (``kt_lockup``) sits wherever a chain crosses between clock
+Each top chain carries one partition chain and a share of the top-level
+flops in the spine segment above that partition, so that no chain leaves
+its segment of the strip. No chain may exceed 1,000 flops. The 22,369
+top-level flops, mostly the pair FIFOs, add 233 or 234 to each chain, so a
+partition chain may hold at most 766 flops. The 5,826 flops of a partition
+in 12 chains give at most 486, well inside that limit and within 2% of each
+other.
+
+A lockup latch (``DLLx1``, added by the stitching) sits wherever a chain crosses between clock
 trees. That includes each hop between a partition and the top, in both
 directions, and each crossing between the core tree and the trees behind
 the ring and TCK multiplexers. The clock gates are opened by ``scan_en``
@@ -866,26 +959,36 @@ top                tap_random_state    random TAP state with TCK stopped, then c
 top                reset_release       core reset release with traffic queued in all
                                        distributor segments
 top                resets              each reset alone and together, random start state
+top                timing              distributor latency, charge lag and release lead
+                                       seen from the pins
 =================  ==================  ==================================================
 
 8.2 Project checks
 ------------------
 
 The project scripts cover what the sign-off command does not measure.
-They are listed in the following table.
+They are listed in the following table with their state.
 
-======================  =====================================================
-Check                   Content
-======================  =====================================================
-Scan shift              a pattern through each chain of both levels
-Routed MBIST            BIST on the routed netlist, passing with the good
-                        macro models and failing with the stuck-bit ones
-Four-state reset        no control output unknown after reset
-Flat timing             the whole strip in all modes, across both levels
-Floorplan and scan      utilization, channel width, pin sides, macro
-                        orientation, keep-outs, chain lengths, lockups,
-                        routing layers, SLVT share, hold-buffer area
-======================  =====================================================
+======================  ==========================================  ====================
+Check                   Content                                     State
+======================  ==========================================  ====================
+Scan shift              a pattern through each chain of both        planned
+                        levels
+Routed MBIST            BIST on the routed netlist, passing with    planned
+                        the good macro models and failing with the
+                        stuck-bit ones
+Four-state reset        no control output unknown after reset       top RTL passes, top
+                        (``make xcheck-pipe`` and ``make            netlist planned
+                        xcheck-top``)
+Flat timing             the whole strip in all modes, across both   planned
+                        levels
+Floorplan and scan      utilization, macro places, orientation and  placed partition
+                        halos, hold room, taps, pin sides and       (``make
+                        layers, supply pins, routing layers, scan   check-floorplan``)
+                        flops and chain lengths
+SLVT share and hold     at most 28% SLVT cells, hold buffers under  planned
+buffers                 7% of cell area
+======================  ==========================================  ====================
 
 8.3 Estimates and status
 ------------------------
@@ -896,5 +999,26 @@ applies a 10% derate to these views at each corner. All slack on paths to
 and from the macros, including the window read into S2 and the counter
 read-modify-write, is therefore an estimate.
 
-At the time of writing nothing has been run. Each figure in this document
-is a planning estimate, and the runs record will hold the measured ones.
+Both levels have been synthesized and placed. Nothing has been routed, and
+no sign-off run beyond the lock, design, bench and early checks has been
+made, so the block is not signed off. The placed timing at the slow corner,
+with 5% OCV, the clock uncertainty and ideal clocks, is given in the
+following table.
+
+==========  =========================================================
+Level       Placed timing
+==========  =========================================================
+Partition   WNS +40.7 ps, TNS 0 (``make place-pipe``)
+Top         functional paths met at placement once the TRST path had
+            its bound (section 2.6). At global-route wire estimates
+            the worst slack is -94 ps, on lane 7's bus to its repeater
+            and on the BIST status paths.
+==========  =========================================================
+
+On commit 1be1d6d the sign-off design and bench checks of the top pass
+except the bench's ring run, in which a pass-through beat splits a
+response on ``ring_out``. The partition's design description names no
+bench at that commit, so its bench was not run. The Design Review gives
+the state of each run that covers a finding. The sizes in section 5 that
+rest on the first synthesis and floorplans are measured. The spine width,
+the IR drop shares and the power figures are still estimates.
