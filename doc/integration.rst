@@ -10,8 +10,8 @@ Kurtatsch-TM Integration Notes
 ===================
 
 Kurtatsch-TM is a strip of 894.78 x 138.51 um in its current floorplan,
-between the ingress pipelines and the packet buffer. Its north edge takes descriptors from the
-eight ingress lanes, with lane i above pipe i. Its south edge returns
+between the ingress pipelines and the packet buffer. Its north edge takes
+descriptors from the eight ingress lanes, with lane i above pipe i. Its south edge returns
 decisions to the packet buffer and takes the occupancy updates of the buffer,
 with pipe i under its partition. The configuration ring, the TAP, scan,
 the resets and the ring clock use the west edge, and ``core_clk`` enters at
@@ -71,7 +71,8 @@ own synchronizer. It arms BIST once it has seen the pin low and then high
 since the end of the core reset, and after that the TAP in
 Test-Logic-Reset with the run bit low for 4 consecutive core cycles. Until
 then a run bit of 1 has no effect. A TAP reset by TMS alone never arms
-BIST.
+BIST. The pin must be low after the end of the core reset, so a TRST pulse
+that ends within the core reset at power-up does not arm BIST either.
 
 The rule keeps a TAP that powered up in a random state, or whose TCK never
 ran, from starting BIST in live traffic. It also keeps ``bist_run`` at a
@@ -226,14 +227,14 @@ leave on the west edge, shift at 100 MHz and capture at 1.2 GHz. Each
 passes 233 or 234 flops of the top and one chain of a partition (485 or
 486 flops), so no chain holds more than 720 flops. A lockup latch sits at
 each hop between clock trees, including every hop between the top and a
-partition. Their order and lengths are in the scan chain definitions of
-the hand-off.
+partition. The order and length of each chain are in the scan chain
+definitions of the hand-off.
 
 
 7 Hand-off
 ==========
 
-The hand-off views are built from the routed databases of both levels into
+The hand-off views will be built from the routed databases of both levels into
 ``build/handoff/``, one folder per level. The views are listed in the
 following table.
 
