@@ -157,7 +157,7 @@ synthesis, top                  45,425 cells, 22,369 registers
 placement, partition            WNS +40.7 ps, TNS 0 at the slow corner with OCV and
                                 uncertainty, ideal clocks
 placement, top                  functional paths met, -94 ps at global-route wire
-                                estimates (section 8.3 of the Design Specification)
+                                estimates (Design Specification, section 8.3)
 ==============================  ============================================================
 
 The result of the four-state reset check is taken from its run record.
