@@ -21,9 +21,48 @@ foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
 
 file mkdir $::env(FLOW_STAGE_DIR)/reports
 global_route \
-  -guide_file               $::env(FLOW_STAGE_DIR)/$::env(FLOW_TOP).guide \
-  -congestion_report_file   $::env(FLOW_STAGE_DIR)/reports/congestion.rpt \
+  -congestion_report_file $::env(FLOW_STAGE_DIR)/reports/congestion_before_repair.rpt \
   -allow_congestion
+
+# ------------------------------------------------------------------------------
+# Repair on routed wire lengths
+# ------------------------------------------------------------------------------
+
+# Long nets into the east macros came out slower on their routes than their
+# placement estimate (-63 ps at the byte counter macro), so setup and hold are
+# repaired again on global-route parasitics.
+estimate_parasitics -global_routing
+flow_report wns_before_repair report_worst_slack -max
+flow_report tns_before_repair report_tns -max
+flow_report hold_before_repair report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# A full route after the repair gives the guides and the overflow on record
+global_route \
+  -guide_file             $::env(FLOW_STAGE_DIR)/$::env(FLOW_TOP).guide \
+  -congestion_report_file $::env(FLOW_STAGE_DIR)/reports/congestion.rpt \
+  -allow_congestion
+
+# Repair names its hold cells hold<N>, in this stage and the clock tree stage
+set hold_count 0
+set hold_area  0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + [flow_inst_area $inst]}]
+  }
+}
+set cell_area  [flow_cell_area]
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+set summary    [format "hold buffers %d, %.1f um2 of %.1f um2 cell area, %.2f%%" \
+                  $hold_count $hold_area $cell_area $hold_share]
+puts "flow: $summary"
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -43,4 +82,11 @@ flow_report hold_skew   report_clock_skew -hold -corner fast
 flow_report latency     report_clock_latency -corner slow
 flow_report limits      report_check_types -max_slew -max_capacitance -max_fanout -violators
 flow_report utilization report_design_area
+set file [open $::env(FLOW_STAGE_DIR)/reports/hold_buffers.rpt w]
+puts $file $summary
+close $file
 flow_save
+
+if {$hold_share >= $::env(HOLD_AREA_LIMIT)} {
+  error "hold buffers take $hold_share% of the cell area, the limit is $::env(HOLD_AREA_LIMIT)%"
+}
