@@ -41,79 +41,64 @@ module kt_tap
   // Controller
   // ---------------------------------------------------------------------------
 
-  // TMS and TDI load plain flops at the rising edge. The registered state and
-  // shift registers therefore lag one TCK cycle, and the values of the current
-  // cycle are formed from them below, so the pins behave as the standard says.
-  logic       tms_sample;
-  logic       tdi_sample;
-  logic       reset_sample;
-  tap_state_t last_state;
   tap_state_t state;
-
-  always_ff @(posedge tck) begin
-    tms_sample <= tms;
-    tdi_sample <= tdi;
-  end
-
-  always_ff @(posedge tck) begin
-    reset_sample <= !rst_n;
-    if (!rst_n) begin
-      last_state <= TEST_LOGIC_RESET;
-    end else begin
-      last_state <= state;
-    end
-  end
+  tap_state_t next_state;
 
   always_comb begin
-    unique case (last_state)
-      TEST_LOGIC_RESET: state = tms_sample ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE:    state = tms_sample ? SELECT_DR        : RUN_TEST_IDLE;
-      SELECT_DR:        state = tms_sample ? SELECT_IR        : CAPTURE_DR;
-      CAPTURE_DR:       state = tms_sample ? EXIT1_DR         : SHIFT_DR;
-      SHIFT_DR:         state = tms_sample ? EXIT1_DR         : SHIFT_DR;
-      EXIT1_DR:         state = tms_sample ? UPDATE_DR        : PAUSE_DR;
-      PAUSE_DR:         state = tms_sample ? EXIT2_DR         : PAUSE_DR;
-      EXIT2_DR:         state = tms_sample ? UPDATE_DR        : SHIFT_DR;
-      UPDATE_DR:        state = tms_sample ? SELECT_DR        : RUN_TEST_IDLE;
-      SELECT_IR:        state = tms_sample ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR:       state = tms_sample ? EXIT1_IR         : SHIFT_IR;
-      SHIFT_IR:         state = tms_sample ? EXIT1_IR         : SHIFT_IR;
-      EXIT1_IR:         state = tms_sample ? UPDATE_IR        : PAUSE_IR;
-      PAUSE_IR:         state = tms_sample ? EXIT2_IR         : PAUSE_IR;
-      EXIT2_IR:         state = tms_sample ? UPDATE_IR        : SHIFT_IR;
-      UPDATE_IR:        state = tms_sample ? SELECT_DR        : RUN_TEST_IDLE;
-      default:          state = TEST_LOGIC_RESET;
+    case (state)
+      TEST_LOGIC_RESET: next_state = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    next_state = tms ? SELECT_DR        : RUN_TEST_IDLE;
+      SELECT_DR:        next_state = tms ? SELECT_IR        : CAPTURE_DR;
+      CAPTURE_DR:       next_state = tms ? EXIT1_DR         : SHIFT_DR;
+      SHIFT_DR:         next_state = tms ? EXIT1_DR         : SHIFT_DR;
+      EXIT1_DR:         next_state = tms ? UPDATE_DR        : PAUSE_DR;
+      PAUSE_DR:         next_state = tms ? EXIT2_DR         : PAUSE_DR;
+      EXIT2_DR:         next_state = tms ? UPDATE_DR        : SHIFT_DR;
+      UPDATE_DR:        next_state = tms ? SELECT_DR        : RUN_TEST_IDLE;
+      SELECT_IR:        next_state = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       next_state = tms ? EXIT1_IR         : SHIFT_IR;
+      SHIFT_IR:         next_state = tms ? EXIT1_IR         : SHIFT_IR;
+      EXIT1_IR:         next_state = tms ? UPDATE_IR        : PAUSE_IR;
+      PAUSE_IR:         next_state = tms ? EXIT2_IR         : PAUSE_IR;
+      EXIT2_IR:         next_state = tms ? UPDATE_IR        : SHIFT_IR;
+      UPDATE_IR:        next_state = tms ? SELECT_DR        : RUN_TEST_IDLE;
+      default:          next_state = TEST_LOGIC_RESET;
     endcase
-    if (reset_sample) begin
-      state = TEST_LOGIC_RESET;
+    if (!rst_n) begin
+      next_state = TEST_LOGIC_RESET;
     end
+  end
+
+  always_ff @(posedge tck) begin
+    state <= next_state;
   end
 
   // ---------------------------------------------------------------------------
   // Instruction register
   // ---------------------------------------------------------------------------
 
-  logic [IR_BITS-1:0] ir_shift_last;
   logic [IR_BITS-1:0] ir_shift;
+  logic [IR_BITS-1:0] ir_next;
   logic [IR_BITS-1:0] instruction;
 
   always_comb begin
-    ir_shift = ir_shift_last;
-    if (last_state == CAPTURE_IR) begin
-      ir_shift = IR_CAPTURE;
-    end else if (last_state == SHIFT_IR) begin
-      ir_shift = {tdi_sample, ir_shift_last[IR_BITS-1:1]};
+    ir_next = ir_shift;
+    if (state == CAPTURE_IR) begin
+      ir_next = IR_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      ir_next = {tdi, ir_shift[IR_BITS-1:1]};
     end
   end
 
   always_ff @(posedge tck) begin
-    ir_shift_last <= ir_shift;
+    ir_shift <= ir_next;
   end
 
+  // Update-IR is entered from an exit state, so the shift register is settled
   always_ff @(posedge tck) begin
-    if (!rst_n || state == TEST_LOGIC_RESET) begin
+    if (next_state == TEST_LOGIC_RESET) begin
       instruction <= IR_IDCODE;
-    end else if (state == UPDATE_IR) begin
+    end else if (next_state == UPDATE_IR) begin
       instruction <= ir_shift;
     end
   end
@@ -123,8 +108,8 @@ module kt_tap
   // ---------------------------------------------------------------------------
 
   // One shift register serves every data register, entered at its top bit
-  logic [DR_BITS-1:0] dr_last;
   logic [DR_BITS-1:0] dr;
+  logic [DR_BITS-1:0] dr_next;
   logic [DR_BITS-1:0] capture;
   logic [DR_BITS-1:0] shifted;
 
@@ -132,64 +117,69 @@ module kt_tap
     case (instruction)
       IR_IDCODE: begin
         capture = DR_BITS'(IDCODE_VALUE);
-        shifted = {dr_last[DR_BITS-1:32], tdi_sample, dr_last[31:1]};
+        shifted = {dr[DR_BITS-1:32], tdi, dr[31:1]};
       end
       IR_MBIST_CTRL: begin
         capture = DR_BITS'(bist_run);
-        shifted = {dr_last[DR_BITS-1:1], tdi_sample};
+        shifted = {dr[DR_BITS-1:1], tdi};
       end
       IR_MBIST_STATUS: begin
         capture = bist_status;
-        shifted = {tdi_sample, dr_last[DR_BITS-1:1]};
+        shifted = {tdi, dr[DR_BITS-1:1]};
       end
       default: begin
         capture = '0;
-        shifted = {dr_last[DR_BITS-1:1], tdi_sample};
+        shifted = {dr[DR_BITS-1:1], tdi};
       end
     endcase
   end
 
   always_comb begin
-    dr = dr_last;
-    if (last_state == CAPTURE_DR) begin
-      dr = capture;
-    end else if (last_state == SHIFT_DR) begin
-      dr = shifted;
+    dr_next = dr;
+    if (state == CAPTURE_DR) begin
+      dr_next = capture;
+    end else if (state == SHIFT_DR) begin
+      dr_next = shifted;
     end
   end
 
   always_ff @(posedge tck) begin
-    dr_last <= dr;
+    dr <= dr_next;
   end
 
   always_ff @(posedge tck) begin
-    if (!rst_n || state == TEST_LOGIC_RESET) begin
+    if (next_state == TEST_LOGIC_RESET) begin
       bist_run <= 1'b0;
-    end else if (state == UPDATE_DR && instruction == IR_MBIST_CTRL) begin
+    end else if (next_state == UPDATE_DR && instruction == IR_MBIST_CTRL) begin
       bist_run <= dr[0];
     end
   end
 
   always_ff @(posedge tck) begin
-    if (!rst_n) begin
-      reset_state <= 1'b1;
-    end else begin
-      reset_state <= state == TEST_LOGIC_RESET;
-    end
+    reset_state <= next_state == TEST_LOGIC_RESET;
   end
 
   // ---------------------------------------------------------------------------
   // Test data out
   // ---------------------------------------------------------------------------
 
-  always_ff @(negedge tck) begin
-    if (state == SHIFT_DR) begin
-      tdo <= dr[0];
-    end else if (state == SHIFT_IR) begin
-      tdo <= ir_shift[0];
+  // The rising edge picks the bit that TDO shows from the next falling edge,
+  // so the falling-edge flop only retimes it. In the test modes that half
+  // cycle is half a core_clk period.
+  logic tdo_next;
+
+  always_ff @(posedge tck) begin
+    if (next_state == SHIFT_DR) begin
+      tdo_next <= dr_next[0];
+    end else if (next_state == SHIFT_IR) begin
+      tdo_next <= ir_next[0];
     end else begin
-      tdo <= 1'b0;
+      tdo_next <= 1'b0;
     end
+  end
+
+  always_ff @(negedge tck) begin
+    tdo <= tdo_next;
   end
 
 endmodule
