@@ -750,6 +750,15 @@ initializing:
 - Ring beats that arrive while the ring master is in reset are lost, and
   ``ring_out_valid`` is low during ring reset.
 
+The ring reset reaches the ring master and the ``ring_rst_n`` pin of every
+partition through the same number of flops. Let r be the first ``ring_clk``
+edge at which the top samples ``ring_rst_n`` at a new level. The ring
+master and every partition sample the new level from edge r + 6. After a
+release, the first beat that the master takes is the one sampled at
+``ring_in_*`` at edge r + 6. After an assertion, the next block may sample
+beats on ``ring_out_*`` up to edge r + 6 and samples it idle from edge
+r + 7 on.
+
 12.4 Core reset at a partition
 ------------------------------
 

@@ -168,9 +168,12 @@ top are handled as follows:
   ``u_pipe4``, then a leaf flop next to the consumer. Each distributor
   segment, each lane FIFO and each partition's ``core_rst_n`` pin therefore
   sees reset assert and release at the same edge.
-- ``ring_rst_n`` passes a separate synchronizer and a balanced tree of
-  ring-domain repeater flops to the ring master, the ring return repeater
-  and each partition's ``ring_rst_n`` pin.
+- ``ring_rst_n`` passes a separate synchronizer and then ring-domain relay
+  flops in the spine above ``u_pipe1``, ``u_pipe3`` and ``u_pipe5``. Each
+  spine segment pads its leaf chain from the nearest relay, so every ring
+  consumer sits four flops behind the synchronizer. The ring master, each
+  ring return stage and each partition's ``ring_rst_n`` pin therefore see
+  reset assert and release at the same ring edge.
 - ``tap_trst_n`` passes a two-stage synchronizer clocked by ``tap_tck``.
   The TAP also resets after five TCK cycles with TMS high. A second
   synchronizer, clocked by ``core_clk``, takes the pin into the BIST
@@ -516,8 +519,18 @@ latency of 2 ``ring_clk`` cycles, serves the top registers itself and
 answers unmapped addresses. A request for pipe p is sent around the
 internal ring from ``u_pipe0`` to ``u_pipe7`` with hop count p, and pipe 7's
 ``ring_out`` returns to the master along the spine. The return crosses the
-whole strip and has one ring-domain repeater stage, so that it meets 833 ps
-in capture mode, when the ring logic runs on ``core_clk``.
+whole strip in four ring-domain repeater stages, above ``u_pipe7``,
+``u_pipe5``, ``u_pipe3`` and ``u_pipe1``.
+
+The ring logic must meet 833 ps in capture mode, when it runs on
+``core_clk``, but the placement repairs its wires for the functional 4 ns
+only. In the first placement such a wire, buffered for slew, took about
+1.8 ps per um. A ring stage has 833 ps less 25 ps of uncertainty, about
+80 ps from clock to output and 30 ps of setup, which leaves about 700 ps or
+390 um of wire. The return stages and the ring reset relays therefore span
+at most two partition pitches (about 220 um), which leaves room for where a
+stage lands in its segment. The first return stage takes pipe 7's
+``ring_out`` after its 55% budget inside the partition, across about 100 um.
 
 The ring has no backpressure and no reserved slot for a response. The
 interface rule is therefore one request outstanding on the whole ring,
@@ -570,6 +583,14 @@ synchronizer. A staggered release would let a lane send against a credit
 into a pair FIFO still in reset, which loses the descriptor and the credit.
 With the balanced tree all distributor segments and partitions leave reset
 at the same edge.
+
+The ring reset tree puts each ring consumer four flops behind its
+synchronizer, so that the ring master, the return stages and every ring
+stop start their beat parity at the same ring edge. The relays carry the
+reset two partition pitches a cycle, for the reason given in section 4.2.
+The ring master therefore takes its first beat at the sixth ring edge
+after the first edge that samples ``ring_rst_n`` high (Interface
+Specification, section 12.3).
 
 
 5 Floorplan

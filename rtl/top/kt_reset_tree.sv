@@ -5,7 +5,8 @@
 module kt_reset_tree
   import kurtatsch_pkg::*;
 #(
-  parameter int EAST_TRUNK_PIPE = 4
+  parameter int EAST_TRUNK_PIPE  = 4,
+  parameter int RING_RESET_DEPTH = 4
 ) (
   input  logic                 core_clk,
   input  logic                 ring_clk,
@@ -19,15 +20,16 @@ module kt_reset_tree
   output logic [NUM_PIPES-1:0] segment_rst_n,
   output logic [NUM_PIPES-1:0] pipe_core_rst_n,
 
+  output logic                 ring_synced,
   output logic                 ring_master_rst_n,
-  output logic                 ring_repeater_rst_n,
-  output logic [NUM_PIPES-1:0] pipe_ring_rst_n,
 
   output logic                 tap_rst_n
 );
 
-  // Every consumer sits two flops behind its synchronizer: a trunk flop at the
-  // west end or above EAST_TRUNK_PIPE, then a leaf flop of its own next to it.
+  // Every core consumer sits two flops behind its synchronizer: a trunk flop
+  // at the west end or above EAST_TRUNK_PIPE, then a leaf flop of its own next
+  // to it. Every ring consumer sits RING_RESET_DEPTH flops behind its
+  // synchronizer, and all but the ring master's are relays in the spine.
 
   // ---------------------------------------------------------------------------
   // Core reset
@@ -73,10 +75,6 @@ module kt_reset_tree
   // Ring reset
   // ---------------------------------------------------------------------------
 
-  logic                     ring_synced;
-  logic [1:0]               ring_trunk;
-  logic [NUM_PIPES+1:0]     ring_leaf_in;
-
   kt_sync u_ring_sync (
     .clk (ring_clk),
     .d   (ring_rst_n),
@@ -84,29 +82,13 @@ module kt_reset_tree
   );
 
   kt_repeater #(
-    .WIDTH (2)
-  ) u_ring_trunk (
+    .WIDTH  (1),
+    .STAGES (RING_RESET_DEPTH)
+  ) u_ring_west (
     .clk   (ring_clk),
     .rst_n (1'b1),
-    .d     ({2{ring_synced}}),
-    .q     (ring_trunk)
-  );
-
-  always_comb begin
-    ring_leaf_in[0] = ring_trunk[0];
-    ring_leaf_in[1] = ring_trunk[1];
-    for (int p = 0; p < NUM_PIPES; p++) begin
-      ring_leaf_in[2+p] = ring_trunk[p >= EAST_TRUNK_PIPE];
-    end
-  end
-
-  kt_repeater #(
-    .WIDTH (NUM_PIPES+2)
-  ) u_ring_leaf (
-    .clk   (ring_clk),
-    .rst_n (1'b1),
-    .d     (ring_leaf_in),
-    .q     ({pipe_ring_rst_n, ring_repeater_rst_n, ring_master_rst_n})
+    .d     (ring_synced),
+    .q     (ring_master_rst_n)
   );
 
   // ---------------------------------------------------------------------------

@@ -51,12 +51,23 @@ module kurtatsch
   localparam int PAYLOAD_BITS    = DESC_PIPE_LSB;
   localparam int BUS_BITS        = DESC_BITS + 1;
 
+  // A ring-domain stage spans at most two partition pitches, since the ring
+  // logic must meet the core period in the test modes and the placement
+  // repairs its wires for the functional ring period only.
+  localparam int RING_PITCHES     = 2;
+  localparam int RING_RESET_DEPTH = NUM_PIPES / RING_PITCHES;
+
   function automatic int hops(int lane, int pipe);
     return ((lane > pipe) ? lane - pipe : pipe - lane) / SEGMENT_PITCHES;
   endfunction
 
   function automatic int pair_depth(int lane, int pipe);
     return NEAR_DEPTH + 2 * hops(lane, pipe);
+  endfunction
+
+  // Ring reset relay that feeds the leaf chain of a segment
+  function automatic int ring_tap(int pipe);
+    return ((pipe + 1) / RING_PITCHES < RING_RESET_DEPTH) ? (pipe + 1) / RING_PITCHES : RING_RESET_DEPTH - 1;
   endfunction
 
   function automatic logic [NUM_PIPES*CREDIT_BITS-1:0] lane_credits(int lane);
@@ -80,7 +91,7 @@ module kurtatsch
   logic [NUM_PIPES-1:0] segment_rst_n;
   logic [NUM_PIPES-1:0] pipe_core_rst_n;
   logic                 ring_master_rst_n;
-  logic                 ring_repeater_rst_n;
+  logic                 ring_relay [RING_RESET_DEPTH];
   logic [NUM_PIPES-1:0] pipe_ring_rst_n;
   logic                 tap_rst_n;
 
@@ -98,7 +109,8 @@ module kurtatsch
   );
 
   kt_reset_tree #(
-    .EAST_TRUNK_PIPE (SEGMENT_PITCHES)
+    .EAST_TRUNK_PIPE  (SEGMENT_PITCHES),
+    .RING_RESET_DEPTH (RING_RESET_DEPTH)
   ) u_reset_tree (
     .core_clk            (core_clk),
     .ring_clk            (ring_clock),
@@ -109,9 +121,8 @@ module kurtatsch
     .core_west_rst_n     (core_west_rst_n),
     .segment_rst_n       (segment_rst_n),
     .pipe_core_rst_n     (pipe_core_rst_n),
+    .ring_synced         (ring_relay[0]),
     .ring_master_rst_n   (ring_master_rst_n),
-    .ring_repeater_rst_n (ring_repeater_rst_n),
-    .pipe_ring_rst_n     (pipe_ring_rst_n),
     .tap_rst_n           (tap_rst_n)
   );
 
@@ -180,9 +191,11 @@ module kurtatsch
   end
 
   // ---------------------------------------------------------------------------
-  // Pair FIFOs and pipe arbiters
+  // Spine segments
   // ---------------------------------------------------------------------------
 
+  // The floorplan places every cell under g_spine[p] in the spine above
+  // u_pipe<p>, which sets the length of each ring stage below.
   logic [NUM_LANES-1:0]    fifo_valid      [NUM_PIPES];
   logic [PAYLOAD_BITS-1:0] fifo_data       [NUM_PIPES][NUM_LANES];
   logic [NUM_LANES-1:0]    fifo_pop        [NUM_PIPES];
@@ -190,6 +203,11 @@ module kurtatsch
   logic [PAYLOAD_BITS-1:0] pipe_payload    [NUM_PIPES];
   logic [DESC_BITS-1:0]    pipe_desc_data  [NUM_PIPES];
   logic                    pipe_desc_ready [NUM_PIPES];
+  logic                    ring_valid      [NUM_PIPES+1];
+  logic [RING_BITS-1:0]    ring_data       [NUM_PIPES+1];
+  logic [RING_BITS:0]      return_bus      [NUM_PIPES+1];
+
+  assign return_bus[NUM_PIPES] = {ring_valid[NUM_PIPES], ring_data[NUM_PIPES]};
 
   for (genvar pipe = 0; pipe < NUM_PIPES; pipe++) begin : g_spine
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_pair
@@ -246,16 +264,49 @@ module kurtatsch
 
     // The pipe field is this pipe's own number, so it is not stored
     assign pipe_desc_data[pipe] = {PIPE_BITS'(pipe), pipe_payload[pipe]};
+
+    // Ring reset relay, every RING_PITCHES segments
+    if (pipe % RING_PITCHES == RING_PITCHES - 1 && (pipe + 1) / RING_PITCHES < RING_RESET_DEPTH) begin : g_ring_relay
+      kt_repeater #(
+        .WIDTH (1)
+      ) u_ring_relay (
+        .clk   (ring_clock),
+        .rst_n (1'b1),
+        .d     (ring_relay[(pipe + 1) / RING_PITCHES - 1]),
+        .q     (ring_relay[(pipe + 1) / RING_PITCHES])
+      );
+    end
+
+    // Ring reset leaf, padded so that every consumer has the same depth
+    kt_repeater #(
+      .WIDTH  (1),
+      .STAGES (RING_RESET_DEPTH - ring_tap(pipe))
+    ) u_ring_reset (
+      .clk   (ring_clock),
+      .rst_n (1'b1),
+      .d     (ring_relay[ring_tap(pipe)]),
+      .q     (pipe_ring_rst_n[pipe])
+    );
+
+    // Ring return from the east end, every RING_PITCHES segments
+    if ((NUM_PIPES - 1 - pipe) % RING_PITCHES == 0) begin : g_ring_return
+      kt_repeater #(
+        .WIDTH      (RING_BITS+1),
+        .RESET_MASK ((RING_BITS+1)'(1) << RING_BITS)
+      ) u_ring_return (
+        .clk   (ring_clock),
+        .rst_n (pipe_ring_rst_n[pipe]),
+        .d     (return_bus[pipe+1]),
+        .q     (return_bus[pipe])
+      );
+    end else begin : g_ring_wire
+      assign return_bus[pipe] = return_bus[pipe+1];
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Configuration ring
   // ---------------------------------------------------------------------------
-
-  logic                 ring_valid  [NUM_PIPES+1];
-  logic [RING_BITS-1:0] ring_data   [NUM_PIPES+1];
-  logic                 return_valid;
-  logic [RING_BITS-1:0] return_data;
 
   kt_ring_master u_ring_master (
     .ring_clk       (ring_clock),
@@ -266,19 +317,8 @@ module kurtatsch
     .ring_out_data  (ring_out_data),
     .pipe_out_valid (ring_valid[0]),
     .pipe_out_data  (ring_data[0]),
-    .pipe_in_valid  (return_valid),
-    .pipe_in_data   (return_data)
-  );
-
-  // The return from the east end crosses the whole strip
-  kt_repeater #(
-    .WIDTH      (RING_BITS+1),
-    .RESET_MASK ((RING_BITS+1)'(1) << RING_BITS)
-  ) u_ring_return (
-    .clk   (ring_clock),
-    .rst_n (ring_repeater_rst_n),
-    .d     ({ring_valid[NUM_PIPES], ring_data[NUM_PIPES]}),
-    .q     ({return_valid, return_data})
+    .pipe_in_valid  (return_bus[0][RING_BITS]),
+    .pipe_in_data   (return_bus[0][RING_BITS-1:0])
   );
 
   // ---------------------------------------------------------------------------
