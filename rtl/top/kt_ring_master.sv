@@ -207,23 +207,30 @@ module kt_ring_master
   logic                 send_skid;
   logic                 send_pass;
   logic                 send_header;
+  logic                 slot_free;
+  logic [RING_BITS-1:0] slot_data;
   logic [RING_BITS-1:0] out_data;
 
   assign send_data   = response_data_slot;
   assign send_skid   = !send_data && skid_valid;
-  assign send_pass   = !send_data && !skid_valid && pass_beat;
-  assign send_header = !send_data && !skid_valid && !pass_beat && response_ready;
+  assign slot_free   = !send_data && !skid_valid;
+  assign send_pass   = slot_free && pass_beat;
+  assign send_header = slot_free && !pass_beat && response_ready;
 
+  // Only the passing decision waits for the header compare, so it selects
+  // last, between the input beat and a word chosen by registers alone
   always_comb begin
-    out_data = in_data;
+    slot_data = in_data;
     if (send_data) begin
-      out_data = held_data;
-    end else if (send_skid) begin
-      out_data = skid_data;
-    end else if (send_header) begin
-      out_data = response_header;
+      slot_data = held_data;
+    end else if (skid_valid) begin
+      slot_data = skid_data;
+    end else if (response_ready) begin
+      slot_data = response_header;
     end
   end
+
+  assign out_data = send_pass ? in_data : slot_data;
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
