@@ -537,6 +537,12 @@ interface rule is therefore one request outstanding on the whole ring,
 writes included. The master drops a second request for this block and sets
 RING_STATUS[0], and each ring stop drops a second request likewise.
 
+A response goes out only in two consecutive free slots of ``ring_out``. The
+master looks at the beat on the ``ring_in`` pins, which would leave in the
+slot after the response header, and holds the header back while that beat
+is to pass. Passing beats therefore keep their latency of 2 cycles at all
+times, and this is the one path from the ``ring_in`` pins into logic.
+
 4.3 TAP and BIST control
 ------------------------
 

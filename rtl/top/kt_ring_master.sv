@@ -185,8 +185,6 @@ module kt_ring_master
 
   logic                 response_ready;
   logic                 response_data_slot;
-  logic                 skid_valid;
-  logic [RING_BITS-1:0] skid_data;
   logic [RING_BITS-1:0] response_header;
 
   assign response_header = {BLOCK_ID, 1'b1, request_write, 6'b0, request_addr};
@@ -200,22 +198,29 @@ module kt_ring_master
     end
   end
 
-  // Passing beats keep their two-cycle latency. A beat that meets the second
-  // half of a response, which only a host breaking the one-request rule can
-  // cause, waits in the skid register, so later beats are delayed, not lost.
+  // A response starts only when the beat now at the ring_in pins will not
+  // pass either, so that its two beats never meet a passing beat and every
+  // passing beat keeps its two-cycle latency. This is the one path from the
+  // ring_in pins into logic before a register.
+  logic next_parity;
+  logic next_in_pass;
+  logic pin_for_block;
+  logic next_pass;
+
+  assign next_parity   = in_parity ^ beat;
+  assign next_in_pass  = header_beat ? !for_block : in_pass;
+  assign pin_for_block = ring_in_data[RING_ID_LSB +: 8] == BLOCK_ID && !ring_in_data[RING_RESPONSE_BIT];
+  assign next_pass     = ring_in_valid && (next_parity ? next_in_pass : !pin_for_block);
+
   logic                 send_data;
-  logic                 send_skid;
   logic                 send_pass;
   logic                 send_header;
-  logic                 slot_free;
   logic [RING_BITS-1:0] slot_data;
   logic [RING_BITS-1:0] out_data;
 
   assign send_data   = response_data_slot;
-  assign send_skid   = !send_data && skid_valid;
-  assign slot_free   = !send_data && !skid_valid;
-  assign send_pass   = slot_free && pass_beat;
-  assign send_header = slot_free && !pass_beat && response_ready;
+  assign send_pass   = !send_data && pass_beat;
+  assign send_header = !send_data && !pass_beat && !next_pass && response_ready;
 
   // Only the passing decision waits for the header compare, so it selects
   // last, between the input beat and a word chosen by registers alone
@@ -223,8 +228,6 @@ module kt_ring_master
     slot_data = in_data;
     if (send_data) begin
       slot_data = held_data;
-    end else if (skid_valid) begin
-      slot_data = skid_data;
     end else if (response_ready) begin
       slot_data = response_header;
     end
@@ -238,19 +241,16 @@ module kt_ring_master
       response_ready     <= 1'b0;
       response_data_slot <= 1'b0;
       ring_out_valid     <= 1'b0;
-      skid_valid         <= 1'b0;
     end else begin
       busy               <= accept || (busy && !send_data);
       response_ready     <= (access && !pipe_access) || pipe_done || (response_ready && !send_header);
       response_data_slot <= send_header;
-      ring_out_valid     <= send_data || send_skid || send_pass || send_header;
-      skid_valid         <= (send_data || send_skid) && pass_beat;
+      ring_out_valid     <= send_data || send_pass || send_header;
     end
   end
 
   always_ff @(posedge ring_clk) begin
     ring_out_data <= out_data;
-    skid_data     <= in_data;
   end
 
 endmodule
