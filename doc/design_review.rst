@@ -35,16 +35,16 @@ not pass yet. Section 3 gives the results of the runs that have been made.
 No.   Failing case                        Sev.     Fix, or reason for none                 Covered by
 ====  ==================================  =======  ======================================  ==============================
 R1    Consecutive decisions of one        serious  Each counter write in flight is         partition bench, runs counters
-      counter read its word at the edge            forwarded to a later read of its word   and counter_read (planned)
+      counter read its word at the edge            forwarded to a later read of its word   and counter_read
       at which the previous one writes             (DS 3.5).
       it. 1,000 back-to-back enqueues
       count as 500, about 6% of counts
       are lost in random traffic, and a
       ring read just after a decision is
       stale.
-R2    BIST in mid-traffic leaves the      serious  A BIST start lowers ``desc_ready`` and  top bench, run tap_bist.
-      window bytes at their March values           drains the pipeline, and the end of     partition bench, run
-      while the histogram keeps its                BIST repeats the reset initialization   bist_traffic (planned)
+R2    BIST in mid-traffic leaves the      serious  A BIST start lowers ``desc_ready`` and  partition bench, run
+      window bytes at their March values           drains the pipeline, and the end of     bist_traffic. top bench, run
+      while the histogram keeps its                BIST repeats the reset initialization   tap_bist (planned)
       counts. Bin counts wrap, q passes            (DS 3.7).
       1,024 and about 7/8 of the traffic
       is dropped with free queues.
@@ -94,7 +94,7 @@ R10   The MBIST enable was held at 0 in   minor    Capture leaves the MBIST enab
       bypass-to-comparator paths were
       timed in no mode.
 R11   A 46-bit counter read as two        minor    One slot reads both macro words into a  partition bench, run
-      32-bit ring words tears when a               holding register that serves all four   counter_read (planned)
+      32-bit ring words tears when a               holding register that serves all four   counter_read
       carry passes between the reads,              ring words (DS 3.5, IS 9.4).
       giving a value 4 GiB off.
 R12   The ring has no backpressure and    serious  Settled as an interface rule. The       top bench, run ring (planned)
@@ -103,7 +103,7 @@ R12   The ring has no backpressure and    serious  Settled as an interface rule.
       response on ``ring_out`` and one             request for this block is dropped and
       of them is lost.                             flagged in RING_STATUS (IS 8.2, IN 4).
 R13   After a core reset alone the        serious  Settled as an integration rule. The     partition bench, runs resets
-      occupancy restarts at 0, and                 buffer discards the pipe's packets      and bist_traffic (planned)
+      occupancy restarts at 0, and                 buffer discards the pipe's packets      and bist_traffic
       releases of old packets cancel the           during a core reset and sends no
       charges of new ones.                         releases for them afterwards (IN 3.4).
                                                    BIST keeps the occupancy and goes on
@@ -133,23 +133,26 @@ R16   In a four-state simulation with     serious  The TRST pin has its own sync
 3 Status
 ========
 
-Nothing has been routed, and no sign-off run beyond the lock, design,
-bench and early checks has been made. The results of the runs named above
-are given in the following table. The sign-off runs were made with
-``signoff run CONFIG --only design,bench`` on a clean export of commit
-1be1d6d.
+Nothing has been routed in detail, and no sign-off run beyond the lock,
+design, bench and early checks has been made. The results of the runs
+named above are given in the following table. The sign-off runs were made
+with ``signoff run CONFIG --only design,bench`` on a clean export of commit
+922ec53.
 
 ==============================  ============================================================
 Run                             Result
 ==============================  ============================================================
+sign-off design, partition      14 of 14 items pass
+sign-off bench, partition       all 8 runs pass, workload at 1.0 decisions per cycle
 sign-off design, top            14 of 14 items pass
-sign-off bench, top             7 of 8 runs pass: workload (8.000 decisions per cycle),
-                                random_routing, tap_bist, tap_random_state, reset_release,
-                                resets and timing. Run ring fails, because a pass-through
-                                beat splits a response on ``ring_out``.
-sign-off design, partition      9 of 10 items pass. The partition's design description
-                                names no bench at this commit.
-sign-off bench, partition       not run, for the same reason
+sign-off bench, top             6 of 8 runs pass: workload (8.000 decisions per cycle),
+                                random_routing, tap_random_state, reset_release, resets
+                                and timing. Run ring fails, because a pass-through beat
+                                splits a response on ``ring_out``. Run tap_bist fails,
+                                because it resets the core and then arms BIST by a TMS
+                                reset alone, which the arming rule does not allow (R14). Its
+                                partitions keep taking descriptors after the BIST
+                                request.
 four-state reset check, top     RTL passes with TCK running and stopped. The netlist run
                                 waits for the next synthesis of the top.
 synthesis, partition            39,236 cells, 5,826 registers, 5,140 um2 with the macros
