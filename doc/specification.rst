@@ -467,7 +467,10 @@ partition sit eight pair FIFOs, one per source lane, which store 61 bits
 (the pipe field is implied). A round-robin arbiter takes the head of one
 pair FIFO into the spine register that drives the partition's ``desc_*``
 pins, whenever that register is empty or its content is accepted. Each pop
-returns a credit to its lane. Order is kept per lane and pipe, and the
+returns a credit to its lane. The descriptor's 61 bits are read in four
+slices of 16 bits, each with its own copy of every pair FIFO's read pointer
+and of the arbiter's grant state and valid bit, so that no select flop or
+grant drives more than 16 bits of the read multiplexers. Order is kept per lane and pipe, and the
 order of a port's arrivals is the order in which its partition's input
 register takes them.
 
@@ -1033,9 +1036,10 @@ applies a 10% derate to these views at each corner. All slack on paths to
 and from the macros, including the window read into S2 and the counter
 read-modify-write, is therefore an estimate.
 
-Both levels have been synthesized and placed. Nothing has been routed, and
-no sign-off run beyond the lock, design, bench and early checks has been
-made, so the block is not signed off. The placed timing at the slow corner,
+Both levels have been synthesized and placed, and the partition's flow now
+has clock tree and global routing stages. Nothing has been routed in
+detail, and no sign-off run beyond the lock, design, bench and early checks
+has been made, so the block is not signed off. The placed timing at the slow corner,
 with 5% OCV, the clock uncertainty and ideal clocks, is given in the
 following table.
 
@@ -1049,10 +1053,12 @@ Top         functional paths met at placement once the TRST path had
             and on the BIST status paths.
 ==========  =========================================================
 
-On commit 1be1d6d the sign-off design and bench checks of the top pass
-except the bench's ring run, in which a pass-through beat splits a
-response on ``ring_out``. The partition's design description names no
-bench at that commit, so its bench was not run. The Design Review gives
-the state of each run that covers a finding. The sizes in section 5 that
+On commit 922ec53 the sign-off design and bench checks of the partition
+pass, with 1.0 decisions per cycle in the workload run. Those of the top
+pass except two bench runs. In the ring run a pass-through beat splits a
+response on ``ring_out``, and the tap_bist run expects a TMS reset after a
+core reset to arm BIST, which section 4.3 rules out. The top's workload
+run gives 8.0 decisions per cycle. The Design Review gives the state of
+each run that covers a finding. The sizes in section 5 that
 rest on the first synthesis and floorplans are measured. The spine width,
 the IR drop shares and the power figures are still estimates.
