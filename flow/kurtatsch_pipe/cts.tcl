@@ -130,5 +130,5 @@ close $file
 flow_save
 
 if {$hold_share >= $::env(HOLD_AREA_LIMIT)} {
-  error "hold buffers take $hold_share% of the cell area, the limit is $::env(HOLD_AREA_LIMIT)%"
+  error [format "hold buffers take %.2f%% of the cell area, over the limit of %s%%" $hold_share $::env(HOLD_AREA_LIMIT)]
 }
