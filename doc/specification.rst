@@ -467,12 +467,14 @@ partition sit eight pair FIFOs, one per source lane, which store 61 bits
 (the pipe field is implied). A round-robin arbiter takes the head of one
 pair FIFO into the spine register that drives the partition's ``desc_*``
 pins, whenever that register is empty or its content is accepted. Each pop
-returns a credit to its lane. The descriptor's 61 bits are read in four
-slices of 16 bits, each with its own copy of every pair FIFO's read pointer
-and of the arbiter's grant state and valid bit, so that no select flop or
-grant drives more than 16 bits of the read multiplexers. Order is kept per lane and pipe, and the
+returns a credit to its lane. Order is kept per lane and pipe, and the
 order of a port's arrivals is the order in which its partition's input
 register takes them.
+
+The 61 stored bits are read in four slices of 16 bits. Each slice has its
+own copy of every pair FIFO's read pointer and of the arbiter's grant state
+and valid bit, so that no select flop or grant drives more than 16 bits of
+the read multiplexers. The copies always hold the same values.
 
 One flop stage drives at most four partition pitches of lane bus, about
 440 um. At the slow corner a repeated M4 or M6 wire takes about 1 ps per um,
@@ -622,7 +624,8 @@ Partition core      93.96 x 89.10 um  (cell area + 766 um2 macros) / 0.62, heigh
                                       over width 0.95 (section 5.2)
 Partition outline   96.12 x 91.26 um  core plus 1.08 um on each side for pins and
                                       the ends of the grid
-Partition pitch     109.728 um        outline plus a 10 um channel, rounded up
+Partition pitch     109.728 um        abstract width plus a 10 um channel, rounded
+                                      up
 Channels            10.314 um         plain routing, at most 12 um, no cells
 Spine               36.18 um          wires at the widest cut over the tracks left
                                       by the straps (section 5.3), 36 um rounded up
@@ -643,8 +646,8 @@ rebuilt abstract. By the same rules that gives channels of 10.152 um and a
 die of about 867 x 135 um.
 
 Tap cells stand every 25 um along each row at both levels. The channels
-hold no cells. Rows shorter than 14 um beside a macro get no
-taps, so cells there would fail the tap check. The ring hop from one
+hold no cells. Rows shorter than 14 um beside a macro get no taps, so
+cells there would fail the tap check. The ring hop from one
 partition to the next crosses its channel as a plain wire.
 
 5.2 Partition area
@@ -665,8 +668,8 @@ Total                                           766 um2
 
 At 62% utilization the estimate gives a core of (5,100 + 766) / 0.62 =
 9,460 um2, about 100 x 95 um. The floorplan script computes the core from
-the synthesized cell area instead. The netlist of the placed partition has
-4,425 um2 of cells, so the core is (4,425 + 766) / 0.62 = 8,372 um2, which
+the synthesized cell area instead. The netlist that the current floorplan
+was made from has 4,425 um2 of cells, so the core is (4,425 + 766) / 0.62 = 8,372 um2, which
 at a height over width of 0.95 is 330 rows and 93.96 x 89.10 um. After
 placement, with the scan flops, buffers and sizing, the cells and macros
 fill 69.7% of the core.
@@ -791,7 +794,7 @@ desc_ready                450 ps out  the top's arbiter pops a pair FIFO and
                                       loads the spine register from it, so the
                                       top gets the larger share
 dec_valid, dec_data       420 ps out  335 ps at the top pins plus 85 ps for the
-                                      south strip port buffer, 4 um of wire and
+                                      south strip port buffer, 5 um of wire and
                                       the skew between the partition's
                                       registers and the top's clock
 occ_valid, occ_data       500 ps in   415 ps at the top pins plus the same 85 ps
@@ -809,8 +812,9 @@ scan_out                  25% out     from the lockup latch at the end of the
 The ring budgets are fractions of the ring domain clock, which is
 ``core_clk`` in capture mode. Each scan chain ends in a lockup latch, which
 passes its data on in the low phase of the clock, so scan data crosses each
-hop half a period late and the two scan budgets add to 90% of the period. The desc_*, dec_* and occ_* paths have no logic
-before the first or after the last register at either level.
+hop half a period late and the two scan budgets add to 90% of the period.
+The desc_*, dec_* and occ_* paths have no logic before the first or after
+the last register at either level.
 
 
 6 Power
@@ -835,19 +839,18 @@ Top         whole strip                           M7 straps onto the partitions'
 The straps are given in the following table. The partition's M6 straps are
 its supply pins, and the top's M7 straps land on them.
 
-==========  =====  ========  ========  ====================================
-Level       Layer  Width     Pitch     Place
-==========  =====  ========  ========  ====================================
-Partition   M5     0.12 um   5.376 um  whole core
-Partition   M5     0.12 um   2.688 um  over the macros
-Partition   M6     0.288 um  5.376 um  whole core, supply pins
-Top         M5     0.12 um   5.376 um  spine, west end, south strip
-Top         M6     0.288 um  5.376 um  spine, west end, south strip
-Top         M7     0.544 um  10.752    whole strip
-                             um
-Top         M8     1.6 um    8 um      whole strip
-Top         M9     1.6 um    8 um      whole strip
-==========  =====  ========  ========  ====================================
+==========  =====  ========  =========  ====================================
+Level       Layer  Width     Pitch      Place
+==========  =====  ========  =========  ====================================
+Partition   M5     0.12 um   5.376 um   whole core
+Partition   M5     0.12 um   2.688 um   over the macros
+Partition   M6     0.288 um  5.376 um   whole core, supply pins
+Top         M5     0.12 um   5.376 um   spine, west end, south strip
+Top         M6     0.288 um  5.376 um   spine, west end, south strip
+Top         M7     0.544 um  10.752 um  whole strip
+Top         M8     1.6 um    8 um       whole strip
+Top         M9     1.6 um    8 um       whole strip
+==========  =====  ========  =========  ====================================
 
 6.2 Bumps
 ---------
@@ -917,8 +920,8 @@ partition chain may hold at most 766 flops. The 5,826 flops of a partition
 in 12 chains give at most 486, well inside that limit and within 2% of each
 other.
 
-A lockup latch (``DLLx1``, added by the stitching) sits wherever a chain crosses between clock
-trees. That includes each hop between a partition and the top, in both
+A lockup latch (``DLLx1``, added by the stitching) sits wherever a chain
+crosses between clock trees. That includes each hop between a partition and the top, in both
 directions, and each crossing between the core tree and the trees behind
 the ring and TCK multiplexers. The clock gates are opened by ``scan_en``
 during shift.
@@ -926,8 +929,8 @@ during shift.
 In test mode the SRAM wrappers return a registered copy of their write data
 on the read-data output, so the logic around the macros is scan-tested. The
 macros themselves are tested by memory BIST. The test multiplexer on the
-SRAM read path is one of the known timing risks of the block and is timed in all
-four modes.
+SRAM read path is one of the known timing risks of the block and is timed
+in all four modes.
 
 7.2 Memory BIST
 ---------------
