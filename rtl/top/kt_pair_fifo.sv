@@ -3,8 +3,9 @@
 // -----------------------------------------------------------------------------
 
 module kt_pair_fifo #(
-  parameter int DEPTH = 4,
-  parameter int WIDTH = 61
+  parameter int DEPTH  = 4,
+  parameter int WIDTH  = 61,
+  parameter int SLICES = 4
 ) (
   input  logic             core_clk,
   input  logic             rst_n,
@@ -21,11 +22,12 @@ module kt_pair_fifo #(
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int SLICE_BITS = (WIDTH + SLICES - 1) / SLICES;
 
   logic [WIDTH-1:0]      entry [DEPTH];
   logic [DEPTH-1:0]      entry_clk;
   logic [DEPTH-1:0]      write_select;
-  logic [DEPTH-1:0]      read_select;
+  logic [DEPTH-1:0]      read_select [SLICES];
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] next_count;
 
@@ -51,11 +53,22 @@ module kt_pair_fifo #(
     assign entry[k] = word;
   end
 
-  always_comb begin
-    read_data = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      read_data = read_data | (entry[k] & {WIDTH{read_select[k]}});
+  // Each slice of the read mux has its own copy of the read pointer, so that
+  // no pointer flop drives the whole width
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_read
+    localparam int LOW  = slice * SLICE_BITS;
+    localparam int BITS = (LOW + SLICE_BITS <= WIDTH) ? SLICE_BITS : WIDTH - LOW;
+
+    logic [BITS-1:0] word;
+
+    always_comb begin
+      word = '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        word = word | (entry[k][LOW +: BITS] & {BITS{read_select[slice][k]}});
+      end
     end
+
+    assign read_data[LOW +: BITS] = word;
   end
 
   // ---------------------------------------------------------------------------
@@ -68,7 +81,7 @@ module kt_pair_fifo #(
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
-      read_select  <= DEPTH'(1);
+      read_select  <= '{default: DEPTH'(1)};
       count        <= '0;
       read_valid   <= 1'b0;
       credit       <= 1'b0;
@@ -77,7 +90,9 @@ module kt_pair_fifo #(
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (read_pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        for (int slice = 0; slice < SLICES; slice++) begin
+          read_select[slice] <= {read_select[slice][DEPTH-2:0], read_select[slice][DEPTH-1]};
+        end
       end
       count      <= next_count;
       read_valid <= next_count != '0;

@@ -50,6 +50,7 @@ module kurtatsch
   localparam int PIPE_BITS       = $clog2(NUM_PIPES);
   localparam int PAYLOAD_BITS    = DESC_PIPE_LSB;
   localparam int BUS_BITS        = DESC_BITS + 1;
+  localparam int SELECT_SLICES   = 4;
 
   // A ring-domain stage spans at most two partition pitches, since the ring
   // logic must meet the core period in the test modes and the placement
@@ -219,8 +220,9 @@ module kurtatsch
       assign bus = (pipe >= lane) ? east_bus[lane][HOPS] : west_bus[lane][HOPS];
 
       kt_pair_fifo #(
-        .DEPTH (pair_depth(lane, pipe)),
-        .WIDTH (PAYLOAD_BITS)
+        .DEPTH  (pair_depth(lane, pipe)),
+        .WIDTH  (PAYLOAD_BITS),
+        .SLICES (SELECT_SLICES)
       ) u_pair_fifo (
         .core_clk    (core_clk),
         .rst_n       (segment_rst_n[pipe]),
@@ -250,7 +252,8 @@ module kurtatsch
     end
 
     kt_pipe_arbiter #(
-      .WIDTH (PAYLOAD_BITS)
+      .WIDTH  (PAYLOAD_BITS),
+      .SLICES (SELECT_SLICES)
     ) u_arbiter (
       .core_clk     (core_clk),
       .rst_n        (segment_rst_n[pipe]),
