@@ -18,7 +18,9 @@ module kurtatsch
 
   input  logic                           test_mode,
   input  logic                           scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0]         scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0]         scan_out,
 
   input  logic [NUM_LANES-1:0]           desc_valid,
@@ -394,9 +396,13 @@ module kurtatsch
   // Partitions
   // ---------------------------------------------------------------------------
 
+  // Scan ports stay open until the layout stitches the chains
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PIPE_SCAN_CHAINS-1:0] pipe_scan_out [NUM_PIPES];
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // Decision and occupancy ports of each pipe connect straight to its pins,
   // whose partition registers are the port registers
-  logic [PIPE_SCAN_CHAINS-1:0] pipe_scan_out [NUM_PIPES];
 
   kurtatsch_pipe u_pipe0 (
     .core_clk       (core_clk),
