@@ -9,7 +9,7 @@
   // free until one edge later than that after the first low sample.
   localparam int RING_PASS_LATENCY   = 2;
   localparam int RING_RESPONSE_BOUND = 64;
-  localparam int RING_RECOVERY_EDGES = 4;
+  localparam int RING_RECOVERY_EDGES = 6;
   localparam int RING_RESET_REACH    = RING_RECOVERY_EDGES + 1;
   int          ring_response_limit = 600;
 

@@ -273,9 +273,10 @@
     watchdog_ns = 40000;
     power_on(1);
 
-    // Arming needs no TRST: a core reset while the TAP rests in
-    // Test-Logic-Reset, then TMS high, must arm BIST
+    // After a core reset, BIST is armed by a TRST pulse with TCK running
+    // and the TAP then resting in Test-Logic-Reset with run low
     core_reset_pulse(CORE_RESET_CYCLES);
+    tap_trst(TRST_CYCLES);
     tap_move(1'b1, 5);
 
     // IDCODE is selected by the reset, BYPASS by its own and unused codes
