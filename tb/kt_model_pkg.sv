@@ -183,7 +183,9 @@ package kt_model_pkg;
   // Use: call step() at every core_clk edge with the pin values sampled at
   // that edge, then check() with the decision register seen after it. Ring
   // accesses are reported by ring_begin() when the first request beat is
-  // driven and ring_end() when the last response beat has been seen.
+  // driven and ring_end() when the last response beat has been seen, or
+  // ring_abort() when a ring reset loses it. Read data is judged by the
+  // model itself. Mismatches are printed and counted in errors.
   class kt_pipe_model;
 
     string        name;
@@ -218,7 +220,6 @@ package kt_model_pkg;
     bit           in_reset;
     bit           in_init;
     int           reset_edge;
-    int           release_edge;
     bit           cleared;
     bit           bist_previous;
     bit           bist_active;
@@ -365,7 +366,6 @@ package kt_model_pkg;
       end else if (in_reset) begin
         in_reset     = 0;
         in_init      = 1;
-        release_edge = cycle;
       end
 
       // End of init or of BIST seen on desc_ready
