@@ -112,7 +112,12 @@ database on placement estimates in the other modes found capture mode at
 to meet 833 ps when the multiplexer selects ``core_clk``, and BIST mode at
 -123 ps setup and -89 ps hold on the byte counter macro's address and mask
 pins behind the BIST multiplexers. Shift mode was not timed on its own.
-These need repair in all modes before detailed routing. M1 is left to the
+Two trials on the routed database point to the fix. Setup repair in
+capture mode alone brought it from -351 ps to +1.7 ps by sizing. A repair
+with scenes for the capture and BIST modes added beside mission mode
+brought hold to +1.2 ps and BIST setup to +9.3 ps, but left capture at
+-296 ps on the ring stop and added 1,706 hold buffers, so the flow does not
+use it yet. Every mode needs repair before detailed routing. M1 is left to the
 cell pins and rails, so signals are routed on M2 to M6. Nothing was routed
 in detail or extracted, and the figures rest on the macros' typical-only
 Liberty with the doubled derate, so they are estimates. The layout picture
