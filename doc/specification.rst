@@ -669,10 +669,10 @@ Total                                           766 um2
 At 62% utilization the estimate gives a core of (5,100 + 766) / 0.62 =
 9,460 um2, about 100 x 95 um. The floorplan script computes the core from
 the synthesized cell area instead. The netlist that the current floorplan
-was made from has 4,425 um2 of cells, so the core is (4,425 + 766) / 0.62 = 8,372 um2, which
-at a height over width of 0.95 is 330 rows and 93.96 x 89.10 um. After
-placement, with the scan flops, buffers and sizing, the cells and macros
-fill 69.7% of the core.
+was made from has 4,425 um2 of cells, so the core is
+(4,425 + 766) / 0.62 = 8,372 um2, which at a height over width of 0.95 is
+330 rows and 93.96 x 89.10 um. After placement, with the scan flops,
+buffers and sizing, the cells and macros fill 69.7% of the core.
 
 5.3 Spine width
 ---------------
@@ -921,10 +921,10 @@ in 12 chains give at most 486, well inside that limit and within 2% of each
 other.
 
 A lockup latch (``DLLx1``, added by the stitching) sits wherever a chain
-crosses between clock trees. That includes each hop between a partition and the top, in both
-directions, and each crossing between the core tree and the trees behind
-the ring and TCK multiplexers. The clock gates are opened by ``scan_en``
-during shift.
+crosses between clock trees. That includes each hop between a partition
+and the top, in both directions, and each crossing between the core tree
+and the trees behind the ring and TCK multiplexers. The clock gates are
+opened by ``scan_en`` during shift.
 
 In test mode the SRAM wrappers return a registered copy of their write data
 on the read-data output, so the logic around the macros is scan-tested. The
@@ -1042,9 +1042,9 @@ read-modify-write, is therefore an estimate.
 Both levels have been synthesized and placed, and the partition's flow now
 has clock tree and global routing stages. Nothing has been routed in
 detail, and no sign-off run beyond the lock, design, bench and early checks
-has been made, so the block is not signed off. The placed timing at the slow corner,
-with 5% OCV, the clock uncertainty and ideal clocks, is given in the
-following table.
+has been made, so the block is not signed off. The placed timing at the
+slow corner, with 5% OCV, the clock uncertainty and ideal clocks, is given
+in the following table.
 
 ==========  =========================================================
 Level       Placed timing
