@@ -14,7 +14,7 @@ requirements and the plan alone. Each finding is a concrete failing case
 that was worked through the plan. Rows R1 to R11 are the findings of that
 review, and rows R12 to R15 come from a second reading of the plan. Row R16
 is a failing case that the four-state reset check found in the RTL, which
-changed the BIST arming at the top, and it is held to the same standard.
+changed the BIST arming at the top. It is recorded in the same form.
 The fixes are part of the Design Specification (DS), the Interface
 Specification (IS) and the Integration Notes (IN), whose sections the table
 cites.
@@ -44,7 +44,7 @@ R1    Consecutive decisions of one        serious  Each counter write in flight 
       stale.
 R2    BIST in mid-traffic leaves the      serious  A BIST start lowers ``desc_ready`` and  partition bench, run
       window bytes at their March values           drains the pipeline, and the end of     bist_traffic. top bench, run
-      while the histogram keeps its                BIST repeats the reset initialization   tap_bist (planned)
+      while the histogram keeps its                BIST repeats the reset initialization   tap_bist
       counts. Bin counts wrap, q passes            (DS 3.7).
       1,024 and about 7/8 of the traffic
       is dropped with free queues.
@@ -97,7 +97,7 @@ R11   A 46-bit counter read as two        minor    One slot reads both macro wor
       32-bit ring words tears when a               holding register that serves all four   counter_read
       carry passes between the reads,              ring words (DS 3.5, IS 9.4).
       giving a value 4 GiB off.
-R12   The ring has no backpressure and    serious  Settled as an interface rule. The       top bench, run ring (planned)
+R12   The ring has no backpressure and    serious  Settled as an interface rule. The       top bench, run ring
       no reserved slot for a response,             whole ring has one request
       so a second request meets the                outstanding, writes included. A second
       response on ``ring_out`` and one             request for this block is dropped and
@@ -137,7 +137,7 @@ Nothing has been routed in detail, and no sign-off run beyond the lock,
 design, bench and early checks has been made. The results of the runs
 named above are given in the following table. The sign-off runs were made
 with ``signoff run CONFIG --only design,bench`` on a clean export of commit
-922ec53.
+c4ae318.
 
 ==============================  ============================================================
 Run                             Result
@@ -145,14 +145,7 @@ Run                             Result
 sign-off design, partition      14 of 14 items pass
 sign-off bench, partition       all 8 runs pass, workload at 1.0 decisions per cycle
 sign-off design, top            14 of 14 items pass
-sign-off bench, top             6 of 8 runs pass: workload (8.000 decisions per cycle),
-                                random_routing, tap_random_state, reset_release, resets
-                                and timing. Run ring fails, because a pass-through beat
-                                splits a response on ``ring_out``. Run tap_bist fails,
-                                because it resets the core and then arms BIST by a TMS
-                                reset alone, which the arming rule does not allow (R14). Its
-                                partitions keep taking descriptors after the BIST
-                                request.
+sign-off bench, top             all 8 runs pass, workload at 8.0 decisions per cycle
 four-state reset check, top     RTL passes with TCK running and stopped. The netlist run
                                 waits for the next synthesis of the top.
 synthesis, partition            39,236 cells, 5,826 registers, 5,140 um2 with the macros
