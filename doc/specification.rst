@@ -1056,12 +1056,9 @@ Top         functional paths met at placement once the TRST path had
             and on the BIST status paths.
 ==========  =========================================================
 
-On commit 922ec53 the sign-off design and bench checks of the partition
-pass, with 1.0 decisions per cycle in the workload run. Those of the top
-pass except two bench runs. In the ring run a pass-through beat splits a
-response on ``ring_out``, and the tap_bist run expects a TMS reset after a
-core reset to arm BIST, which section 4.3 rules out. The top's workload
-run gives 8.0 decisions per cycle. The Design Review gives the state of
-each run that covers a finding. The sizes in section 5 that
+On commit c4ae318 the sign-off design and bench checks pass at both
+levels. The workload runs give 1.0 decisions per cycle at the partition
+and 8.0 at the top. The Design Review gives the state of each run that
+covers a finding. The sizes in section 5 that
 rest on the first synthesis and floorplans are measured. The spine width,
 the IR drop shares and the power figures are still estimates.
