@@ -8,4 +8,6 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(CHECK_DEF)
 
-save_image -resolution 0.05 $::env(PICTURE)
+# Microns per pixel; the committed pictures use a coarser value
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.05}]
+save_image -resolution $resolution $::env(PICTURE)
