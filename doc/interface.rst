@@ -41,8 +41,8 @@ HIST_BINS          64      histogram bins per port (PIPE_INFO reports it)
 BANK_BINS          8       bins per histogram bank
 WINDOW             1,024   arrivals in the window of a port
 NUM_QUEUES         8       queues per port
-PIPE_SCAN_CHAINS   10      scan chains of one partition
-SCAN_CHAINS        80      scan chains at the top pins
+PIPE_SCAN_CHAINS   12      scan chains of one partition
+SCAN_CHAINS        96      scan chains at the top pins
 BLOCK_ID           0x4B    ring block id of this block
 DEC_LATENCY        7       edges from acceptance to the decision register
 CHARGE_LAG         4       age of the oldest charge a decision includes
@@ -78,8 +78,8 @@ tap_tdo             out  1      tap_tck   west    TAP data out, changes on the f
 test_mode           in   1      static    west    1 in scan test, 0 in mission mode
                                                   and BIST
 scan_en             in   1      core_clk  west    scan shift enable
-scan_in             in   80     core_clk  west    scan chain inputs
-scan_out            out  80     core_clk  west    scan chain outputs (0 until the
+scan_in             in   96     core_clk  west    scan chain inputs
+scan_out            out  96     core_clk  west    scan chain outputs (0 until the
                                                   chains are stitched)
 desc_valid          in   8      core_clk  north   descriptor valid of lane i, whose
                                                   pins lie above ``u_pipe<i>``
@@ -120,8 +120,8 @@ ring_clk            in   1      none      north   ring clock
 ring_rst_n          in   1      ring_clk  north   ring reset, synchronous
 test_mode           in   1      static    north   scan test mode
 scan_en             in   1      core_clk  north   scan shift enable
-scan_in             in   10     core_clk  north   scan chain inputs
-scan_out            out  10     core_clk  north   scan chain outputs (0 until stitched)
+scan_in             in   12     core_clk  north   scan chain inputs
+scan_out            out  12     core_clk  north   scan chain outputs (0 until stitched)
 desc_valid          in   1      core_clk  north   descriptor valid
 desc_data           in   64     core_clk  north   descriptor (section 3.1)
 desc_ready          out  1      core_clk  north   descriptor taken at the next edge
