@@ -182,6 +182,7 @@ module kurtatsch_pipe_tb;
   int           held_counter;
   int           access_cycles;
   int           init_cycles;
+  int           open_edge;
   int           bist_edge;
   int           bist_cycles;
   bit           disturbed;
@@ -252,7 +253,8 @@ module kurtatsch_pipe_tb;
             error($sformatf("desc_ready rose %0d edges after core reset, before the counter clear", init_cycles));
           if (init_cycles > INIT_LIMIT)
             error($sformatf("desc_ready rose %0d edges after core reset", init_cycles));
-          phase = RUN;
+          phase     = RUN;
+          open_edge = core_count;
         end else if (core_count == phase_edge + INIT_LIMIT + 1)
           error("desc_ready did not rise after core reset");
         if (done_now)
@@ -707,6 +709,7 @@ module kurtatsch_pipe_tb;
     if (figure < 1.0)
       error($sformatf("throughput %0.4f decisions per cycle", figure));
     check_registers(1);
+    deep_queues();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -914,6 +917,42 @@ module kurtatsch_pipe_tb;
     if (bist_runs != 2 || phase != RUN)
       error("BIST started by a run request held through core reset");
     check_registers(1);
+
+    // Run request a few edges after a short burst into an idle partition
+    bist_request = 0;
+    for (int gap = 0; gap < 8; gap++) begin
+      settle();
+      for (int n = 0; n < 1 + gap % 3; n++)
+        scripted.push_back(make_desc(0, n % 2, int'($urandom_range(65535, 0)),
+                                     int'($urandom_range(1600, 64)), ++handle));
+      core_cycles(gap / 2);
+      bist_request = 1;
+      wait_bist();
+      wait_run();
+      bist_request = 0;
+      core_cycles(4);
+    end
+    if (bist_runs != 10)
+      error($sformatf("%0d BIST runs, expected 10", bist_runs));
+    check_registers(1);
+  endtask
+
+  // Queue 7 of each port is far larger than the others, so its free capacity
+  // is a wide difference whose borrows reach the upper bits as it fills.
+  task automatic deep_queues();
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < PORTS_PER_PIPE; p++) begin
+        for (int i = 0; i < NUM_QUEUES - 1; i++)
+          write_register(capacity_addr(p, i), word_t'($urandom_range(4000, 0)));
+        write_register(capacity_addr(p, NUM_QUEUES - 1), word_t'($urandom_range(1 << 21, 1 << 17)));
+      end
+      random_traffic(-1, 0, 65535);
+      length_low  = 2000;
+      length_high = 16383;
+      random_releases(100, 50, 50 + round * 100);
+      core_cycles(2500);
+    end
+    check_registers(1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -969,6 +1008,43 @@ module kurtatsch_pipe_tb;
     program_queues(11000);
     core_cycles(1500);
     check_registers(1);
+
+    // Rank maps return to their reset value
+    set_rank_map(0, 4321, 3);
+    set_rank_map(1, 777, 9);
+    core_cycles(600);
+    core_reset();
+    wait_run();
+    read_register(int'(REG_RANK_MAP));
+    read_register(int'(REG_RANK_MAP) + 1);
+    program_queues(12000);
+    core_cycles(800);
+
+    // Requests that arrive during core reset
+    reset_access(1'b1, int'(REG_RANK_MAP), 32'h0005_2345);
+    reset_access(1'b1, capacity_addr(1, 4), word_t'(23456));
+    reset_access(1'b0, int'(REG_RANK_MAP), '0);
+    reset_access(1'b0, int'(REG_PIPE_INFO), '0);
+    core_cycles(1500);
+    check_registers(1);
+  endtask
+
+  // The request enters while the core reset is held, waits at the bridge and
+  // must not be performed before desc_ready has risen.
+  task automatic reset_access(bit write, int addr, word_t wdata);
+    word_t rdata;
+    int    start;
+    reset_length = 40;
+    reset_start  = core_count + 2;
+    core_cycles(6);
+    open_edge = -1;
+    @(negedge ring_clk);
+    start = core_count;
+    ring_access(write, addr, wdata, rdata, 1, RING_TIMEOUT, 1);
+    if (open_edge < 0 || start + access_cycles < open_edge)
+      error($sformatf("request to %03h made during core reset answered at edge %0d, desc_ready rose at %0d",
+                      addr, start + access_cycles, open_edge));
+    wait_run();
   endtask
 
   // ---------------------------------------------------------------------------
