@@ -25,6 +25,12 @@ global_placement -density $::env(PLACE_DENSITY) -skip_routability
 source $::env(FLOW_LEVEL_SCRIPTS)/stitch.tcl
 spine_adopt
 
+# The constraints name the lockup latches, which exist only from here on.
+# Reading them again also restores the dont-use list, so the scan flops are
+# freed once more.
+flow_read_constraints
+unset_dont_use [get_lib_cells $::env(SCAN_FLOP_RESIZE)]
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
