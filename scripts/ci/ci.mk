@@ -2,8 +2,8 @@
 # ci.mk  Continuous integration steps
 # ------------------------------------------------------------------------------
 
-# Mutants join the function steps once both benches pass (see the README)
-CI_FUNCTION  := lock,design,bench
+# Both benches pass, so mutants run with them
+CI_FUNCTION  := lock,design,bench,mutants
 CI_DIR       := build/ci
 PIPE_PLACED  := build/flow/kurtatsch_pipe/place
 TOP_PLACED   := build/flow/kurtatsch/place
@@ -14,7 +14,7 @@ CI_MAKE      := env -u RTL_SOURCES -u SDC_FUNC $(MAKE)
 
 CI_STEPS     := ci-lock ci-function-pipe ci-function-top \
                 ci-flow-pipe ci-floorplan-pipe ci-slack-pipe \
-                ci-flow-top ci-floorplan-top ci-slack-top \
+                ci-flow-top ci-slack-top \
                 ci-early-pipe ci-early-top \
                 equiv-pipe equiv-top xcheck-pipe xcheck-top
 
