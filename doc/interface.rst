@@ -434,10 +434,10 @@ core reset, in initialization or (for a counter read) in BIST.
 A request for this block is outstanding from the edge at which its header
 is sampled until the last beat of its response leaves. A request for this
 block whose header is sampled while another is outstanding is dropped.
-It receives no response, and it sets bit 0 of RING_STATUS. A header that
-arrives in the cycle in which the last response beat leaves may be taken
-or dropped. Messages for other blocks pass through while a request is
-outstanding.
+It receives no response, and it sets bit 0 of RING_STATUS. Such a request
+may also delay the waiting response by one cycle. A header that arrives in
+the cycle in which the last response beat leaves may be taken or dropped.
+Messages for other blocks pass through while a request is outstanding.
 
 8.3 Internal ring at the partition pins
 ---------------------------------------

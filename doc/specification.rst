@@ -546,7 +546,11 @@ A response goes out only in two consecutive free slots of ``ring_out``. The
 master looks at the beat on the ``ring_in`` pins, which would leave in the
 slot after the response header, and holds the header back while that beat
 is to pass. Passing beats therefore keep their latency of 2 cycles at all
-times, and this is the one path from the ``ring_in`` pins into logic.
+times. A header at the pins is taken as passing without its block id
+compare, which arrives too late in capture mode. Only a request that breaks
+the one-request rule is mistaken for a passing header, and it delays the
+response by one cycle. The block id compare loads a register instead, so
+that the passing decision of the next cycle starts from a flop.
 
 4.3 TAP and BIST control
 ------------------------

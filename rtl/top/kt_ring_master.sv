@@ -27,6 +27,8 @@ module kt_ring_master
 
   logic                 in_valid;
   logic [RING_BITS-1:0] in_data;
+  logic                 in_for_block;
+  logic                 pin_for_block;
   logic                 in_open;
   logic                 in_parity;
   logic                 in_pass;
@@ -41,20 +43,32 @@ module kt_ring_master
   logic                 access;
   logic                 busy;
 
+  // The block id compare is made on the pins, so that the passing decision
+  // starts from a register
+  assign pin_for_block = ring_in_data[RING_ID_LSB +: 8] == BLOCK_ID && !ring_in_data[RING_RESPONSE_BIT];
+
   always_ff @(posedge ring_clk) begin
-    in_valid <= ring_in_valid;
-    in_data  <= ring_in_data;
+    in_valid     <= ring_in_valid;
+    in_data      <= ring_in_data;
+    in_for_block <= pin_for_block;
   end
 
   // A beat sampled in the last cycle of reset is discarded
   assign beat        = in_valid && in_open;
   assign header_beat = beat && !in_parity;
   assign data_beat   = beat && in_parity;
-  assign for_block   = in_data[RING_ID_LSB +: 8] == BLOCK_ID && !in_data[RING_RESPONSE_BIT];
+  assign for_block   = in_for_block;
   assign pass_beat   = header_beat ? !for_block : data_beat && in_pass;
   assign accept      = header_beat && for_block && !busy;
   assign drop        = header_beat && for_block && busy;
-  assign access      = data_beat && in_take;
+
+  // The data beat of an accepted request is known from the pins one cycle
+  // ahead and registered, because it selects every bit of the held word
+  logic next_parity;
+  logic next_take;
+
+  assign next_parity = in_parity ^ beat;
+  assign next_take   = header_beat ? accept : in_take;
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
@@ -62,14 +76,14 @@ module kt_ring_master
       in_parity <= 1'b0;
       in_pass   <= 1'b0;
       in_take   <= 1'b0;
+      access    <= 1'b0;
     end else begin
-      in_open <= 1'b1;
-      if (beat) begin
-        in_parity <= !in_parity;
-      end
+      in_open   <= 1'b1;
+      in_parity <= next_parity;
+      in_take   <= next_take;
+      access    <= ring_in_valid && next_parity && next_take;
       if (header_beat) begin
         in_pass <= !for_block;
-        in_take <= accept;
       end
     end
   end
@@ -78,10 +92,14 @@ module kt_ring_master
   // Request and top registers
   // ---------------------------------------------------------------------------
 
+  logic [TARGET_BITS-1:0]    in_target;
   logic                      request_write;
   logic [RING_ADDR_BITS-1:0] request_addr;
-  logic [TARGET_BITS-1:0]    target;
-  logic                      top_access;
+  logic [TARGET_BITS-1:0]    request_hops;
+  logic                      request_pipe;
+  logic                      request_info;
+  logic                      request_status;
+  logic                      request_scratch;
   logic                      pipe_access;
   logic                      dropped;
   logic [RING_BITS-1:0]      scratch;
@@ -89,28 +107,36 @@ module kt_ring_master
   logic [RING_BITS-1:0]      local_data;
   logic [RING_BITS-1:0]      held_data;
 
+  assign in_target = in_data[PIPE_ADDR_BITS +: TARGET_BITS];
+
+  // The address is decoded with the header, so the data beat only selects
   always_ff @(posedge ring_clk) begin
     if (accept) begin
-      request_write <= in_data[RING_WRITE_BIT];
-      request_addr  <= in_data[RING_ADDR_BITS-1:0];
+      request_write   <= in_data[RING_WRITE_BIT];
+      request_addr    <= in_data[RING_ADDR_BITS-1:0];
+      request_hops    <= in_target - TARGET_BITS'(1);
+      request_pipe    <= in_target != '0 && in_target <= TARGET_BITS'(NUM_PIPES);
+      request_info    <= in_data[RING_ADDR_BITS-1:0] == REG_BLOCK_INFO;
+      request_status  <= in_data[RING_ADDR_BITS-1:0] == REG_RING_STATUS;
+      request_scratch <= in_data[RING_ADDR_BITS-1:0] == REG_SCRATCH;
     end
   end
 
-  assign target      = request_addr[PIPE_ADDR_BITS +: TARGET_BITS];
-  assign top_access  = access && target == '0;
-  assign pipe_access = access && target != '0 && target <= TARGET_BITS'(NUM_PIPES);
+  assign pipe_access = access && request_pipe;
 
   always_comb begin
-    case (request_addr)
-      REG_BLOCK_INFO:  top_read = {8'h00, BLOCK_VERSION, 8'(NUM_PIPES), BLOCK_ID};
-      REG_RING_STATUS: top_read = {31'b0, dropped};
-      REG_SCRATCH:     top_read = scratch;
-      default:         top_read = '0;
-    endcase
+    top_read = '0;
+    if (request_info) begin
+      top_read = {8'h00, BLOCK_VERSION, 8'(NUM_PIPES), BLOCK_ID};
+    end else if (request_status) begin
+      top_read = {31'b0, dropped};
+    end else if (request_scratch) begin
+      top_read = scratch;
+    end
   end
 
   // Unmapped reads return 0, and every write echoes its data
-  assign local_data = request_write ? in_data : (target == '0) ? top_read : '0;
+  assign local_data = request_write ? in_data : top_read;
 
   // A drop in the cycle of a RING_STATUS clear is kept
   always_ff @(posedge ring_clk) begin
@@ -120,10 +146,10 @@ module kt_ring_master
     end else begin
       if (drop) begin
         dropped <= 1'b1;
-      end else if (top_access && request_write && request_addr == REG_RING_STATUS && in_data[0]) begin
+      end else if (access && request_write && request_status && in_data[0]) begin
         dropped <= 1'b0;
       end
-      if (top_access && request_write && request_addr == REG_SCRATCH) begin
+      if (access && request_write && request_scratch) begin
         scratch <= in_data;
       end
     end
@@ -171,8 +197,7 @@ module kt_ring_master
   always_ff @(posedge ring_clk) begin
     return_data <= pipe_in_data;
     if (pipe_access) begin
-      pipe_out_data <= {BLOCK_ID, 1'b0, request_write, 6'b0,
-                        TARGET_BITS'(target - TARGET_BITS'(1)),
+      pipe_out_data <= {BLOCK_ID, 1'b0, request_write, 6'b0, request_hops,
                         request_addr[PIPE_ADDR_BITS-1:0]};
     end else begin
       pipe_out_data <= held_data;
@@ -200,17 +225,15 @@ module kt_ring_master
 
   // A response starts only when the beat now at the ring_in pins will not
   // pass either, so that its two beats never meet a passing beat and every
-  // passing beat keeps its two-cycle latency. This is the one path from the
-  // ring_in pins into logic before a register.
-  logic next_parity;
+  // passing beat keeps its two-cycle latency. A header at the pins counts as
+  // passing without its block id compare, which is too late here. Only a
+  // request that breaks the one-request rule is taken for one, and it delays
+  // the response by one cycle.
   logic next_in_pass;
-  logic pin_for_block;
   logic next_pass;
 
-  assign next_parity   = in_parity ^ beat;
   assign next_in_pass  = header_beat ? !for_block : in_pass;
-  assign pin_for_block = ring_in_data[RING_ID_LSB +: 8] == BLOCK_ID && !ring_in_data[RING_RESPONSE_BIT];
-  assign next_pass     = ring_in_valid && (next_parity ? next_in_pass : !pin_for_block);
+  assign next_pass     = ring_in_valid && (!next_parity || next_in_pass);
 
   logic                 send_data;
   logic                 send_pass;
