@@ -583,12 +583,13 @@ repeater flops, with one more stage for ``u_pipe4`` to ``u_pipe7``. Done and
 fail return the same way and are synchronized into the TCK domain for the
 MBIST_STATUS capture.
 
-The controller state and the shift registers of the TAP load at the rising
-edge of TCK straight from ``tap_tms`` and ``tap_tdi``. The bit that TDO is
-to show is chosen at the same edge into a register of its own, and the
-falling-edge flop that drives ``tap_tdo`` only retimes it. In the test modes
-TCK is ``core_clk``, so the half cycle between the two edges is 417 ps, and
-it holds no logic.
+The TAP controller is one-hot, and ``tap_tms`` and ``tap_tdi`` enter its
+next-state and shift logic at the last gates, so that they meet the input
+budget of capture mode (40% of 833 ps). The bit that TDO shows after the
+next falling edge is chosen at the rising edge into a register of its own,
+and the falling-edge flop that drives ``tap_tdo`` only retimes it. In the
+test modes TCK is ``core_clk``, so the half cycle between the two edges is
+417 ps, and it holds no logic.
 
 4.4 Reset tree
 --------------

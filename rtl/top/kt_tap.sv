@@ -16,24 +16,24 @@ module kt_tap
   output logic                        reset_state
 );
 
-  typedef enum logic [3:0] {
-    TEST_LOGIC_RESET = 4'hF,
-    RUN_TEST_IDLE    = 4'hC,
-    SELECT_DR        = 4'h7,
-    CAPTURE_DR       = 4'h6,
-    SHIFT_DR         = 4'h2,
-    EXIT1_DR         = 4'h1,
-    PAUSE_DR         = 4'h3,
-    EXIT2_DR         = 4'h0,
-    UPDATE_DR        = 4'h5,
-    SELECT_IR        = 4'h4,
-    CAPTURE_IR       = 4'hE,
-    SHIFT_IR         = 4'hA,
-    EXIT1_IR         = 4'h9,
-    PAUSE_IR         = 4'hB,
-    EXIT2_IR         = 4'h8,
-    UPDATE_IR        = 4'hD
-  } tap_state_t;
+  // One-hot controller states
+  localparam int TEST_LOGIC_RESET = 0;
+  localparam int RUN_TEST_IDLE    = 1;
+  localparam int SELECT_DR        = 2;
+  localparam int CAPTURE_DR       = 3;
+  localparam int SHIFT_DR         = 4;
+  localparam int EXIT1_DR         = 5;
+  localparam int PAUSE_DR         = 6;
+  localparam int EXIT2_DR         = 7;
+  localparam int UPDATE_DR        = 8;
+  localparam int SELECT_IR        = 9;
+  localparam int CAPTURE_IR       = 10;
+  localparam int SHIFT_IR         = 11;
+  localparam int EXIT1_IR         = 12;
+  localparam int PAUSE_IR         = 13;
+  localparam int EXIT2_IR         = 14;
+  localparam int UPDATE_IR        = 15;
+  localparam int STATES           = 16;
 
   localparam int DR_BITS = BIST_STATUS_BITS;
 
@@ -41,31 +41,37 @@ module kt_tap
   // Controller
   // ---------------------------------------------------------------------------
 
-  tap_state_t state;
-  tap_state_t next_state;
+  // TMS and TDI enter the next-state and shift logic at its last gates. The
+  // states are one-hot so that each next state is one small sum of products,
+  // because the pins arrive late in the test modes.
+  logic [STATES-1:0] state;
+  logic [STATES-1:0] next_state;
 
+  // Every code that is not one-hot, as at power-up, also reaches
+  // Test-Logic-Reset after five TCK cycles with TMS high, because each of its
+  // bits follows the TMS-high path of its own state. The empty code has a
+  // term of its own.
   always_comb begin
-    case (state)
-      TEST_LOGIC_RESET: next_state = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE:    next_state = tms ? SELECT_DR        : RUN_TEST_IDLE;
-      SELECT_DR:        next_state = tms ? SELECT_IR        : CAPTURE_DR;
-      CAPTURE_DR:       next_state = tms ? EXIT1_DR         : SHIFT_DR;
-      SHIFT_DR:         next_state = tms ? EXIT1_DR         : SHIFT_DR;
-      EXIT1_DR:         next_state = tms ? UPDATE_DR        : PAUSE_DR;
-      PAUSE_DR:         next_state = tms ? EXIT2_DR         : PAUSE_DR;
-      EXIT2_DR:         next_state = tms ? UPDATE_DR        : SHIFT_DR;
-      UPDATE_DR:        next_state = tms ? SELECT_DR        : RUN_TEST_IDLE;
-      SELECT_IR:        next_state = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR:       next_state = tms ? EXIT1_IR         : SHIFT_IR;
-      SHIFT_IR:         next_state = tms ? EXIT1_IR         : SHIFT_IR;
-      EXIT1_IR:         next_state = tms ? UPDATE_IR        : PAUSE_IR;
-      PAUSE_IR:         next_state = tms ? EXIT2_IR         : PAUSE_IR;
-      EXIT2_IR:         next_state = tms ? UPDATE_IR        : SHIFT_IR;
-      UPDATE_IR:        next_state = tms ? SELECT_DR        : RUN_TEST_IDLE;
-      default:          next_state = TEST_LOGIC_RESET;
-    endcase
+    next_state                   = '0;
+    next_state[TEST_LOGIC_RESET] = tms  && (state[TEST_LOGIC_RESET] || state[SELECT_IR] || state == '0);
+    next_state[RUN_TEST_IDLE]    = !tms && (state[TEST_LOGIC_RESET] || state[RUN_TEST_IDLE]
+                                            || state[UPDATE_DR] || state[UPDATE_IR]);
+    next_state[SELECT_DR]        = tms  && (state[RUN_TEST_IDLE] || state[UPDATE_DR] || state[UPDATE_IR]);
+    next_state[CAPTURE_DR]       = !tms && state[SELECT_DR];
+    next_state[SHIFT_DR]         = !tms && (state[CAPTURE_DR] || state[SHIFT_DR] || state[EXIT2_DR]);
+    next_state[EXIT1_DR]         = tms  && (state[CAPTURE_DR] || state[SHIFT_DR]);
+    next_state[PAUSE_DR]         = !tms && (state[EXIT1_DR] || state[PAUSE_DR]);
+    next_state[EXIT2_DR]         = tms  && state[PAUSE_DR];
+    next_state[UPDATE_DR]        = tms  && (state[EXIT1_DR] || state[EXIT2_DR]);
+    next_state[SELECT_IR]        = tms  && state[SELECT_DR];
+    next_state[CAPTURE_IR]       = !tms && state[SELECT_IR];
+    next_state[SHIFT_IR]         = !tms && (state[CAPTURE_IR] || state[SHIFT_IR] || state[EXIT2_IR]);
+    next_state[EXIT1_IR]         = tms  && (state[CAPTURE_IR] || state[SHIFT_IR]);
+    next_state[PAUSE_IR]         = !tms && (state[EXIT1_IR] || state[PAUSE_IR]);
+    next_state[EXIT2_IR]         = tms  && state[PAUSE_IR];
+    next_state[UPDATE_IR]        = tms  && (state[EXIT1_IR] || state[EXIT2_IR]);
     if (!rst_n) begin
-      next_state = TEST_LOGIC_RESET;
+      next_state = STATES'(1) << TEST_LOGIC_RESET;
     end
   end
 
@@ -83,9 +89,9 @@ module kt_tap
 
   always_comb begin
     ir_next = ir_shift;
-    if (state == CAPTURE_IR) begin
+    if (state[CAPTURE_IR]) begin
       ir_next = IR_CAPTURE;
-    end else if (state == SHIFT_IR) begin
+    end else if (state[SHIFT_IR]) begin
       ir_next = {tdi, ir_shift[IR_BITS-1:1]};
     end
   end
@@ -96,9 +102,9 @@ module kt_tap
 
   // Update-IR is entered from an exit state, so the shift register is settled
   always_ff @(posedge tck) begin
-    if (next_state == TEST_LOGIC_RESET) begin
+    if (next_state[TEST_LOGIC_RESET]) begin
       instruction <= IR_IDCODE;
-    end else if (next_state == UPDATE_IR) begin
+    end else if (next_state[UPDATE_IR]) begin
       instruction <= ir_shift;
     end
   end
@@ -136,9 +142,9 @@ module kt_tap
 
   always_comb begin
     dr_next = dr;
-    if (state == CAPTURE_DR) begin
+    if (state[CAPTURE_DR]) begin
       dr_next = capture;
-    end else if (state == SHIFT_DR) begin
+    end else if (state[SHIFT_DR]) begin
       dr_next = shifted;
     end
   end
@@ -148,15 +154,15 @@ module kt_tap
   end
 
   always_ff @(posedge tck) begin
-    if (next_state == TEST_LOGIC_RESET) begin
+    if (next_state[TEST_LOGIC_RESET]) begin
       bist_run <= 1'b0;
-    end else if (next_state == UPDATE_DR && instruction == IR_MBIST_CTRL) begin
+    end else if (next_state[UPDATE_DR] && instruction == IR_MBIST_CTRL) begin
       bist_run <= dr[0];
     end
   end
 
   always_ff @(posedge tck) begin
-    reset_state <= next_state == TEST_LOGIC_RESET;
+    reset_state <= next_state[TEST_LOGIC_RESET];
   end
 
   // ---------------------------------------------------------------------------
@@ -169,9 +175,9 @@ module kt_tap
   logic tdo_next;
 
   always_ff @(posedge tck) begin
-    if (next_state == SHIFT_DR) begin
+    if (next_state[SHIFT_DR]) begin
       tdo_next <= dr_next[0];
-    end else if (next_state == SHIFT_IR) begin
+    end else if (next_state[SHIFT_IR]) begin
       tdo_next <= ir_next[0];
     end else begin
       tdo_next <= 1'b0;
