@@ -50,7 +50,13 @@ module kt_pipe_arbiter
 
     assign masked     = request & priority_mask;
     assign candidates = (masked != '0) ? masked : request;
-    assign grant      = candidates & (~candidates + NUM_LANES'(1));
+
+    // Lowest candidate, formed bit by bit rather than by a carry chain
+    always_comb begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        grant[lane] = candidates[lane] && (candidates & ((NUM_LANES'(1) << lane) - NUM_LANES'(1))) == '0;
+      end
+    end
     assign load       = !valid || desc_ready;
     assign take       = load && (request != '0);
 
