@@ -1,0 +1,43 @@
+.. -----------------------------------------------------------------------------
+.. README.rst  Table of flow and sign-off runs
+.. -----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+1 Table
+=======
+
+Every run that decided something is listed in the following table, newest
+last. Setup figures are at the slow corner with 5% OCV and 25 ps of
+uncertainty, in mission mode. Clocks are ideal up to placement. All timing
+rests on the register files' typical-only views and is an estimate.
+
+==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
+Commit      Level           Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC    Area (um2)   Record
+==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
+63a8023     kurtatsch_pipe  synthesis  not timed                                          5,012        synthesis-size.rst
+d3756b7     kurtatsch       RTL        reset check, see record                                        reset-check-bist-arming.rst
+7cf666b     kurtatsch_pipe  placement  +39.0     0         not run    not run     n/a    5,665        partition-cts-groute.rst
+7cf666b     kurtatsch_pipe  groute     +5.0      0         +6.1       2 edges     n/a    5,898        partition-cts-groute.rst
+71ed8f0     kurtatsch       placement  0 (met)   0         not run    not run     n/a    80,230 [1]_  scan-hop-constraints.rst
+==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
+
+DRC is the router's count and is "n/a" until detailed routing.
+
+.. [1] Design area of the top including the eight partitions.
+
+2 Records
+=========
+
+The records are listed below.
+
+==============================  ====================================================
+Record                          Subject
+==============================  ====================================================
+synthesis-size.rst              histogram bins from the first full-size synthesis
+reset-check-bist-arming.rst     four-state reset check and the BIST arming
+partition-cts-groute.rst        partition clock tree and global routing
+scan-hop-constraints.rst        scan hops timed as ordinary paths after stitching
+==============================  ====================================================
