@@ -633,13 +633,16 @@ not change the TAP.
 ----------
 
 The run bit of the TAP reaches the ``bist_run`` pins of all partitions once
-BIST is armed. BIST is armed after the TAP has been seen in
-Test-Logic-Reset with the run bit low for 4 consecutive core cycles since
-the end of the last core reset. Until then ``bist_run`` stays low at all
-partitions, whatever the run bit. The host therefore starts BIST after each
-core reset as follows:
+BIST is armed. BIST is armed once, since the end of the last core reset,
+``tap_trst_n`` has been sampled low and then high in the core domain (the
+pin has its own synchronizer into ``core_clk``), and the TAP has then been
+seen in Test-Logic-Reset with the run bit low for 4 consecutive core
+cycles. A TAP reset by TMS alone never arms BIST. Until BIST is armed
+``bist_run`` stays low at all partitions, whatever the run bit. The host
+therefore starts BIST after each core reset as follows:
 
-1. Take the TAP through Test-Logic-Reset.
+1. Pulse ``tap_trst_n`` low for at least 3 ``tap_tck`` cycles with
+   ``tap_tck`` running, ending after the core reset has ended.
 2. Load MBIST_CTRL into the instruction register.
 3. Shift 1 into the run bit and pass Update-DR.
 
@@ -708,7 +711,8 @@ ring_rst_n      partition        sampled low at 3 consecutive ``ring_clk`` edges
 ==============  ===============  ===============================================
 
 ``tap_trst_n`` is sampled on ``tap_tck``, which departs from the
-asynchronous TRST of IEEE 1149.1. Without ``tap_tck`` it has no effect.
+asynchronous TRST of IEEE 1149.1. Without ``tap_tck`` it does not reset the
+TAP, but it still counts for BIST arming (section 11.1).
 
 12.2 Each reset alone
 ---------------------
