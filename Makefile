@@ -10,6 +10,7 @@ STAGES    := synth floorplan place cts groute
 include flow/common/platform.mk
 include tools/tools.mk
 include tools/equiv.mk tools/xcheck.mk
+include $(wildcard scripts/scan/scan.mk scripts/check/check.mk tools/scan_sim.mk tools/mbist_sim.mk tools/flat_timing.mk)
 include $(wildcard $(foreach stage,$(STAGES),flow/$(LEVEL)/$(stage).mk))
 
 OPENROAD  := openroad -exit -no_init
