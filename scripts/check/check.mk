@@ -1,0 +1,42 @@
+# ------------------------------------------------------------------------------
+# check.mk  Layout target checks of both levels
+# ------------------------------------------------------------------------------
+
+CHECK_BUILD    ?= build/check
+CHECK_STAGE    ?= place
+CHECK_LAYOUT    = $(CURDIR)/$(LEVEL_DIR)/$(CHECK_STAGE)/$(FLOW_TOP).def
+CHECK_NETLIST   = $(CURDIR)/$(LEVEL_DIR)/synth/$(FLOW_TOP).v
+CHECK_CASE_DEF  = $(CHECK_LAYOUT)
+
+.PHONY: check-layout check-layout-pipe check-layout-top check-cases check-cases-pipe check-cases-top
+
+# ------------------------------------------------------------------------------
+# Checks of one level
+# ------------------------------------------------------------------------------
+
+# The layout is read as it stands: these targets never run a flow stage.
+check-layout:
+	@mkdir -p $(CHECK_BUILD)
+	CHECK_DEF=$(CHECK_LAYOUT) $(OPENROAD) scripts/check/floorplan.tcl 2>&1 \
+	  | tee $(CHECK_BUILD)/$(LEVEL)-$(CHECK_STAGE).log; exit $${PIPESTATUS[0]}
+
+check-layout-pipe:
+	$(MAKE) --no-print-directory LEVEL=kurtatsch_pipe check-layout
+
+check-layout-top:
+	$(MAKE) --no-print-directory LEVEL=kurtatsch check-layout
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+
+# Each case edits a copy of the level's layout and names the checks that
+# must fail on it.
+check-cases:
+	tests/cases/check/expect_failures.sh $(LEVEL) $(CHECK_CASE_DEF) $(CURDIR)/$(CHECK_BUILD)/cases/$(LEVEL)
+
+check-cases-pipe:
+	$(MAKE) --no-print-directory LEVEL=kurtatsch_pipe check-cases
+
+check-cases-top:
+	$(MAKE) --no-print-directory LEVEL=kurtatsch check-cases
