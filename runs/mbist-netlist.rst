@@ -13,7 +13,7 @@ MBIST_STATUS until all eight done bits are set. The cells run on the kit's
 Verilog models without timing, and the register files on the project's own
 models. The stuck-bit run replaces one macro of one partition by the model
 whose bit 5 of word 3 reads as 1. All runs are on commit bbca22e, and each
-takes about 6 s of wall time with 4 threads for 7.2 us of simulated time.
+takes 6 to 11 s of wall time with 4 threads for 7.2 us of simulated time.
 
 The runs are listed in the following table.
 
@@ -23,12 +23,15 @@ Target                 Top         Partition    Stuck macro   MBIST_STATUS      
 ``mbist-sim``          placed      placed       none          ``00000000ff``    no fail     pass
 ``mbist-sim-stuck``    placed      placed       pipe 5, 2     ``00400000ff``    pipe 5, 2   pass
 ``mbist-sim-bad``      placed      placed       pipe 5, 2     ``00400000ff``    no fail     fails
-``mbist-sim``          placed      routed       none          ``00000000ff``    no fail     pass
-``mbist-sim-stuck``    placed      routed       pipe 5, 2     ``00400000ff``    pipe 5, 2   pass
+``mbist-sim``          placed      final        none          ``00000000ff``    no fail     pass
+``mbist-sim-stuck``    placed      final        pipe 5, 2     ``00400000ff``    pipe 5, 2   pass
+``mbist-sim-bad``      placed      final        pipe 5, 2     ``00400000ff``    no fail     fails
 =====================  ==========  ===========  ============  ================  ==========  ======
 
-"Routed" is the partition after detailed routing (``droute``), which has
-its clock tree and hold buffers. The routed top was not yet built. The
+"Final" is the routed partition netlist handed off from ``final/``, with
+its clock tree, hold buffers and filler cells. The netlist after detailed
+routing and before the last repair passed the good and stuck runs too. The
+routed top was not yet built. The
 stuck run was repeated on the placed netlists with macro 0 in pipe 0,
 macro 1 in pipe 2, macro 3 in pipe 7 and macro 2 in pipe 3, and each set
 exactly its own fail bit (status ``00000001ff``, ``00000200ff``, ``80000000ff``
