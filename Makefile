@@ -5,7 +5,7 @@
 LEVEL     ?= kurtatsch_pipe
 BUILD     ?= build/flow
 LEVEL_DIR := $(BUILD)/$(LEVEL)
-STAGES    := synth floorplan place cts groute
+STAGES    := synth floorplan place cts modes groute droute eco final
 
 include flow/common/platform.mk
 include tools/tools.mk
@@ -16,7 +16,7 @@ include $(wildcard $(foreach stage,$(STAGES),flow/$(LEVEL)/$(stage).mk))
 OPENROAD  := openroad -exit -no_init
 SHELL     := /bin/bash
 
-.PHONY: all synth-pipe place-pipe groute-pipe check-floorplan picture picture-groute $(STAGES) FORCE
+.PHONY: all synth-pipe place-pipe groute-pipe route-pipe check-floorplan picture picture-groute $(STAGES) FORCE
 .DELETE_ON_ERROR:
 
 all: place-pipe
@@ -29,6 +29,9 @@ place-pipe:
 
 groute-pipe:
 	$(MAKE) LEVEL=kurtatsch_pipe groute picture-groute
+
+route-pipe:
+	$(MAKE) LEVEL=kurtatsch_pipe gds
 
 $(STAGES): %: $(LEVEL_DIR)/%/done
 
@@ -53,16 +56,24 @@ place_files      := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) flow/scan/stitch.
                     $(LEVEL_DIR)/floorplan/$(FLOW_TOP).odb flow/$(LEVEL)/place.mk flow/$(LEVEL)/place.tcl \
                     $(wildcard flow/$(LEVEL)/regions.tcl flow/$(LEVEL)/stitch.tcl)
 
-cts_files        := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) \
-                    $(LEVEL_DIR)/place/$(FLOW_TOP).odb flow/$(LEVEL)/cts.mk flow/$(LEVEL)/cts.tcl
+# Stages from the clock tree on are shared by the levels, unless a level has
+# a script of its own.
+stage_script      = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/stages/$(1).tcl)
+LAYOUT_STAGES    := cts modes groute droute eco final
+previous_cts     := place
+previous_modes   := cts
+previous_groute  := modes
+previous_droute  := groute
+previous_eco     := droute
+previous_final   := eco
 
-groute_files     := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) \
-                    $(LEVEL_DIR)/cts/$(FLOW_TOP).odb flow/$(LEVEL)/groute.mk flow/$(LEVEL)/groute.tcl
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)_files := $$(COMMON_FILES) $$(COMMON_TCL) $$(SDC_FILES) \
+  $$(LEVEL_DIR)/$(previous_$(stage))/$$(FLOW_TOP).odb $$(wildcard flow/$$(LEVEL)/$(stage).mk) $$(call stage_script,$(stage)) \
+  $$(LEVEL_VIEW_FILES)))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $$(LEVEL_DIR)/$(stage)/inputs.sha256: $$(LEVEL_DIR)/$(previous_$(stage))/done))
 
 $(LEVEL_DIR)/floorplan/inputs.sha256: $(LEVEL_DIR)/synth/done
 $(LEVEL_DIR)/place/inputs.sha256:     $(LEVEL_DIR)/floorplan/done
-$(LEVEL_DIR)/cts/inputs.sha256:       $(LEVEL_DIR)/place/done
-$(LEVEL_DIR)/groute/inputs.sha256:    $(LEVEL_DIR)/cts/done
 
 $(LEVEL_DIR)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -105,7 +116,7 @@ $(LEVEL_DIR)/%/done: FLOW_STAGE_DIR = $(CURDIR)/$(@D)
 $(LEVEL_DIR)/%/done: $(LEVEL_DIR)/%/inputs.sha256
 	@echo "flow: $(LEVEL) $*, log $(@D)/$*.log"
 	@rm -f $@
-	$(call run_pnr,flow/$(LEVEL)/$*.tcl,$(@D)/$*.log)
+	$(call run_pnr,$(call stage_script,$*),$(@D)/$*.log)
 	@touch $@
 
 # ------------------------------------------------------------------------------
@@ -127,3 +138,25 @@ picture-groute: PICTURE   = $(CURDIR)/$(LEVEL_DIR)/groute/$(FLOW_TOP).png
 picture-groute: $(LEVEL_DIR)/groute/done
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $(LEVEL_DIR)/groute/picture.log 2>&1
 include scripts/ci/ci.mk
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+GDS_TECHNOLOGY     := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS           = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY    := fakeregfile_.*
+FINAL_DIR          := $(LEVEL_DIR)/final
+
+.PHONY: gds
+gds: $(FINAL_DIR)/$(FLOW_TOP).gds
+
+$(FINAL_DIR)/$(FLOW_TOP).gds: $(FINAL_DIR)/done flow/common/gds.py $(LEVEL_GDS)
+	@echo "flow: $(LEVEL) gds, log $(FINAL_DIR)/gds.log"
+	klayout -zz -r flow/common/gds.py \
+	  -rd technology=$(GDS_TECHNOLOGY) \
+	  -rd def_file=$(FINAL_DIR)/$(FLOW_TOP).def \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd gds_files="$(GDS_CELLS) $(LEVEL_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out_file=$@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }

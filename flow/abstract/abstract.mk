@@ -6,8 +6,8 @@ PIPE_TOP                := kurtatsch_pipe
 PIPE_DIR                := $(BUILD)/$(PIPE_TOP)
 PIPE_ABSTRACT           := $(PIPE_DIR)/abstract
 
-# The views follow the partition's latest placed database until it routes
-PIPE_ABSTRACT_STAGE     ?= place
+# The views are written from the routed and filled partition
+PIPE_ABSTRACT_STAGE     ?= final
 PIPE_ABSTRACT_DB        := $(PIPE_DIR)/$(PIPE_ABSTRACT_STAGE)/$(PIPE_TOP).odb
 PIPE_SDC_DIR            := constraints/$(PIPE_TOP)
 PIPE_SDC                := $(PIPE_SDC_DIR)/func.sdc
@@ -26,6 +26,7 @@ PIPE_LEF                := $(PIPE_ABSTRACT)/$(PIPE_TOP).lef
 PIPE_LIB_SLOW           := $(PIPE_ABSTRACT)/$(PIPE_TOP)_slow.lib
 PIPE_LIB_TYPICAL        := $(PIPE_ABSTRACT)/$(PIPE_TOP)_typical.lib
 PIPE_LIB_FAST           := $(PIPE_ABSTRACT)/$(PIPE_TOP)_fast.lib
+PIPE_GDS                := $(PIPE_DIR)/final/$(PIPE_TOP).gds
 
 KIT_MACRO_LIBS           = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 KIT_MACRO_LEFS           = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)

@@ -17,10 +17,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(ABSTRACT_MACRO_LEFS)] {
 # Abstract LEF
 # ------------------------------------------------------------------------------
 
-# Before routing only the rails, straps and pins occupy the partition's
-# layers. Every signal layer up to its top one is blocked over the core, so
-# the top routes nothing across the partition below M7 from the first
-# floorplan on.
+# Every layer up to the partition's top one is blocked over the core, so the
+# top routes nothing across the partition below M7.
 if {$view eq "lef"} {
   read_db $::env(ABSTRACT_DB)
   set block [ord::get_db_block]
@@ -72,8 +70,13 @@ foreach source [glob $::env(ABSTRACT_SDC_DIR)/*.sdc] {
     puts "views: [file tail $source] without $dropped driving cell lines"
   }
 }
+set ::clock_tree_built 1
 read_sdc $sdc_dir/[file tail $::env(ABSTRACT_SDC)]
-source $::env(WIRE_RC_TCL)
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
+# Parasitics of the routed partition, from the kit's extraction rules
+set spef $out_dir/${top}_$view.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
 write_timing_model -library_name ${top}_$view $out_dir/${top}_$view.lib

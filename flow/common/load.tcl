@@ -28,7 +28,8 @@ proc flow_open {stage} {
 }
 
 # Stages after the clock tree repair hold at the fast corner and setup at the
-# slow one, so they load both. The macros have one view, used at both.
+# slow one, so they load both. The register files have one view, used at
+# both, and a partition has a view for each corner.
 proc flow_open_corners {stage} {
   define_corners slow fast
   read_lef $::env(TECH_LEF)
@@ -38,7 +39,7 @@ proc flow_open_corners {stage} {
   foreach lib [concat $::env(SLOW_CELL_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(FAST_CELL_LIBS) $::env(FAST_MACRO_LIBS)] {
     read_liberty -corner fast $lib
   }
   read_db $::env(FLOW_LEVEL_DIR)/$stage/$::env(FLOW_TOP).odb
@@ -137,4 +138,96 @@ proc flow_find_macro {pattern master_name} {
     error "find: [$inst getName] is a [[$inst getMaster] getName], not a $master_name"
   }
   return $inst
+}
+
+# ------------------------------------------------------------------------------
+# Test modes
+# ------------------------------------------------------------------------------
+
+# Capture, shift and BIST constraints join mission mode as modes of their own,
+# each timed at both corners, so that one repair covers every mode. Their SDC
+# files lie beside the mission mode's. The first named mode replaces the
+# session's default mode and drops its constraints, so mission mode is read
+# again under its own name first and keeps the scenes slow and fast.
+proc flow_add_modes {modes} {
+  set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  read_sdc -mode func $::env(FLOW_SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set sdc_dir [file dirname $::env(FLOW_SDC)]
+  foreach mode $modes {
+    read_sdc -mode $mode $sdc_dir/$mode.sdc
+    define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SLOW_CELL_LIBS) $::env(MACRO_LIBS)]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_CELL_LIBS) $::env(FAST_MACRO_LIBS)]
+    if {$tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  flow_hook constraints
+}
+
+proc flow_report_modes {stem modes} {
+  set scenes {slow fast}
+  foreach mode $modes {
+    lappend scenes ${mode}_slow ${mode}_fast
+  }
+  foreach scene $scenes {
+    flow_report ${stem}_$scene report_checks -scenes $scene -path_delay min_max -group_path_count 5 -format end
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+
+# Hold repair names its cells hold<N> in every stage, so their share of the
+# cell area is read from the names.
+proc flow_hold_share {} {
+  set count 0
+  set area  0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+      set area [expr {$area + [flow_inst_area $inst]}]
+    }
+  }
+  set cell_area [flow_cell_area]
+  set ::flow_hold_percent [expr {100.0 * $area / $cell_area}]
+  set summary [format "hold buffers %d, %.1f um2 of %.1f um2 cell area, %.2f%%" \
+                 $count $area $cell_area $::flow_hold_percent]
+  puts "flow: $summary"
+  set file [open $::env(FLOW_STAGE_DIR)/reports/hold_buffers.rpt w]
+  puts $file $summary
+  close $file
+}
+
+proc flow_check_hold_share {} {
+  if {$::flow_hold_percent >= $::env(HOLD_AREA_LIMIT)} {
+    error [format "hold buffers take %.2f%% of the cell area, over the limit of %s%%" \
+             $::flow_hold_percent $::env(HOLD_AREA_LIMIT)]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Router faults
+# ------------------------------------------------------------------------------
+
+# The router's report lists one violation a record. A missing report counts
+# as a failure, since the route did not finish.
+proc flow_route_violations {report} {
+  if {![file exists $report]} {
+    error "route: no violation report $report"
+  }
+  set file [open $report]
+  set count 0
+  foreach line [split [read $file] \n] {
+    if {[string match -nocase "*violation type*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  puts "flow: $count router violations in [file tail $report]"
+  set ::flow_route_violations $count
+  return $count
 }

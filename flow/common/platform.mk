@@ -33,6 +33,7 @@ MACROS         := fakeregfile_128x64 fakeregfile_32x46
 SLOW_CELL_LIBS  = $(call cell_libs,SS)
 FAST_CELL_LIBS  = $(call cell_libs,FF)
 MACRO_LIBS      = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+FAST_MACRO_LIBS ?= $(MACRO_LIBS)
 
 TECH_LEF       := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS       = $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
@@ -40,8 +41,9 @@ MACRO_LEFS      = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 
 TRACKS_TCL     := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 WIRE_RC_TCL    := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
 TAP_CELL        = TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)
 SITE           := asap7sc7p5t
 
-export PLATFORM_DIR SLOW_CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
-export TRACKS_TCL WIRE_RC_TCL TAP_CELL SITE
+export PLATFORM_DIR SLOW_CELL_LIBS FAST_CELL_LIBS MACRO_LIBS FAST_MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export TRACKS_TCL WIRE_RC_TCL RCX_RULES TAP_CELL SITE

@@ -24,9 +24,11 @@ SYNTH_EFFORT        := medium
 include flow/abstract/abstract.mk
 
 MACRO_LIBS          += $(PIPE_LIB_SLOW)
+FAST_MACRO_LIBS     := $(KIT_MACRO_LIBS) $(PIPE_LIB_FAST)
 MACRO_LEFS          += $(PIPE_LEF)
+LEVEL_VIEW_FILES    := $(PIPE_LEF) $(PIPE_LIB_SLOW) $(PIPE_LIB_FAST)
+LEVEL_GDS           := $(PIPE_GDS)
 
 # Every stage of the top reads the partition's views
-$(LEVEL_DIR)/synth/done:     $(PIPE_ABSTRACT)/done
-$(LEVEL_DIR)/floorplan/done: $(PIPE_ABSTRACT)/done
-$(LEVEL_DIR)/place/done:     $(PIPE_ABSTRACT)/done
+$(foreach stage,synth floorplan place cts modes groute droute eco final, \
+  $(eval $(LEVEL_DIR)/$(stage)/done: $(PIPE_ABSTRACT)/done))

@@ -19,5 +19,8 @@ SCAN_ENABLE_FANOUT    := 24
 
 # Repair after the tree, margins in ps
 SETUP_MARGIN          := 0
-HOLD_MARGIN           := 5
+HOLD_MARGIN           := 8
 HOLD_AREA_LIMIT       := 7.0
+
+# Test modes repaired beside mission mode, from the tree on
+FLOW_TEST_MODES       := capture bist shift

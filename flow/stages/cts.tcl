@@ -25,7 +25,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach pin $::env(CTS_MACRO_CLOCK_PINS) {
     set iterm [$inst findITerm $pin]
-    set net   [$iterm getNet]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
     foreach driver [$net getITerms] {
       set gate [$driver getInst]
       if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
@@ -80,32 +83,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-set cells_before_hold {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set cells_before_hold [$inst getName] 1
-}
-
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Hold buffer share
-# ------------------------------------------------------------------------------
-
-set hold_count 0
-set hold_area  0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $cells_before_hold [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + [flow_inst_area $inst]}]
-  }
-}
-set cell_area  [flow_cell_area]
-set hold_share [expr {100.0 * $hold_area / $cell_area}]
-set summary    [format "hold buffers %d, %.1f um2 of %.1f um2 cell area, %.2f%%" \
-                  $hold_count $hold_area $cell_area $hold_share]
-puts "flow: $summary"
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -124,11 +104,6 @@ flow_report hold_skew   report_clock_skew -hold -corner fast
 flow_report latency     report_clock_latency -corner slow
 flow_report limits      report_check_types -max_slew -max_capacitance -max_fanout -violators
 flow_report utilization report_design_area
-set file [open $::env(FLOW_STAGE_DIR)/reports/hold_buffers.rpt w]
-puts $file $summary
-close $file
+flow_hold_share
 flow_save
-
-if {$hold_share >= $::env(HOLD_AREA_LIMIT)} {
-  error [format "hold buffers take %.2f%% of the cell area, over the limit of %s%%" $hold_share $::env(HOLD_AREA_LIMIT)]
-}
+flow_check_hold_share

@@ -1,0 +1,8 @@
+# ------------------------------------------------------------------------------
+# eco.mk  Partition repair rounds on the routed layout
+# ------------------------------------------------------------------------------
+
+# A round runs while setup misses or hold is under the floor, in ps
+ECO_ROUNDS            := 2
+ECO_HOLD_FLOOR        := 2
+ECO_HOLD_MARGIN       := 5
