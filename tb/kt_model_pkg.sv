@@ -100,8 +100,12 @@ package kt_model_pkg;
 
   class kt_window;
 
-    byte unsigned slots [WINDOW];
-    int           hist [HIST_BINS];
+    // Each slot holds the lowest and highest bin that its arrival may have
+    // entered with. They differ only for arrivals under a rank-map write.
+    byte unsigned low_slots  [WINDOW];
+    byte unsigned high_slots [WINDOW];
+    int           low_hist   [HIST_BINS];
+    int           high_hist  [HIST_BINS];
     int           pos;
 
     function new();
@@ -110,36 +114,37 @@ package kt_model_pkg;
 
     // Fill phase: every slot leaves the last bin until overwritten
     function void clear();
-      foreach (slots[i])
-        slots[i] = byte'(HIST_BINS - 1);
-      foreach (hist[i])
-        hist[i] = 0;
-      hist[HIST_BINS-1] = WINDOW;
-      pos               = 0;
+      foreach (low_slots[i]) begin
+        low_slots[i]  = byte'(HIST_BINS - 1);
+        high_slots[i] = byte'(HIST_BINS - 1);
+      end
+      foreach (low_hist[i]) begin
+        low_hist[i]  = 0;
+        high_hist[i] = 0;
+      end
+      low_hist[HIST_BINS-1]  = WINDOW;
+      high_hist[HIST_BINS-1] = WINDOW;
+      pos                    = 0;
     endfunction
 
-    function kt_window clone();
-      kt_window copy;
-      copy      = new();
-      copy.slots = slots;
-      copy.hist = hist;
-      copy.pos  = pos;
-      return copy;
+    // Fewest and most entries that may lie below bin
+    function void quantile_range(int bin, output int q_low, output int q_high);
+      q_low  = 0;
+      q_high = 0;
+      for (int b = 0; b < bin; b++) begin
+        q_low  += high_hist[b];
+        q_high += low_hist[b];
+      end
     endfunction
 
-    function int quantile(int bin);
-      int q;
-      q = 0;
-      for (int b = 0; b < bin; b++)
-        q += hist[b];
-      return q;
-    endfunction
-
-    function void insert(int bin);
-      hist[slots[pos]]--;
-      hist[bin]++;
-      slots[pos] = byte'(bin);
-      pos       = (pos + 1) % WINDOW;
+    function void insert(int low_bin, int high_bin);
+      low_hist[low_slots[pos]]--;
+      high_hist[high_slots[pos]]--;
+      low_hist[low_bin]++;
+      high_hist[high_bin]++;
+      low_slots[pos]  = byte'(low_bin);
+      high_slots[pos] = byte'(high_bin);
+      pos             = (pos + 1) % WINDOW;
     endfunction
 
   endclass
@@ -203,11 +208,8 @@ package kt_model_pkg;
     longint       packets   [COUNTERS];
     longint       bytes     [COUNTERS];
 
-    // Window hypotheses per port; more than one only after a rank-map write
-    // under traffic, until later decisions tell them apart
-    kt_window     windows   [PORTS_PER_PIPE][$];
-    bit           switched  [PORTS_PER_PIPE][$];
-    int           since_branch [PORTS_PER_PIPE];
+    // Window of each port
+    kt_window     windows   [PORTS_PER_PIPE];
 
     // Pipeline bookkeeping
     arrival_t     arrivals  [int];
@@ -226,13 +228,13 @@ package kt_model_pkg;
     bit           bist_ready_fell;
     int           bist_start_edge;
     int           bist_count;
+    int           first_reset_edge;
 
     // Expected decision register after the latest step
     bit           exp_valid;
     bit           exp_free;
     dec_t         exp_data;
     dec_t         exp_candidates [$];
-    int           exp_hypotheses [$];
     int           exp_edge;
     arrival_t     exp_arrival;
     bit           checked;
@@ -251,17 +253,18 @@ package kt_model_pkg;
     counter_entry_t holding_candidates [$];
 
     function new(string name = "pipe");
-      this.name   = name;
-      errors      = 0;
-      error_limit = 20;
-      cycle        = 0;
-      decisions   = 0;
-      bist_count  = 0;
-      checked     = 1;
-      access_open = 0;
+      this.name        = name;
+      errors           = 0;
+      error_limit      = 20;
+      cycle            = 0;
+      decisions        = 0;
+      bist_count       = 0;
+      first_reset_edge = -1;
+      checked          = 1;
+      access_open      = 0;
       clear_state();
-      in_reset    = 0;
-      in_init     = 0;
+      in_reset         = 0;
+      in_init          = 0;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -279,7 +282,6 @@ package kt_model_pkg;
     // -------------------------------------------------------------------------
 
     function void clear_state();
-      kt_window window;
       for (int p = 0; p < PORTS_PER_PIPE; p++) begin
         offset[p] = 0;
         shift[p]  = int'(RESET_SHIFT);
@@ -289,12 +291,8 @@ package kt_model_pkg;
           occupancy_history[p][i].delete();
           occupancy_history[p][i].push_back('{cycle, 0});
         end
-        windows[p].delete();
-        switched[p].delete();
-        window = new();
-        windows[p].push_back(window);
-        switched[p].push_back(1'b1);
       end
+      restart_windows();
       status = '0;
       status_history.delete();
       status_history.push_back('{cycle, 0});
@@ -325,14 +323,8 @@ package kt_model_pkg;
     endfunction
 
     function void restart_windows();
-      kt_window window;
-      for (int p = 0; p < PORTS_PER_PIPE; p++) begin
-        windows[p].delete();
-        switched[p].delete();
-        window = new();
-        windows[p].push_back(window);
-        switched[p].push_back(1'b1);
-      end
+      for (int p = 0; p < PORTS_PER_PIPE; p++)
+        windows[p] = new();
     endfunction
 
     // -------------------------------------------------------------------------
@@ -362,6 +354,8 @@ package kt_model_pkg;
           in_reset   = 1;
           cleared    = 0;
           reset_edge = cycle;
+          if (first_reset_edge < 0)
+            first_reset_edge = cycle;
         end
       end else if (in_reset) begin
         in_reset     = 0;
@@ -391,6 +385,8 @@ package kt_model_pkg;
       bist_previous = bist_run;
 
       // Record this edge's arrival and release
+      if (accepted && first_reset_edge < 0)
+        fail("descriptor accepted before the first core reset");
       if (accepted && !in_reset && !in_init)
         arrivals[cycle] = '{1'b1, desc};
       if (occ_valid && !in_reset && !in_init)
@@ -488,8 +484,6 @@ package kt_model_pkg;
         port         = addr - int'(REG_RANK_MAP);
         offset[port] = int'(data[15:0]);
         shift[port]  = int'(data[19:16]);
-        for (int h = 0; h < switched[port].size(); h++)
-          switched[port][h] = 1'b1;
       end else if (change_port(addr, port)) begin
         capacity[port][(addr - int'(REG_CAPACITY)) % NUM_QUEUES] = longint'(data[BYTES_BITS-1:0]);
       end else if (addr == int'(REG_STATUS)) begin
@@ -568,6 +562,71 @@ package kt_model_pkg;
       return make_dec(1'b1, (drop_queue >= 0) ? drop_queue : NUM_QUEUES - 1, desc);
     endfunction
 
+    // Lowest queue whose quantile test passes, NUM_QUEUES when none does
+    function int lowest_passing(int port, longint q);
+      longint total;
+      longint free_bytes;
+      longint cumulative;
+      total = 0;
+      for (int i = 0; i < NUM_QUEUES; i++)
+        total += capacity[port][i];
+      cumulative = 0;
+      for (int i = 0; i < NUM_QUEUES; i++) begin
+        free_bytes = capacity[port][i] - occupancy[port][i];
+        if (free_bytes < 0)
+          free_bytes = 0;
+        cumulative += free_bytes;
+        if (q * total <= cumulative * WINDOW)
+          return i;
+      end
+      return NUM_QUEUES;
+    endfunction
+
+    // Largest q whose lowest passing queue is still queue i
+    function longint last_quantile(int port, int i);
+      longint total;
+      longint free_bytes;
+      longint cumulative;
+      total      = 0;
+      cumulative = 0;
+      for (int j = 0; j < NUM_QUEUES; j++) begin
+        total += capacity[port][j];
+        free_bytes = capacity[port][j] - occupancy[port][j];
+        if (free_bytes < 0)
+          free_bytes = 0;
+        if (j <= i)
+          cumulative += free_bytes;
+      end
+      if (total == 0)
+        return WINDOW;
+      return (cumulative * WINDOW) / total;
+    endfunction
+
+    // Every decision that a quantile from q_low to q_high gives. The
+    // decision only moves where the lowest passing queue does.
+    function void add_candidates(desc_t desc, int q_low, int q_high);
+      dec_t   dec;
+      bit     known;
+      int     port;
+      int     passing;
+      longint q;
+      port = desc_port(desc);
+      q    = q_low;
+      while (q <= q_high) begin
+        dec   = decide(desc, int'(q));
+        known = 0;
+        foreach (exp_candidates[c])
+          if (exp_candidates[c] == dec)
+            known = 1;
+        if (!known)
+          exp_candidates.push_back(dec);
+        passing = lowest_passing(port, q);
+        if (passing >= NUM_QUEUES)
+          break;
+        q = last_quantile(port, passing) + 1;
+      end
+    endfunction
+
     // Expected decision register contents for the descriptor accepted at k
     function void predict(int k);
       bit     rank_change;
@@ -575,14 +634,13 @@ package kt_model_pkg;
       int     new_shift;
       int     port;
       int     bin;
-      dec_t   dec;
-      bit     known;
+      int     q_low;
+      int     q_high;
 
       exp_valid    = 0;
       exp_free     = 0;
       exp_edge     = k;
       exp_candidates.delete();
-      exp_hypotheses.delete();
       exp_arrival  = '{1'b0, '0};
       if (!arrivals.exists(k))
         return;
@@ -597,16 +655,8 @@ package kt_model_pkg;
         return;
       end
       bin = rank_to_bin(desc_rank(exp_arrival.desc), offset[port], shift[port]);
-      for (int h = 0; h < windows[port].size(); h++) begin
-        dec   = decide(exp_arrival.desc, windows[port][h].quantile(bin));
-        known = 0;
-        foreach (exp_candidates[c])
-          if (exp_candidates[c] == dec)
-            known = 1;
-        if (!known)
-          exp_candidates.push_back(dec);
-        exp_hypotheses.push_back(h);
-      end
+      windows[port].quantile_range(bin, q_low, q_high);
+      add_candidates(exp_arrival.desc, q_low, q_high);
       exp_data = exp_candidates[0];
     endfunction
 
@@ -624,14 +674,16 @@ package kt_model_pkg;
       int     new_shift;
       int     old_bin;
       int     new_bin;
-      dec_t   dec;
       dec_t   free_mask;
-      kt_window survivors [$];
-      bit       flags     [$];
-      kt_window branch;
 
       checked = 1;
       ok      = 1;
+
+      // The decision register holds its power-up state until the first
+      // reset edge has been registered
+      if (first_reset_edge < 0 || cycle <= first_reset_edge)
+        return ok;
+
       if (!exp_valid) begin
         if (dec_valid) begin
           fail($sformatf("decision with no descriptor: %s", dec_text(dec_data)));
@@ -645,7 +697,8 @@ package kt_model_pkg;
         return 0;
       end
 
-      // Free window: only the descriptor's own fields are fixed
+      // Free window: only the descriptor's own fields are fixed, and the
+      // arrival enters the window with its old or its new bin
       port = desc_port(exp_arrival.desc);
       if (exp_free) begin
         free_mask = '1;
@@ -664,28 +717,13 @@ package kt_model_pkg;
         old_bin = rank_to_bin(desc_rank(exp_arrival.desc), offset[port], shift[port]);
         new_bin = rank_change ? rank_to_bin(desc_rank(exp_arrival.desc), new_offset, new_shift)
                               : old_bin;
-        for (int h = 0; h < windows[port].size(); h++) begin
-          if (switched[port][h] || new_bin == old_bin) begin
-            windows[port][h].insert(switched[port][h] ? new_bin : old_bin);
-          end else begin
-            branch = windows[port][h].clone();
-            branch.insert(new_bin);
-            windows[port][h].insert(old_bin);
-            survivors.push_back(branch);
-          end
-        end
-        foreach (survivors[s]) begin
-          windows[port].push_back(survivors[s]);
-          switched[port].push_back(1'b1);
-        end
-        if (survivors.size() > 0)
-          since_branch[port] = 0;
-        settle(port);
+        windows[port].insert((old_bin < new_bin) ? old_bin : new_bin,
+                             (old_bin < new_bin) ? new_bin : old_bin);
         account(exp_edge, dec_data);
         return ok;
       end
 
-      // Exact decision, possibly among window hypotheses
+      // Exact decision, among those of the window's quantile range
       ok = 0;
       foreach (exp_candidates[c])
         if (exp_candidates[c] == dec_data)
@@ -694,31 +732,9 @@ package kt_model_pkg;
         fail($sformatf("descriptor accepted at edge %0d (rank %0d): seen %s, expected %s",
                        exp_edge, desc_rank(exp_arrival.desc), dec_text(dec_data), dec_text(exp_data)));
       new_bin = rank_to_bin(desc_rank(exp_arrival.desc), offset[port], shift[port]);
-      if (windows[port].size() > 1 && ok) begin
-        for (int h = 0; h < windows[port].size(); h++) begin
-          dec = decide(exp_arrival.desc, windows[port][h].quantile(new_bin));
-          if (dec == dec_data) begin
-            survivors.push_back(windows[port][h]);
-            flags.push_back(switched[port][h]);
-          end
-        end
-        windows[port]  = survivors;
-        switched[port] = flags;
-      end
-      for (int h = 0; h < windows[port].size(); h++)
-        windows[port][h].insert(new_bin);
-      settle(port);
+      windows[port].insert(new_bin, new_bin);
       account(exp_edge, dec_data);
       return ok;
-    endfunction
-
-    // Hypotheses that differ only in slots since overwritten are one
-    function void settle(int port);
-      since_branch[port]++;
-      if (since_branch[port] >= WINDOW && windows[port].size() > 1 && switched[port][0]) begin
-        windows[port]  = '{windows[port][0]};
-        switched[port] = '{1'b1};
-      end
     endfunction
 
     // Charge and counters of a decision
@@ -752,11 +768,6 @@ package kt_model_pkg;
       access      = '{write, addr, data, cycle + 1, -1};
       if (write && (change_port(addr, port) || addr == int'(REG_STATUS)))
         changes.push_back('{addr, data, cycle + 1, -1});
-
-      // Every window starts the new rank map's free window on the old map
-      if (write && is_rank_map(addr))
-        for (int h = 0; h < switched[port].size(); h++)
-          switched[port][h] = 1'b0;
     endfunction
 
     // Last response beat seen on ring_out, with its data word
@@ -921,10 +932,6 @@ package kt_model_pkg;
     function bit quiet();
       return arrivals.size() == 0 && releases.size() == 0 && charges.size() == 0
              && pending_reads.size() == 0 && !access_open;
-    endfunction
-
-    function int hypotheses(int port);
-      return windows[port].size();
     endfunction
 
   endclass
