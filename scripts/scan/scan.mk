@@ -7,8 +7,8 @@ SCAN_STAGE           ?= place
 scan_stage_def        = build/flow/$(1)/$(SCAN_STAGE)/$(1).def
 SCAN_DEF             ?= $(call scan_stage_def,$(LEVEL))
 SCAN_PIPE_DEF        ?= $(call scan_stage_def,kurtatsch_pipe)
-SCAN_CHAIN_FILE      ?= $(SCAN_DIR)/$(LEVEL)/scan_chains.txt
-SCAN_PIPE_CHAINS     ?= $(SCAN_DIR)/kurtatsch_pipe/scan_chains.txt
+SCAN_CHAIN_FILE      ?= $(SCAN_DIR)/$(SCAN_STAGE)/$(LEVEL)/scan_chains.txt
+SCAN_PIPE_CHAINS     ?= $(SCAN_DIR)/$(SCAN_STAGE)/kurtatsch_pipe/scan_chains.txt
 SCAN_EDIT            ?=
 
 scan_package_value    = $(shell sed -n 's/.*localparam int $(1) *= *\([0-9]*\);.*/\1/p' rtl/common/kurtatsch_pkg.sv)
@@ -62,7 +62,7 @@ endif
 # Settings given to the top's make reach the partition's only as named here
 scan-chains-pipe:
 	$(MAKE) LEVEL=kurtatsch_pipe SCAN_DEF=$(SCAN_PIPE_DEF) SCAN_EDIT= \
-	  SCAN_CHAIN_FILE=$(SCAN_DIR)/kurtatsch_pipe/scan_chains.txt scan-chains
+	  SCAN_CHAIN_FILE=$(SCAN_DIR)/$(SCAN_STAGE)/kurtatsch_pipe/scan_chains.txt scan-chains
 
 scan-chains:
 	@mkdir -p $(dir $(SCAN_CHAIN_FILE))
@@ -74,7 +74,7 @@ scan-chains:
 
 SCAN_NETLIST         ?= build/flow/$(LEVEL)/$(SCAN_STAGE)/$(LEVEL).v
 SCAN_PIPE_NETLIST    ?= build/flow/kurtatsch_pipe/$(SCAN_STAGE)/kurtatsch_pipe.v
-SCAN_SIM_DIR          = $(SCAN_DIR)/$(LEVEL)/sim$(SCAN_SIM_SUFFIX)
+SCAN_SIM_DIR          = $(SCAN_DIR)/$(SCAN_STAGE)/$(LEVEL)/sim$(SCAN_SIM_SUFFIX)
 SCAN_SIM_SUFFIX      ?=
 
 ifeq ($(LEVEL),kurtatsch)
@@ -89,8 +89,9 @@ SCAN_MACRO_MODELS    := $(wildcard tb/models/*.sv)
 
 # The kit models only its RVT cells, so the other flavours are copies with
 # the names changed. Flops and latches get 20 ps from clock to output in the
-# copies, because the clock trees have no delay without timing and a flop
-# behind more tree buffers would otherwise take its neighbour's new value.
+# copies. The clock trees have no delay in this simulation, and the delay
+# keeps a flop deep in the tree from taking its neighbour's new value in a
+# simulator that orders the events of one edge differently.
 SCAN_CELLS           := $(SCAN_DIR)/cells
 SCAN_KIT_MODELS      := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) \
                         $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -124,7 +125,7 @@ $(SCAN_SIM_DIR)/files.f: FORCE $(SCAN_CELLS)/done
 
 # Each case gives a name, a level and the check that must fail on it. An edit
 # script of the case's name changes the database once it is read.
-SCAN_CASE_DIR        := $(SCAN_DIR)/cases
+SCAN_CASE_DIR        := $(SCAN_DIR)/$(SCAN_STAGE)/cases
 SCAN_CASES           := too_long:kurtatsch_pipe:length \
                         uneven:kurtatsch_pipe:balance \
                         no_lockup:kurtatsch_pipe:lockups \
@@ -148,7 +149,7 @@ define scan_case
 	[ -f $$edit ] || edit=; \
 	log=$(SCAN_CASE_DIR)/$(1).log; \
 	$(MAKE) --no-print-directory LEVEL=$(2) SCAN_DEF=$(call scan_stage_def,$(2)) SCAN_EDIT=$$edit \
-	  SCAN_CHAIN_FILE=$(SCAN_CASE_DIR)/$(1).txt SCAN_PIPE_CHAINS=$(SCAN_DIR)/kurtatsch_pipe/scan_chains.txt \
+	  SCAN_CHAIN_FILE=$(SCAN_CASE_DIR)/$(1).txt SCAN_PIPE_CHAINS=$(SCAN_DIR)/$(SCAN_STAGE)/kurtatsch_pipe/scan_chains.txt \
 	  $(scan_case_$(1)) scan-chains > $$log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL  $(3) ' $$log; then \
@@ -172,7 +173,7 @@ scan-chains-cases: scan-chains-pipe
 
 # The shift must fail on a netlist copy in which one flop of a chain takes the
 # scan input of the flop before it.
-SCAN_SIM_CASE_DIR     = $(SCAN_DIR)/$(LEVEL)/sim-moved_si
+SCAN_SIM_CASE_DIR     = $(SCAN_DIR)/$(SCAN_STAGE)/$(LEVEL)/sim-moved_si
 SCAN_MOVED_CHAIN     := 3
 SCAN_MOVED_POSITION  := 100
 
