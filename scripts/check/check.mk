@@ -6,6 +6,7 @@ CHECK_BUILD    ?= build/check
 CHECK_STAGE    ?= place
 CHECK_LAYOUT    = $(CURDIR)/$(LEVEL_DIR)/$(CHECK_STAGE)/$(FLOW_TOP).def
 CHECK_NETLIST   = $(CURDIR)/$(LEVEL_DIR)/synth/$(FLOW_TOP).v
+CHECK_BUMPS     = $(CURDIR)/scripts/power/bumps.toml
 CHECK_CASE_DEF  = $(CHECK_LAYOUT)
 
 .PHONY: check-layout check-layout-pipe check-layout-top check-cases check-cases-pipe check-cases-top

@@ -205,3 +205,101 @@ foreach net [$block getNets] {
 }
 result [expr {$over eq {}}] grid-regions "[llength $over] supply shapes on M1 to M6 over a partition[sample $over]" \
   "M1 to M6 supply outside the partitions"
+
+# ------------------------------------------------------------------------------
+# Bumps
+# ------------------------------------------------------------------------------
+
+# Requirements, Targets (supply) and Specification, section 6.2: bumps on a
+# 50 um pitch over the whole strip, VDD and VSS alternating both ways, as
+# many as fit on the die with their 16 um pads, centred. The sources of the
+# top's sign-off are feed points on the M9 straps under each pad.
+set bump_pitch 50.0
+set bump_pad   16.0
+set bump_layer M9
+set bump_nets  {VDD VSS}
+
+set points {}
+set net_name {}
+set handle [open [require_file CHECK_BUMPS]]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*sources\.(\w+)\s*=} $line -> net_name]} {
+    continue
+  }
+  if {[regexp {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $line -> layer x y]} {
+    lappend points [list $net_name $layer $x $y]
+  }
+}
+close $handle
+if {$points eq {}} {
+  error "no feed points in $::env(CHECK_BUMPS)"
+}
+
+set die_width  [width $die]
+set die_height [height $die]
+set columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
+set rows    [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
+set x0 [expr {[um [$die xMin]] + ($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set y0 [expr {[um [$die yMin]] + ($die_height - ($rows - 1) * $bump_pitch) / 2}]
+
+set straps [dict create]
+foreach net_name $bump_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "no supply net $net_name"
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq $bump_layer} {
+        dict lappend straps $net_name [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+      }
+    }
+  }
+}
+
+# Each point falls in the pad of one array place, whose net follows from
+# the parity of its column and row
+set bump_faults {}
+set fed [dict create]
+set parities {0 1}
+foreach point $points {
+  lassign $point net_name layer x y
+  set column [expr {int(round(($x - $x0) / $bump_pitch))}]
+  set row    [expr {int(round(($y - $y0) / $bump_pitch))}]
+  set inside [expr {$column >= 0 && $column < $columns && $row >= 0 && $row < $rows &&
+                    abs($x - $x0 - $column * $bump_pitch) <= $bump_pad / 2 &&
+                    abs($y - $y0 - $row * $bump_pitch) <= $bump_pad / 2}]
+  if {$layer ne $bump_layer || !$inside} {
+    lappend bump_faults [format "%s point (%.1f, %.1f) on %s outside every pad" $net_name $x $y $layer]
+    continue
+  }
+  dict set fed "$column $row" 1
+  set parities [lmap parity $parities {
+    if {[lindex $bump_nets [expr {($column + $row + $parity) % 2}]] ne $net_name} continue
+    set parity
+  }]
+  set on_strap 0
+  if {[dict exists $straps $net_name]} {
+    foreach strap [dict get $straps $net_name] {
+      lassign $strap left bottom right top
+      if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+        set on_strap 1
+        break
+      }
+    }
+  }
+  if {!$on_strap} {
+    lappend bump_faults [format "%s point (%.1f, %.1f) off its straps" $net_name $x $y]
+  }
+}
+if {$parities eq {}} {
+  lappend bump_faults "supplies do not alternate"
+}
+set unfed [expr {$columns * $rows - [dict size $fed]}]
+if {$unfed > 0} {
+  lappend bump_faults "$unfed pads without a feed point"
+}
+result [expr {$bump_faults eq {}}] bumps \
+  [format "%d feed points, %d faults%s" [llength $points] [llength $bump_faults] [sample $bump_faults]] \
+  [format "%d x %d pads of %.0f um at %.0f um on the %.2f x %.2f um die, alternating, fed on their straps" \
+    $columns $rows $bump_pad $bump_pitch $die_width $die_height]

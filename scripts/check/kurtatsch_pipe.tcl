@@ -151,29 +151,43 @@ dict for {inst info} $placed {
   }
 }
 
+# Halos and strips as plain coordinates, since every cell is tested
+set halo_boxes {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend halo_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set strip_boxes {}
+dict for {macro strip} $strip_of {
+  lappend strip_boxes [list [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]]
+}
+
 set in_halo {}
-set strip_used 0.0
+set strip_used 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![is_logic $master]} {
+  if {![is_logic [$inst getMaster]]} {
     continue
   }
   set box [$inst getBBox]
-  foreach macro $macros {
-    set macro_box [$macro getBBox]
-    if {[overlap $box [expr {[$macro_box xMin] - $halo}] [expr {[$macro_box yMin] - $halo}] \
-                       [expr {[$macro_box xMax] + $halo}] [expr {[$macro_box yMax] + $halo}]]} {
+  set left   [$box xMin]
+  set bottom [$box yMin]
+  set right  [$box xMax]
+  set top    [$box yMax]
+  foreach area $halo_boxes {
+    lassign $area x0 y0 x1 y1
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
       lappend in_halo [$inst getName]
     }
   }
-  dict for {macro strip} $strip_of {
-    if {[overlap $box [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]]} {
-      set width  [expr {min([$box xMax], [$strip xMax]) - max([$box xMin], [$strip xMin])}]
-      set height [expr {min([$box yMax], [$strip yMax]) - max([$box yMin], [$strip yMin])}]
-      set strip_used [expr {$strip_used + [um $width] * [um $height]}]
+  foreach area $strip_boxes {
+    lassign $area x0 y0 x1 y1
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
+      incr strip_used [expr {(min($right, $x1) - max($left, $x0)) * (min($top, $y1) - max($bottom, $y0))}]
     }
   }
 }
+set strip_used [expr {$strip_used / double($dbu) / $dbu}]
 result [expr {$in_halo eq {}}] halo "[llength $in_halo] cells within $macro_halo um of a macro[sample $in_halo]" \
   "no cell in a $macro_halo um halo"
 
