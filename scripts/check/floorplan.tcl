@@ -401,6 +401,54 @@ set status [catch {
   result [expr {$layers eq [lsort -dictionary $supply_layers]}] supply-layers "supply wires on [join $layers {, }]" \
     "exactly [join $supply_layers {, }]"
 
+
+  # Strap widths and pitches. A strap broken by a macro or partition counts
+  # once, and the pitch is the most common step between straps of one net.
+  set strap_faults {}
+  set strap_figures {}
+  foreach {layer_name strap_width strap_pitch} $strap_table {
+    set widths [dict create]
+    set centres [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape isVia] || [$shape getWireShapeType] ne "STRIPE" || [[$shape getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          if {[[$shape getTechLayer] getDirection] eq "VERTICAL"} {
+            dict incr widths [expr {[$shape xMax] - [$shape xMin]}]
+            dict set centres [$net getName] [expr {[$shape xMax] + [$shape xMin]}] 1
+          } else {
+            dict incr widths [expr {[$shape yMax] - [$shape yMin]}]
+            dict set centres [$net getName] [expr {[$shape yMax] + [$shape yMin]}] 1
+          }
+        }
+      }
+    }
+    set steps [dict create]
+    dict for {net_name positions} $centres {
+      set positions [lsort -integer [dict keys $positions]]
+      for {set index 1} {$index < [llength $positions]} {incr index} {
+        dict incr steps [expr {([lindex $positions $index] - [lindex $positions [expr {$index - 1}]]) / 2}]
+      }
+    }
+    if {[dict size $widths] == 0 || [dict size $steps] == 0} {
+      lappend strap_faults "no straps on $layer_name"
+      continue
+    }
+    set step [lindex [lsort -integer -decreasing -stride 2 -index 1 $steps] 0]
+    set found_widths [lmap width [dict keys $widths] {format %.3f [um $width]}]
+    lappend strap_figures [format "%s %s at %.3f" $layer_name [join $found_widths /] [um $step]]
+    if {[dict keys $widths] ne [list [dbu $strap_width]] || $step != [dbu $strap_pitch]} {
+      lappend strap_faults $layer_name
+    }
+  }
+  result [expr {$strap_faults eq {}}] grid-straps "[join $strap_figures {, }] um[sample $strap_faults]" \
+    [join [lmap {layer_name strap_width strap_pitch} $strap_table {format "%s %s at %s" $layer_name $strap_width $strap_pitch}] ", "]
+
 } message]
 
 # ------------------------------------------------------------------------------

@@ -16,6 +16,13 @@ set channel_limit      12.0
 set supply_layers      {M1 M2 M5 M6 M7 M8 M9}
 set local_layers       {M1 M2 M3 M4 M5 M6}
 set supply_pin_layer   M9
+set strap_table {
+  M5  0.12   5.376
+  M6  0.288  5.376
+  M7  0.544  10.752
+  M8  1.6    8.0
+  M9  1.6    8.0
+}
 
 # Specification, section 5.1: one row of eight partitions in orientation
 # R0, pipe 0 in the west, with the strip sizes the plan derives

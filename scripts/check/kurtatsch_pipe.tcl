@@ -15,8 +15,13 @@ set top_layer            M6
 # Specification, section 6.1
 set supply_layers        {M1 M2 M5 M6}
 set supply_pin_layer     M6
+set strap_table {
+  M5  0.12   5.376
+  M6  0.288  5.376
+}
 
-# Specification, section 5.2
+# Specification, sections 5.1 and 5.2
+set core_margin          1.08
 set aspect               0.95
 set aspect_rounding      0.01
 
@@ -49,6 +54,12 @@ set hold_strip_fill      0.70
 set height_over_width [expr {[height $core] / [width $core]}]
 result [expr {abs($height_over_width - $aspect) <= $aspect_rounding}] aspect \
   [format "core height over width %.3f" $height_over_width] "$aspect within $aspect_rounding"
+
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+                  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+result [expr {[lsort -unique $margins] eq [list [dbu $core_margin]]}] core-margin \
+  "west, south, east and north [join [lmap margin $margins {format %.3f [um $margin]}] {, }] um" \
+  "$core_margin um on each side"
 
 # ------------------------------------------------------------------------------
 # Macros
