@@ -193,7 +193,8 @@ proc read_pipe_chains {path} {
       }
     } elseif {[regexp {^  (length|lockups|inversion) +(\d+)$} $line -> key value]} {
       dict set chains $chain $key $value
-    } elseif {[regexp {^result (PASS|FAIL)$} $line -> verdict]} {
+    } elseif {[regexp {^result (PASS|FAIL)$} $line -> result]} {
+      set verdict $result
     }
   }
   close $file
