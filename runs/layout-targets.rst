@@ -136,15 +136,15 @@ final.
 
 Each check has at least one case in ``tests/cases/check/``, a short edit
 of the level's placed DEF (a moved pin, a flipped macro, rows removed, a
-stripe added) or of a setting, with the checks that it must fail. Two
-cases per level give a missing input, which must end the check as
-``cannot-run``. The runs are given in the following table.
+stripe added) or of a setting, with the checks that it must fail. Three
+cases give a missing layout, netlist or bump file, which must end the
+check as ``cannot-run``. The runs are given in the following table.
 
 ==============  =====  ===================================
 Level           Cases  Result
 ==============  =====  ===================================
-kurtatsch_pipe  22     22 failed as expected (160 s)   
-kurtatsch       12     12 failed as expected (182 s)   
+kurtatsch_pipe  22     22 failed as expected (160 s)
+kurtatsch       12     12 failed as expected (182 s)
 ==============  =====  ===================================
 
 5 Not checked
