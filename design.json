@@ -86,7 +86,8 @@
       "+test=tap_random_state",
       "+test=reset_release",
       "+test=resets",
-      "+test=timing"
+      "+test=timing",
+      "+test=queues"
     ]
   },
   "spec": null,

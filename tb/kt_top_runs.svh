@@ -384,6 +384,26 @@
     read_bist_status(status);
     if (status !== '0)
       report_error($sformatf("MBIST_STATUS %h: a BIST ran", status));
+
+    // A TRST pulse with TCK stopped counts for arming but leaves the TAP in
+    // Run-Test/Idle with run 1, which is never the quiet state that arms
+    core_reset_pulse(CORE_RESET_CYCLES);
+    run_cycles(INIT_EDGES + RESET_REACH);
+    write_bist_run(1'b1, 1'b0);
+    tck_running = 0;
+    #(2 * TCK_PERIOD_NS * 1ns);
+    tap_trst_n = 1'b0;
+    #(4 * TCK_PERIOD_NS * 1ns);
+    tap_trst_n = 1'b1;
+    run_cycles(40);
+    expect_full_rate("after TRST with TCK stopped", 1200);
+    tck_running = 1;
+    tap_move(1'b1, 5);
+    tap_move(1'b0, 1);
+    tap_instruction(IR_MBIST_STATUS);
+    read_bist_status(status);
+    if (status !== '0)
+      report_error($sformatf("MBIST_STATUS %h after TRST with TCK stopped: a BIST ran", status));
     drain(3000);
   endtask
 
@@ -601,6 +621,105 @@
     else if (word[DEC_DROP_BIT] !== expect_drop)
       report_error($sformatf("release sampled %0d edges after the arrival at edge %0d: %s, expected %s",
                              lead, arrival, kind_text(word[DEC_DROP_BIT]), kind_text(expect_drop)));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // queues
+  // ---------------------------------------------------------------------------
+
+  // Counter of one kind in a pipe with the most packets, as the model has it
+  function automatic int busiest_counter(int pipe, int kind);
+    int     best;
+    longint most;
+    best = counter_index(kind, 0, 0);
+    most = -1;
+    for (int port = 0; port < PORTS_PER_PIPE; port++)
+      for (int queue = 0; queue < NUM_QUEUES; queue++)
+        if (models[pipe].counter_packets(counter_index(kind, port, queue)) > most) begin
+          most = models[pipe].counter_packets(counter_index(kind, port, queue));
+          best = counter_index(kind, port, queue);
+        end
+    return best;
+  endfunction
+
+  // Every queue of every pipe with a small random capacity, then short and
+  // long packets. Small capacities keep B and each C(i) small, so that an
+  // error of a few bytes in either moves a decision. The register reads at
+  // the end cover every pipe.
+  task automatic run_queues();
+    word_t data;
+    int    counter;
+
+    watchdog_ns = 40000;
+    power_on(1);
+
+    // Port 1 gets its own rank map, port 0 keeps the reset one
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      set_rank_map(pipe, 1, int'(random_range(1, 16'h3fff)), int'(random_range(8, 9)));
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      ring_read(pipe_address(pipe, REG_RANK_MAP + 12'd1), data);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      for (int index = 0; index < 2 * NUM_QUEUES; index++)
+        set_capacity(pipe, index / NUM_QUEUES, index % NUM_QUEUES, int'(random_range(1, 63)));
+
+    // Short packets, then long ones
+    typical_traffic();
+    length_low         = 1;
+    length_high        = 63;
+    length_zero_pct    = 3;
+    rank_repeat_pct    = 30;
+    release_delay_low  = 4;
+    release_delay_high = 40;
+    set_lanes(1, TARGET_RANDOM, 0);
+    run_cycles(1200);
+    length_low     = 64;
+    length_high    = 1518;
+    length_top_pct = 2;
+    run_cycles(600);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe += 2)
+      ring_read(pipe_address(pipe, REG_OCCUPANCY + 12'(random_below(2 * NUM_QUEUES))), data);
+    drain(3000);
+
+    // Packets of the busiest enqueue counter and packets and bytes of the
+    // busiest drop counter of every pipe. Only drops have seen long packets.
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      counter = busiest_counter(pipe, 0);
+      ring_read(pipe_address(pipe, REG_COUNTER + 12'(counter * 4 + 0)), data);
+      counter = busiest_counter(pipe, 1);
+      ring_read(pipe_address(pipe, REG_COUNTER + 12'(counter * 4 + 0)), data);
+      ring_read(pipe_address(pipe, REG_COUNTER + 12'(counter * 4 + 2)), data);
+    end
+
+    // Underflow on every queue of every pipe, then a partial clear
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      for (int index = 0; index < 2 * NUM_QUEUES; index++)
+        release_inject[pipe].push_back(make_occ(index / NUM_QUEUES, index % NUM_QUEUES,
+                                                int'(random_range(1 << 20, (1 << BYTES_BITS) - 1))));
+    run_cycles(2 * NUM_QUEUES + 20);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      ring_read(pipe_address(pipe, REG_STATUS), data);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe += 3) begin
+      ring_write(pipe_address(pipe, REG_STATUS), random32());
+      ring_read(pipe_address(pipe, REG_STATUS), data);
+    end
+
+    // A counter read that meets a long core reset waits for the counter
+    // clear. Drops against the zero capacities after each reset make the
+    // counter it reads nonzero before the next one.
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      set_lanes(1, TARGET_RANDOM, 0);
+      run_cycles(100);
+      drain(2000);
+      counter = busiest_counter(pipe, 1);
+      if (models[pipe].counter_packets(counter) == 0)
+        report_error($sformatf("u_pipe%0d has no drops to count before its reset", pipe));
+      fork
+        ring_read(pipe_address(pipe, REG_COUNTER + 12'(counter * 4)), data);
+        core_reset_pulse(60);
+      join
+      if (data !== '0)
+        report_error($sformatf("u_pipe%0d counter %0d reads %h after a core reset, not 0", pipe, counter, data));
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -229,6 +229,7 @@ module kurtatsch_tb;
       "reset_release":    run_reset_release();
       "resets":           run_resets();
       "timing":           run_timing();
+      "queues":           run_queues();
       default:            report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
