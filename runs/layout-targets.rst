@@ -82,30 +82,40 @@ bumps                16 um pads at 50 um over the die,           Requirements, T
 =========
 
 The check was run on commit d026e62, on the layouts then in the flow's
-build folder. The partition was checked
-placed and routed (``final``). The routed top did not exist yet, so the top
-was checked placed only. The figures are given in the following table.
+build folder. The partition was checked placed and routed (``final``). The
+top was checked placed and after its clock tree stage, which had stopped
+on the hold-buffer limit. The routed top did not exist yet. The figures are
+given in the following table.
 
-=================  ==================  ==================  ==================
-Figure             Partition, placed   Partition, final    Top, placed
-=================  ==================  ==================  ==================
-Core (um)          92.23 x 87.75       92.23 x 87.75       851.31 x 131.49
-Cells (um2)        4,867.1             5,228.1             12,296.5
-Taps (um2)         31.5                31.5                106.7
-Fill (um2)         0                   1,879.7             0
-Macros (um2)       766.1               766.1               67,894.3
-Utilization        62.0% at the start  62.0% at the start  71.7%, no target
-                   (70.0% now)         (74.5% now)
-SLVT cells         14.3%               21.6%               7.6%
-Hold buffers       0.01%               4.77% (3,722)       0%
-Hold strips taken  4%                  22%                 n/a
-Signal layers      not routed          up to M6            not routed
-Channels (um)      n/a                 n/a                 10.152
-Spine (um)         n/a                 n/a                 36.18
-South strip (um)   n/a                 n/a                 5.40
-West end (um)      n/a                 n/a                 20.09
-Result             all pass            all pass            bumps fail
-=================  ==================  ==================  ==================
+=================  ==============  ==============  ===============  ===============
+Figure             Partition,      Partition,      Top, placed      Top, clock
+                   placed          final                            tree
+=================  ==============  ==============  ===============  ===============
+Core (um)          92.23 x 87.75   92.23 x 87.75   851.31 x 131.49  851.31 x 131.49
+Cells (um2)        4,867.1         5,228.1         12,296.5         13,961.5
+Taps (um2)         31.5            31.5            106.7            106.7
+Fill (um2)         0               1,879.7         0                0
+Macros (um2)       766.1           766.1           67,894.3         67,894.3
+Utilization        62.0% at the    62.0% at the    71.7%, no        no target
+                   start (70.0%    start (74.5%    target
+                   now)            now)
+SLVT cells         14.3%           21.6%           7.6%             6.3%
+Hold buffers       0.01%           4.77% (3,722)   0%               7.03% (13,532)
+Hold strips taken  4%              22%             n/a              n/a
+Signal layers      not routed      up to M6        not routed       not routed
+Channels (um)      n/a             n/a             10.152           10.152
+Spine (um)         n/a             n/a             36.18            36.18
+South strip (um)   n/a             n/a             5.40             5.40
+West end (um)      n/a             n/a             20.09            20.09
+Result             all pass        all pass        bumps fail       bumps and hold
+                                                                    buffers fail
+=================  ==============  ==============  ===============  ===============
+
+The top's hold buffers after its clock tree agree with the flow's own
+limit, which stopped the stage::
+
+  FAIL  hold-buffers    13532 buffers, 981.4 of 13961.5 um2, 7.03% (bound: under
+        7% of cell area)
 
 The SLVT and hold-buffer figures of the top count its own cells. Each
 partition is held to both bounds by its own check, so the whole strip
@@ -150,8 +160,8 @@ kurtatsch       12     12 failed as expected (182 s)
 5 Not checked
 =============
 
-The routed top, its signal layers and its hold buffers were not checked,
-because the top had not been routed. The partition's routed layout was
+The routed top and its signal layers were not checked, because the top
+had not been routed. The partition's routed layout was
 checked once, on the DEF of its first ``final`` run. The spine width of
 36 um is checked as placed, and whether its widest cut routes is left to
 the router. Tap distance, placement legality, routing, the grid's
