@@ -26,12 +26,16 @@ Target                 Top         Partition    Stuck macro   MBIST_STATUS      
 ``mbist-sim``          placed      final        none          ``00000000ff``    no fail     pass
 ``mbist-sim-stuck``    placed      final        pipe 5, 2     ``00400000ff``    pipe 5, 2   pass
 ``mbist-sim-bad``      placed      final        pipe 5, 2     ``00400000ff``    no fail     fails
+``mbist-sim``          clock tree  final        none          ``00000000ff``    no fail     pass
+``mbist-sim-stuck``    clock tree  final        pipe 5, 2     ``00400000ff``    pipe 5, 2   pass
 =====================  ==========  ===========  ============  ================  ==========  ======
 
 "Final" is the routed partition netlist handed off from ``final/``, with
 its clock tree, hold buffers and filler cells. The netlist after detailed
 routing and before the last repair passed the good and stuck runs too. The
-routed top was not yet built. The
+top's clock tree netlist was given as ``MBIST_TOP_NETLIST``. Its stage
+stopped on the hold-buffer limit (7.03% against 7.0%), so the routed top
+was not yet built. The
 stuck run was repeated on the placed netlists with macro 0 in pipe 0,
 macro 1 in pipe 2, macro 3 in pipe 7 and macro 2 in pipe 3, and each set
 exactly its own fail bit (status ``00000001ff``, ``00000200ff``, ``80000000ff``
