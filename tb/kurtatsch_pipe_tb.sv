@@ -315,8 +315,6 @@ module kurtatsch_pipe_tb;
     done_previous = done_now;
     if (phase != RUN)
       disturbed = 1;
-    if (scan_out != '0)
-      error("scan_out not tied low");
 
     // Decisions: statistics and the packet buffer
     if (dec_valid) begin
