@@ -269,8 +269,9 @@
     logic [BIST_STATUS_BITS-1:0] status;
     word_t                       data;
     int                          polls;
+    int                          counter;
 
-    watchdog_ns = 40000;
+    watchdog_ns = 80000;
     power_on(1);
 
     // After a core reset, BIST is armed by a TRST pulse with TCK running
@@ -339,6 +340,27 @@
     expect_full_rate("after BIST", 600);
     tap_instruction(IR_IDCODE);
     tap_expect_idcode();
+
+    // Every other pipe in turn gets a counter read that waits through a
+    // BIST run of its own and then returns the cleared counter
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      if (pipe == 3)
+        continue;
+      set_lanes(1, TARGET_RANDOM, 0);
+      run_cycles(60);
+      drain(2000);
+      counter = busiest_counter(pipe, 0);
+      if (models[pipe].counter_packets(counter) == 0)
+        counter = busiest_counter(pipe, 1);
+      write_bist_run(1'b1, 1'b0);
+      bist_requests.push_back(tap_update_edge);
+      ring_response_limit = 4000;
+      ring_read(pipe_address(pipe, REG_COUNTER + 12'(counter * 4)), data);
+      ring_response_limit = 600;
+      if (data !== '0)
+        report_error($sformatf("u_pipe%0d counter read through BIST returned %h, not 0", pipe, data));
+      write_bist_run(1'b0, 1'b1);
+    end
     drain(3000);
   endtask
 
