@@ -247,7 +247,11 @@ module kurtatsch_pipe_tb;
         end
       end
       INIT: begin
-        if (ready_now) begin
+        if (bist_applied && !bist_previous) begin
+          phase        = BIST;
+          phase_edge   = core_count;
+          done_cleared = 0;
+        end else if (ready_now) begin
           init_cycles = core_count - phase_edge;
           if (init_cycles < CLEAR_CYCLES - 1)
             error($sformatf("desc_ready rose %0d edges after core reset, before the counter clear", init_cycles));
@@ -257,7 +261,7 @@ module kurtatsch_pipe_tb;
           open_edge = core_count;
         end else if (core_count == phase_edge + INIT_LIMIT + 1)
           error("desc_ready did not rise after core reset");
-        if (done_now)
+        if (done_now && phase == INIT)
           error("bist_done high during init");
       end
       RUN: begin
@@ -932,6 +936,20 @@ module kurtatsch_pipe_tb;
     end
     if (bist_runs != 10)
       error($sformatf("%0d BIST runs, expected 10", bist_runs));
+    check_registers(1);
+
+    // Run request rising during the init after a core reset is kept, and
+    // BIST starts when the init is done
+    random_traffic(-1, 0, 65535);
+    core_cycles(300);
+    core_reset();
+    core_cycles(8);
+    bist_request = 1;
+    wait_run();
+    if (bist_runs != 11)
+      error($sformatf("%0d BIST runs, expected 11 with one kept from the init", bist_runs));
+    program_queues(12000);
+    core_cycles(1500);
     check_registers(1);
   endtask
 
