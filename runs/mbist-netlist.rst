@@ -13,7 +13,7 @@ MBIST_STATUS until all eight done bits are set. The cells run on the kit's
 Verilog models without timing, and the register files on the project's own
 models. The stuck-bit run replaces one macro of one partition by the model
 whose bit 5 of word 3 reads as 1. All runs are on commit bbca22e, and each
-takes 6 to 11 s of wall time with 4 threads for 7.2 us of simulated time.
+takes 6 to 17 s of wall time with 4 threads for 7.2 us of simulated time.
 
 The runs are listed in the following table.
 
@@ -32,7 +32,9 @@ Target                 Top         Partition    Stuck macro   MBIST_STATUS      
 
 "Final" is the routed partition netlist handed off from ``final/``, with
 its clock tree, hold buffers and filler cells. The netlist after detailed
-routing and before the last repair passed the good and stuck runs too. The
+routing and before the last repair passed the good and stuck runs too, and
+so did the partition's rebuilt ``final/`` netlist, which was run again with
+both top netlists. The
 top's clock tree netlist was given as ``MBIST_TOP_NETLIST``. Its stage
 stopped on the hold-buffer limit (7.03% against 7.0%), so the routed top
 was not yet built. The
