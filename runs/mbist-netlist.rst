@@ -34,14 +34,13 @@ Target                 Top         Partition    Stuck macro   MBIST_STATUS      
 its clock tree, hold buffers and filler cells. The netlist after detailed
 routing and before the last repair passed the good and stuck runs too, and
 so did the partition's rebuilt ``final/`` netlist, which was run again with
-both top netlists. The
-top's clock tree netlist was given as ``MBIST_TOP_NETLIST``. Its stage
-stopped on the hold-buffer limit (7.03% against 7.0%), so the routed top
-was not yet built. The
-stuck run was repeated on the placed netlists with macro 0 in pipe 0,
-macro 1 in pipe 2, macro 3 in pipe 7 and macro 2 in pipe 3, and each set
-exactly its own fail bit (status ``00000001ff``, ``00000200ff``, ``80000000ff``
-and ``00004000ff``). Seeds 1 to 3 of the good run pass.
+both top netlists. The top's clock tree netlist was given as
+``MBIST_TOP_NETLIST``. Its stage stopped on the hold-buffer limit (7.03%
+against 7.0%), so the routed top was not yet built. The stuck run was
+repeated on the placed netlists with macro 0 in pipe 0, macro 1 in pipe 2,
+macro 3 in pipe 7 and macro 2 in pipe 3, and each set exactly its own fail
+bit (status ``00000001ff``, ``00000200ff``, ``80000000ff`` and
+``00004000ff``). Seeds 1 to 3 of the good run pass.
 
 Every partition raised ``bist_done`` 3,591 core cycles after its
 ``bist_run`` rose and ``desc_ready`` 3,626 cycles after it, against the
