@@ -81,10 +81,11 @@ bumps                16 um pads at 50 um over the die,           Requirements, T
 2 Results
 =========
 
-The check was run on commit d026e62, on the layouts then in the flow's
-build folder. The partition was checked placed and routed (``final``). The
-top was checked placed and after its clock tree stage, which had stopped
-on the hold-buffer limit. The routed top did not exist yet. The figures are
+The check was run on the layouts then in the flow's build folder, the
+partition's on commit fbf5a1e and the top's on commit d026e62. The
+partition was checked placed and routed (``final``). The top was checked
+placed and after its clock tree stage, which had stopped on the
+hold-buffer limit. The routed top did not exist yet. The figures are
 given in the following table.
 
 =================  ==============  ==============  ===============  ===============
@@ -92,16 +93,16 @@ Figure             Partition,      Partition,      Top, placed      Top, clock
                    placed          final                            tree
 =================  ==============  ==============  ===============  ===============
 Core (um)          92.23 x 87.75   92.23 x 87.75   851.31 x 131.49  851.31 x 131.49
-Cells (um2)        4,867.1         5,228.1         12,296.5         13,961.5
+Cells (um2)        4,878.0         5,208.5         12,296.5         13,961.5
 Taps (um2)         31.5            31.5            106.7            106.7
-Fill (um2)         0               1,879.7         0                0
+Fill (um2)         0               1,899.3         0                0
 Macros (um2)       766.1           766.1           67,894.3         67,894.3
 Utilization        62.0% at the    62.0% at the    71.7%, no        no target
-                   start (70.0%    start (74.5%    target
+                   start (70.1%    start (74.2%    target
                    now)            now)
-SLVT cells         14.3%           21.6%           7.6%             6.3%
-Hold buffers       0.01%           4.77% (3,722)   0%               7.03% (13,532)
-Hold strips taken  4%              22%             n/a              n/a
+SLVT cells         13.3%           18.0%           7.6%             6.3%
+Hold buffers       0.01%           4.42% (3,436)   0%               7.03% (13,532)
+Hold strips taken  4%              23%             n/a              n/a
 Signal layers      not routed      up to M6        not routed       not routed
 Channels (um)      n/a             n/a             10.152           10.152
 Spine (um)         n/a             n/a             36.18            36.18
