@@ -162,8 +162,8 @@ kurtatsch       12     12 failed as expected (182 s)
 =============
 
 The routed top and its signal layers were not checked, because the top
-had not been routed. The partition's routed layout was
-checked on its two ``final`` runs so far, and the table gives the later. The spine width of
+had not been routed. The partition's routed layout was checked on its two
+``final`` runs so far, and the table gives the later. The spine width of
 36 um is checked as placed, and whether its widest cut routes is left to
 the router. Tap distance, placement legality, routing, the grid's
 connection and IR drop are judged by the sign-off command and are not
