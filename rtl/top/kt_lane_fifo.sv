@@ -10,7 +10,6 @@ module kt_lane_fifo
 ) (
   input  logic                 core_clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
   input  logic                 desc_valid,
   input  logic [DESC_BITS-1:0] desc_data,
@@ -27,7 +26,6 @@ module kt_lane_fifo
   // ---------------------------------------------------------------------------
 
   logic [DESC_BITS-1:0] entry [2];
-  logic [1:0]           entry_clk;
   logic                 sampled_valid;
   logic                 sampled_open;
   logic                 write_ptr;
@@ -38,24 +36,19 @@ module kt_lane_fifo
   logic                 next_write_ptr;
   logic                 send;
 
-  // The pins load flops with no gate in front. Whether the last edge took a
-  // descriptor is known only after it, so it is folded into the count here.
+  // The pins load the entries through their load enables alone. Whether the
+  // last edge took a descriptor is known only after it, so it is folded into
+  // the count here.
   assign push           = sampled_valid & sampled_open;
   assign stored         = settled_count + 2'(push);
   assign next_write_ptr = write_ptr ^ push;
 
   for (genvar k = 0; k < 2; k++) begin : g_entry
-    kt_clock_gate u_gate (
-      .clk         (core_clk),
-      .enable      (desc_ready && (next_write_ptr == 1'(k))),
-      .test_enable (scan_en),
-      .gclk        (entry_clk[k])
-    );
-
     logic [DESC_BITS-1:0] word;
 
-    always_ff @(posedge entry_clk[k]) begin
-      word <= desc_data;
+    always_ff @(posedge core_clk) begin
+      if (desc_ready && (next_write_ptr == 1'(k)))
+        word <= desc_data;
     end
 
     assign entry[k] = word;

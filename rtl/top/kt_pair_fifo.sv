@@ -9,7 +9,6 @@ module kt_pair_fifo #(
 ) (
   input  logic             core_clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
@@ -25,7 +24,6 @@ module kt_pair_fifo #(
   localparam int SLICE_BITS = (WIDTH + SLICES - 1) / SLICES;
 
   logic [WIDTH-1:0]      entry [DEPTH];
-  logic [DEPTH-1:0]      entry_clk;
   logic [DEPTH-1:0]      write_select;
   logic [DEPTH-1:0]      read_select [SLICES];
   logic [COUNT_BITS-1:0] count;
@@ -35,19 +33,15 @@ module kt_pair_fifo #(
   // Entries
   // ---------------------------------------------------------------------------
 
-  // One-hot pointers keep the late write enable one gate from the clock gates
+  // Entries load on an enable, not behind clock gates. Three hundred gates
+  // along the strip left the top's clock tree with 300 ps between gated and
+  // plain registers. One-hot pointers keep the enable one gate deep.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    kt_clock_gate u_gate (
-      .clk         (core_clk),
-      .enable      (write_valid & write_select[k]),
-      .test_enable (scan_en),
-      .gclk        (entry_clk[k])
-    );
-
     logic [WIDTH-1:0] word;
 
-    always_ff @(posedge entry_clk[k]) begin
-      word <= write_data;
+    always_ff @(posedge core_clk) begin
+      if (write_valid && write_select[k])
+        word <= write_data;
     end
 
     assign entry[k] = word;

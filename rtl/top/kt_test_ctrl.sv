@@ -13,7 +13,6 @@ module kt_test_ctrl
 
   output logic                 ring_clock,
   output logic                 tck_clock,
-  output logic                 spine_scan_en,
   output logic [NUM_PIPES-1:0] pipe_test_mode,
   output logic [NUM_PIPES-1:0] pipe_scan_en
 );
@@ -35,7 +34,6 @@ module kt_test_ctrl
     .clk            (tck_clock)
   );
 
-  assign spine_scan_en  = scan_en;
   assign pipe_test_mode = {NUM_PIPES{test_mode}};
   assign pipe_scan_en   = {NUM_PIPES{scan_en}};
 

@@ -87,7 +87,6 @@ module kurtatsch
 
   logic                 ring_clock;
   logic                 tck_clock;
-  logic                 spine_scan_en;
   logic [NUM_PIPES-1:0] pipe_test_mode;
   logic [NUM_PIPES-1:0] pipe_scan_en;
   logic                 core_west_rst_n;
@@ -106,7 +105,6 @@ module kurtatsch
     .scan_en        (scan_en),
     .ring_clock     (ring_clock),
     .tck_clock      (tck_clock),
-    .spine_scan_en  (spine_scan_en),
     .pipe_test_mode (pipe_test_mode),
     .pipe_scan_en   (pipe_scan_en)
   );
@@ -149,7 +147,6 @@ module kurtatsch
     ) u_lane_fifo (
       .core_clk      (core_clk),
       .rst_n         (segment_rst_n[lane]),
-      .scan_en       (spine_scan_en),
       .desc_valid    (desc_valid[lane]),
       .desc_data     (desc_data[lane*DESC_BITS +: DESC_BITS]),
       .desc_ready    (desc_ready[lane]),
@@ -228,7 +225,6 @@ module kurtatsch
       ) u_pair_fifo (
         .core_clk    (core_clk),
         .rst_n       (segment_rst_n[pipe]),
-        .scan_en     (spine_scan_en),
         .write_valid (bus[DESC_BITS] && bus[DESC_PIPE_LSB +: PIPE_BITS] == PIPE_BITS'(pipe)),
         .write_data  (bus[PAYLOAD_BITS-1:0]),
         .read_valid  (fifo_valid[pipe][lane]),
