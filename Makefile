@@ -69,7 +69,7 @@ previous_final   := eco
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)_files := $$(COMMON_FILES) $$(COMMON_TCL) $$(SDC_FILES) \
   $$(LEVEL_DIR)/$(previous_$(stage))/$$(FLOW_TOP).odb $$(wildcard flow/$$(LEVEL)/$(stage).mk) $$(call stage_script,$(stage)) \
-  $$(LEVEL_VIEW_FILES)))
+  $$(LEVEL_VIEW_FILES) $$(LEVEL_STAGE_FILES)))
 $(foreach stage,$(LAYOUT_STAGES),$(eval $$(LEVEL_DIR)/$(stage)/inputs.sha256: $$(LEVEL_DIR)/$(previous_$(stage))/done))
 
 $(LEVEL_DIR)/floorplan/inputs.sha256: $(LEVEL_DIR)/synth/done

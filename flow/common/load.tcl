@@ -231,3 +231,44 @@ proc flow_route_violations {report} {
   set ::flow_route_violations $count
   return $count
 }
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# A buffer between a net and an output port, placed at the driver
+proc flow_port_buffer {port master_name name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "port buffer: no cell $master_name"
+  }
+  set net [$port getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  $port disconnect
+  set port_net [odb::dbNet_create $block ${name}_out]
+  $port connect $port_net
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterm [$buffer findITerm [$mterm getName]]
+    if {[$mterm getIoType] eq "INPUT"} {
+      $iterm connect $net
+    } else {
+      $iterm connect $port_net
+    }
+  }
+  if {$driver ne "NULL"} {
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  return $buffer
+}

@@ -25,3 +25,17 @@ HOLD_AREA_LIMIT       := 7.0
 
 # Test modes repaired beside mission mode, from the tree on
 FLOW_TEST_MODES       := capture bist shift
+
+# Core clock trunk, built ahead of the local trees
+CTS_TRUNK_SCRIPT      := $(CURDIR)/flow/kurtatsch/trunk.tcl
+TRUNK_CLOCK           := core_clk
+TRUNK_TAPS            := 16
+TRUNK_DEPTH           := 18
+TRUNK_ROOT_BUFFER     := BUFx16f_ASAP7_75t_R
+TRUNK_BUFFER          := BUFx16f_ASAP7_75t_R
+TRUNK_TAP_BUFFER      := BUFx12_ASAP7_75t_R
+TRUNK_DELAY_BUFFER    := HB4xp67_ASAP7_75t_R
+TRUNK_PLAIN_DELAY     := 2
+TRUNK_PIPE_DELAY      := 0
+TRUNK_GATE_CELLS      := ICG* AO22*
+LEVEL_STAGE_FILES   := flow/kurtatsch/trunk.tcl

@@ -9,6 +9,7 @@ SCAN_OUT             := scan_out
 SCAN_LOCKUP_CELL     := DLLx1_ASAP7_75t_R
 SCAN_CLOCK_PASS      := BUF* INV* HB* ICG*
 SCAN_NO_END          := *sync_stage0*
+SCAN_PORT_BUFFER     := BUFx2_ASAP7_75t_R
 
 # Global placement
 PLACE_DENSITY        := 0.68

@@ -256,6 +256,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   $out_port connect $net
+
+  # The sign-off wants a buffer at every port, and the latch is logic
+  flow_port_buffer $out_port $::env(SCAN_PORT_BUFFER) [format "scan_out_buffer_%d" $chain]
+  puts $report "  buffer scan_out_buffer_$chain"
   puts $report "  [$out_port getName]"
   puts $report "  length [llength $members] lockups $chain_lockups"
   puts "stitch: chain $chain with [llength $members] flops and $chain_lockups lockups"

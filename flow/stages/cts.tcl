@@ -43,6 +43,9 @@ puts "flow: [expr {[llength $macro_clock_pins] / 2}] macro clock pins held off t
 
 set cts_options {}
 flow_hook cts
+if {[info exists ::env(CTS_TRUNK_SCRIPT)] && $::env(CTS_TRUNK_SCRIPT) ne ""} {
+  source $::env(CTS_TRUNK_SCRIPT)
+}
 
 clock_tree_synthesis \
   -root_buf                     $::env(CTS_ROOT_BUFFER) \

@@ -1,49 +1,103 @@
 #!/usr/bin/env tclsh
 # -----------------------------------------------------------------------------
-# slack.tcl  Flow slack against the pending list
+# slack.tcl  Flow slack and router faults against the pending list
 # -----------------------------------------------------------------------------
 
 # Usage: slack.tcl LEVEL STAGE_DIR PENDING
-# Negative setup slack of a stage fails unless the pending list holds the row
-# "LEVEL-flow-slack", and a row with nothing under it fails too.
+# Negative setup or hold slack, or a router violation, of a stage fails
+# unless the pending list holds the row LEVEL-flow-slack, LEVEL-flow-hold or
+# LEVEL-flow-drc, and a row with nothing under it fails too. Hold and router
+# faults count from the clock tree on, so a placement is judged on setup
+# alone.
 
 lassign $argv level stage_dir pending
-set report [file join $stage_dir reports wns.rpt]
-set key    "$level-flow-slack"
+set failed 0
 
-if {![file readable $report]} {
-    puts "slack: FAIL $level, no report $report"
-    exit 1
+proc fail {message} {
+    puts "slack: FAIL $message"
+    set ::failed 1
 }
 
-set wns ""
-set handle [open $report]
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {^wns max (-?[0-9.]+)$} [string trim $line] -> value]} {
-        set wns $value
+proc read_lines {path} {
+    set handle [open $path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    return $lines
+}
+
+proc figure {path patterns} {
+    if {![file readable $path]} {
+        return ""
+    }
+    foreach line [read_lines $path] {
+        foreach pattern $patterns {
+            if {[regexp $pattern [string trim $line] -> value]} {
+                return $value
+            }
+        }
+    }
+    return ""
+}
+
+if {![file readable $pending]} {
+    puts "slack: FAIL no pending list $pending"
+    exit 1
+}
+set listed {}
+foreach line [read_lines $pending] {
+    lappend listed [lindex [split [string trim $line]] 0]
+}
+
+# Setup and hold
+set routed  [expr {[file tail $stage_dir] ne "place"}]
+set reports [file join $stage_dir reports]
+set checks [list \
+    slack [file join $reports wns.rpt]      {{^wns max (-?[0-9.]+)$} {^worst slack max (-?[0-9.]+)$}} \
+    hold  [file join $reports hold_wns.rpt] {{^worst slack min (-?[0-9.]+)$}}]
+set figures {}
+foreach {name path patterns} $checks {
+    if {$name eq "hold" && !$routed} {
+        continue
+    }
+    set value [figure $path $patterns]
+    if {$value eq ""} {
+        fail "$level, no $name figure in $path"
+        continue
+    }
+    set key "$level-flow-$name"
+    set is_listed [expr {$key in $listed}]
+    if {$value < 0 && !$is_listed} {
+        fail "$level, $name $value ps in [file tail $stage_dir] and no pending row $key"
+    } elseif {$value >= 0 && $is_listed} {
+        fail "$level, $name $value ps met but the pending row $key remains"
+    }
+    lappend figures "$name $value ps"
+}
+
+# Router faults
+set drc [file join $reports drc.rpt]
+if {$routed} {
+    if {![file readable $drc]} {
+        fail "$level, no router report $drc"
+    } else {
+        set count 0
+        foreach line [read_lines $drc] {
+            if {[string match -nocase "*violation type*" $line]} {
+                incr count
+            }
+        }
+        set key "$level-flow-drc"
+        set is_listed [expr {$key in $listed}]
+        if {$count > 0 && !$is_listed} {
+            fail "$level, $count router violations and no pending row $key"
+        } elseif {$count == 0 && $is_listed} {
+            fail "$level, no router violation but the pending row $key remains"
+        }
+        lappend figures "$count router violations"
     }
 }
-close $handle
-if {$wns eq ""} {
-    puts "slack: FAIL $level, no 'wns max' line in $report"
-    exit 1
-}
 
-set listed 0
-set handle [open $pending]
-foreach line [split [read $handle] "\n"] {
-    if {[lindex [split [string trim $line]] 0] eq $key} {
-        set listed 1
-    }
-}
-close $handle
-
-if {$wns < 0 && !$listed} {
-    puts "slack: FAIL $level, WNS $wns ps in [file tail $stage_dir] and no pending row $key"
+if {$failed} {
     exit 1
 }
-if {$wns >= 0 && $listed} {
-    puts "slack: FAIL $level, WNS $wns ps met but the pending row $key remains"
-    exit 1
-}
-puts "slack: PASS $level, WNS $wns ps in [file tail $stage_dir][expr {$listed ? ", listed as pending" : ""}]"
+puts "slack: PASS $level in [file tail $stage_dir]: [join $figures {, }]"
