@@ -2,7 +2,7 @@
 # scan.mk  Scan chain files and chain checks
 # ------------------------------------------------------------------------------
 
-SCAN_DIR             := build/h_scan
+SCAN_DIR             := build/scan
 SCAN_STAGE           ?= place
 scan_stage_def        = build/flow/$(1)/$(SCAN_STAGE)/$(1).def
 SCAN_DEF             ?= $(call scan_stage_def,$(LEVEL))
