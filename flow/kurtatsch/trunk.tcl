@@ -12,6 +12,12 @@
 
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
+
+# The spine fences served placement. Left exclusive, they push every clock
+# and repair cell out of the spine, away from the registers that it serves.
+foreach region [$block getRegions] {
+  $region setRegionType INCLUSIVE
+}
 set port   [$block findBTerm $::env(TRUNK_CLOCK)]
 set source [$port getNet]
 
@@ -23,6 +29,9 @@ proc trunk_master {name} {
   return $master
 }
 
+# Trunk cells are fixed where they are put, on the site grid and clear of
+# each other, and the registers are legalized around them. Left to the
+# legalizer, a delay cell in the full spine went 100 um away from its tap.
 proc trunk_buffer {name master_name input_net x y} {
   set block  [ord::get_db_block]
   set master [trunk_master $master_name]
@@ -39,8 +48,33 @@ proc trunk_buffer {name master_name input_net x y} {
       [$inst findITerm [$mterm getName]] connect $output
     }
   }
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
+
+  set core  [$block getCoreArea]
+  set row   [[lindex [$block getRows] 0] getSite]
+  set pitch [$row getWidth]
+  set rows  [$row getHeight]
+  set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $rows) * $rows}]
+  set left  [expr {[$core xMin] + (($x - [$master getWidth] / 2 - [$core xMin]) / $pitch) * $pitch}]
+  while {1} {
+    set right [expr {$left + [$master getWidth]}]
+    set clear 1
+    foreach {used_y used_left used_right} $::trunk_used {
+      if {$used_y == $row_y && $left < $used_right + $pitch && $right + $pitch > $used_left} {
+        set clear 0
+        set left [expr {$used_right + $pitch}]
+        break
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
+  lappend ::trunk_used $row_y $left $right
+  $inst setLocation $left $row_y
+  if {(($row_y - [$core yMin]) / $rows) % 2} {
+    $inst setOrient MX
+  }
+  $inst setPlacementStatus FIRM
   lappend ::trunk_cells $inst
   return $output
 }
@@ -73,6 +107,13 @@ puts "trunk: [llength $register_pins] top sinks, [llength $partition_pins] parti
 # The trunk runs in the spine, above the partitions, where the top's
 # registers lie. Levels halve the strip until each tap serves one stretch.
 set ::trunk_cells {}
+set ::trunk_used  {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::trunk_used [$box yMin] [$box xMin] [$box xMax]
+  }
+}
 set x_min   [$core xMin]
 set width   [expr {[$core xMax] - $x_min}]
 set trunk_y [expr {[$core yMax] - [flow_dbu $::env(TRUNK_DEPTH)]}]
@@ -163,9 +204,6 @@ foreach iterm $register_pins {
 }
 
 detailed_placement
-foreach inst $::trunk_cells {
-  $inst setPlacementStatus FIRM
-}
 set_dont_touch [get_cells trunk_*]
 
 # ------------------------------------------------------------------------------

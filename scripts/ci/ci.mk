@@ -1,24 +1,23 @@
 # ------------------------------------------------------------------------------
-# ci.mk  Continuous integration steps
+# ci.mk  Continuous integration steps and the full sign-off
 # ------------------------------------------------------------------------------
 
-# Both benches pass, so mutants run with them
-CI_FUNCTION  := lock,design,bench,mutants
+# Both benches pass, so mutants and coverage run with them
+CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_DIR       := build/ci
-PIPE_PLACED  := build/flow/kurtatsch_pipe/place
-TOP_PLACED   := build/flow/kurtatsch/place
+PIPE_FLOW    := build/flow/kurtatsch_pipe
+TOP_FLOW     := build/flow/kurtatsch
 
 # A level's sources and constraints are exported to sub-makes, so each level
 # is made in an environment without the other level's.
 CI_MAKE      := env -u RTL_SOURCES -u SDC_FUNC $(MAKE)
 
 CI_STEPS     := ci-lock ci-function-pipe ci-function-top \
-                ci-flow-pipe ci-floorplan-pipe ci-slack-pipe \
-                ci-flow-top ci-slack-top \
-                ci-early-pipe ci-early-top \
+                ci-flow-pipe ci-slack-pipe ci-check-pipe ci-scan-pipe \
+                ci-flow-top ci-slack-top ci-check-top ci-scan-top ci-mbist \
                 equiv-pipe equiv-top xcheck-pipe xcheck-top
 
-.PHONY: ci $(CI_STEPS) views
+.PHONY: ci signoff signoff-pipe signoff-top $(CI_STEPS) views
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci/checks.sh
@@ -36,33 +35,56 @@ ci-function-pipe:
 ci-function-top:
 	signoff run signoff/kurtatsch.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function-top
 
-ci-early-pipe: views
-	signoff run signoff/kurtatsch_pipe.toml --early $(PIPE_PLACED)/kurtatsch_pipe.def --out $(CI_DIR)/early-pipe
-
-ci-early-top: views
-	signoff run signoff/kurtatsch.toml --early $(TOP_PLACED)/kurtatsch.def --out $(CI_DIR)/early-top
-
 views:
 	tclsh scripts/views/macro_power_views.tcl build/views
 
 # ------------------------------------------------------------------------------
-# Flow at full size
+# Flow at full size, through detailed routing and GDS
 # ------------------------------------------------------------------------------
 
 ci-flow-pipe:
-	$(CI_MAKE) LEVEL=kurtatsch_pipe place
+	$(CI_MAKE) LEVEL=kurtatsch_pipe gds
 
 ci-flow-top:
-	$(CI_MAKE) LEVEL=kurtatsch place
+	$(CI_MAKE) LEVEL=kurtatsch gds
 
-ci-floorplan-pipe:
-	$(CI_MAKE) LEVEL=kurtatsch_pipe check-floorplan
-
-ci-floorplan-top:
-	$(CI_MAKE) LEVEL=kurtatsch check-floorplan
-
+# Setup, hold and router faults of the last routed stage against the
+# pending list
 ci-slack-pipe:
-	tclsh scripts/ci/slack.tcl kurtatsch_pipe $(PIPE_PLACED) signoff/pending
+	tclsh scripts/ci/slack.tcl kurtatsch_pipe $(PIPE_FLOW)/eco signoff/pending
 
 ci-slack-top:
-	tclsh scripts/ci/slack.tcl kurtatsch $(TOP_PLACED) signoff/pending
+	tclsh scripts/ci/slack.tcl kurtatsch $(TOP_FLOW)/eco signoff/pending
+
+ci-check-pipe:
+	$(CI_MAKE) check-layout-pipe CHECK_STAGE=final
+
+ci-check-top:
+	$(CI_MAKE) check-layout-top CHECK_STAGE=final
+
+ci-scan-pipe:
+	$(CI_MAKE) LEVEL=kurtatsch_pipe SCAN_STAGE=final scan-chains scan-sim
+
+ci-scan-top:
+	$(CI_MAKE) LEVEL=kurtatsch SCAN_STAGE=final scan-chains scan-sim
+
+ci-mbist:
+	$(CI_MAKE) mbist-sim mbist-sim-stuck
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels from a clean checkout to GDS, the sign-off command on each,
+# then the own checks on the routed layouts and the flat timing of the strip.
+signoff: signoff-pipe signoff-top
+	$(CI_MAKE) ci-check-pipe ci-check-top ci-scan-pipe ci-scan-top ci-mbist
+	$(CI_MAKE) flat-timing
+
+signoff-pipe: views
+	$(CI_MAKE) LEVEL=kurtatsch_pipe gds
+	signoff run signoff/kurtatsch_pipe.toml
+
+signoff-top: views signoff-pipe
+	$(CI_MAKE) LEVEL=kurtatsch gds
+	signoff run signoff/kurtatsch.toml
