@@ -21,3 +21,11 @@ set_false_path -to [get_ports {scan_out[*]}]
 
 source $sdc_dir/ports.sdc
 source $sdc_dir/resets.sdc
+
+# Scan enable is low, so no register samples the scan input behind a lockup
+# latch and these hops carry no data in this mode. The latches exist only
+# once the layout has stitched the chains.
+set scan_lockups [get_cells -quiet {scan_lockup_*}]
+if {[llength $scan_lockups]} {
+    set_false_path -from $scan_lockups -to [get_pins {*/SI}]
+}
