@@ -512,8 +512,10 @@ Total                                 64         296 (18,056
                                                  flops)
 =====================  =====  ======  =========  =============
 
-The entry clocks are gated by their write enables, so the FIFO flops draw
-clock power only when written.
+The entries load on their write enables from the free-running core clock.
+Clock gates per entry were tried first, and the 312 gates along the strip
+left 300 to 400 ps between gated and plain registers in the top's clock
+tree, which hold repair could not absorb.
 
 4.2 Ring master
 ---------------
@@ -928,8 +930,9 @@ other.
 A lockup latch (``DLLx1``, added by the stitching) sits wherever a chain
 crosses between clock trees. That includes each hop between a partition
 and the top, in both directions, and each crossing between the core tree
-and the trees behind the ring and TCK multiplexers. The clock gates are
-opened by ``scan_en`` during shift.
+and the trees behind the ring and TCK multiplexers. The partition's clock
+gates in front of the register files are opened by ``scan_en`` during
+shift.
 
 In test mode the SRAM wrappers return a registered copy of their write data
 on the read-data output, so the logic around the macros is scan-tested. The
@@ -987,7 +990,8 @@ partition          counters            back-to-back enqueues and drops of one qu
 partition          counter_read        ring reads of counters under update, a byte count
                                        across a carry of bit 31
 partition          bist_traffic        BIST started in mid-traffic, decisions checked
-                                       against a model restarted at the fill phase
+                                       against a model restarted at the fill phase, and
+                                       a BIST request during the init after a core reset
 partition          resets              each reset alone and together at minimum length,
                                        in mid-traffic, with an access in the first cycle
                                        after each
@@ -998,9 +1002,14 @@ top                workload            throughput at 8 decisions per cycle
 top                random_routing      random lanes to random pipes, per-pair order
 top                ring                top registers, pass-through, a second request while
                                        one is outstanding
-top                tap_bist            BIST through the TAP under traffic, status read
+top                tap_bist            BIST through the TAP under traffic, status read,
+                                       a counter read through BIST in every pipe
 top                tap_random_state    random TAP state with TCK stopped, then core reset
-                                       and traffic, no BIST start
+                                       and traffic, no BIST start, and a TRST pulse with
+                                       TCK stopped that does not arm BIST
+top                queues              every queue of every pipe at small capacities, rank
+                                       maps, counters and STATUS read back from every
+                                       pipe, a counter read through a long core reset
 top                reset_release       core reset release with traffic queued in all
                                        distributor segments
 top                resets              each reset alone and together, random start state
