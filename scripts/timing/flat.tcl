@@ -186,13 +186,18 @@ foreach {side name} {max setup min hold} {
         puts $summary "${name}_wns\tnone"
     }
 
-    set violations [find_timing_paths -path_delay $side -group_path_count 1000000 -slack_max 0]
-    set total 0.0
-    foreach path $violations {
-        set total [expr {$total + [get_property $path slack]}]
+    # A latch that borrows time shows a slack of exactly 0, which is met
+    set total      0.0
+    set violations 0
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -slack_max 0] {
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr violations
+        }
     }
     puts $summary "${name}_tns\t$total"
-    puts $summary "${name}_violations\t[llength $violations]"
+    puts $summary "${name}_violations\t$violations"
 }
 
 # Unread inputs have no wire, so only drivers with a load must be annotated
