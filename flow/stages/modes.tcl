@@ -17,17 +17,21 @@ set ::clock_tree_built 1
 # against the hold slack of all modes. It is sized here with capture mode as
 # the only mode first.
 set mission_sdc $::env(FLOW_SDC)
-set ::env(FLOW_SDC) [file dirname $mission_sdc]/capture.sdc
+if {"capture" in $::env(FLOW_TEST_MODES)} {
+  set ::env(FLOW_SDC) [file dirname $mission_sdc]/capture.sdc
+}
 flow_open_corners cts
 set_routing_layers -signal $::env(ROUTE_LAYERS_SIGNAL) -clock $::env(ROUTE_LAYERS_CLOCK)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
-flow_report capture_wns_before report_worst_slack -max
-flow_report capture_tns_before report_tns -max
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-detailed_placement
+if {"capture" in $::env(FLOW_TEST_MODES)} {
+  estimate_parasitics -placement
+  flow_report capture_wns_before report_worst_slack -max
+  flow_report capture_tns_before report_tns -max
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  detailed_placement
+}
 
 # ------------------------------------------------------------------------------
 # Every mode
