@@ -28,19 +28,24 @@ Target                 Top         Partition    Stuck macro   MBIST_STATUS      
 ``mbist-sim-bad``      placed      final        pipe 5, 2     ``00400000ff``    no fail     fails
 ``mbist-sim``          clock tree  final        none          ``00000000ff``    no fail     pass
 ``mbist-sim-stuck``    clock tree  final        pipe 5, 2     ``00400000ff``    pipe 5, 2   pass
+``mbist-sim``          modes       final        none          ``00000000ff``    no fail     pass
+``mbist-sim-stuck``    modes       final        pipe 5, 2     ``00400000ff``    pipe 5, 2   pass
+``mbist-sim-bad``      modes       final        pipe 5, 2     ``00400000ff``    no fail     fails
 =====================  ==========  ===========  ============  ================  ==========  ======
 
 "Final" is the routed partition netlist handed off from ``final/``, with
 its clock tree, hold buffers and filler cells. The netlist after detailed
 routing and before the last repair passed the good and stuck runs too, and
 so did the partition's rebuilt ``final/`` netlist, which was run again with
-both top netlists. The top's clock tree netlist was given as
-``MBIST_TOP_NETLIST``. Its stage stopped on the hold-buffer limit (7.03%
-against 7.0%), so the routed top was not yet built. The stuck run was
-repeated on the placed netlists with macro 0 in pipe 0, macro 1 in pipe 2,
-macro 3 in pipe 7 and macro 2 in pipe 3, and each set exactly its own fail
-bit (status ``00000001ff``, ``00000200ff``, ``80000000ff`` and
-``00004000ff``). Seeds 1 to 3 of the good run pass.
+both top netlists. The top's netlists after the clock tree and after the
+following ``modes`` stage were given as ``MBIST_TOP_NETLIST``. The first
+clock tree run of the top stopped on the hold-buffer limit (7.03% against
+7.0%), and the rebuilt top had reached global routing but not ``final/``
+when these runs ended. The stuck run was repeated on the placed netlists
+with macro 0 in pipe 0, macro 1 in pipe 2, macro 3 in pipe 7 and macro 2 in
+pipe 3, and each set exactly its own fail bit (status ``00000001ff``,
+``00000200ff``, ``80000000ff`` and ``00004000ff``). Seeds 1 to 3 of the
+good run pass.
 
 Every partition raised ``bist_done`` 3,591 core cycles after its
 ``bist_run`` rose and ``desc_ready`` 3,626 cycles after it, against the
@@ -78,7 +83,7 @@ to X from 3 us, which is not kept.
 The following were not checked by these runs:
 
 - Timing. The cells run without delays, so the runs show function only.
-- The routed top, which did not exist yet. The targets take the routed
+- The routed top, which was not yet built. The targets take the routed
   netlists by default once ``final/`` holds them.
 - Stuck-at-0 bits and faults between bits, since the stuck model has one
   bit that reads as 1.
