@@ -5,7 +5,7 @@
 # The including Makefile keeps its own default goal
 mbist_default_goal := $(.DEFAULT_GOAL)
 
-MBIST_DIR          := build/h_mbist
+MBIST_DIR          := build/mbist
 MBIST_FLOW_DIR     ?= build/flow
 MBIST_SEED         ?= 1
 MBIST_PLUSARGS     ?=
