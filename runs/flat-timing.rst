@@ -1,0 +1,246 @@
+.. -----------------------------------------------------------------------------
+.. flat-timing.rst  Flat timing of the strip
+.. -----------------------------------------------------------------------------
+
+=========================
+Flat timing of the strip
+=========================
+
+1 Check
+=======
+
+Sign-off times the top against the partition's Liberty views, so every path
+through a partition port is timed against a model of the partition. The
+flat check links the top netlist with the partition netlist in all eight
+instances ``u_pipe0`` to ``u_pipe7``. It reads the top's SPEF, and the
+partition's SPEF once for each instance with ``read_spef -path``. Each mode
+is timed at the slow (SS) and fast (FF) corner, one corner in each OpenSTA
+session, with the clocks propagated.
+
+The top's mode SDC is read as it stands. The partition's own constraints on
+inner pins and cells are then applied to each instance: the case analysis
+on the MBIST enable register, the derate of the register files and, in the
+func and bist modes, the crossing exceptions of the register bridge.
+``scripts/timing/partitions.sdc`` takes these lines from the partition's
+files by pattern, so a change there reaches the flat run. The partition's
+port budgets do not apply. Note that the top's port budgets count from the
+mean clock arrival of every ``core_clk`` register in the session. Flat, that
+mean includes the partitions' registers, while the top's sign-off run
+counts the top's own registers only.
+
+A session fails on any of the following:
+
+- negative setup or hold slack,
+- a net with loads that has no parasitics, in full or in part,
+- a register clock pin without a clock, an unconstrained endpoint, or a port
+  without a delay,
+- a missing input, or a session that ends without its figures.
+
+Outside shift mode scan enable is held low, so the first SI pin of each
+partition chain, fed only by a false-pathed ``scan_in`` port, may stay
+unconstrained. Register pins reached by two clocks are counted and do not
+fail, because a second clock only adds checks.
+
+The kit's clock gates give their rising CLK to GCLK arc only as the default
+of two conditional arcs. With ``test_mode`` held at 1 the timer drops that
+arc and leaves every register behind a gate unclocked in shift and capture.
+The sessions therefore read a run-time copy of the SEQ Liberty without the
+conditions inside the ICG cells (``scripts/timing/ungate_liberty.py``).
+
+The make targets are listed in the following table.
+
+========================  ==============================================================
+Target                    Action
+========================  ==============================================================
+``flat-timing``           top and eight partitions, four modes, SS and FF
+``flat-timing-pipe``      the partition alone under its own constraints
+``flat-timing-extract``   top SPEF from the layout's DEF, until the top has a sign-off run
+``flat-timing-cases``     the check on three bad inputs, each of which must fail
+========================  ==============================================================
+
+By default the inputs are the sign-off run's ``layout/final.v`` and
+``parasitics/SS.spef`` and ``FF.spef`` of each level. ``FLAT_PIPE_NETLIST``,
+``FLAT_PIPE_SPEF_DIR``, ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF_DIR`` point
+the check elsewhere.
+
+2 Inputs
+========
+
+The top had no sign-off run and no routed layout by the time of these runs,
+because its flow stopped after the clock tree (hold buffers at 7.03% of the
+cell area against the 7.0% target). The strip was therefore timed with the
+top's netlist after the clock tree and its parasitics estimated from the
+placement in OpenROAD (``estimate_parasitics -placement`` on the flow's DEF,
+``flat-timing-extract`` with ``FLAT_EXTRACT_METHOD=placement``). Its figures
+show the method and the skew between the levels, and are no sign-off
+reading. The inputs are listed in the following table.
+
+==========  ============================================  ==========================================
+Level       Netlist                                       Parasitics
+==========  ============================================  ==========================================
+Partition   sign-off run, ``layout/final.v`` (43,789      sign-off run, ``parasitics/SS.spef`` and
+            cells, routed)                                ``FF.spef`` (one rule set, same file)
+Top         flow, ``cts/kurtatsch.v`` (clock tree, hold   estimated from the placement of
+            buffers, not routed)                          ``cts/kurtatsch.def``
+==========  ============================================  ==========================================
+
+The flat design holds 434,304 instances. The kit's SS and FF NLDM views of
+the RVT, LVT and SLVT cells are read as ``flow/common/platform.mk`` lists
+them, and the register files by the kit's single view with the derate of
+the partition's constraints.
+
+3 Partition alone
+=================
+
+The partition alone under its own constraints (``flat-timing-pipe``) was
+compared with its sign-off run on the same netlist and SPEF. Every figure
+agrees within 0.1 ps, as the following table shows, so the sessions read
+the design, the parasitics and the constraints as sign-off does.
+
+========  ======  ==============  ==============  =============  =============
+Mode      Corner  Setup, flat     Setup,          Hold, flat     Hold,
+                  (ps)            sign-off (ps)   (ps)           sign-off (ps)
+========  ======  ==============  ==============  =============  =============
+func      SS      16.1            16.1            38.3           38.3
+func      FF      141.0           140.9           13.4           13.4
+shift     SS      2393.1          2393.1          38.3           38.3
+shift     FF      2432.4          2432.4          13.4           13.4
+capture   SS      16.4            16.4            38.3           38.3
+capture   FF      140.7           140.6           13.4           13.4
+bist      SS      16.1            16.1            38.3           38.3
+bist      FF      141.0           140.9           13.4           13.4
+========  ======  ==============  ==============  =============  =============
+
+The timer counts 288 register pins of the ring domain with two clocks in
+every mode. They sit behind the partition's ring clock multiplexer, and
+sign-off's own checks of that netlist pass.
+
+4 Strip at the clock tree stage
+===============================
+
+The strip fails in every mode and corner, as the following table shows.
+Slack is in ps, and the counts are endpoints. The last column counts the
+first SI pins of the 96 partition chains, which only the false-pathed
+``scan_in`` ports feed and which may stay unconstrained outside shift.
+
+=======  ======  ======  =========  =====  ======  ========  =====  ========  =======
+Mode     Corner  Setup   Setup TNS  Setup  Hold    Hold TNS  Hold   Uncon-    First
+                 WNS                fails  WNS               fails  strained  SI pins
+=======  ======  ======  =========  =====  ======  ========  =====  ========  =======
+func     SS      -226.7  -18,965    224    -308.6  -350,586  3,433  2         96
+func     FF      0.0     0          0      -213.4  -425,187  8,429  2         96
+shift    SS      0.0     0          96     -569.7  -451,605  4,231  2         0
+shift    FF      0.0     0          0      -466.1  -555,290  9,907  2         0
+capture  SS      -823.5  -96,892    544    -569.7  -384,656  3,550  2         96
+capture  FF      -608.4  -16,772    80     -466.1  -444,155  8,483  2         96
+bist     SS      -226.7  -18,965    224    -308.6  -350,586  3,433  2         96
+bist     FF      0.0     0          0      -213.4  -425,187  8,429  2         96
+=======  ======  ======  =========  =====  ======  ========  =====  ========  =======
+
+The shift SS session ran before the check stopped counting endpoints at a
+slack of exactly 0. Its 96 setup fails are the top's lockup latches, which
+borrow time at 0 ps, as in shift FF.
+
+Every net with loads is annotated. Two items stay unconstrained in every
+mode: ``core_rst_n`` has no ``set_input_delay``, so the ``set_max_delay``
+of ``resets.sdc`` from that pin bounds no path, and the first stage of the
+core reset synchronizer (``u_reset_tree.u_core_sync.sync_stage0``) is left
+unconstrained. The top's constraints need an input delay on that pin.
+
+The worst paths show three causes, all between clock trees.
+
+- The partitions' registers are clocked about 360 ps before the top's. At
+  func SS the occupancy path from ``occ_data[147]`` into
+  ``u_pipe4/u_occupancy.release_bytes[19]`` starts from the reference
+  register of the strip's mean arrival at 1,489 ps and is captured at
+  1,133 ps, so it misses by 227 ps. The same spread fails hold from the
+  descriptor ports into the top's own lane FIFOs. With early arrivals at
+  SS the reference is clocked at 1,314 ps and ``g_lane[0].u_lane_fifo`` at
+  1,643 ps, so ``desc_data[28]`` misses hold by 309 ps.
+- In the test modes the ring domain takes ``core_clk`` through
+  ``u_test_ctrl.u_ring_clock_mux``, and its tree is about 1.2 ns longer
+  than the core tree. At capture SS the top lockup latch
+  ``scan_lockup_39_1`` is clocked at 2,463 ps and misses setup into
+  ``g_spine[3].u_arbiter`` by 823 ps. The capture runs came before commit
+  8bfc300, whose capture constraints leave these hops out because scan
+  enable is low. In shift and capture the ring output
+  of ``u_pipe7`` reaches the top's ring return register too early, by
+  570 ps at SS and 466 ps at FF.
+- A repeater flop of the ring reset misses hold by 43 ps into the top
+  lockup latch ``scan_lockup_50_1`` at func SS.
+
+The top after the clock tree has no routing and its hold repair is not
+finished, so these figures come before the top's own timing repair. The
+skew between the levels is the figure that only the flat run gives, and it
+is the one to watch in the routed top.
+
+5 Checks seen to fail
+=====================
+
+``make flat-timing-cases`` runs the partition alone in func mode at SS on
+three bad inputs and passes only when the check fails on each, with the
+expected reason. The cases are listed in the following table.
+
+=============  ===============================================  ==================================
+Case           Bad input                                        Verdict of the check
+=============  ===============================================  ==================================
+missing SPEF   a SPEF path that does not exist                  no figures, session failed
+missing net    the SPEF without the ``*D_NET`` of               1 driven net without parasitics
+               ``desc_data[0]``
+cut period     a copy of the partition's constraints with the   setup -198.7 ps, 1,260 endpoints
+               core period cut from 833 to 600 ps
+=============  ===============================================  ==================================
+
+The session and summary lines of the three cases read::
+
+  flat timing: func SS failed: flat timing: missing input .../cases/none.spef
+  func SS: 1 driven nets without parasitics
+  func SS: setup -198.7 ps at u_occupancy.release_bytes[20]$_DFF_P_/D
+
+The first strip runs read each SPEF with ``read_spef -reduce``. That check
+then counted 1,984 partly annotated drivers, mostly on nets that cross a
+partition port, because each level's part of such a net was reduced alone
+and never joined to the other. The sessions now keep the networks whole,
+and the count is 0.
+
+6 Run time and memory
+=====================
+
+Each session is one single-threaded OpenSTA process. The figures on this
+machine, shared with other jobs, are given in the following table.
+
+=============================  =============  ===========
+Run                            Wall time      Peak memory
+=============================  =============  ===========
+partition alone, one session   50 to 65 s     0.85 GB
+strip, one session             10 to 14 min   6.7 GB
+strip, all eight sessions      89 min         6.7 GB
+top SPEF from the placement    28 s           0.74 GB
+partition SPEF from routing    60 s           0.55 GB
+=============================  =============  ===========
+
+Of a strip session, linking takes 15 s, the SPEF files 90 s, the top's
+constraints 250 s (the mean clock arrivals of the port budgets) and the
+reports 200 s. Two strip sessions side by side would pass the 8 GB allowed
+to one job here, so ``flat-timing`` runs them one after the other.
+
+The layout tool's own timer ran a strip session in 32 s and 2.0 GB, but it
+left the register files' read clocks unclocked in capture mode and read the
+partition's setup up to 30 ps below the sign-off figures. Its lines are
+kept with the tool files. The sessions therefore run in OpenSTA.
+
+7 Not run
+=========
+
+The following was not run or not checked:
+
+- The top's sign-off run and its routed layout did not exist, so no strip
+  figure rests on the top's sign-off netlist or SPEF. The strip figures of
+  section 4 rest on the top after the clock tree, with placement estimates.
+- ``flat-timing-extract`` with routing was tried on the routed partition
+  only. Timed alone with that SPEF, the partition read 46.4 ps of setup and
+  34.7 ps of hold at func SS, against 16.1 and 38.3 ps with the sign-off
+  SPEF, so this stand-in for the top is an estimate too.
+- The typical corner is not timed flat.
+- All timing rests on the register files' typical-only views and is an
+  estimate.
