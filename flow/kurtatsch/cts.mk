@@ -25,11 +25,12 @@ HOLD_MARGIN           := 3
 # which the layout target check judges, so that a first pass runs through.
 HOLD_AREA_LIMIT       := 12.0
 
-# Test modes repaired beside mission mode, from the tree on. Capture mode is
-# left out: the ring and TCK trees behind the test multiplexers reach the
-# ring registers about 900 ps after the core registers, which no repair of
-# the data paths can make up.
-FLOW_TEST_MODES       := bist shift
+# Test modes repaired beside mission mode, from the tree on. Capture and
+# shift modes are left out: the ring and TCK trees behind the test
+# multiplexers reach the ring registers about 900 ps after the core
+# registers, which no repair of the data paths can make up, and hold repair
+# of the ring inputs in shift mode (-991 ps) would take thousands of cells.
+FLOW_TEST_MODES       := bist
 
 # Core clock trunk, built ahead of the local trees
 CTS_TRUNK_SCRIPT      := $(CURDIR)/flow/kurtatsch/trunk.tcl
