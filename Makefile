@@ -10,7 +10,7 @@ STAGES    := synth floorplan place cts modes groute droute eco final
 include flow/common/platform.mk
 include tools/tools.mk
 include tools/equiv.mk tools/xcheck.mk
-include $(wildcard scripts/scan/scan.mk scripts/check/check.mk tools/scan_sim.mk tools/mbist_sim.mk tools/flat_timing.mk)
+include $(wildcard scripts/scan/scan.mk scripts/check/check.mk scripts/timing/timing.mk tools/scan_sim.mk tools/mbist_sim.mk)
 include $(wildcard $(foreach stage,$(STAGES),flow/$(LEVEL)/$(stage).mk))
 
 OPENROAD  := openroad -exit -no_init
@@ -57,7 +57,9 @@ place_files      := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) flow/scan/stitch.
                     $(wildcard flow/$(LEVEL)/regions.tcl flow/$(LEVEL)/stitch.tcl)
 
 # Stages from the clock tree on are shared by the levels, unless a level has
-# a script of its own.
+# a script of its own. Settings of one stage, such as the modes to repair,
+# are read by later ones too, so each of these stages hashes all of the
+# level's settings.
 stage_script      = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/stages/$(1).tcl)
 LAYOUT_STAGES    := cts modes groute droute eco final
 previous_cts     := place
@@ -68,7 +70,7 @@ previous_eco     := droute
 previous_final   := eco
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)_files := $$(COMMON_FILES) $$(COMMON_TCL) $$(SDC_FILES) \
-  $$(LEVEL_DIR)/$(previous_$(stage))/$$(FLOW_TOP).odb $$(wildcard flow/$$(LEVEL)/$(stage).mk) $$(call stage_script,$(stage)) \
+  $$(LEVEL_DIR)/$(previous_$(stage))/$$(FLOW_TOP).odb $$(wildcard flow/$$(LEVEL)/*.mk) $$(call stage_script,$(stage)) \
   $$(LEVEL_VIEW_FILES) $$(LEVEL_STAGE_FILES)))
 $(foreach stage,$(LAYOUT_STAGES),$(eval $$(LEVEL_DIR)/$(stage)/inputs.sha256: $$(LEVEL_DIR)/$(previous_$(stage))/done))
 
