@@ -158,7 +158,7 @@ $(FINAL_DIR)/$(FLOW_TOP).gds: $(FINAL_DIR)/done flow/common/gds.py $(LEVEL_GDS)
 	klayout -zz -r flow/common/gds.py \
 	  -rd technology=$(GDS_TECHNOLOGY) \
 	  -rd def_file=$(FINAL_DIR)/$(FLOW_TOP).def \
-	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-	  -rd gds_files="$(GDS_CELLS) $(LEVEL_GDS)" \
+	  -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" \
+	  -rd gds_files="$(abspath $(GDS_CELLS) $(LEVEL_GDS))" \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd out_file=$@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
