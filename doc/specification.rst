@@ -1021,27 +1021,30 @@ top                timing              distributor latency, charge lag and relea
 ------------------
 
 The project scripts cover what the sign-off command does not measure.
-They are listed in the following table with their state.
+They are listed in the following table. Each of them is seen to fail on
+the bad inputs kept in ``tests/cases/``, and their results are recorded in
+``runs/``.
 
 ======================  ==========================================  ====================
-Check                   Content                                     State
+Check                   Content                                     Command
 ======================  ==========================================  ====================
-Scan shift              a pattern through each chain of both        planned
-                        levels
-Routed MBIST            BIST on the routed netlist, passing with    planned
-                        the good macro models and failing with the
-                        stuck-bit ones
-Four-state reset        no control output unknown after reset       top RTL passes, top
-                        (``make xcheck-pipe`` and ``make            netlist planned
-                        xcheck-top``)
-Flat timing             the whole strip in all modes, across both   planned
-                        levels
-Floorplan and scan      utilization, macro places, orientation and  placed partition
-                        halos, hold room, taps, pin sides and       (``make
-                        layers, supply pins, routing layers, scan   check-floorplan``)
-                        flops and chain lengths
-SLVT share and hold     at most 28% SLVT cells, hold buffers under  planned
-buffers                 7% of cell area
+Scan chains             chain files traced from the layout, chain   ``make scan-chains``
+                        lengths, balance and lockup latches
+Scan shift              a pattern through each chain of both        ``make scan-sim``
+                        levels' netlists
+Routed MBIST            BIST through the TAP on the routed          ``make mbist-sim``,
+                        netlists, passing with the good register    ``make
+                        file models and flagging the stuck-bit one  mbist-sim-stuck``
+Four-state reset        no control output unknown after reset,      ``make xcheck-pipe``,
+                        also with TCK stopped                       ``make xcheck-top``
+Flat timing             the whole strip in all modes at SS and FF,  ``make flat-timing``
+                        across both levels
+Layout targets          utilization, channels, pin sides, macro     ``make
+                        places and orientation, routing and supply  check-layout-pipe``,
+                        layers, SLVT share (at most 28%) and hold   ``make
+                        buffers (under 7% of cell area)             check-layout-top``
+Flow slack              setup, hold and router faults of the last   ``scripts/ci/``
+                        routed stage against the pending list       ``slack.tcl``
 ======================  ==========================================  ====================
 
 8.3 Estimates and status

@@ -22,11 +22,17 @@ d3756b7     kurtatsch       RTL        reset check, see record                  
 7cf666b     kurtatsch_pipe  placement  +39.0     0         not run    not run     n/a    5,665        partition-cts-groute.rst
 7cf666b     kurtatsch_pipe  groute     +5.0      0         +6.1       2 edges     n/a    5,898        partition-cts-groute.rst
 71ed8f0     kurtatsch       placement  0 (met)   0         not run    not run     n/a    80,230 [1]_  scan-hop-constraints.rst
+c703ac4     kurtatsch_pipe  sign-off   +46.7     0         +12.6      none        0      5,208        signoff-partition.rst
+733b534     kurtatsch       cts        -275.7    not kept  +0.8       not run     n/a    15,236 [2]_  top-clock-trunk.rst
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
 
 DRC is the router's count and is "n/a" until detailed routing.
 
 .. [1] Design area of the top including the eight partitions.
+.. [2] Cell area of the top's own cells.
+
+The partition's sign-off row gives the worst of every mode at the slow,
+typical and fast corners, on the sign-off command's extraction.
 
 2 Records
 =========
@@ -40,4 +46,10 @@ synthesis-size.rst              histogram bins from the first full-size synthesi
 reset-check-bist-arming.rst     four-state reset check and the BIST arming
 partition-cts-groute.rst        partition clock tree and global routing
 scan-hop-constraints.rst        scan hops timed as ordinary paths after stitching
+signoff-partition.rst           the partition's first whole sign-off run (PASS)
+top-clock-trunk.rst             the top's core clock trunk in place of the builder's tree
+scan-chains.rst                 chain files, chain checks and shift simulation
+mbist-netlist.rst               memory BIST through the TAP on the netlists
+layout-targets.rst              layout targets that sign-off does not measure
+flat-timing.rst                 flat timing of the strip across both levels
 ==============================  ====================================================

@@ -137,6 +137,13 @@ reason = "lockup latches where a scan chain changes clock tree and at each chain
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_pipe*/scan_in*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_pipe*.scan_in"]
+modes  = ["func", "capture", "bist"]
+reason = "each top chain enters its partition chain straight from its scan_in pin; outside shift mode scan enable is low, so no register samples the pin"

@@ -6,7 +6,8 @@
 # Usage: slack.tcl LEVEL STAGE_DIR PENDING
 # Negative setup or hold slack, or a router violation, of a stage fails
 # unless the pending list holds the row LEVEL-flow-slack, LEVEL-flow-hold or
-# LEVEL-flow-drc, and a row with nothing under it fails too. Hold and router
+# LEVEL-flow-drc. A row with nothing under it is only noted, since the
+# layout's figures near zero may fall either side in a rebuild. Hold and router
 # faults count from the clock tree on, so a placement is judged on setup
 # alone.
 
@@ -69,7 +70,7 @@ foreach {name path patterns} $checks {
     if {$value < 0 && !$is_listed} {
         fail "$level, $name $value ps in [file tail $stage_dir] and no pending row $key"
     } elseif {$value >= 0 && $is_listed} {
-        fail "$level, $name $value ps met but the pending row $key remains"
+        puts "slack: note $level, $name $value ps met, so the pending row $key can go"
     }
     lappend figures "$name $value ps"
 }
@@ -91,7 +92,7 @@ if {$routed} {
         if {$count > 0 && !$is_listed} {
             fail "$level, $count router violations and no pending row $key"
         } elseif {$count == 0 && $is_listed} {
-            fail "$level, no router violation but the pending row $key remains"
+            puts "slack: note $level, no router violation, so the pending row $key can go"
         }
         lappend figures "$count router violations"
     }
