@@ -1056,22 +1056,13 @@ applies a 10% derate to these views at each corner. All slack on paths to
 and from the macros, including the window read into S2 and the counter
 read-modify-write, is therefore an estimate.
 
-Both levels have been synthesized and placed, and the partition's flow now
-has clock tree and global routing stages. Nothing has been routed in
-detail, and no sign-off run beyond the lock, design, bench and early checks
-has been made, so the block is not signed off. The placed timing at the
-slow corner, with 5% OCV, the clock uncertainty and ideal clocks, is given
-in the following table.
-
-==========  =========================================================
-Level       Placed timing
-==========  =========================================================
-Partition   WNS +40.7 ps, TNS 0 (``make place-pipe``)
-Top         functional paths met at placement once the TRST path had
-            its bound (section 2.6). At global-route wire estimates
-            the worst slack is -94 ps, on lane 7's bus to its repeater
-            and on the BIST status paths.
-==========  =========================================================
+Both levels have been routed to GDS. The partition passes a whole sign-off
+run in all four modes at the slow, typical and fast corners (setup +46.7
+ps, hold +12.6 ps). The top's first routed pass misses timing in every
+mode: mission and BIST setup by 67 ps at the slow corner, and capture and
+shift by up to 917 ps, because the ring and TCK trees behind the test
+multiplexers are still left to the tree builder. The block is therefore
+not signed off. The run records in ``runs/`` give the figures.
 
 On commit c4ae318 the sign-off design and bench checks pass at both
 levels. The workload runs give 1.0 decisions per cycle at the partition
