@@ -69,7 +69,7 @@ in the following table.
 | Capture mode | setup -461 ps, hold -856 ps, output setup -727 ps | top sign-off |
 | Slew | test_mode to the partitions, 4.5 ns against 0.316 ns | top sign-off |
 | Hold buffers | 12.2% of the top's cell area, against 7% | flow, runs/layout-targets.rst check |
-| LVS, power, static drop, gate simulation, mutants, coverage | pass | top sign-off |
+| LVS, DRC, routing, power, static drop, gate simulation, mutants, coverage | pass (DRC deck on 241 of 1,204 windows) | top sign-off |
 | Scan chains | 96 chains of 731 to 733 flops, shift passes on the routed netlists | `make ci-scan-top` |
 | Memory BIST | passes on the routed netlists, stuck bit flagged | `make ci-mbist` |
 
