@@ -51,7 +51,10 @@ views with a 10% derate, and is an estimate; so are power and drop.
 
 The top was routed to GDS in a first pass (`make LEVEL=kurtatsch gds` on
 the flow of commit fec5991, with the partition's views from its signed-off
-layout) and judged by a whole `signoff run signoff/kurtatsch.toml`. The
+layout) and judged by a whole `signoff run signoff/kurtatsch.toml`, whose
+figures below were read from its log before it had finished: the clocks,
+sdc, constrained, exceptions, levels and goals checks were still running
+and are not reported here. The
 repair stage stopped on its former bound of 12% hold buffers after saving
 its layout, so the fill stage and the GDS merge of that layout were run by
 hand; the bound is 15% since, and `make` runs through. Its
