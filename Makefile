@@ -10,7 +10,8 @@ STAGES    := synth floorplan place cts modes groute droute eco final
 include flow/common/platform.mk
 include tools/tools.mk
 include tools/equiv.mk tools/xcheck.mk
-include $(wildcard scripts/scan/scan.mk scripts/check/check.mk scripts/timing/timing.mk tools/scan_sim.mk tools/mbist_sim.mk)
+include $(wildcard scripts/scan/scan.mk scripts/check/check.mk scripts/timing/timing.mk tools/scan_sim.mk tools/mbist_sim.mk \
+                    flow/handoff/handoff.mk)
 include $(wildcard $(foreach stage,$(STAGES),flow/$(LEVEL)/$(stage).mk))
 
 OPENROAD  := openroad -exit -no_init
