@@ -13,6 +13,7 @@ PIPE_CLOCK_PIN       := core_clk
 SCAN_LOCKUP_CELL     := DLLx1_ASAP7_75t_R
 SCAN_CLOCK_PASS      := BUF* INV* HB* ICG*
 SCAN_NO_END          := *sync_stage0*
+SCAN_PAIR_MAP        := sync_stage0 sync_stage1
 
 # Global placement
 PLACE_DENSITY        := 0.60

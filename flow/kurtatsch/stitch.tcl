@@ -162,22 +162,62 @@ dict for {root count} $roots {
   puts "stitch: $count top flops on $root"
 }
 
-# West to east, one slice of equal count for each chain. Within a slice the
-# trees come one after the other, each walked from the partition's north
-# edge up into the spine. The core_clk tree comes last, so that every chain
-# ends on one of its flops, as the scan outputs are timed against core_clk.
+# A synchroniser's first stage is followed in its chain by its second, so
+# that the first stage feeds nothing else. Left to placement order, one first
+# stage at the top fed a lockup latch into another clock domain.
+array set flop_by_name {}
+foreach entry $flops {
+  set flop_by_name([[lindex $entry 0] getName]) $entry
+}
+set partner_of [dict create]
+set seconds    [dict create]
+foreach name [array names flop_by_name] {
+  if {![matches_any $name $::env(SCAN_NO_END)]} {
+    continue
+  }
+  set second [string map $::env(SCAN_PAIR_MAP) $name]
+  if {$second ne $name && [info exists flop_by_name($second)]} {
+    dict set partner_of $name $second
+    dict set seconds $second $name
+  }
+}
+puts "stitch: [dict size $partner_of] synchroniser stages kept in pairs"
+
+# West to east, one slice of about equal count for each chain. Within a
+# slice the trees come one after the other, each walked from the partition's
+# north edge up into the spine. The core_clk tree comes last, so that every
+# chain ends on one of its flops, as the scan outputs are timed against
+# core_clk.
 set main_root [lindex [lsort -integer -decreasing -stride 2 -index 1 $roots] 0]
-set by_x [lsort -integer -index 1 $flops]
+set units {}
+foreach entry [lsort -integer -index 1 $flops] {
+  set name [[lindex $entry 0] getName]
+  if {[dict exists $seconds $name]} {
+    continue
+  }
+  set unit [list $entry]
+  if {[dict exists $partner_of $name]} {
+    lappend unit $flop_by_name([dict get $partner_of $name])
+  }
+  lappend units $unit
+}
+
 set chain_lists {}
 set start 0
+set taken 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
-  set slice  [lrange $by_x $start [expr {$start + $length - 1}]]
-  incr start $length
+  set target [expr {($total * ($chain + 1)) / $chains}]
+  set slice {}
+  while {$start < [llength $units] && ($taken < $target || $chain == $chains - 1)} {
+    set unit [lindex $units $start]
+    lappend slice $unit
+    incr taken [llength $unit]
+    incr start
+  }
 
   set groups [dict create]
-  foreach entry $slice {
-    dict lappend groups $domain_of([[lindex $entry 0] getName]) $entry
+  foreach unit $slice {
+    dict lappend groups $domain_of([[lindex $unit 0 0] getName]) $unit
   }
   set group_order {}
   foreach root [lsort [dict keys $groups]] {
@@ -191,14 +231,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   set members {}
   foreach root $group_order {
-    foreach entry [lsort -integer -index 2 [dict get $groups $root]] {
-      lappend members [lindex $entry 0]
+    foreach unit [lsort -integer -index {0 2} [dict get $groups $root]] {
+      foreach entry $unit {
+        lappend members [lindex $entry 0]
+      }
     }
   }
 
-  # A chain must not end on the first stage of a synchronizer
+  # A chain must not end on the first stage of a synchronizer, and the flop
+  # moved to its end is none of a pair
   set end_index [expr {[llength $members] - 1}]
-  while {$end_index >= 0 && [matches_any [[lindex $members $end_index] getName] $::env(SCAN_NO_END)]} {
+  while {$end_index >= 0} {
+    set name [[lindex $members $end_index] getName]
+    if {$end_index == [llength $members] - 1 && [dict exists $seconds $name]} {
+      break
+    }
+    if {![matches_any $name $::env(SCAN_NO_END)] && ![dict exists $seconds $name]} {
+      break
+    }
     incr end_index -1
   }
   if {$end_index < 0} {
