@@ -29,7 +29,10 @@ $(LEVEL_DIR)/place/done: flow/kurtatsch/regions.tcl flow/kurtatsch/stitch.tcl
 # lane, as the RTL's repeater spacing assumes.
 SPINE_HOP_PITCHES    := 4
 SPINE_REGION_TYPE    := EXCLUSIVE
-SPINE_LOCAL_NET_PINS := 32
+# A cell joins the segment of its loads on nets of up to 80 pins, so that a
+# pair FIFO entry's write enable (61 flops) stays with its entry. At 32 the
+# enable gates followed their drivers to the lane, 250 um away.
+SPINE_LOCAL_NET_PINS := 80
 SPINE_SPAN_NET_PINS  := 2000
 
 # Scan flops that the repairs may size, once swapped in
