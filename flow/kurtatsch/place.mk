@@ -23,7 +23,7 @@ ROUTE_LAYERS_SIGNAL  := M2-M7
 ROUTE_LAYERS_CLOCK   := M4-M7
 
 # The stage's own hash leaves out these scripts, so their dates count
-$(LEVEL_DIR)/place/done: flow/kurtatsch/regions.tcl flow/kurtatsch/stitch.tcl
+$(LEVEL_DIR)/place/done: flow/kurtatsch/regions.tcl flow/kurtatsch/stitch.tcl flow/kurtatsch/static.tcl
 
 # Spine fences. A lane bus repeater stands four partition pitches from its
 # lane, as the RTL's repeater spacing assumes.
@@ -37,3 +37,8 @@ SPINE_SPAN_NET_PINS  := 2000
 
 # Scan flops that the repairs may size, once swapped in
 SCAN_FLOP_RESIZE     := */SDFH* */SDFL*
+
+# Static test control nets, a repeater for every stretch of the strip
+STATIC_PORTS         := test_mode
+STATIC_BUFFER        := BUFx4_ASAP7_75t_R
+STATIC_STEP          := 100

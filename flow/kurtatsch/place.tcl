@@ -46,6 +46,7 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 estimate_parasitics -placement
 buffer_ports
 repair_design
+source $::env(FLOW_LEVEL_SCRIPTS)/static.tcl
 spine_adopt
 detailed_placement
 
