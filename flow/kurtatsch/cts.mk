@@ -45,4 +45,9 @@ TRUNK_DELAY_BUFFER    := HB4xp67_ASAP7_75t_R
 TRUNK_PLAIN_DELAY     := 1
 TRUNK_PIPE_DELAY      := 0
 TRUNK_GATE_CELLS      := ICG* AO22*
+# The ring clock multiplexer takes the core clock at its pin and feeds a
+# trunk of its own, its functional clock through a repeater every 100 um
+TRUNK_BRANCH_MUXES    := *u_ring_clock_mux*
+TRUNK_BRANCH_INPUT    := B1
+TRUNK_FEED_STEP       := 100
 LEVEL_STAGE_FILES   := flow/kurtatsch/trunk.tcl
