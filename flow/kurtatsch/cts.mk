@@ -26,12 +26,12 @@ HOLD_MARGIN           := 3
 # The repair rounds on the routed top reached 12.2%.
 HOLD_AREA_LIMIT       := 15.0
 
-# Test modes repaired beside mission mode, from the tree on. Capture and
-# shift modes are left out: the ring and TCK trees behind the test
-# multiplexers reach the ring registers about 900 ps after the core
-# registers, which no repair of the data paths can make up, and hold repair
-# of the ring inputs in shift mode (-991 ps) would take thousands of cells.
-FLOW_TEST_MODES       := bist
+# Test modes repaired beside mission mode, from the tree on. BIST comes
+# first: a mode's port budgets take the register nearest the mean clock
+# arrival in the mode read before it, and after capture mode that was a
+# ring register, which core_clk does not reach in BIST mode (hold -528 ps
+# at the lane inputs).
+FLOW_TEST_MODES       := bist capture shift
 
 # Core clock trunk, built ahead of the local trees
 CTS_TRUNK_SCRIPT      := $(CURDIR)/flow/kurtatsch/trunk.tcl
@@ -45,6 +45,7 @@ TRUNK_DELAY_BUFFER    := HB4xp67_ASAP7_75t_R
 TRUNK_PLAIN_DELAY     := 1
 TRUNK_PIPE_DELAY      := 0
 TRUNK_GATE_CELLS      := ICG* AO22*
+
 # The ring clock multiplexer takes the core clock at its pin and feeds a
 # trunk of its own, its functional clock through a repeater every 100 um
 TRUNK_BRANCH_MUXES    := *u_ring_clock_mux*
