@@ -30,9 +30,13 @@ $(LEVEL_DIR)/place/done: flow/kurtatsch/regions.tcl flow/kurtatsch/stitch.tcl fl
 SPINE_HOP_PITCHES    := 4
 SPINE_REGION_TYPE    := EXCLUSIVE
 # A cell joins the segment of its loads on nets of up to 80 pins, so that a
-# pair FIFO entry's write enable (61 flops) stays with its entry. At 32 the
-# enable gates followed their drivers to the lane, 250 um away.
-SPINE_LOCAL_NET_PINS := 80
+# pair FIFO entry's write enable (61 flops) stays with its entry; at 32 the
+# enable gates followed the lane bus to the lane's segment, up to 250 um
+# away. Else it joins the segment of most of its drivers on nets of up to
+# 32 pins. Drivers on nets of up to 80 pins also pulled the wide bus logic
+# about, and global routing then overflowed along the south strip.
+SPINE_LOCAL_NET_PINS  := 80
+SPINE_DRIVER_NET_PINS := 32
 SPINE_SPAN_NET_PINS  := 2000
 
 # Scan flops that the repairs may size, once swapped in

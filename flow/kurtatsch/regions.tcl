@@ -198,7 +198,8 @@ set fixed [expr {$by_name + [llength $pipes]}]
 # loads lie in several segments, such as a decoder shared by the pair
 # FIFOs of one lane, stays with its drivers instead. Passes go on until
 # nothing changes, since cones fill from their ends.
-set limit $::env(SPINE_LOCAL_NET_PINS)
+set limit        $::env(SPINE_LOCAL_NET_PINS)
+set driver_limit $::env(SPINE_DRIVER_NET_PINS)
 set logic {}
 foreach inst $cells {
   if {![info exists spine_place($inst)] && ![info exists south_free($inst)] && ![[$inst getMaster] isSequential]} {
@@ -260,7 +261,7 @@ while {1} {
   }
   foreach inst $logic {
     if {![info exists spine_place($inst)]} {
-      set segment [majority [drivers $inst $limit]]
+      set segment [majority [drivers $inst $driver_limit]]
       if {$segment ne {}} {
         set spine_place($inst) $segment
         incr progress
