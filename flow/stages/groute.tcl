@@ -32,13 +32,16 @@ global_route \
 
 # Long nets into the east macros came out slower on their routes than their
 # placement estimate (-63 ps at the byte counter macro), so setup and hold are
-# repaired again on global-route parasitics, in every mode.
+# repaired again on global-route parasitics, in every mode. A level can
+# leave out the repair of slews and loads there.
 estimate_parasitics -global_routing
 flow_report wns_before_repair report_worst_slack -max
 flow_report tns_before_repair report_tns -max
 flow_report hold_before_repair report_worst_slack -min
 global_route -start_incremental
-repair_design
+if {![info exists ::env(GROUTE_REPAIR_DESIGN)] || $::env(GROUTE_REPAIR_DESIGN)} {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 detailed_placement
