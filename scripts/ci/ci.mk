@@ -81,10 +81,13 @@ ci-mbist:
 # ------------------------------------------------------------------------------
 
 # Both levels from a clean checkout to GDS, the sign-off command on each,
-# then the own checks on the routed layouts and the flat timing of the strip.
+# then the own checks on the routed layouts, the flat timing of the strip
+# and the hand-off views of both levels.
 signoff: signoff-pipe signoff-top
 	$(CI_MAKE) ci-check-pipe ci-check-top ci-scan-pipe ci-scan-top ci-mbist
 	$(CI_MAKE) flat-timing
+	$(CI_MAKE) LEVEL=kurtatsch_pipe handoff
+	$(CI_MAKE) LEVEL=kurtatsch handoff
 
 signoff-pipe: views
 	$(CI_MAKE) LEVEL=kurtatsch_pipe gds
