@@ -136,10 +136,10 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree and at each chain end"
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_pipe*/scan_in*"]
+hold   = { scan_en = 0, test_mode = 0, "u_pipe*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the partitions' scan_in pins, tied low in the RTL, then take the top's scan_in ports, and with scan enable low no partition register samples them"
 
 [[crossing]]
 scheme = "static"
