@@ -10,6 +10,13 @@ the top's trunk hook, which does nothing at the partition). The run ended
 ``SIGNOFF PASS kurtatsch_pipe: 28 passed``, and its figures are recorded in
 ``runs/signoff.csv``.
 
+Both the flow and the whole sign-off run were repeated from an empty build
+folder on the checkout of commit 5bfa3ae, whose partition inputs are those
+of the first pass. The flow's repair rounds gave the same readings (setup
++1.5 ps, hold +7.9 ps, 3,436 hold buffers), and the run ended ``SIGNOFF
+PASS kurtatsch_pipe: 29 passed`` with the figures of the table below, the
+extra check being the record check.
+
 1 Flow
 ======
 

@@ -69,11 +69,103 @@ two partitions away. Hold repair put two ``HB3xp67`` cells (250 ps) on the
 shared part of that net, ahead of a fanout of 29, for the sake of entries
 clocked later than the bus register.
 
-3 Open
+3 Ring trunk
+============
+
+The ring and TCK trees behind the test multiplexers at the west end were
+left to the builder, and in capture mode clocked the ring registers at
+about 1,670 ps against about 700 ps for the core registers. The clock stage
+now moves the ring clock multiplexer to the core clock pin, where it takes
+the core clock ahead of the core trunk, and builds a second trunk of the
+same shape from its output. The functional ring clock reaches the
+multiplexer from its west pin through a repeater every 100 um (five
+``BUFx16f``). The partitions' ring clock pins hang on the level above the
+taps, as their core clock pins do, and taps without sinks are removed. The
+TCK multiplexer stays at the west end, on the core trunk's first tap, since
+its 158 registers lie there. The clock stage of the top gave the local tree
+latencies below the taps in the following table (slow corner, placement
+wires).
+
+==========================  ================  ==================
+Trees                       Taps with sinks   Local latency
+==========================  ================  ==================
+core trunk                  16                141 to 216 ps
+ring trunk                  10                64 to 194 ps
+TCK, below core tap 0       1                 111 ps
+==========================  ================  ==================
+
+With both trunks in place the flow repairs capture and shift modes beside
+mission and BIST modes. BIST mode is read first, because a mode's port
+budgets refer to the register nearest the mean clock arrival in the mode
+read before it. Read after capture mode, that register was a ring
+register, which ``core_clk`` does not reach in BIST mode, and BIST mode
+then showed -528 ps of hold at the lane inputs and -745 ps of setup at the
+decision outputs.
+
+4 Spine segments and global routing
+===================================
+
+With the FIFO entries loading on enables, an entry's write enable drives
+61 flops. The fences placed a logic cell with its loads only on nets of up
+to 32 pins, so the enable gates followed their drivers to the lane's
+segment, and the enable crossed up to 250 um of the strip twice (setup
+-550.7 ps after placement). Loads on nets of up to 80 pins now decide,
+and the placement's worst setup slack became -22.1 ps. Letting drivers on
+nets of up to 80 pins decide as well pulled the wide bus logic about, and
+that variant's first global route held 11,113 congested cells against 746
+with the old limits.
+
+The repair of slews and loads on the global routes then buffered about
+32,000 nets with 44,000 buffers, mostly against wires over the partitions,
+and the following global route overflowed along the south strip under
+the partitions (72,177 over capacity). Where the rows had no room, the
+repair was taken back, which is why earlier runs routed. The top now leaves
+that repair out, and keeps the one after the clock tree and the timing
+repairs on the global routes.
+
+These comparisons come from runs in build folders of their own at four
+threads, with the limits given on the make command line. The following
+table lists them (setup at the slow corner on placement wires, congestion
+as the count of congested global routing cells before the repair).
+
+=====================================  ===============  ==============  ==========
+Run                                    Place setup      Modes setup     Congested
+=====================================  ===============  ==============  ==========
+loads 32, drivers 32, BIST only        -550.7 ps        -1,109 ps       746
+loads 80, drivers 80, BIST only        -22.1 ps         -186.9 ps       11,113
+loads 80, drivers 32, all test modes   -22.1 ps         -314.9 ps       429
+=====================================  ===============  ==============  ==========
+
+5 Routed result
+===============
+
+``make LEVEL=kurtatsch gds`` on the flow of commit d1e8ece routed the top
+with no router violation, and its repair rounds on extracted wires ended
+with the readings in the following table (worst over the scenes that the
+flow reports, at the slow corner for setup and at both corners for hold).
+
+=================================  =========================================  ==================
+Figure                             Measured                                   Stage
+=================================  =========================================  ==================
+setup, func and BIST               -326.2 ps, a lane bus repeater input       repair rounds
+setup, capture                     -432.0 ps, ``u_pipe4/ring_in_data``        repair rounds
+setup, shift                       met                                        repair rounds
+hold, every mode                   -12.1 ps at FF, a pair FIFO entry          repair rounds
+hold buffers                       22,655, 9.16% of the top's cell area       repair rounds
+router violations                  0                                          detailed routing
+global routing                     535 congested cells, overflow cleared      global routing
+=================================  =========================================  ==================
+
+The repair rounds did not gain: the routed top read -382.7 ps setup and
+-2.4 ps hold before them, and -432.0 ps and -12.1 ps after two rounds.
+
+6 Open
 ======
 
-The ring and TCK trees behind the test multiplexers at the west end are
-still left to the builder. In capture mode they clock the ring registers
-at about 1,670 ps against about 700 ps for the core registers, so capture
-mode is not repaired by the flow. A trunk of their own, fed from the core
-trunk's root in test mode, is the planned fix.
+The capture-mode miss is a ring hop between partitions. ``u_pipe3``'s
+ring output leaves its pin 803 ps after the partition's ring clock in the
+partition's slow view, and ``u_pipe4`` takes 64 ps of setup, so the hop
+cannot fit the 833 ps that capture mode gives it. The func and BIST misses
+are lane bus hops of four partition pitches and the BIST status bits into
+their synchroniser at the west end, which the partition's own output delay
+(589 ps at ``bist_fail``) leaves little of the 833 ps bound to.
