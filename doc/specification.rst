@@ -1056,13 +1056,15 @@ applies a 10% derate to these views at each corner. All slack on paths to
 and from the macros, including the window read into S2 and the counter
 read-modify-write, is therefore an estimate.
 
-Both levels have been routed to GDS. The partition passes a whole sign-off
-run in all four modes at the slow, typical and fast corners (setup +46.7
-ps, hold +12.6 ps). The top's first routed pass misses timing in every
-mode: mission and BIST setup by 67 ps at the slow corner, and capture and
-shift by up to 917 ps, because the ring and TCK trees behind the test
-multiplexers are still left to the tree builder. The block is therefore
-not signed off. The run records in ``runs/`` give the figures.
+Both levels have been routed to GDS, and the RTL of both is frozen at
+commit eab2a4a. The partition passes a whole sign-off run in all four modes
+at the slow, typical and fast corners (setup +46.7 ps, hold +12.6 ps). The
+top, with its core and ring clocks on trunks of their own, meets hold in
+every mode and setup in shift mode, and misses setup by 26.7 ps in mission
+and BIST modes and by 82.5 ps in capture mode at the slow corner. Timed
+flat with the eight partitions, the strip misses only capture mode, by
+35.5 ps. The block is therefore not signed off. The run records in
+``runs/`` give the figures.
 
 On commit c4ae318 the sign-off design and bench checks pass at both
 levels. The workload runs give 1.0 decisions per cycle at the partition

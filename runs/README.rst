@@ -24,15 +24,28 @@ d3756b7     kurtatsch       RTL        reset check, see record                  
 71ed8f0     kurtatsch       placement  0 (met)   0         not run    not run     n/a    80,230 [1]_  scan-hop-constraints.rst
 c703ac4     kurtatsch_pipe  sign-off   +46.7     0         +12.6      none        0      5,208        signoff-partition.rst
 733b534     kurtatsch       cts        -275.7    not kept  +0.8       not run     n/a    15,236 [2]_  top-clock-trunk.rst
+5bfa3ae     kurtatsch_pipe  sign-off   +46.7     0         +12.6      none        0      5,208        signoff-partition.rst
+d1e8ece     kurtatsch       placement  -22.1     -22.1     not run    not run     n/a    82,124 [1]_  top-clock-trunk.rst
+d1e8ece     kurtatsch       cts        -184.1    -610,419  -1.7       not run     n/a    14,854 [2]_  top-clock-trunk.rst
+d1e8ece     kurtatsch       groute     -537.0    -3.48e6   -14.9      none left   n/a    15,625 [2]_  top-clock-trunk.rst
+d1e8ece     kurtatsch       eco        -432.0    not kept  -12.1      none        0      15,889 [2]_  top-clock-trunk.rst
+d1e8ece     kurtatsch       sign-off   -82.5     see [3]_  +11.6      none        0      15,889 [2]_  signoff-top.rst
+d1e8ece     kurtatsch       flat       -35.5     -102.7    +0.6       none        0      n/a          flat-timing.rst
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
 
 DRC is the router's count and is "n/a" until detailed routing.
 
 .. [1] Design area of the top including the eight partitions.
 .. [2] Cell area of the top's own cells.
+.. [3] Sign-off gives the count of failing endpoints, 94 in mission mode
+   and 130 in capture mode, not their sum.
 
 The partition's sign-off row gives the worst of every mode at the slow,
-typical and fast corners, on the sign-off command's extraction.
+typical and fast corners, on the sign-off command's extraction. The top's
+rows from the clock tree on take the worst of every mode that the flow
+repairs, and its sign-off row the worst of every mode and corner. The flat
+row times the top and eight partitions as one netlist on the layout
+tool's extraction of the top.
 
 2 Records
 =========
@@ -52,4 +65,7 @@ scan-chains.rst                 chain files, chain checks and shift simulation
 mbist-netlist.rst               memory BIST through the TAP on the netlists
 layout-targets.rst              layout targets that sign-off does not measure
 flat-timing.rst                 flat timing of the strip across both levels
+signoff-top.rst                 the top's whole sign-off runs
+rtl-freeze.rst                  RTL freeze of both levels
+handoff.rst                     hand-off views of both levels
 ==============================  ====================================================

@@ -169,3 +169,28 @@ cannot fit the 833 ps that capture mode gives it. The func and BIST misses
 are lane bus hops of four partition pitches and the BIST status bits into
 their synchroniser at the west end, which the partition's own output delay
 (589 ps at ``bist_fail``) leaves little of the 833 ps bound to.
+
+A trial on the same commit moved the TCK multiplexer to the core clock pin
+as a second branch (one delay cell at its taps, none at the ring trunk's),
+drove both multiplexers' selects from the nearest repeater of the
+``test_mode`` chain, and cut that chain into 40 um stretches. Its build
+folder and an ``--only clocks,electrical,slack`` run on it (stopped before
+the clocks check ended) gave the figures below, so it was not adopted.
+
+==================================  ======================  ===========================
+Figure                              Adopted layout          Trial
+==================================  ======================  ===========================
+router violations after repair      0                       6
+layout tool's setup, hold           -432.0 ps, -12.1 ps     -554.0 ps, +0.5 ps
+sign-off slew, pins over at SS      40                      1 (ring trunk level 1)
+sign-off setup, func at SS          -26.7 ps                -369.7 ps (``tap_trst_n``
+                                                            into the BIST run
+                                                            synchroniser)
+sign-off setup, capture at SS       -82.5 ps                -196.3 ps (``tap_tms``
+                                                            into the TAP)
+==================================  ======================  ===========================
+
+The select drivers and the shorter stretches cured the slew. The TCK trunk
+cost the paths from the TAP's input pins 170 to 340 ps of setup, so a next
+attempt would keep the TCK multiplexer at the west end and delay its test
+clock there. The trial's scripts are not committed.

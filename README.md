@@ -19,12 +19,17 @@ the M5 and M6 grid over the cells.
 
 ## Status
 
-The design is **not signed off**. The partition `kurtatsch_pipe` passes a
-whole `signoff run` (SIGNOFF PASS, 28 checks, on the flow of commit
-c703ac4). The top `kurtatsch` is routed to GDS in a first pass, with
-misses in its clock trees that are listed below and in `signoff/pending`.
-RTL freeze is not declared: the top's test clock trees still call for a
-change. Figures name the run that gave them.
+The design is **not signed off**. RTL freeze is declared at commit eab2a4a
+(runs/rtl-freeze.rst). The partition `kurtatsch_pipe` passes a whole
+`signoff run` (SIGNOFF PASS, 29 checks, repeated on the checkout of commit
+5bfa3ae with the figures of its first pass on the flow of commit c703ac4).
+The top `kurtatsch` is routed to GDS on the flow of commit d1e8ece and has
+been through whole `signoff run`s in all four modes, the last ending
+SIGNOFF OPEN with 26 checks passed. It misses setup by
+26.7 ps in mission and BIST modes and by 82.5 ps in capture mode, the port
+skew of its TAP registers in capture mode, and slew at 40 pins, all listed
+in `signoff/pending`. Flat timing of the whole strip meets every mode but
+capture (-35.5 ps). Figures name the run that gave them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,63 +42,68 @@ change. Figures name the run that gave them.
 | Partition DRC, LVS | clean | clean (deck on 36 of 90 windows) | partition sign-off |
 | Partition coverage | 90% of lines and branches | 99.5% and 99.0% | partition sign-off |
 | Mutants, partition | 85% all, 70% control | 90%, 95% | partition sign-off |
-| Mutants, top | 85% all, 70% control | 27 of 30, 16 of 20 | runs of the top bench's mutants, `--only mutants` |
-| SLVT share | at most 28% of cells | 18.0% (partition, routed) | runs/layout-targets.rst |
-| Hold buffers | under 7% of cell area | 4.42% partition; top see below | runs/layout-targets.rst |
+| Top cells | 60,000 planned, at most 90,000 | 68,293 | top sign-off, runs/signoff-top.rst |
+| Top timing, four modes | met at SS, TT, FF | setup -26.7 ps func and BIST, -82.5 ps capture, shift met; hold +11.6 ps | top sign-off |
+| Strip timing, flat | met | met but capture at SS (-35.5 ps) | runs/flat-timing.rst, section 5 |
+| Top static drop | 2.0% | 1.45% VDD, 1.46% VSS | top sign-off |
+| Top DRC, LVS, routing | clean | clean | top sign-off |
+| Top coverage | 90% of lines and branches | 99.2% and 98.5% | top sign-off |
+| Mutants, top | 85% all, 70% control | 90% (27 of 30), 80% (16 of 20) | top sign-off |
+| SLVT share | at most 28% of cells | 18.0% partition, 18.2% top (routed) | runs/layout-targets.rst |
+| Hold buffers | under 7% of cell area | 4.42% partition, 9.16% top | runs/layout-targets.rst, flow repair rounds |
 | Scan chains | at most 1,000 flops, within 2% | 12 of 486 to 487 (partition), 96 of 731 to 733 (top) | runs/scan-chains.rst |
 | Memory BIST on the netlists | passes good, fails stuck | passes, stuck bit flagged in its own fail bit | runs/mbist-netlist.rst |
-| Top timing, four modes | met | missed, see the top section below | top sign-off |
 
 Timing on paths to and from the register files rests on their typical-only
 views with a 10% derate, and is an estimate; so are power and drop.
 
 ### Top
 
-The top was routed to GDS in a first pass (`make LEVEL=kurtatsch gds` on
-the flow of commit fec5991, with the partition's views from its signed-off
-layout) and judged by a whole `signoff run signoff/kurtatsch.toml`, whose
-figures below were read from its log before it had finished: the clocks,
-sdc, constrained, exceptions, levels and goals checks were still running
-and are not reported here. The
-repair stage stopped on its former bound of 12% hold buffers after saving
-its layout, so the fill stage and the GDS merge of that layout were run by
-hand; the bound is 15% since, and `make` runs through. Its
-core clock is carried by an own balanced trunk (runs/top-clock-trunk.rst),
-since the tree builder alone left 700 ps of skew. The figures are listed
-in the following table.
+The top is an 853.47 x 133.65 um strip: the eight partitions in one row,
+the spine above them with the lane FIFOs, lane buses, pair FIFOs and
+arbiters, and the ring master, TAP, BIST and reset control at the west
+end.
+
+![Routed top](runs/kurtatsch_final.png)
+
+Its core clock is carried from the pin by a balanced trunk of its own, and
+the ring clock, whose test multiplexer now stands at the core clock pin, by
+a second trunk of the same shape (runs/top-clock-trunk.rst). The flow
+repairs all four modes, and leaves out the repair of slews and loads on the
+global routes, which had overflowed the south strip. The figures of the
+routed top are listed in the following table.
 
 | Figure | Measured | Run |
 |---|---|---|
-| Top cells, own | 48,457 synthesized, 29,693 hold buffers added | flow, `make LEVEL=kurtatsch gds` |
-| Die | 853.47 x 133.65 um, partitions 94.39 x 89.91 um | flow floorplan |
-| Router violations | 0 | flow, repair rounds on the routed top |
-| Setup, func at SS | -67 ps (284 endpoints, occ_data into u_pipe7) | top sign-off |
-| Hold, shift | -917 ps at SS (scan_en at the ring master's scan enables) | top sign-off |
-| Capture mode | setup -461 ps, hold -856 ps, output setup -727 ps | top sign-off |
-| Slew | test_mode to the partitions, 4.5 ns against 0.316 ns | top sign-off |
-| Hold buffers | 12.2% of the top's cell area, against 7% | flow, runs/layout-targets.rst check |
-| LVS, DRC, routing, power, static drop, gate simulation, mutants, coverage | pass (DRC deck on 241 of 1,204 windows) | top sign-off |
-| Scan chains | 96 chains of 731 to 733 flops, shift passes on the routed netlists | `make ci-scan-top` |
-| Memory BIST | passes on the routed netlists, stuck bit flagged | `make ci-mbist` |
+| Router violations | 0 | flow of commit d1e8ece |
+| Layout tool's setup and hold after its repair rounds | -432.0 ps (capture), -12.1 ps | flow of commit d1e8ece |
+| Hold buffers | 22,655, 9.16% of the top's cell area | flow of commit d1e8ece |
+| Sign-off verdict | SIGNOFF OPEN, 26 checks passed; open slack, clocks, electrical | second whole run, runs/signoff-top.rst |
+| Flat strip | func, shift and BIST met at SS and FF; capture -35.5 ps at SS; hold met | runs/flat-timing.rst |
+| Power | 235.7 mW on the workload at TT | top sign-off |
 
-The layout tool read the routed top's setup as -536 ps against sign-off's
--67 ps, because its repairs aim at a margin over the sign-off reading.
+The layout tool reads the top against the partition's timing views and
+with a margin over the sign-off reading, so its -432.0 ps is far from
+sign-off's -82.5 ps and the flat strip's -35.5 ps.
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface, integration notes and review table in `doc/`.
-- Full-size RTL of both levels, the reference model and a self-checking
-  bench per level (`tb/`), all runs passing on RTL and, at the partition,
-  on the synthesized and routed netlists from random starts.
+- Full-size RTL of both levels, frozen at commit eab2a4a, the reference
+  model and a self-checking bench per level (`tb/`), all runs passing on
+  RTL and on the synthesized and routed netlists of both levels.
 - Constraints in four modes for both levels (`constraints/`), sign-off
   configurations (`signoff/`).
 - The flow of both levels from RTL to GDS (`flow/`): synthesis, floorplan,
-  power grid, scan swap and stitching, placement, clock trees, a repair
-  stage for the test modes, global and detailed routing, repair rounds on
-  extracted wires with incremental routing, fill and the GDS merge.
-- The partition's whole sign-off run (runs/signoff-partition.rst).
+  power grid, scan swap and stitching, placement, clock trunks and trees,
+  repair in all four modes, global and detailed routing, repair rounds on
+  extracted wires with incremental routing, fill, the GDS merge and the
+  hand-off views (`make LEVEL=... handoff`: GDS, netlist, LEF, Liberty and
+  SPEF per corner, SDC per mode).
+- The partition's whole sign-off run (runs/signoff-partition.rst) and the
+  top's whole sign-off runs (runs/signoff-top.rst).
 - Own checks, each seen to fail on bad inputs in `tests/cases/`: layout
   targets (`make check-layout-pipe`, `make check-layout-top`), scan chain
   files and checks (`make scan-chains`), scan shift simulation
@@ -105,28 +115,20 @@ Closed:
 
 Open (each sign-off miss is listed in `signoff/pending`):
 
-- The top's test clock trees. The ring and TCK trees behind the test
-  multiplexers at the west end are left to the tree builder and clock the
-  ring registers about 900 ps after the core registers in capture and
-  shift modes. The flow therefore repairs only mission and BIST modes at
-  the top, and capture and shift miss (`kurtatsch:slack`). A trunk for
-  them, fed from the core trunk's root in test mode, is the next change.
-- Top setup in mission and BIST modes (-67 ps at SS) and the top's hold
-  buffers (12.2% against 7%): hold repair pads shared lane bus nets ahead of
-  the pair FIFO entries, which costs setup.
-- `test_mode` to the partitions has no buffer tree (`kurtatsch:electrical`).
-- Scan stitching at the top puts a lockup latch behind the first stage of
-  a BIST status synchronizer (`kurtatsch:crossings`); the scan_in hops into
-  the partition chains and the rewired partition scan pins are now listed
-  in the top's configuration (`kurtatsch:crossings`, `kurtatsch:equiv`,
-  `kurtatsch:rtl`), which a new run has to confirm.
-- Flat timing of the strip has run only against the top after its clock
-  tree with placement parasitics (runs/flat-timing.rst), not against the
-  routed top: one full run takes about 90 minutes.
-- The own layout target check fails on the top's hold buffers and is held
-  out of CI; `make signoff` runs it.
-- RTL freeze is not declared, since the top's test clock trees and
-  `test_mode` distribution may still change the top's RTL.
+- Top setup: -26.7 ps in mission and BIST modes (occupancy inputs into
+  `u_pipe7`) and -82.5 ps in capture mode (ring input into the ring
+  master), in the sign-off reading against the partition's views.
+- Port skew in capture mode: the TAP registers hang on the TCK multiplexer
+  below the core trunk's first tap and are clocked 197 ps after the mean.
+- Slew at 40 pins: the ring clock multiplexer's select pins, driven from
+  the west end, the stretches of the `test_mode` repeater chain and
+  partition scan inputs behind hold cells.
+- The top's hold buffers (9.16% against 7%). The own layout target check
+  fails on them and is held out of CI; `make signoff` runs it.
+- The partition's timing views read its outputs far later than the flat
+  strip does, so the flow and sign-off at the top are pessimistic; the
+  flat strip ran on the layout tool's extraction of the top, not on the
+  sign-off SPEF.
 - The DRC deck of the sign-off command runs on a sample of windows.
 
 ## Building and testing
@@ -145,6 +147,7 @@ tool runs each step) and the sign-off command `signoff`. Results go to
 | `make LEVEL=... SCAN_STAGE=final scan-chains scan-sim` | chain file, chain checks and shift simulation |
 | `make mbist-sim mbist-sim-stuck` | memory BIST through the TAP on the routed netlists |
 | `make flat-timing` | the strip flat, after both sign-off runs |
+| `make LEVEL=... handoff` | the hand-off views of a routed level in `build/handoff/` |
 | `make equiv-pipe`, `make equiv-top` | last netlist of a level against the RTL |
 | `make xcheck-pipe`, `make xcheck-top` | four-state reset check |
 
