@@ -14,7 +14,7 @@ TOP_FLOW     := build/flow/kurtatsch
 CI_UNSET      = $(filter RTL_SOURCES SDC_FUNC SCAN_% CHECK_% MBIST_% FLAT_%,$(.VARIABLES))
 CI_MAKE       = env $(addprefix -u ,$(CI_UNSET)) $(MAKE)
 
-# The top's layout target check is held out: its hold buffers (12.2% of the
+# The top's layout target check is held out: its hold buffers (9.16% of the
 # cell area against 7%) are an open miss, and the check has no pending list.
 # make signoff runs it.
 CI_STEPS     := ci-lock ci-function-pipe ci-function-top \
