@@ -216,8 +216,16 @@ in mission mode and -432.0 ps in capture mode (Top core clock tree, section
 5), where the flat strip meets mission mode and misses capture mode by
 35.5 ps. The partition's slow view gives its outputs a clock-to-output of
 up to 803 ps (``ring_out_data`` of ``u_pipe3``), and the flat run finds no
-miss on the ring hop that this figure fails in the flow. The views, not the layout, are the first suspect for
-the top's misses.
+miss on the ring hop that this figure fails in the flow. The views, not
+the layout, are the first suspect for the top's misses.
+
+The slow view of ``ring_out_data[13]`` holds two arcs from ``ring_clk``,
+one under the condition ``1'b1`` (294 to 556 ps over its table) and one
+without condition (401 to 692 ps), and the top's timer takes the later.
+The views are written in mission mode, while in capture and shift modes
+the partition's own ring clock multiplexer (``u_ring_clock``) clocks its
+ring registers from its ``core_clk`` pin. Whether the views should be
+written per mode was not checked here.
 
 6 Checks seen to fail
 =====================
