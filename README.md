@@ -82,6 +82,9 @@ routed top are listed in the following table.
 | Flat strip | func, shift and BIST met at SS and FF; capture -35.5 ps at SS; hold met | runs/flat-timing.rst |
 | Power | 235.7 mW on the workload at TT | top sign-off |
 
+A build from a clean clone of commit 67ebe4d by `make ci` gave the same
+flow figures (15 CI steps passed in 48 minutes).
+
 The layout tool reads the top against the partition's timing views and
 with a margin over the sign-off reading, so its -432.0 ps is far from
 sign-off's -82.5 ps and the flat strip's -35.5 ps.
