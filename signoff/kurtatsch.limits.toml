@@ -126,3 +126,14 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_decisions_per_cycle"
 min    = 8.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Eight partitions at their 62% outline, channels of at most 12 um, the spine,
+# the south strip and the west end: 114,066 um2 at the freeze, and 1% for
+# rounding
+[[goal]]
+figure = "die_area_um2"
+max    = 115200

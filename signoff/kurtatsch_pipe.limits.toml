@@ -61,3 +61,13 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_decisions_per_cycle"
 min    = 1.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Core at 62% utilization of the frozen netlist's cells and macros, with its
+# margin: 8,487 um2 at the freeze, and 1% for placement rounding
+[[goal]]
+figure = "die_area_um2"
+max    = 8570
