@@ -12,6 +12,10 @@ set_signoff_aim -placed
 # top they buffered 32,000 nets over the partitions on the global routes.
 set_signoff_parts -noise_cures 0
 
+# buffer_ports buffers every port, since sign-off wants a buffer between each
+# port and its logic. Under the plain aim it left the partition's inputs bare.
+set_signoff_parts -bare_ports 0
+
 # Sign-off times the inputs of a gate one by one, also where two carry the
 # same signal
 set_joint_inputs 0
