@@ -27,7 +27,10 @@ flow_read_constraints
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Every port gets a buffer of its own, which the plain timing aim no longer
+# leaves to the repair (ring_in_valid met its logic bare)
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 
