@@ -46,6 +46,10 @@ flow_report wns_before report_worst_slack -max
 flow_report hold_before report_worst_slack -min
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Hold cells stand at the driver, so a long wire behind one, as to a
+# partition's scan input, is driven by a delay cell
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
