@@ -9,7 +9,10 @@ CTS_BUFFERS           := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R 
 CTS_CLUSTER_SIZE      := 20
 CTS_CLUSTER_DIAMETER  := 30
 CTS_WIRE_LAYER        := M5
-CTS_MAX_SKEW          := 40
+# The builder spent the 40 ps first allowed on slack, and the taps' trees
+# then spread the port registers over 52 ps from the mean at SS, against
+# 41.65 ps
+CTS_MAX_SKEW          := 20
 
 # The top has no register files
 CTS_MACRO_CLOCK_PINS  :=
@@ -46,9 +49,26 @@ TRUNK_PLAIN_DELAY     := 1
 TRUNK_PIPE_DELAY      := 0
 TRUNK_GATE_CELLS      := ICG* AO22*
 
+# The root drives 220 um to each first-level buffer, which left 0.37 ns of
+# slew at its far end at SS. Spans longer than the step get repeaters.
+TRUNK_SPAN_STEP       := 150
+
+# Port registers of the west end in capture mode. Below a tap's delay cell
+# the TCK multiplexer clocked the TAP registers 210 ps after the core
+# registers' mean, and the ring master's registers were padded to the far
+# sinks of their tap and came 160 ps after it. Each takes a tap of its own
+# on the level above the taps, with HB1 delay cells (35 ps at SS, 20 ps at
+# FF) as the pattern names. With one and two cells they came 39 and 32 ps
+# before the core registers' mean at SS.
+TRUNK_OWN_TAPS        := u_ring_master.*:3 *u_tck_clock_mux*:2
+TRUNK_OWN_DELAY_BUFFER := HB1xp67_ASAP7_75t_R
+
 # The ring clock multiplexer takes the core clock at its pin and feeds a
 # trunk of its own, its functional clock through a repeater every 100 um
 TRUNK_BRANCH_MUXES    := *u_ring_clock_mux*
 TRUNK_BRANCH_INPUT    := B1
+TRUNK_BRANCH_SELECT   := A2
+TRUNK_BRANCH_SELECT_INVERTED := B2
+TRUNK_SELECT_INVERTER := INVx2_ASAP7_75t_R
 TRUNK_FEED_STEP       := 100
 LEVEL_STAGE_FILES   := flow/kurtatsch/trunk.tcl

@@ -42,7 +42,8 @@ SPINE_SPAN_NET_PINS  := 2000
 # Scan flops that the repairs may size, once swapped in
 SCAN_FLOP_RESIZE     := */SDFH* */SDFL*
 
-# Static test control nets, a repeater for every stretch of the strip
+# Static test control nets, a repeater for every stretch of the strip. At
+# 100 um the stretches reached 0.55 to 0.77 ns of slew at SS.
 STATIC_PORTS         := test_mode
 STATIC_BUFFER        := BUFx4_ASAP7_75t_R
-STATIC_STEP          := 100
+STATIC_STEP          := 40

@@ -45,8 +45,13 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # for their delay, not only for their slew.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+
+# The static test control chains go in ahead of the repair, which would
+# otherwise grow a tree of its own on them, and the clock multiplexers'
+# selects take their nearest repeater after the trunk is built
 source $::env(FLOW_LEVEL_SCRIPTS)/static.tcl
+set_dont_touch [get_cells static_*]
+repair_design
 spine_adopt
 detailed_placement
 

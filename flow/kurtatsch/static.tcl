@@ -51,6 +51,24 @@ foreach port_name $::env(STATIC_PORTS) {
   if {$master eq "NULL"} {
     error "static: no cell $::env(STATIC_BUFFER)"
   }
+  # Stretches without loads get a repeater too, on the line between their
+  # neighbours, so that no wire of the chain is longer than a stretch
+  set previous {}
+  foreach index [lsort -integer [dict keys $stretches]] {
+    set pins [dict get $stretches $index]
+    set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / double([llength $pins]))}]
+    if {$previous ne {}} {
+      lassign $previous last_index last_x last_y
+      for {set empty [expr {$last_index + 1}]} {$empty < $index} {incr empty} {
+        set share [expr {double($empty - $last_index) / ($index - $last_index)}]
+        dict set stretches $empty [list [list NULL [expr {round($last_x + ($x - $last_x) * $share)}] \
+                                               [expr {round($last_y + ($y - $last_y) * $share)}]]]
+      }
+    }
+    set previous [list $index $x $y]
+  }
+
   set input $net
   set count 0
   foreach index [lsort -integer [dict keys $stretches]] {
@@ -65,7 +83,9 @@ foreach port_name $::env(STATIC_PORTS) {
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     foreach pin $pins {
-      [lindex $pin 0] connect $output
+      if {[lindex $pin 0] ne "NULL"} {
+        [lindex $pin 0] connect $output
+      }
     }
     set input $output
     incr count

@@ -143,14 +143,24 @@ proc trunk_build {prefix input_net root_x partition_pins register_pins} {
   set root_y  [expr {[$core yMax] - [[trunk_master $::env(TRUNK_ROOT_BUFFER)] getHeight]}]
 
   set level_nets [list [trunk_buffer ${prefix}_root $::env(TRUNK_ROOT_BUFFER) $input_net $root_x $root_y]]
+  set level_xs   [list $root_x]
   set levels [expr {int(round(log($::env(TRUNK_TAPS)) / log(2)))}]
+  set span   [flow_dbu $::env(TRUNK_SPAN_STEP)]
   for {set level 1} {$level <= $levels} {incr level} {
     set count [expr {1 << $level}]
     set nets {}
     set xs   {}
     for {set index 0} {$index < $count} {incr index} {
       set x [expr {$x_min + round($width * (2 * $index + 1) / (2.0 * $count))}]
-      set parent [lindex $level_nets [expr {$index / 2}]]
+      set parent   [lindex $level_nets [expr {$index / 2}]]
+      set parent_x [lindex $level_xs [expr {$index / 2}]]
+
+      # Repeaters along a span longer than the step
+      set steps [expr {int(ceil(abs($x - $parent_x) / double($span)))}]
+      for {set step 1} {$step < $steps} {incr step} {
+        set repeater_x [expr {$parent_x + round(($x - $parent_x) * $step / double($steps))}]
+        set parent [trunk_buffer ${prefix}_${level}_${index}_span_$step $::env(TRUNK_BUFFER) $parent $repeater_x $trunk_y]
+      }
       if {$level == $levels} {
         lappend nets [trunk_buffer ${prefix}_tap_$index $::env(TRUNK_TAP_BUFFER) $parent $x $trunk_y]
       } else {
@@ -163,6 +173,7 @@ proc trunk_build {prefix input_net root_x partition_pins register_pins} {
       set pipe_xs   $xs
     }
     set level_nets $nets
+    set level_xs   $xs
     set tap_xs     $xs
   }
 
@@ -189,10 +200,44 @@ proc trunk_build {prefix input_net root_x partition_pins register_pins} {
     $iterm connect $output
   }
 
+  # Port registers that the tree builder would pad to the far sinks of
+  # their tap, and a test multiplexer with a tree of its own below it, get a
+  # tap of their own with as many delay cells as their pattern names
+  set own_groups [dict create]
   foreach iterm $register_pins {
-    set box   [[$iterm getInst] getBBox]
-    set index [nearest $tap_xs [expr {([$box xMin] + [$box xMax]) / 2}]]
-    $iterm connect [lindex $plain_nets $index]
+    set inst [$iterm getInst]
+    set box  [$inst getBBox]
+    set x    [expr {([$box xMin] + [$box xMax]) / 2}]
+    set own  {}
+    foreach entry $::env(TRUNK_OWN_TAPS) {
+      lassign [split $entry :] pattern delays
+      if {[string match $pattern [$inst getName]]} {
+        set own [list [nearest $pipe_xs $x] $delays]
+        break
+      }
+    }
+    if {$own ne {}} {
+      dict lappend own_groups $own [list $iterm $x]
+    } else {
+      $iterm connect [lindex $plain_nets [nearest $tap_xs $x]]
+    }
+  }
+  set group_index 0
+  dict for {own group} $own_groups {
+    lassign $own index delays
+    set x    [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group]))}]
+    set name ${prefix}_own_$group_index
+    incr group_index
+    set net  [trunk_buffer ${name}_tap $::env(TRUNK_TAP_BUFFER) [lindex $pipe_nets $index] $x $trunk_y]
+    for {set stage 0} {$stage < $delays} {incr stage} {
+      set net [trunk_buffer ${name}_delay_$stage $::env(TRUNK_OWN_DELAY_BUFFER) $net $x $trunk_y]
+    }
+    set net [trunk_buffer ${name}_plain $::env(TRUNK_TAP_BUFFER) $net $x $trunk_y]
+    foreach member $group {
+      [lindex $member 0] connect $net
+    }
+    lappend plain_nets $net
+    puts "trunk: [llength $group] sinks on a tap of their own with $delays delay cells below ${prefix} level [expr {$levels - 1}]"
   }
   lmap net $plain_nets {$net getName}
 }
@@ -234,6 +279,29 @@ set plain_net_names [trunk_build trunk $source $port_x $partition_pins $register
 # functional clock reaches it through a chain of repeaters, and its output
 # drives a trunk built like the core one.
 set trunk_y [expr {[$core yMax] - [flow_dbu $::env(TRUNK_DEPTH)]}]
+
+# The repeater of the static test_mode chain nearest to a point
+proc static_net_near {x y} {
+  set best NULL
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "static_[lindex $::env(STATIC_PORTS) 0]_*" [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "trunk: no repeater of the static test_mode chain"
+  }
+  [$best findITerm Y] getNet
+}
+
+set select_old_nets {}
 set branch 0
 foreach mux $branch_muxes {
   set prefix trunk_branch$branch
@@ -269,12 +337,41 @@ foreach mux $branch_muxes {
   }
   $functional connect $feed
 
+  # The static selects were driven from the west end, 2.5 ns of slew away.
+  # They take the test_mode repeater nearest to the multiplexer, through an
+  # inverter of their own for the functional select.
+  set static_net [static_net_near $mux_x [$box yMin]]
+  set select     [$mux findITerm $::env(TRUNK_BRANCH_SELECT)]
+  set inverted   [$mux findITerm $::env(TRUNK_BRANCH_SELECT_INVERTED)]
+  lappend select_old_nets [$select getNet] [$inverted getNet]
+  $select disconnect
+  $inverted disconnect
+  $select connect $static_net
+  set inverter     [odb::dbInst_create $block [trunk_master $::env(TRUNK_SELECT_INVERTER)] ${prefix}_select]
+  set inverter_net [odb::dbNet_create $block ${prefix}_select_net]
+  [$inverter findITerm A] connect $static_net
+  [$inverter findITerm Y] connect $inverter_net
+  $inverted connect $inverter_net
+  $inverter setLocation [$box xMin] [expr {[$box yMin] - [[$mux getMaster] getHeight]}]
+  $inverter setPlacementStatus PLACED
+
   set output [[lindex [lmap iterm [$mux getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
   $output setSigType CLOCK
   lassign [trunk_sinks $output {}] branch_partition_pins branch_register_pins
   set names [trunk_build $prefix $output $mux_x $branch_partition_pins $branch_register_pins]
   puts "trunk: [$mux getName] moved to the core clock pin, [llength $names] taps, $steps feed repeaters"
   lappend plain_net_names {*}$names
+}
+
+# Select drivers left without loads go
+foreach net [lsort -unique $select_old_nets] {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads] && ![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
 }
 
 # Taps with no sinks are taken out, level by level
