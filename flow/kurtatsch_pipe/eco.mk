@@ -6,3 +6,8 @@
 ECO_ROUNDS            := 2
 ECO_HOLD_FLOOR        := 2
 ECO_HOLD_MARGIN       := 5
+
+# Finishing rounds for slews and router violations, with the slew margin
+# in percent
+ECO_FINISH_ROUNDS     := 2
+ECO_SLEW_MARGIN       := 5
