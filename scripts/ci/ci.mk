@@ -14,12 +14,9 @@ TOP_FLOW     := build/flow/kurtatsch
 CI_UNSET      = $(filter RTL_SOURCES SDC_FUNC SCAN_% CHECK_% MBIST_% FLAT_%,$(.VARIABLES))
 CI_MAKE       = env $(addprefix -u ,$(CI_UNSET)) $(MAKE)
 
-# The top's layout target check is held out: its hold buffers (9.16% of the
-# cell area against 7%) are an open miss, and the check has no pending list.
-# make signoff runs it.
 CI_STEPS     := ci-lock ci-function-pipe ci-function-top \
-                ci-flow-pipe ci-slack-pipe ci-check-pipe ci-scan-pipe \
-                ci-flow-top ci-slack-top ci-scan-top ci-mbist \
+                ci-flow-pipe ci-early-pipe ci-slack-pipe ci-check-pipe ci-scan-pipe \
+                ci-flow-top ci-early-top ci-slack-top ci-check-top ci-scan-top ci-mbist \
                 equiv-pipe equiv-top xcheck-pipe xcheck-top
 
 .PHONY: ci signoff signoff-pipe signoff-top $(CI_STEPS) views
@@ -53,6 +50,13 @@ ci-flow-pipe:
 ci-flow-top:
 	$(CI_MAKE) LEVEL=kurtatsch gds
 
+# Constraints and taps of each level on its placed layout
+ci-early-pipe:
+	signoff run signoff/kurtatsch_pipe.toml --early $(PIPE_FLOW)/place/kurtatsch_pipe.def
+
+ci-early-top:
+	signoff run signoff/kurtatsch.toml --early $(TOP_FLOW)/place/kurtatsch.def
+
 # Setup, hold and router faults of the last routed stage against the
 # pending list
 ci-slack-pipe:
@@ -81,10 +85,11 @@ ci-mbist:
 # ------------------------------------------------------------------------------
 
 # Both levels from a clean checkout to GDS, the sign-off command on each,
-# then the own checks on the routed layouts, the flat timing of the strip
-# and the hand-off views of both levels.
+# then the own checks on the routed layouts (with the four-state reset
+# check on the last netlists), the flat timing of the strip and the
+# hand-off views of both levels.
 signoff: signoff-pipe signoff-top
-	$(CI_MAKE) ci-check-pipe ci-check-top ci-scan-pipe ci-scan-top ci-mbist
+	$(CI_MAKE) ci-check-pipe ci-check-top ci-scan-pipe ci-scan-top ci-mbist xcheck-pipe xcheck-top
 	$(CI_MAKE) flat-timing
 	$(CI_MAKE) LEVEL=kurtatsch_pipe handoff
 	$(CI_MAKE) LEVEL=kurtatsch handoff
