@@ -76,3 +76,35 @@ The DRC deck ran on 36 of the die's 90 windows, as the sign-off command
 chooses, and 19,530 markers of 12 rules that stock blocks also break were
 not judged. The register files are black boxes with their LEF pins. Flat
 timing with the top is a separate check.
+
+4 Repeat on the plain timing aim
+================================
+
+The flow was run again after the layout tool's timing was set to read as
+sign-off does (``runs/timing-correlation.rst``), with the placement script
+buffering every port, on the checkout of commit c4b513f. A first run on the
+plain aim without the port buffers failed the electrical check
+(``port_buffers: 1 ports meet logic with no buffer or pad between:
+ring_in_valid``), since the repair had left that input bare. The whole
+``signoff run signoff/kurtatsch_pipe.toml --record`` on the repeated
+layout ended ``SIGNOFF PASS kurtatsch_pipe: 28 passed`` in 533 s, with the
+outline goal of 8,570 um2 met. The figures of both runs are compared in the
+following table.
+
+==============================  ================  ================
+Figure                          Commit 5bfa3ae    Commit c4b513f
+==============================  ================  ================
+cell area                       5,208 um2         4,994 um2
+die                             8,487 um2         8,487 um2
+setup slack, worst              +46.7 ps          +32.1 ps
+hold slack, worst               +12.6 ps          +8.3 ps
+hold buffers (flow)             4.42%             1.88%
+flow reading, setup and hold    +1.5, +7.9 ps     +14.2, +7.5 ps
+lines, branches covered         99.5%, 99.0%      99.5%, 99.0%
+mutants caught                  90%, 95%          90%, 95%
+power                           21.1 mW           21.1 mW
+static drop                     0.30%             0.31%
+==============================  ================  ================
+
+The hold margin at FF (+8.3 ps) is under the 12.6 ps of the earlier pass,
+since hold repair no longer pads for crosstalk that sign-off does not read.

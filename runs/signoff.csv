@@ -16,16 +16,16 @@ kurtatsch,synth_cells,68440
 kurtatsch,timed_endpoints,218645
 kurtatsch,wire_length_um,1.0728e+06
 kurtatsch_pipe,bench_decisions_per_cycle,1
-kurtatsch_pipe,cell_area_um2,5208.49
+kurtatsch_pipe,cell_area_um2,4994.34
 kurtatsch_pipe,core_area_um2,8093.36
 kurtatsch_pipe,die_area_um2,8486.78
 kurtatsch_pipe,excepted_endpoints,308
 kurtatsch_pipe,exceptions,16
-kurtatsch_pipe,hold_slack_ns,0.012629
+kurtatsch_pipe,hold_slack_ns,0.008347
 kurtatsch_pipe,max_delays_ns,0.833
 kurtatsch_pipe,period_ns,0.833
-kurtatsch_pipe,power_mw,21.0907
-kurtatsch_pipe,setup_slack_ns,0.04673
+kurtatsch_pipe,power_mw,21.0644
+kurtatsch_pipe,setup_slack_ns,0.032101
 kurtatsch_pipe,synth_cells,36891
 kurtatsch_pipe,timed_endpoints,53651
-kurtatsch_pipe,wire_length_um,201087
+kurtatsch_pipe,wire_length_um,196746
