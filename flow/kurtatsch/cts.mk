@@ -9,10 +9,7 @@ CTS_BUFFERS           := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R 
 CTS_CLUSTER_SIZE      := 20
 CTS_CLUSTER_DIAMETER  := 30
 CTS_WIRE_LAYER        := M5
-# The builder spent the 40 ps first allowed on slack, and the taps' trees
-# then spread the port registers over 52 ps from the mean at SS, against
-# 41.65 ps
-CTS_MAX_SKEW          := 20
+CTS_MAX_SKEW          := 40
 
 # The top has no register files
 CTS_MACRO_CLOCK_PINS  :=
@@ -71,4 +68,8 @@ TRUNK_BRANCH_SELECT   := A2
 TRUNK_BRANCH_SELECT_INVERTED := B2
 TRUNK_SELECT_INVERTER := INVx2_ASAP7_75t_R
 TRUNK_FEED_STEP       := 100
-LEVEL_STAGE_FILES   := flow/kurtatsch/trunk.tcl
+
+# Tap delay chains set after the local trees, from these cells
+CTS_BALANCE_SCRIPT    := $(CURDIR)/flow/kurtatsch/balance.tcl
+BALANCE_DELAY_CELLS   := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+LEVEL_STAGE_FILES   := flow/kurtatsch/trunk.tcl flow/kurtatsch/balance.tcl

@@ -70,6 +70,11 @@ flow_read_constraints
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_propagated_clock [all_clocks]
 
+# A level with a trunk evens out its taps once their trees stand
+if {[info exists ::env(CTS_BALANCE_SCRIPT)] && $::env(CTS_BALANCE_SCRIPT) ne ""} {
+  source $::env(CTS_BALANCE_SCRIPT)
+}
+
 # ------------------------------------------------------------------------------
 # Scan enable tree
 # ------------------------------------------------------------------------------
