@@ -41,3 +41,14 @@ check-cases-pipe:
 
 check-cases-top:
 	$(MAKE) --no-print-directory LEVEL=kurtatsch check-cases
+
+# ------------------------------------------------------------------------------
+# Picture of the routed top
+# ------------------------------------------------------------------------------
+
+picture-routed-top: PICTURE_DEF        = $(CURDIR)/build/flow/kurtatsch/final/kurtatsch.def
+picture-routed-top: PICTURE            = $(CURDIR)/runs/kurtatsch_final.png
+picture-routed-top: PICTURE_RESOLUTION = 0.6
+picture-routed-top: PICTURE_HIDE       = Nets/Signal Nets/Power Nets/Ground Layers/M7 Layers/M8 Layers/M9
+picture-routed-top:
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture/routed.tcl > $(CHECK_BUILD)/picture-routed-top.log 2>&1

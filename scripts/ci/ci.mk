@@ -94,10 +94,12 @@ signoff: signoff-pipe signoff-top
 	$(CI_MAKE) LEVEL=kurtatsch_pipe handoff
 	$(CI_MAKE) LEVEL=kurtatsch handoff
 
+# Each run records its figures in runs/signoff.csv, which is committed with
+# the run's record
 signoff-pipe: views
 	$(CI_MAKE) LEVEL=kurtatsch_pipe gds
-	signoff run signoff/kurtatsch_pipe.toml
+	signoff run signoff/kurtatsch_pipe.toml --record
 
 signoff-top: views signoff-pipe
 	$(CI_MAKE) LEVEL=kurtatsch gds
-	signoff run signoff/kurtatsch.toml
+	signoff run signoff/kurtatsch.toml --record
