@@ -155,6 +155,24 @@ test bypass to the BIST comparators must then be timed. Shift leaves
 ``scan_en`` free so that the scan enable tree and the paths around the last
 shift cycle are timed at 100 MHz.
 
+In capture mode the tester drives and samples every port from the scan
+clock. The ring and TAP ports are therefore timed against ``core_clk``
+with the budgets that they have against their own clocks in mission mode,
+40% of the period in and out, counted from the mean clock arrival of the
+top's registers. TDO leaves on the falling edge, and the tester strobes it
+a full period after that edge. The ring master's and the TAP's registers
+hang on taps of their own on the core trunk, which bring them within the
+port skew limit of that mean.
+
+A partition clocks its ring registers from its ``core_clk`` pin in test
+mode, through its own test multiplexer, but its timing views are written
+in mission mode and time them from its ``ring_clk`` pin. At the top the
+ring trunk reaches the ``ring_clk`` pins 43 ps after the core trunk reaches
+the ``core_clk`` pins at SS (23 ps at FF). In capture mode the top's timing
+therefore reads the partitions' ring outputs that much late and their ring
+inputs that much early. The flat timing of the strip, which times the
+partitions' own netlists, is the check for these paths.
+
 2.3 Resets
 ----------
 

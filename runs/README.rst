@@ -59,7 +59,7 @@ synthesis-size.rst              histogram bins from the first full-size synthesi
 reset-check-bist-arming.rst     four-state reset check and the BIST arming
 partition-cts-groute.rst        partition clock tree and global routing
 scan-hop-constraints.rst        scan hops timed as ordinary paths after stitching
-signoff-partition.rst           the partition's first whole sign-off run (PASS)
+signoff-partition.rst           the partition's whole sign-off runs (PASS)
 top-clock-trunk.rst             the top's core clock trunk in place of the builder's tree
 scan-chains.rst                 chain files, chain checks and shift simulation
 mbist-netlist.rst               memory BIST through the TAP on the netlists
@@ -68,4 +68,6 @@ flat-timing.rst                 flat timing of the strip across both levels
 signoff-top.rst                 the top's whole sign-off runs
 rtl-freeze.rst                  RTL freeze of both levels
 handoff.rst                     hand-off views of both levels
+timing-correlation.rst          the layout tool's timing against sign-off's
+mutants.rst                     surviving mutants of both levels and their reasons
 ==============================  ====================================================

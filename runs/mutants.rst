@@ -11,7 +11,7 @@ Surviving mutants
 
 The sign-off command's mutant draw was run on both levels with ``signoff
 run ... --only bench,mutants -j 4``, each in a folder of its own, on the
-benches of commit c4b513f. Both benches passed, and the draws gave the
+benches as frozen with the RTL at commit eab2a4a. Both benches passed, and the draws gave the
 figures of the following table, the same as the whole sign-off runs.
 
 =========  ===============  ===================  ===================

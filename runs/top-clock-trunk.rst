@@ -194,3 +194,57 @@ The select drivers and the shorter stretches cured the slew. The TCK trunk
 cost the paths from the TAP's input pins 170 to 340 ps of setup, so a next
 attempt would keep the TCK multiplexer at the west end and delay its test
 clock there. The trial's scripts are not committed.
+
+7 Port registers and tap balance
+================================
+
+After the layout tool's timing was set to read as sign-off does
+(``runs/timing-correlation.rst``), a routed top on the flow of this record's
+section 5 with sign-off's quick ``--only slack,clocks,electrical`` run met
+setup and hold in every mode and corner. Its clocks check then showed the
+next two causes.
+
+- The TAP registers hang on the TCK multiplexer, whose own tree is about
+  185 ps deep, and the ring master's registers were padded to the far sinks
+  of their tap. Both now sit on taps of their own on the level above the
+  taps, with two and three HB1 delay cells. A first trial with one and two
+  cells clocked them 39 and 32 ps before the core registers' mean at SS in
+  capture mode. The trunk's first spans of 220 um got a repeater each, which
+  took 0.37 ns of slew off the ring trunk's first level.
+- Each tap's tree is built on its own, with four to seven levels, and the
+  trunk's west half is the more loaded. The core port registers spread to
+  51.6 ps from the mean at SS in func, capture and BIST modes (82 of 1,040
+  over the 41.65 ps limit), where the pending list had named only the TAP.
+  A lower skew bound for the tree builder (20 ps) did not help: at the
+  tree stage the lane FIFO registers still spread from -46 to +82 ps
+  around the mean, and the bound went back to 40 ps. The taps' delay chains
+  are now set after the trees stand (``flow/kurtatsch/balance.tcl``). Each
+  tap's chain of up to two HB cells, measured in place (HB1 35.2, HB2 50.2,
+  HB3 67.1 and HB4 85.4 ps at SS), is chosen so that the mean arrival of
+  its registers meets the mean of all the core clock's registers. On the
+  flow at the tree stage the taps' means spread over 67.5 ps before and
+  24.2 ps after.
+
+The clock arrivals at SS and FF on the routed top before the tap balance,
+from OpenROAD's timer on sign-off's netlist and SPEF, are given in the
+following table (late arrivals, ps).
+
+==============================  =========  =========  ==========  ==========
+Group                           func SS    func FF    capture SS  capture FF
+==============================  =========  =========  ==========  ==========
+core trunk, level above taps    362        224        362         224
+core trunk, tap outputs         527        309        527         309
+core registers, lane FIFOs      699        399        699         399
+core registers, pair FIFOs      698        399        698         399
+partition core_clk pins         398        245        398         245
+partition ring_clk pins         747        459        441         269
+ring trunk, tap outputs         876        522        570         332
+ring master registers           972        576        666         385
+TAP registers                   151        77         659         381
+==============================  =========  =========  ==========  ==========
+
+In func mode the ring and TAP groups are on their own clocks, whose port
+registers are judged against their own means. In capture mode every group
+is on ``core_clk``. The partitions' ring_clk pins are reached 43 ps after
+their core_clk pins at SS in capture mode, which the Design Specification
+(section 2.2) states as a limit of the partitions' views.
