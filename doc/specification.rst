@@ -35,15 +35,16 @@ its sizes and margins.
 ----------
 
 The block has two levels, which are listed in the following table. The
-cell counts are those of the flow's synthesis at 64 histogram bins. The
-requirements estimated 37,000 cells for a partition and 30,000 for the top.
+cell counts are sign-off's counts of the flow's synthesized netlists at 64
+histogram bins, with registers kept as the RTL has them. The requirements
+estimated 37,000 cells for a partition and 30,000 for the top.
 
 ===========  ==================  ===========  ==============================  =========  ===================
 Level        Module              Cells        Macros                          Signal     Supply layers
 ===========  ==================  ===========  ==============================  =========  ===================
-Partition    ``kurtatsch_pipe``  39,236       2 ``fakeregfile_128x64``,       M1 to M6   M1, M2, M5, M6
+Partition    ``kurtatsch_pipe``  36,891       2 ``fakeregfile_128x64``,       M1 to M6   M1, M2, M5, M6
                                               2 ``fakeregfile_32x46``
-Top          ``kurtatsch``       45,425 own   8 partitions (32 macros)        M1 to M7   M1, M2, M5, M6 in
+Top          ``kurtatsch``       68,512 own   8 partitions (32 macros)        M1 to M7   M1, M2, M5, M6 in
                                                                                          the spine, M7 to M9
                                                                                          over the strip
 ===========  ==================  ===========  ==============================  =========  ===================
@@ -53,7 +54,8 @@ times as ``u_pipe0`` to ``u_pipe7`` from west to east. A partition has
 5,826 registers and 5,140 um2 of area, of which 766 um2 are macros. The top
 has 22,369 registers of its own, most of them in the 64 pair FIFOs of
 section 4.1, which hold 18,056 flops. The requirements' top estimate left
-these out.
+these out, and they and their write selects make most of the difference
+between its 30,000 cells and the 68,512 synthesized.
 
 The histogram size ``HIST_BINS`` moves the partition size most. It may lie
 between 16 and 128 and was set from the first full-size syntheses, which
@@ -1075,14 +1077,14 @@ and from the macros, including the window read into S2 and the counter
 read-modify-write, is therefore an estimate.
 
 Both levels have been routed to GDS, and the RTL of both is frozen at
-commit eab2a4a. The partition passes a whole sign-off run in all four modes
-at the slow, typical and fast corners (setup +46.7 ps, hold +12.6 ps). The
-top, with its core and ring clocks on trunks of their own, meets hold in
-every mode and setup in shift mode, and misses setup by 26.7 ps in mission
-and BIST modes and by 82.5 ps in capture mode at the slow corner. Timed
-flat with the eight partitions, the strip misses only capture mode, by
-35.5 ps. The block is therefore not signed off. The run records in
-``runs/`` give the figures.
+commit eab2a4a. One ``make signoff`` from a clean checkout of commit 614c49b
+built both levels from RTL to GDS and gave SIGNOFF PASS for the partition
+(setup +32.1 ps, hold +8.3 ps) and for the top (setup met, hold +7.5 ps,
+port skew 21.6 ps in capture mode) in all four modes at the slow, typical
+and fast corners. Timed flat, the strip misses hold at the fast corner by
+up to 4.2 ps at the inputs of one lane FIFO, so the block is not signed
+off. The run records in ``runs/`` give the figures and the own checks that
+the run includes.
 
 On commit c4ae318 the sign-off design and bench checks pass at both
 levels. The workload runs give 1.0 decisions per cycle at the partition

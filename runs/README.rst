@@ -31,6 +31,13 @@ d1e8ece     kurtatsch       groute     -537.0    -3.48e6   -14.9      none left 
 d1e8ece     kurtatsch       eco        -432.0    not kept  -12.1      none        0      15,889 [2]_  top-clock-trunk.rst
 d1e8ece     kurtatsch       sign-off   -82.5     see [3]_  +11.6      none        0      15,889 [2]_  signoff-top.rst
 d1e8ece     kurtatsch       flat       -35.5     -102.7    +0.6       none        0      n/a          flat-timing.rst
+c4b513f     kurtatsch_pipe  sign-off   +32.1     0         +8.3       none        0      4,994        signoff-partition.rst
+0ba0aa6     kurtatsch       cts        0 (met)   0         +3.0       not run     n/a    13,820 [2]_  top-clock-trunk.rst
+0ba0aa6     kurtatsch       groute     -11.4     -403.4    +7.2       none left   n/a    14,076 [2]_  top-clock-trunk.rst
+0ba0aa6     kurtatsch       eco        0 (met)   0         +7.5       none        0      14,076 [2]_  top-clock-trunk.rst
+614c49b     kurtatsch_pipe  sign-off   +32.1     0         +8.3       none        0      4,994        signoff-partition.rst
+614c49b     kurtatsch       sign-off   0 (met)   0         +7.5       none        0      14,076 [2]_  signoff-top.rst
+614c49b     kurtatsch       flat       0 (met)   0         -4.2       none        0      n/a          flat-timing.rst
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
 
 DRC is the router's count and is "n/a" until detailed routing.
@@ -44,8 +51,10 @@ The partition's sign-off row gives the worst of every mode at the slow,
 typical and fast corners, on the sign-off command's extraction. The top's
 rows from the clock tree on take the worst of every mode that the flow
 repairs, and its sign-off row the worst of every mode and corner. The flat
-row times the top and eight partitions as one netlist on the layout
-tool's extraction of the top.
+row of d1e8ece times the top and eight partitions as one netlist on the
+layout tool's extraction of the top, and that of 614c49b on both sign-off
+runs' netlists and SPEF. The rows of 614c49b come from one ``make signoff``
+on a clean clone of that commit.
 
 2 Records
 =========

@@ -227,7 +227,54 @@ the partition's own ring clock multiplexer (``u_ring_clock``) clocks its
 ring registers from its ``core_clk`` pin. Whether the views should be
 written per mode was not checked here.
 
-6 Checks seen to fail
+6 Strip on the sign-off parasitics
+==================================
+
+``make signoff`` on a clean clone of commit 614c49b timed the strip with
+the netlists and SPEF that both sign-off runs wrote (408,557 instances,
+every net annotated), one session a mode and corner. The results are given
+in the following table, in ps.
+
+=======  ======  =========  =========  ==========  ==========
+Mode     Corner  Setup WNS  Hold WNS   Hold fails  Hold TNS
+=======  ======  =========  =========  ==========  ==========
+func     SS      0.0        +7.4       0           0.0
+func     FF      0.0        -3.9       5           -10.4
+shift    SS      0.0        +12.0      0           0.0
+shift    FF      0.0        -4.2       10          -17.9
+capture  SS      0.0        +12.0      0           0.0
+capture  FF      0.0        -4.2       5           -11.8
+bist     SS      0.0        +7.4       0           0.0
+bist     FF      0.0        -3.9       5           -10.4
+=======  ======  =========  =========  ==========  ==========
+
+Setup is met in every mode (0.0 is a lockup latch that borrows), including
+the capture-mode ring hop that missed by 35.5 ps in section 5. No endpoint
+is unconstrained but the 96 ``scan_in`` inputs outside shift mode. The
+check fails on hold at FF, from ``desc_data[247]`` and its neighbours into
+the FIFO entries of ``g_lane[3]``::
+
+   303.5 ^ u_pipe2/u_packet_sram.bypass_data[32]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     0.0  303.5 v input external delay
+   ...
+   391.0 v g_lane[3].u_lane_fifo.g_entry[1].word[55]$_DFFE_PP_/D
+   -3.9   slack (VIOLATED)
+
+The input budget counts from the register nearest the mean clock arrival.
+Flat, that mean takes in the partitions' 46,672 registers, and the
+reference becomes a register inside ``u_pipe2``. The top's sign-off counts
+from a top register (``g_spine[7].g_pair[1]`` FIFO entry at FF) and meets
+the same paths, with hold +7.5 ps at worst. The miss is listed in
+``signoff/pending`` as ``strip-flat-hold``. Whether the flat check should
+count from the top's registers, as the specification's port budgets do,
+or the hold of these inputs should gain margin, was not settled.
+
+Section 5's reading of the two arcs of the partition's views was wrong:
+they are the early and late groups of the timing model, and the 803 ps
+that the top read at ``u_pipe3`` was the layout tool's crosstalk, not the
+view (Timing correlation with sign-off, section 1).
+
+7 Checks seen to fail
 =====================
 
 ``make flat-timing-cases`` runs the partition alone in func mode at SS on
@@ -256,7 +303,7 @@ partition port, because each level's part of such a net was reduced alone
 and never joined to the other. The sessions now keep the networks whole,
 and the count is 0.
 
-7 Run time and memory
+8 Run time and memory
 =====================
 
 Each session is one single-threaded OpenSTA process. The figures on this
@@ -283,7 +330,7 @@ left the register files' read clocks unclocked in capture mode and read the
 partition's setup up to 30 ps below the sign-off figures. Its lines are
 kept with the tool files. The sessions therefore run in OpenSTA.
 
-8 Not run
+9 Not run
 =========
 
 The following was not run or not checked:

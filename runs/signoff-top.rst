@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. signoff-top.rst  Top sign-off, first whole run
+.. signoff-top.rst  Top sign-off, whole runs
 .. -----------------------------------------------------------------------------
 
 =========================
@@ -103,4 +103,54 @@ The DRC deck ran on a sample of the die's windows, as the sign-off command
 chooses. The register files and the partitions are read through their
 views, so paths through a partition are timed against its timing model.
 The hold-buffer target (under 7% of the cell area) is judged by the layout
-target check, which the top fails at 9.16%.
+target check, which the top failed at 9.16% on that layout.
+
+5 Sign-off pass from a clean checkout
+=====================================
+
+After the timing correlation (``runs/timing-correlation.rst``), the west
+end's own taps, the tap balance, the local select drivers and the
+finishing rounds (Top core clock tree, section 7), ``make signoff`` ran on
+a clean clone of commit 614c49b with an empty build folder. It built both
+levels from RTL to GDS (the same DEF files as the working build), and its
+whole sign-off runs with ``--record`` ended as follows::
+
+  SIGNOFF PASS kurtatsch_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS kurtatsch: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run took 36 minutes, most of it in the clocks, constraint and
+DRC checks. Its figures are given in the following table, beside those of
+the second run of section 1.
+
+==============================  ======================  ======================
+Figure                          Flow of d1e8ece         Commit 614c49b
+==============================  ======================  ======================
+synthesized cells               68,440                  68,512
+placed cells                    not kept                83,797
+cell area, top's own cells      15,889 um2              14,076 um2
+die                             114,066 um2             114,066 um2 (goal 115,200)
+setup, every mode at SS         -82.5 ps                met (0 ps at a lockup
+                                                        latch that borrows)
+hold, every mode and corner     +11.6 ps                +7.5 ps
+port skew, capture at SS        197 ps                  21.6 ps (limit 41.65)
+port skew, func at SS           39.9 ps                 14.0 ps
+slew, pins over at SS           40                      0
+static drop, VDD and VSS        1.45%, 1.46%            1.44%, 1.44%
+power, workload at TT           235.7 mW                233.1 mW
+wire length                     1.073 m                 1.052 m
+router and DRC                  0                       0 (deck on 241 of
+                                                        1,204 windows)
+lines, branches covered         99.2%, 98.5%            99.2%, 98.5%
+mutants caught                  90%, 80%                90%, 80%
+hold buffers (flow)             9.16%                   2.31%
+==============================  ======================  ======================
+
+The own checks that ``make signoff`` runs after the two sign-off runs
+passed: layout targets of both levels, scan chain checks and shift
+simulation (12 and 96 chains), memory BIST through the TAP on the routed
+netlists (good models pass, the stuck bit is flagged in pipe 5, macro 2)
+and the four-state reset check with TCK running and stopped. The flat
+timing of the strip then failed on hold at FF by up to 4.2 ps (Flat timing
+of the strip, section 6), and ``make signoff`` stopped there. The hand-off
+views of both levels were built by hand afterwards in the same clone
+(``make LEVEL=... handoff``), so the design is not signed off.

@@ -19,40 +19,47 @@ the M5 and M6 grid over the cells.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit eab2a4a
-(runs/rtl-freeze.rst). The partition `kurtatsch_pipe` passes a whole
-`signoff run` (SIGNOFF PASS, 29 checks, repeated on the checkout of commit
-5bfa3ae with the figures of its first pass on the flow of commit c703ac4).
-The top `kurtatsch` is routed to GDS on the flow of commit d1e8ece and has
-been through whole `signoff run`s in all four modes, the last ending
-SIGNOFF OPEN with 26 checks passed. It misses setup by
-26.7 ps in mission and BIST modes and by 82.5 ps in capture mode, the port
-skew of its TAP registers in capture mode, and slew at 40 pins, all listed
-in `signoff/pending`. Flat timing of the whole strip meets every mode but
-capture (-35.5 ps). Figures name the run that gave them.
+The design is **not yet signed off**, by one own check. One `make
+signoff` on a clean clone of commit 614c49b, with an empty build folder, built
+the partition `kurtatsch_pipe` and the top `kurtatsch` from RTL to GDS and
+ended `SIGNOFF PASS kurtatsch_pipe: 28 passed` and `SIGNOFF PASS kurtatsch:
+29 passed`, outline goals included. The own checks that it runs next
+passed on those layouts: layout targets, scan chain checks and shift
+simulation through every chain, memory BIST through the TAP (good models
+pass, the stuck bit is flagged) and the four-state reset check with TCK
+running and stopped. The flat timing of the strip on the sign-off netlists
+and SPEF meets setup in every mode and corner and hold at SS, and misses
+hold at FF by up to 4.2 ps at 5 to 10 endpoints (`strip-flat-hold` in
+`signoff/pending`), so `make signoff` stopped before the hand-off views,
+which were then built by hand from the same layouts. RTL freeze is declared at
+commit eab2a4a (runs/rtl-freeze.rst). Figures name the run that gave them;
+the sign-off figures are recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, partition | 1.0 decisions per cycle | 1.0 | partition bench, run workload |
 | Throughput, top | 8.0 decisions per cycle | 8.0 | top bench, run workload |
-| Partition cells | about 37,000 | 36,891 synthesized, 43,731 placed | partition sign-off, runs/signoff-partition.rst |
-| Partition timing, four modes | met at SS, TT, FF | setup +46.7 ps, hold +12.6 ps | partition sign-off |
-| Partition utilization | 62% at the start | 62.0%, 74.2% routed | runs/layout-targets.rst, partition sign-off |
-| Partition static drop | 0.4% | 0.30% | partition sign-off |
+| Partition cells | about 37,000 | 36,891 synthesized, 40,590 placed | partition sign-off |
+| Partition outline | at most 8,570 um2 | 8,487 um2 | partition sign-off |
+| Partition timing, four modes | met at SS, TT, FF | setup +32.1 ps, hold +8.3 ps | partition sign-off |
+| Partition static drop | 0.4% | 0.31% | partition sign-off |
 | Partition DRC, LVS | clean | clean (deck on 36 of 90 windows) | partition sign-off |
 | Partition coverage | 90% of lines and branches | 99.5% and 99.0% | partition sign-off |
-| Mutants, partition | 85% all, 70% control | 90%, 95% | partition sign-off |
-| Top cells | 60,000 planned, at most 90,000 | 68,293 | top sign-off, runs/signoff-top.rst |
-| Top timing, four modes | met at SS, TT, FF | setup -26.7 ps func and BIST, -82.5 ps capture, shift met; hold +11.6 ps | top sign-off |
-| Strip timing, flat | met | met but capture at SS (-35.5 ps) | runs/flat-timing.rst, section 5 |
-| Top static drop | 2.0% | 1.45% VDD, 1.46% VSS | top sign-off |
-| Top DRC, LVS, routing | clean | clean | top sign-off |
+| Mutants, partition | 85% all, 70% control | 90%, 95% | partition sign-off, runs/mutants.rst |
+| Top cells | 30,000 estimated by the requirements; the specification's 68,512, with the pair FIFOs' 18,056 flops | 68,512 synthesized, 83,797 placed | top sign-off, runs/signoff-top.rst, section 5 |
+| Top outline | at most 115,200 um2 | 114,066 um2 | top sign-off |
+| Top timing, four modes | met at SS, TT, FF | setup met, hold +7.5 ps | top sign-off |
+| Top port skew | 41.65 ps | 14.0 ps func, 21.6 ps capture at SS | top sign-off |
+| Top slew, capacitance, fanout | within the limits | 0 pins over | top sign-off |
+| Strip timing, flat | met | setup met; hold met at SS, -3.9 to -4.2 ps at FF | runs/flat-timing.rst, section 6 |
+| Top static drop | 2.0% | 1.44% VDD and VSS | top sign-off |
+| Top DRC, LVS, routing | clean | clean (deck on 241 of 1,204 windows) | top sign-off |
 | Top coverage | 90% of lines and branches | 99.2% and 98.5% | top sign-off |
-| Mutants, top | 85% all, 70% control | 90% (27 of 30), 80% (16 of 20) | top sign-off |
-| SLVT share | at most 28% of cells | 18.0% partition, 18.2% top (routed) | runs/layout-targets.rst |
-| Hold buffers | under 7% of cell area | 4.42% partition, 9.16% top | runs/layout-targets.rst, flow repair rounds |
+| Mutants, top | 85% all, 70% control | 90% (27 of 30), 80% (16 of 20) | top sign-off, runs/mutants.rst |
+| Memory BIST on the netlists | passes good, fails stuck | passes on good models, the stuck bit flagged (pipe 5, macro 2) | `make mbist-sim mbist-sim-stuck` in `make signoff` |
+| SLVT share | at most 28% of cells | 2.6% partition, 5.4% top (routed) | layout target checks in `make signoff` |
+| Hold buffers | under 7% of cell area | 1.88% partition, 2.31% top | layout target checks in `make signoff` |
 | Scan chains | at most 1,000 flops, within 2% | 12 of 486 to 487 (partition), 96 of 731 to 733 (top) | runs/scan-chains.rst |
-| Memory BIST on the netlists | passes good, fails stuck | passes, stuck bit flagged in its own fail bit | runs/mbist-netlist.rst |
 
 Timing on paths to and from the register files rests on their typical-only
 views with a 10% derate, and is an estimate; so are power and drop.
@@ -62,32 +69,29 @@ views with a 10% derate, and is an estimate; so are power and drop.
 The top is an 853.47 x 133.65 um strip: the eight partitions in one row,
 the spine above them with the lane FIFOs, lane buses, pair FIFOs and
 arbiters, and the ring master, TAP, BIST and reset control at the west
-end.
+end. The picture shows the routed top with its clock nets alone: the core
+and ring trunks along the spine and the local trees below their taps.
 
 ![Routed top](runs/kurtatsch_final.png)
 
 Its core clock is carried from the pin by a balanced trunk of its own, and
-the ring clock, whose test multiplexer now stands at the core clock pin, by
-a second trunk of the same shape (runs/top-clock-trunk.rst). The flow
-repairs all four modes, and leaves out the repair of slews and loads on the
-global routes, which had overflowed the south strip. The figures of the
-routed top are listed in the following table.
+the ring clock, whose test multiplexer stands at the core clock pin, by a
+second trunk of the same shape. The TCK multiplexer and the ring master's
+registers hang on taps of their own, and each tap's delay chain is set
+after the local trees are built so that its registers meet the mean clock
+arrival (runs/top-clock-trunk.rst, section 7). The layout tool times by the
+tables alone, as sign-off does, and reads the 20 worst endpoints of every
+mode within 0.7 ps of sign-off (runs/timing-correlation.rst).
+
+The figures of the routed top are listed in the following table.
 
 | Figure | Measured | Run |
 |---|---|---|
-| Router violations | 0 | flow of commit d1e8ece |
-| Layout tool's setup and hold after its repair rounds | -432.0 ps (capture), -12.1 ps | flow of commit d1e8ece |
-| Hold buffers | 22,655, 9.16% of the top's cell area | flow of commit d1e8ece |
-| Sign-off verdict | SIGNOFF OPEN, 26 checks passed; open slack, clocks, electrical | second whole run, runs/signoff-top.rst |
-| Flat strip | func, shift and BIST met at SS and FF; capture -35.5 ps at SS; hold met | runs/flat-timing.rst |
-| Power | 235.7 mW on the workload at TT | top sign-off |
-
-A build from a clean clone of commit 67ebe4d by `make ci` gave the same
-flow figures (15 CI steps passed in 48 minutes).
-
-The layout tool reads the top against the partition's timing views and
-with a margin over the sign-off reading, so its -432.0 ps is far from
-sign-off's -82.5 ps and the flat strip's -35.5 ps.
+| Router violations | 0 | flow, `make signoff` on commit 614c49b |
+| Layout tool's setup and hold after its repair | 0.0 ps (met), +7.45 ps | same flow |
+| Hold buffers | 4,812, 2.31% of the top's cell area | same flow |
+| Sign-off verdict | SIGNOFF PASS, 29 checks | top sign-off, runs/signoff-top.rst, section 5 |
+| Power | 233.1 mW on the workload at TT (estimate) | top sign-off |
 
 ## Closed and open
 
@@ -100,13 +104,14 @@ Closed:
 - Constraints in four modes for both levels (`constraints/`), sign-off
   configurations (`signoff/`).
 - The flow of both levels from RTL to GDS (`flow/`): synthesis, floorplan,
-  power grid, scan swap and stitching, placement, clock trunks and trees,
-  repair in all four modes, global and detailed routing, repair rounds on
-  extracted wires with incremental routing, fill, the GDS merge and the
-  hand-off views (`make LEVEL=... handoff`: GDS, netlist, LEF, Liberty and
-  SPEF per corner, SDC per mode).
-- The partition's whole sign-off run (runs/signoff-partition.rst) and the
-  top's whole sign-off runs (runs/signoff-top.rst).
+  power grid, scan swap and stitching, placement, clock trunks, trees and
+  tap balance, repair in all four modes, global and detailed routing,
+  repair and finishing rounds on extracted wires with incremental routing,
+  fill, the GDS merge and the hand-off views (`make LEVEL=... handoff`).
+- Whole sign-off runs of both levels by one `make signoff` from a clean
+  checkout of commit 614c49b: SIGNOFF PASS for the partition (28 checks) and
+  the top (29 checks), outline goals included (runs/signoff-partition.rst,
+  runs/signoff-top.rst).
 - Own checks, each seen to fail on bad inputs in `tests/cases/`: layout
   targets (`make check-layout-pipe`, `make check-layout-top`), scan chain
   files and checks (`make scan-chains`), scan shift simulation
@@ -116,22 +121,34 @@ Closed:
   list (`scripts/ci/slack.tcl`), equivalence of the last netlist to the
   RTL and the four-state reset check.
 
-Open (each sign-off miss is listed in `signoff/pending`):
+Open:
 
-- Top setup: -26.7 ps in mission and BIST modes (occupancy inputs into
-  `u_pipe7`) and -82.5 ps in capture mode (ring input into the ring
-  master), in the sign-off reading against the partition's views.
-- Port skew in capture mode: the TAP registers hang on the TCK multiplexer
-  below the core trunk's first tap and are clocked 197 ps after the mean.
-- Slew at 40 pins: the ring clock multiplexer's select pins, driven from
-  the west end, the stretches of the `test_mode` repeater chain and
-  partition scan inputs behind hold cells.
-- The top's hold buffers (9.16% against 7%). The own layout target check
-  fails on them and is held out of CI; `make signoff` runs it.
-- The partition's timing views read its outputs far later than the flat
-  strip does, so the flow and sign-off at the top are pessimistic; the
-  flat strip ran on the layout tool's extraction of the top, not on the
-  sign-off SPEF.
+- Flat hold of the strip at FF, -3.9 ps in func and BIST and -4.2 ps in
+  shift and capture modes, from `desc_data` into the FIFO entries of
+  `g_lane[3]`. Flat, the port budgets count from the register nearest the
+  mean of all core clock registers, which is then a partition register
+  (`u_pipe2`), while the top's sign-off counts from a top register and
+  meets hold by 7.5 ps. Whether the flat check's reference or the paths
+  should move was not settled (runs/flat-timing.rst, section 6).
+- Surviving mutants: 4 of the partition's and 7 of the top's draw survive
+  with better tests impossible from the specification as it stands
+  (runs/mutants.rst). Three of them remove part of BIST's fault detection
+  and show only with faulty register file models, which the sign-off bench
+  does not run.
+- The partition's timing views are written in mission mode, so in capture
+  mode the top's timing reads the partitions' ring registers from their
+  `ring_clk` pins, which the ring trunk reaches 43 ps after `core_clk` at
+  SS (Design Specification, section 2.2). The flat timing of the strip
+  checks those paths; a table of view against flat slack on the boundary
+  paths of each mode was not made.
+- The layout tool reads the hold of output ports against the late clock
+  arrival of another reference register than sign-off picks, so its hold
+  reading there is up to 14 ps pessimistic (runs/timing-correlation.rst).
+- The hold buffers were not counted by mode and endpoint group; their share
+  fell from 9.16% to 2.31% with the timing correlation.
+- CI took 48 minutes on a clean clone before this change and now has the
+  early sign-off runs and the top's layout targets besides; its stages run
+  one after the other.
 - The DRC deck of the sign-off command runs on a sample of windows.
 
 ## Building and testing
@@ -145,7 +162,8 @@ tool runs each step) and the sign-off command `signoff`. Results go to
 | `make ci` | the continuous integration checks, closing with a count (`.ci/run` calls it) |
 | `make route-pipe` | the partition from RTL to GDS |
 | `make LEVEL=kurtatsch gds` | the partition's views, then the top from RTL to GDS |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the own checks, flat timing and hand-off |
+| `make LEVEL=kurtatsch picture-routed-top` | the picture of the routed top in `runs/` |
 | `make check-layout-pipe CHECK_STAGE=final` | layout targets of a routed level (`-top` for the top) |
 | `make LEVEL=... SCAN_STAGE=final scan-chains scan-sim` | chain file, chain checks and shift simulation |
 | `make mbist-sim mbist-sim-stuck` | memory BIST through the TAP on the routed netlists |
@@ -155,12 +173,12 @@ tool runs each step) and the sign-off command `signoff`. Results go to
 | `make xcheck-pipe`, `make xcheck-top` | four-state reset check |
 
 The test command is `make ci`. It runs the function checks with coverage
-and mutants at both levels, builds both levels to GDS, checks their slack
-and router faults against `signoff/pending`, and runs the partition's
-layout target check, the scan checks and shift simulation of both levels,
-memory BIST on the routed netlists, equivalence and the reset check.
-The top's layout target check is held out of CI because of its open hold
-buffer miss. A whole `signoff run` is not part of CI; `make signoff` runs both.
+and mutants at both levels, builds both levels to GDS, runs the early
+sign-off of each level on its placed layout, checks slack and router faults
+against `signoff/pending`, and runs the layout target checks, the scan
+checks and shift simulation of both levels, memory BIST on the routed
+netlists, equivalence and the reset check. A whole `signoff run` is not part
+of CI; `make signoff` runs both, with `--record`.
 
 ## Layout of the repository
 
