@@ -50,11 +50,13 @@ ci-flow-pipe:
 ci-flow-top:
 	$(CI_MAKE) LEVEL=kurtatsch gds
 
-# Constraints and taps of each level on its placed layout
-ci-early-pipe:
+# Constraints and taps of each level on its placed layout. Sign-off reads
+# the register files' power views from build/views, which the flow does not
+# write.
+ci-early-pipe: views
 	signoff run signoff/kurtatsch_pipe.toml --early $(PIPE_FLOW)/place/kurtatsch_pipe.def
 
-ci-early-top:
+ci-early-top: views
 	signoff run signoff/kurtatsch.toml --early $(TOP_FLOW)/place/kurtatsch.def
 
 # Setup, hold and router faults of the last routed stage against the
