@@ -14,15 +14,17 @@ TOP_FLOW     := build/flow/kurtatsch
 CI_UNSET      = $(filter RTL_SOURCES SDC_FUNC SCAN_% CHECK_% MBIST_% FLAT_%,$(.VARIABLES))
 CI_MAKE       = env $(addprefix -u ,$(CI_UNSET)) $(MAKE)
 
-CI_STEPS     := ci-lock ci-function-pipe ci-function-top \
+# The testbench steps run beside the layout steps, which take 8 threads
+CI_SIDE_STEPS := ci-function-pipe ci-function-top
+CI_STEPS     := ci-lock \
                 ci-flow-pipe ci-early-pipe ci-slack-pipe ci-check-pipe ci-scan-pipe \
                 ci-flow-top ci-early-top ci-slack-top ci-check-top ci-scan-top ci-mbist \
                 equiv-pipe equiv-top xcheck-pipe xcheck-top
 
-.PHONY: ci signoff signoff-pipe signoff-top $(CI_STEPS) views
+.PHONY: ci signoff signoff-pipe signoff-top $(CI_STEPS) $(CI_SIDE_STEPS) views
 
 ci:
-	CI_STEPS="$(CI_STEPS)" scripts/ci/checks.sh
+	CI_STEPS="$(CI_STEPS)" CI_SIDE_STEPS="$(CI_SIDE_STEPS)" scripts/ci/checks.sh
 
 # ------------------------------------------------------------------------------
 # Sign-off command
