@@ -91,10 +91,11 @@ ci-mbist:
 # Both levels from a clean checkout to GDS, the sign-off command on each,
 # then the own checks on the routed layouts (with the four-state reset
 # check on the last netlists), the flat timing of the strip and the
-# hand-off views of both levels.
+# hand-off views of both levels. The strip's sessions take one thread and
+# 6.7 GB each, so four run at a time.
 signoff: signoff-pipe signoff-top
 	$(CI_MAKE) ci-check-pipe ci-check-top ci-scan-pipe ci-scan-top ci-mbist xcheck-pipe xcheck-top
-	$(CI_MAKE) flat-timing
+	$(CI_MAKE) -j 4 flat-timing
 	$(CI_MAKE) LEVEL=kurtatsch_pipe handoff
 	$(CI_MAKE) LEVEL=kurtatsch handoff
 
