@@ -6,9 +6,21 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set ring [at_mean_arrival $ring_port_clock]
-set tap  [at_mean_arrival $tap_port_clock]
+
+# The budgets count from the top's registers. The flat timing of the strip
+# names the reference register of the top's own timing in
+# flat_port_reference, because flat the mean would take in the partitions'
+# registers too.
+proc port_reference {clock} {
+  if {[info exists ::flat_port_reference] && [dict exists $::flat_port_reference $clock]} {
+    return [list -clock $clock -reference_pin [get_pins [dict get $::flat_port_reference $clock]]]
+  }
+  return [at_mean_arrival $clock]
+}
+
+set core [port_reference core_clk]
+set ring [port_reference $ring_port_clock]
+set tap  [port_reference $tap_port_clock]
 
 # ------------------------------------------------------------------------------
 # Descriptors from the ingress lanes

@@ -123,8 +123,29 @@ step "parasitics read"
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The port budgets count from the mean arrival of the built clock tree
+# The port budgets count from the mean arrival of the built clock tree. At
+# the top they count from the reference register that the top's own timing
+# of this mode and corner chose, read from its constraints as applied.
 set ::clock_tree_built 1
+
+set port_sdc [setting FLAT_PORT_SDC]
+if {$port_sdc ne ""} {
+    require $port_sdc
+    set ::flat_port_reference [dict create]
+    set channel [open $port_sdc]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> kind clock pin]} {
+            if {![dict exists $::flat_port_reference $clock]} {
+                dict set ::flat_port_reference $clock $pin
+                puts "flat timing: $clock budgets count from $pin"
+            }
+        }
+    }
+    close $channel
+    if {![dict exists $::flat_port_reference core_clk]} {
+        error "flat timing: no core_clk reference register in $port_sdc"
+    }
+}
 
 foreach sdc $sdc_files {
     read_sdc $sdc

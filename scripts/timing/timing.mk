@@ -22,6 +22,7 @@ FLAT_PIPE_NETLIST   ?= $(FLAT_SIGNOFF)/kurtatsch_pipe/layout/final.v
 FLAT_PIPE_SPEF_DIR  ?= $(FLAT_SIGNOFF)/kurtatsch_pipe/parasitics
 FLAT_TOP_NETLIST    ?= $(FLAT_SIGNOFF)/kurtatsch/layout/final.v
 FLAT_TOP_SPEF_DIR   ?= $(FLAT_SIGNOFF)/kurtatsch/parasitics
+FLAT_TOP_TIMING_DIR ?= $(FLAT_SIGNOFF)/kurtatsch/timing
 
 FLAT_TOP_SDC_DIR    := constraints/kurtatsch
 FLAT_PIPE_SDC_DIR   := constraints/kurtatsch_pipe
@@ -53,7 +54,7 @@ FLAT_SCRIPTS        := scripts/timing/flat.tcl $(FLAT_BLOCK_SDC) \
                        $(wildcard $(FLAT_TOP_SDC_DIR)/*.sdc $(FLAT_PIPE_SDC_DIR)/*.sdc)
 
 export FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_LEFS FLAT_TOP FLAT_NETLISTS FLAT_SPEF FLAT_BLOCK_SPEF
-export FLAT_BLOCK_INSTANCES FLAT_SDC FLAT_BLOCK_SDC FLAT_PATHS
+export FLAT_BLOCK_INSTANCES FLAT_SDC FLAT_BLOCK_SDC FLAT_PATHS FLAT_PORT_SDC
 
 # Arguments: view, mode, corner
 define flat_session
@@ -84,6 +85,7 @@ $(call flat_summaries,strip): FLAT_SPEF            = $(strip_spef)
 $(call flat_summaries,strip): FLAT_BLOCK_SPEF      = $(strip_block_spef)
 $(call flat_summaries,strip): FLAT_BLOCK_INSTANCES = $(FLAT_INSTANCES)
 $(call flat_summaries,strip): FLAT_SDC             = $(FLAT_TOP_SDC_DIR)/$(FLAT_MODE).sdc
+$(call flat_summaries,strip): FLAT_PORT_SDC        = $(FLAT_TOP_TIMING_DIR)/$(FLAT_MODE)/$(FLAT_CORNER)/effective.sdc
 
 # ------------------------------------------------------------------------------
 # The partition alone, under its own constraints
@@ -97,6 +99,7 @@ $(call flat_summaries,pipe): FLAT_SPEF             = $(FLAT_PIPE_SPEF_DIR)/$(FLA
 $(call flat_summaries,pipe): FLAT_BLOCK_SPEF       =
 $(call flat_summaries,pipe): FLAT_BLOCK_INSTANCES  =
 $(call flat_summaries,pipe): FLAT_SDC              = $(FLAT_PIPE_SDC_DIR)/$(FLAT_MODE).sdc
+$(call flat_summaries,pipe): FLAT_PORT_SDC         =
 
 $(foreach view,strip pipe,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
   $(eval $(call flat_session,$(view),$(mode),$(corner))))))

@@ -41,6 +41,9 @@ if ! grep -q '^set core_period     600$' "$out/sdc/func.sdc"; then
   exit 1
 fi
 
+# Top constraints as applied, without a reference register for core_clk
+grep -v 'core_clk' "$root/tests/cases/timing/port_references.sdc" > "$out/no_reference.sdc"
+
 # ------------------------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------------------------
@@ -57,13 +60,14 @@ run_case() {
 
   env FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT="$session" FLAT_TOP=kurtatsch_pipe \
       FLAT_NETLISTS="$netlist" FLAT_SPEF="$spef" FLAT_BLOCK_SPEF= FLAT_BLOCK_INSTANCES= \
-      FLAT_SDC="$sdc_dir/func.sdc" FLAT_BLOCK_SDC= FLAT_PATHS=5 "$@" \
+      FLAT_SDC="$sdc_dir/func.sdc" FLAT_BLOCK_SDC= FLAT_PATHS=5 FLAT_PORT_SDC= "$@" \
       $FLAT_STA "$root/scripts/timing/flat.tcl" > "$session/session.log" 2>&1
   python3 "$root/scripts/timing/summary.py" "$view" func -- SS > "$view/verdict.txt"
   local status=$?
 
-  if [ $status -ne 0 ] && grep -q "$expected" "$view/verdict.txt"; then
-    echo "PASS  $name: failed as expected ($(grep -m1 "$expected" "$view/verdict.txt"))"
+  # A session that stops early leaves its reason in its log only
+  if [ $status -ne 0 ] && grep -q "$expected" "$view/verdict.txt" "$session/session.log"; then
+    echo "PASS  $name: failed as expected ($(grep -h -m1 "$expected" "$view/verdict.txt" "$session/session.log" | head -1))"
     return 0
   fi
   echo "FAIL  $name: exit $status, expected '$expected', see $view/verdict.txt"
@@ -74,9 +78,10 @@ failed=0
 run_case missing_spef "no figures"        FLAT_SPEF="$out/none.spef"          || failed=$((failed + 1))
 run_case missing_net  "without parasitics" FLAT_SPEF="$out/short.spef"        || failed=$((failed + 1))
 run_case cut_period   "setup -"           FLAT_SDC="$out/sdc/func.sdc"        || failed=$((failed + 1))
+run_case no_reference "no core_clk reference" FLAT_PORT_SDC="$out/no_reference.sdc" || failed=$((failed + 1))
 
 if [ $failed -ne 0 ]; then
-  echo "flat timing cases: $failed of 3 were not caught"
+  echo "flat timing cases: $failed of 4 were not caught"
   exit 1
 fi
-echo "flat timing cases: all 3 caught"
+echo "flat timing cases: all 4 caught"
