@@ -52,3 +52,26 @@ picture-routed-top: PICTURE_RESOLUTION = 0.6
 picture-routed-top: PICTURE_HIDE       = Nets/Signal Nets/Power Nets/Ground Layers/M7 Layers/M8 Layers/M9
 picture-routed-top:
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture/routed.tcl > $(CHECK_BUILD)/picture-routed-top.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Hold buffers of the routed top
+# ------------------------------------------------------------------------------
+
+HOLD_GROUPS_DB   ?= $(CURDIR)/build/flow/kurtatsch/final/kurtatsch.odb
+HOLD_GROUPS_SPEF ?= $(CURDIR)/build/signoff/kurtatsch/parasitics/FF.spef
+HOLD_GROUPS_OUT  ?= $(CURDIR)/$(CHECK_BUILD)/hold-groups
+
+.PHONY: hold-groups
+
+# The database is read as it stands, so no flow stage runs. The top's
+# partition views and test modes come with its level.
+hold-groups:
+ifeq ($(LEVEL),kurtatsch)
+	@mkdir -p $(HOLD_GROUPS_OUT)
+	HOLD_GROUPS_DB=$(HOLD_GROUPS_DB) HOLD_GROUPS_SPEF=$(HOLD_GROUPS_SPEF) HOLD_GROUPS_OUT=$(HOLD_GROUPS_OUT) \
+	  $(call run_pnr,scripts/check/hold_groups.tcl,$(HOLD_GROUPS_OUT)/hold-groups.log) \
+	  || { tail -1 $(HOLD_GROUPS_OUT)/hold-groups.log; exit 1; }
+	@cat $(HOLD_GROUPS_OUT)/hold_groups.txt
+else
+	$(MAKE) --no-print-directory LEVEL=kurtatsch hold-groups
+endif
