@@ -264,10 +264,47 @@ The input budget counts from the register nearest the mean clock arrival.
 Flat, that mean takes in the partitions' 46,672 registers, and the
 reference becomes a register inside ``u_pipe2``. The top's sign-off counts
 from a top register (``g_spine[7].g_pair[1]`` FIFO entry at FF) and meets
-the same paths, with hold +7.5 ps at worst. The miss is listed in
-``signoff/pending`` as ``strip-flat-hold``. Whether the flat check should
-count from the top's registers, as the specification's port budgets do,
-or the hold of these inputs should gain margin, was not settled.
+the same paths, with hold +7.5 ps at worst. This was listed as pending, as ``strip-flat-hold``, until the change
+below.
+
+The specification counts the top's port budgets from the mean clock
+arrival of the top's registers, and the top's sign-off applies them so.
+Flat, the top's constraints took the register nearest the mean of all
+registers, the partitions' 46,672 included, which at FF is
+``u_pipe2/u_packet_sram.bypass_data[32]`` at 303.5 ps, 24 ps ahead of the
+top's reference ``g_spine[7].g_pair[1].u_pair_fifo.g_entry[5].word[4]`` at
+327.5 ps. The input hold of the descriptor paths is +20.0 ps against the
+top's reference. A flow margin of 30 ps on the hold of the top's inputs
+was tried on the top at the flow's own reading: its hold cells took the
+setup slack of the same paths at SS (-0.1 ps at ``occ_data[216]`` into
+``u_pipe6``, -0.02 ps at ``desc_data[82]``), so the margin was dropped.
+
+The strip now counts the top's budgets from the reference register that
+the top's sign-off chose in the same mode and corner, read from the
+constraints that sign-off applied (``timing/MODE/CORNER/effective.sdc`` of
+its run folder). A session without that file, or without a ``core_clk``
+reference in it, fails. On the same netlists and SPEF of commit 614c49b,
+the eight sessions (``make -j 4 flat-timing`` at commit 151d615) gave the
+results in the following table, in ps.
+
+=======  ======  =========  =========  ==========
+Mode     Corner  Setup WNS  Hold WNS   Hold fails
+=======  ======  =========  =========  ==========
+func     SS      0.0        +20.0      0
+func     FF      0.0        +7.5       0
+shift    SS      0.0        +20.0      0
+shift    FF      0.0        +7.5       0
+capture  SS      0.0        +20.0      0
+capture  FF      0.0        +7.5       0
+bist     SS      0.0        +20.0      0
+bist     FF      0.0        +7.5       0
+=======  ======  =========  =========  ==========
+
+The worst hold path at FF is a scan hop between pair FIFO entries
+(``g_spine[2].g_pair[7]``), inside the top, as at the top's own sign-off.
+No endpoint is unconstrained but the 96 ``scan_in`` inputs outside shift
+mode, and every driven net is annotated. Each session took about 3
+minutes, four side by side.
 
 Section 5's reading of the two arcs of the partition's views was wrong:
 they are the early and late groups of the timing model, and the 803 ps
@@ -278,7 +315,7 @@ view (Timing correlation with sign-off, section 1).
 =====================
 
 ``make flat-timing-cases`` runs the partition alone in func mode at SS on
-three bad inputs and passes only when the check fails on each, with the
+four bad inputs and passes only when the check fails on each, with the
 expected reason. The cases are listed in the following table.
 
 =============  ===============================================  ==================================
@@ -289,13 +326,18 @@ missing net    the SPEF without the ``*D_NET`` of               1 driven net wit
                ``desc_data[0]``
 cut period     a copy of the partition's constraints with the   setup -198.7 ps, 1,260 endpoints
                core period cut from 833 to 600 ps
+no reference   the top's applied constraints without a          no core_clk reference register,
+               ``core_clk`` line                                session failed
 =============  ===============================================  ==================================
 
-The session and summary lines of the three cases read::
+The session and summary lines of the cases read as follows. The last is
+from the run at commit 151d615, where the cut period read -200.9 ps on the
+partition of 614c49b::
 
   flat timing: func SS failed: flat timing: missing input .../cases/none.spef
   func SS: 1 driven nets without parasitics
   func SS: setup -198.7 ps at u_occupancy.release_bytes[20]$_DFF_P_/D
+  flat timing: func SS failed: flat timing: no core_clk reference register in .../cases/no_reference.sdc
 
 The first strip runs read each SPEF with ``read_spef -reduce``. That check
 then counted 1,984 partly annotated drivers, mostly on nets that cross a
