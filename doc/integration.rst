@@ -756,7 +756,8 @@ strobed a full period after the falling edge of ``core_clk``.
 The hand-off views of both levels were built with
 ``make LEVEL=... handoff`` from the layouts of the sign-off run of commit
 614c49b, into ``build/handoff/`` with one folder per level and a
-``manifest.sha256`` of its files. The views are listed in the following
+``manifest.txt`` that gives each file's checksum, the commit and the flow
+run that built it. The views are listed in the following
 table.
 
 ==================  ==================================================================

@@ -38,6 +38,9 @@ c4b513f     kurtatsch_pipe  sign-off   +32.1     0         +8.3       none      
 614c49b     kurtatsch_pipe  sign-off   +32.1     0         +8.3       none        0      4,994        signoff-partition.rst
 614c49b     kurtatsch       sign-off   0 (met)   0         +7.5       none        0      14,076 [2]_  signoff-top.rst
 614c49b     kurtatsch       flat       0 (met)   0         -4.2       none        0      n/a          flat-timing.rst
+151d615     kurtatsch       flat       0 (met)   0         +7.5       none        0      n/a          flat-timing.rst
+a4d94b9     kurtatsch_pipe  release    +32.1     0         +8.3       none        0      4,994        release-1.0.rst
+a4d94b9     kurtatsch       release    0 (met)   0         +7.5       none        0      14,076 [2]_  release-1.0.rst
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
 
 DRC is the router's count and is "n/a" until detailed routing.
@@ -54,7 +57,10 @@ repairs, and its sign-off row the worst of every mode and corner. The flat
 row of d1e8ece times the top and eight partitions as one netlist on the
 layout tool's extraction of the top, and that of 614c49b on both sign-off
 runs' netlists and SPEF. The rows of 614c49b come from one ``make signoff``
-on a clean clone of that commit.
+on a clean clone of that commit. The flat row of 151d615 times the same
+netlists and SPEF with the top's budgets counted from the top's reference
+register, and the release rows are ``signoff run --release`` on the same
+layouts.
 
 2 Records
 =========
@@ -78,5 +84,7 @@ signoff-top.rst                 the top's whole sign-off runs
 rtl-freeze.rst                  RTL freeze of both levels
 handoff.rst                     hand-off views of both levels
 timing-correlation.rst          the layout tool's timing against sign-off's
+hold-buffers.rst                the top's hold buffers by endpoint group
+release-1.0.rst                 release sign-off runs of both levels
 mutants.rst                     surviving mutants of both levels and their reasons
 ==============================  ====================================================

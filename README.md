@@ -19,21 +19,26 @@ the M5 and M6 grid over the cells.
 
 ## Status
 
-The design is **not yet signed off**, by one own check. One `make
-signoff` on a clean clone of commit 614c49b, with an empty build folder, built
-the partition `kurtatsch_pipe` and the top `kurtatsch` from RTL to GDS and
-ended `SIGNOFF PASS kurtatsch_pipe: 28 passed` and `SIGNOFF PASS kurtatsch:
-29 passed`, outline goals included. The own checks that it runs next
-passed on those layouts: layout targets, scan chain checks and shift
-simulation through every chain, memory BIST through the TAP (good models
-pass, the stuck bit is flagged) and the four-state reset check with TCK
-running and stopped. The flat timing of the strip on the sign-off netlists
-and SPEF meets setup in every mode and corner and hold at SS, and misses
-hold at FF by up to 4.2 ps at 5 to 10 endpoints (`strip-flat-hold` in
-`signoff/pending`), so `make signoff` stopped before the hand-off views,
-which were then built by hand from the same layouts. RTL freeze is declared at
+Release 1.0 (tag `release-1.0`) is **signed off** at both levels.
+`signoff run --release` gave `SIGNOFF PASS kurtatsch_pipe: 29 passed` and
+`SIGNOFF PASS kurtatsch: 30 passed` at commit a4d94b9, outline goals
+included (runs/release-1.0.rst); the later commits change the hand-off
+scripts and the documents only. The layouts are those that one `make
+signoff` on a clean clone of commit 614c49b, with an empty build folder,
+built from RTL to GDS, where both sign-off runs passed too and the own
+checks passed: layout targets, scan chain checks and shift simulation
+through every chain, memory BIST through the TAP (good models pass, the
+stuck bit is flagged) and the four-state reset check with TCK running and
+stopped. The top's flow was run again at commit 151d615 and gave the same
+routed DEF. That `make signoff` stopped on the flat timing of the strip,
+whose input budgets then counted from a partition register (hold -4.2 ps
+at FF). The flat sessions now count the top's budgets from the top's
+reference register, as the specification does, and pass in every mode and
+corner on the same netlists and SPEF (runs/flat-timing.rst, section 6).
+`make signoff` has not been run whole since. RTL freeze is declared at
 commit eab2a4a (runs/rtl-freeze.rst). Figures name the run that gave them;
-the sign-off figures are recorded in `runs/signoff.csv`.
+the sign-off figures are recorded in `runs/signoff.csv`. Release notes are
+in `doc/release-notes.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,24 +46,24 @@ the sign-off figures are recorded in `runs/signoff.csv`.
 | Throughput, top | 8.0 decisions per cycle | 8.0 | top bench, run workload |
 | Partition cells | about 37,000 | 36,891 synthesized, 40,590 placed | partition sign-off |
 | Partition outline | at most 8,570 um2 | 8,487 um2 | partition sign-off |
-| Partition timing, four modes | met at SS, TT, FF | setup +32.1 ps, hold +8.3 ps | partition sign-off |
+| Partition timing, four modes | met at SS, TT, FF | setup +32.1 ps, hold +8.3 ps | partition sign-off, release run at a4d94b9 |
 | Partition static drop | 0.4% | 0.31% | partition sign-off |
 | Partition DRC, LVS | clean | clean (deck on 36 of 90 windows) | partition sign-off |
 | Partition coverage | 90% of lines and branches | 99.5% and 99.0% | partition sign-off |
 | Mutants, partition | 85% all, 70% control | 90%, 95% | partition sign-off, runs/mutants.rst |
 | Top cells | 30,000 estimated by the requirements; the specification's 68,512, with the pair FIFOs' 18,056 flops | 68,512 synthesized, 83,797 placed | top sign-off, runs/signoff-top.rst, section 5 |
 | Top outline | at most 115,200 um2 | 114,066 um2 | top sign-off |
-| Top timing, four modes | met at SS, TT, FF | setup met, hold +7.5 ps | top sign-off |
+| Top timing, four modes | met at SS, TT, FF | setup met, hold +7.5 ps | top sign-off, release run at a4d94b9 |
 | Top port skew | 41.65 ps | 14.0 ps func, 21.6 ps capture at SS | top sign-off |
 | Top slew, capacitance, fanout | within the limits | 0 pins over | top sign-off |
-| Strip timing, flat | met | setup met; hold met at SS, -3.9 to -4.2 ps at FF | runs/flat-timing.rst, section 6 |
+| Strip timing, flat | met | setup met, hold +7.5 ps at FF (budgets from the top's reference register) | flat timing at 151d615 on the 614c49b sign-off netlists, runs/flat-timing.rst, section 6 |
 | Top static drop | 2.0% | 1.44% VDD and VSS | top sign-off |
 | Top DRC, LVS, routing | clean | clean (deck on 241 of 1,204 windows) | top sign-off |
 | Top coverage | 90% of lines and branches | 99.2% and 98.5% | top sign-off |
 | Mutants, top | 85% all, 70% control | 90% (27 of 30), 80% (16 of 20) | top sign-off, runs/mutants.rst |
 | Memory BIST on the netlists | passes good, fails stuck | passes on good models, the stuck bit flagged (pipe 5, macro 2) | `make mbist-sim mbist-sim-stuck` in `make signoff` |
 | SLVT share | at most 28% of cells | 2.6% partition, 5.4% top (routed) | layout target checks in `make signoff` |
-| Hold buffers | under 7% of cell area | 1.88% partition, 2.31% top | layout target checks in `make signoff` |
+| Hold buffers | under 7% of cell area | 1.88% partition, 2.31% top (2,557 of the top's 4,812 at the lane FIFOs) | layout target checks in `make signoff`, runs/hold-buffers.rst |
 | Scan chains | at most 1,000 flops, within 2% | 12 of 486 to 487 (partition), 96 of 731 to 733 (top) | runs/scan-chains.rst |
 
 Timing on paths to and from the register files rests on their typical-only
@@ -90,7 +95,7 @@ The figures of the routed top are listed in the following table.
 | Router violations | 0 | flow, `make signoff` on commit 614c49b |
 | Layout tool's setup and hold after its repair | 0.0 ps (met), +7.45 ps | same flow |
 | Hold buffers | 4,812, 2.31% of the top's cell area | same flow |
-| Sign-off verdict | SIGNOFF PASS, 29 checks | top sign-off, runs/signoff-top.rst, section 5 |
+| Sign-off verdict | SIGNOFF PASS, 29 checks; 30 with `--release` | top sign-off, runs/signoff-top.rst, section 5; runs/release-1.0.rst |
 | Power | 233.1 mW on the workload at TT (estimate) | top sign-off |
 
 ## Closed and open
@@ -111,7 +116,13 @@ Closed:
 - Whole sign-off runs of both levels by one `make signoff` from a clean
   checkout of commit 614c49b: SIGNOFF PASS for the partition (28 checks) and
   the top (29 checks), outline goals included (runs/signoff-partition.rst,
-  runs/signoff-top.rst).
+  runs/signoff-top.rst), and `signoff run --release` on both levels at
+  commit a4d94b9: SIGNOFF PASS (29 and 30 checks, runs/release-1.0.rst).
+- Flat timing of the strip in all four modes at SS and FF, met with the
+  top's budgets counted from its reference register (runs/flat-timing.rst).
+- Hand-off set of both levels with the scan and BIST results and a checked
+  manifest (runs/handoff.rst); hold buffers counted by endpoint group
+  (runs/hold-buffers.rst); integration notes and release notes in `doc/`.
 - Own checks, each seen to fail on bad inputs in `tests/cases/`: layout
   targets (`make check-layout-pipe`, `make check-layout-top`), scan chain
   files and checks (`make scan-chains`), scan shift simulation
@@ -123,13 +134,6 @@ Closed:
 
 Open:
 
-- Flat hold of the strip at FF, -3.9 ps in func and BIST and -4.2 ps in
-  shift and capture modes, from `desc_data` into the FIFO entries of
-  `g_lane[3]`. Flat, the port budgets count from the register nearest the
-  mean of all core clock registers, which is then a partition register
-  (`u_pipe2`), while the top's sign-off counts from a top register and
-  meets hold by 7.5 ps. Whether the flat check's reference or the paths
-  should move was not settled (runs/flat-timing.rst, section 6).
 - Surviving mutants: 4 of the partition's and 7 of the top's draw survive
   with better tests impossible from the specification as it stands
   (runs/mutants.rst). Three of them remove part of BIST's fault detection
@@ -141,15 +145,20 @@ Open:
   SS (Design Specification, section 2.2). The flat timing of the strip
   checks those paths; a table of view against flat slack on the boundary
   paths of each mode was not made.
+- The partitions' registers are clocked about 24 ps ahead of the top's
+  reference register at FF. A chip timing that counts the descriptor inputs
+  from them sees that much less hold (Integration Notes, section 10). A flow
+  hold margin of 30 ps on those inputs cost their setup at SS and was
+  dropped (runs/flat-timing.rst, section 6).
 - The layout tool reads the hold of output ports against the late clock
   arrival of another reference register than sign-off picks, so its hold
   reading there is up to 14 ps pessimistic (runs/timing-correlation.rst).
-- The hold buffers were not counted by mode and endpoint group; their share
-  fell from 9.16% to 2.31% with the timing correlation.
-- CI took 48 minutes on a clean clone before this change and now has the
-  early sign-off runs and the top's layout targets besides; its stages run
-  one after the other.
-- The DRC deck of the sign-off command runs on a sample of windows.
+- `make signoff` was last run whole on commit 614c49b.
+- CI runs the testbench steps beside the layout steps since commit
+  d69fb0f; its time on a clean clone after that change is not recorded
+  here.
+- The DRC deck of the sign-off command runs on a sample of windows, and no
+  capture pattern was generated, so fault coverage is not known.
 
 ## Building and testing
 
@@ -168,8 +177,9 @@ tool runs each step) and the sign-off command `signoff`. Results go to
 | `make LEVEL=... SCAN_STAGE=final scan-chains scan-sim` | chain file, chain checks and shift simulation |
 | `make mbist-sim mbist-sim-stuck` | memory BIST through the TAP on the routed netlists |
 | `make flat-timing` | the strip flat, after both sign-off runs |
-| `make LEVEL=... handoff` | the hand-off views of a routed level in `build/handoff/` |
+| `make LEVEL=... handoff` | the hand-off set of a routed level in `build/handoff/`: views, chain files, shift and BIST results, and a manifest; `make handoff-check` rereads it |
 | `make equiv-pipe`, `make equiv-top` | last netlist of a level against the RTL |
+| `make hold-groups` | the routed top's hold buffers by endpoint group |
 | `make xcheck-pipe`, `make xcheck-top` | four-state reset check |
 
 The test command is `make ci`. It runs the function checks with coverage
