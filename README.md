@@ -155,8 +155,12 @@ Open:
   reading there is up to 14 ps pessimistic (runs/timing-correlation.rst).
 - `make signoff` was last run whole on commit 614c49b.
 - CI runs the testbench steps beside the layout steps since commit
-  d69fb0f; its time on a clean clone after that change is not recorded
-  here.
+  d69fb0f. A run of `.ci/run` on a clean clone of commit f7f7550, with an
+  empty HOME, took 1,935 s (was 2,008 s) and passed every step but
+  `ci-function-pipe`, which failed because a second CI run had been
+  started in the same clone by mistake and held its output folder; that
+  step then passed alone (about 2 minutes). The top's flow (813 s) and scan
+  steps (403 s) set CI's length, so it is not near 30 minutes yet.
 - The DRC deck of the sign-off command runs on a sample of windows, and no
   capture pattern was generated, so fault coverage is not known.
 
