@@ -1,3 +1,7 @@
+.. -----------------------------------------------------------------------------
+.. mbist-netlist.rst  Memory BIST on the routed netlists
+.. -----------------------------------------------------------------------------
+
 ==========================
 Memory BIST on the netlist
 ==========================

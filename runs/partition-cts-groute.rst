@@ -1,3 +1,7 @@
+.. -----------------------------------------------------------------------------
+.. partition-cts-groute.rst  Partition clock tree and global routing
+.. -----------------------------------------------------------------------------
+
 ==========================================
 Partition clock tree and global routing
 ==========================================

@@ -1,3 +1,7 @@
+.. -----------------------------------------------------------------------------
+.. reset-check-bist-arming.rst  Four-state reset check and the BIST arming
+.. -----------------------------------------------------------------------------
+
 ==========================================
 Four-state reset check and the BIST arming
 ==========================================

@@ -1,3 +1,7 @@
+.. -----------------------------------------------------------------------------
+.. scan-chains.rst  Scan chains and shift through both levels
+.. -----------------------------------------------------------------------------
+
 =========================================
 Scan chains and shift through both levels
 =========================================

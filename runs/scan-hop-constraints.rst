@@ -1,3 +1,7 @@
+.. -----------------------------------------------------------------------------
+.. scan-hop-constraints.rst  Scan hops timed as ordinary paths after stitching
+.. -----------------------------------------------------------------------------
+
 =================================================
 Scan hops timed as ordinary paths after stitching
 =================================================

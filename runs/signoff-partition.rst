@@ -1,3 +1,7 @@
+.. -----------------------------------------------------------------------------
+.. signoff-partition.rst  Partition sign-off, first pass
+.. -----------------------------------------------------------------------------
+
 ==============================
 Partition sign-off, first pass
 ==============================

@@ -1,3 +1,7 @@
+.. -----------------------------------------------------------------------------
+.. synthesis-size.rst  Partition size and the histogram bins
+.. -----------------------------------------------------------------------------
+
 =====================================
 Partition size and the histogram bins
 =====================================

@@ -1,3 +1,7 @@
+.. -----------------------------------------------------------------------------
+.. top-clock-trunk.rst  Top core clock tree
+.. -----------------------------------------------------------------------------
+
 ===================
 Top core clock tree
 ===================
