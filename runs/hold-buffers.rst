@@ -14,7 +14,12 @@ with the partition's abstract views of the same run and the sign-off run's
 FF parasitics (``signoff/kurtatsch/parasitics/FF.spef``). The figures below
 are all from run 3 of ``scripts/check/hold_groups.tcl`` in the layout tool,
 called by hand as ``make hold-groups`` calls it, with two threads. The run
-took 2 minutes 48 seconds.
+took 2 minutes 48 seconds. The script now opens the database through the
+flow's own loader, with the flow's mission mode constraints and timing
+settings, in place of a copy of its corner loading. ``make hold-groups``
+with that script, on the same layout (routed DEF ``5884916a``) and the
+FF parasitics of the release sign-off run of commit a4d94b9, gave the same
+table.
 
 1 Method
 ========
@@ -149,7 +154,7 @@ The following was not done or not checked:
   database without hold buffers. The failure was seen on a missing SPEF,
   through the make target in a copy of the tree::
 
-    hold groups: FAIL no parasitics /var/cache/kurtatsch/helperC/missing/FF.spef
+    hold groups: FAIL no parasitics .../missing/FF.spef
     make[1]: *** [scripts/check/check.mk:71: hold-groups] Error 1
 
   and on the placed database of the same run, before hold repair::

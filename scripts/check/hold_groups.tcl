@@ -65,19 +65,16 @@ set need_slack 0.0
 # Views and database
 # ------------------------------------------------------------------------------
 
+# The database is opened as a flow stage opens it, with the flow's mission
+# mode constraints and timing settings
+if {[file tail $db_file] ne "$::env(FLOW_TOP).odb"} {
+  fail "the database $db_file is not a $::env(FLOW_TOP) stage database"
+}
 set_thread_count 2
-define_corners slow fast
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach lib [concat $::env(SLOW_CELL_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FAST_CELL_LIBS) $::env(FAST_MACRO_LIBS)] {
-  read_liberty -corner fast $lib
-}
-read_db $db_file
+set ::clock_tree_built 1
+set ::env(FLOW_LEVEL_DIR) [file dirname [file dirname $db_file]]
+flow_open_corners [file tail [file dirname $db_file]]
+set_propagated_clock [all_clocks]
 
 # Hold buffers
 set block [ord::get_db_block]
@@ -96,9 +93,6 @@ puts "hold groups: [llength $buffers] hold buffers in $db_file"
 # Constraints and parasitics
 # ------------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 flow_add_modes $test_modes
 
 # Sign-off writes one extraction for both corners, so the slow scenes read
