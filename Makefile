@@ -53,7 +53,7 @@ floorplan_files  := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) flow/scan/swap.tc
                     $(LEVEL_DIR)/synth/$(FLOW_TOP).v flow/$(LEVEL)/floorplan.mk \
                     $(foreach script,floorplan macros pins pdn,flow/$(LEVEL)/$(script).tcl)
 
-place_files      := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) flow/scan/stitch.tcl \
+place_files      := $(COMMON_FILES) $(COMMON_TCL) $(SDC_FILES) flow/scan/stitch.tcl flow/scan/trace.tcl \
                     $(LEVEL_DIR)/floorplan/$(FLOW_TOP).odb flow/$(LEVEL)/place.mk flow/$(LEVEL)/place.tcl \
                     $(wildcard flow/$(LEVEL)/regions.tcl flow/$(LEVEL)/stitch.tcl)
 

@@ -5,55 +5,12 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source $::env(FLOW_DIR)/scan/trace.tcl
 
 proc distance {a b} {
   lassign [inst_centre $a] ax ay
   lassign [inst_centre $b] bx by
   expr {abs($ax - $bx) + abs($ay - $by)}
-}
-
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# The clock tree of a flop is named by the port or cell that roots it. The
-# trace passes buffers, inverters and clock gates, which stay in one tree.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      set ports [$net getBTerms]
-      if {$ports eq {}} {
-        return "undriven:[$net getName]"
-      }
-      return "port:[[lindex $ports 0] getName]"
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if {![matches_any $master_name $::env(SCAN_CLOCK_PASS)]} {
-      return "cell:[$inst getName]"
-    }
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    set net [$input getNet]
-  }
-  error "stitch: clock trace from [$net getName] does not end"
 }
 
 # A U through one strip: down its western half, back up its eastern half,

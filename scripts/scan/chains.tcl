@@ -21,14 +21,7 @@ proc sample {faults} {
   return ": [join [lrange $faults 0 2] {; }][expr {[llength $faults] > 3 ? {; ...} : {}}]"
 }
 
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
+source $::env(FLOW_DIR)/scan/trace.tcl
 
 # ------------------------------------------------------------------------------
 # Cells
