@@ -63,7 +63,7 @@ set block_sdc       [setting FLAT_BLOCK_SDC]
 set path_count      [setting FLAT_PATHS]
 
 file mkdir $out_dir
-file delete -force $out_dir/summary.tsv
+file delete -force $out_dir/summary.tsv $out_dir/boundary.tsv
 
 if {[catch {
 
@@ -183,6 +183,56 @@ report_tns -max -digits 1         >> $out_dir/slack.rpt
 report_tns -min -digits 1         >> $out_dir/slack.rpt
 
 step "reports written"
+
+# ------------------------------------------------------------------------------
+# Partition boundary
+# ------------------------------------------------------------------------------
+
+# Worst slack of the paths through each group of partition pins, for the
+# comparison of the partition's timing views with the flat strip
+set boundary_groups {
+    ring_in      {ring_in_valid ring_in_data[*]}
+    ring_out     {ring_out_valid ring_out_data[*]}
+    lane_in      {desc_valid desc_data[*]}
+    lane_ready   {desc_ready}
+    occupancy    {occ_valid occ_data[*]}
+    decisions    {dec_valid dec_data[*]}
+    bist_run     {bist_run}
+    bist_status  {bist_done bist_fail[*]}
+    scan_in      {scan_in[*]}
+    scan_out     {scan_out[*]}
+}
+
+set boundary_instances [setting FLAT_BOUNDARY]
+if {[llength $boundary_instances]} {
+    set boundary [open $out_dir/boundary.tsv.new w]
+    puts $boundary "group\tside\tslack\tstart\tend"
+    foreach {group patterns} $boundary_groups {
+        set pins {}
+        foreach instance $boundary_instances {
+            foreach pattern $patterns {
+                set pins [concat $pins [get_pins -quiet $instance/$pattern]]
+            }
+        }
+        if {![llength $pins]} {
+            error "no partition pins for the boundary group $group"
+        }
+        foreach {side name} {max setup min hold} {
+            set worst [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+            if {[llength $worst]} {
+                set path [lindex $worst 0]
+                puts $boundary [join [list $group $name [get_property $path slack] \
+                    [get_full_name [get_property $path startpoint]] \
+                    [get_full_name [get_property $path endpoint]]] \t]
+            } else {
+                puts $boundary [join [list $group $name none - -] \t]
+            }
+        }
+    }
+    close $boundary
+    file rename -force $out_dir/boundary.tsv.new $out_dir/boundary.tsv
+    step "boundary written"
+}
 
 # ------------------------------------------------------------------------------
 # Figures

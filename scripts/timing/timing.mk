@@ -54,13 +54,13 @@ FLAT_SCRIPTS        := scripts/timing/flat.tcl $(FLAT_BLOCK_SDC) \
                        $(wildcard $(FLAT_TOP_SDC_DIR)/*.sdc $(FLAT_PIPE_SDC_DIR)/*.sdc)
 
 export FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_LEFS FLAT_TOP FLAT_NETLISTS FLAT_SPEF FLAT_BLOCK_SPEF
-export FLAT_BLOCK_INSTANCES FLAT_SDC FLAT_BLOCK_SDC FLAT_PATHS FLAT_PORT_SDC
+export FLAT_BLOCK_INSTANCES FLAT_SDC FLAT_BLOCK_SDC FLAT_PATHS FLAT_PORT_SDC FLAT_BOUNDARY
 
 # Arguments: view, mode, corner
 define flat_session
 $(FLAT_BUILD)/$(1)/$(2)/$(3)/summary.tsv: FLAT_MODE   = $(2)
 $(FLAT_BUILD)/$(1)/$(2)/$(3)/summary.tsv: FLAT_CORNER = $(3)
-$(FLAT_BUILD)/$(1)/$(2)/$(3)/summary.tsv: FLAT_LIBS   = $$(FLAT_LIBS_$(3))
+$(FLAT_BUILD)/$(1)/$(2)/$(3)/summary.tsv: FLAT_LIBS   = $$(FLAT_LIBS_$(3)) $$(FLAT_VIEW_LIBS_$(1)_$(3))
 $(FLAT_BUILD)/$(1)/$(2)/$(3)/summary.tsv: $$(FLAT_SCRIPTS) $$(FLAT_SEQ_LIBS) $$(wildcard $$(FLAT_INPUTS_$(1)))
 	@mkdir -p $$(@D)
 	@echo "flat timing: $(1) $(2) $(3), log $$(@D)/session.log"
@@ -86,6 +86,26 @@ $(call flat_summaries,strip): FLAT_BLOCK_SPEF      = $(strip_block_spef)
 $(call flat_summaries,strip): FLAT_BLOCK_INSTANCES = $(FLAT_INSTANCES)
 $(call flat_summaries,strip): FLAT_SDC             = $(FLAT_TOP_SDC_DIR)/$(FLAT_MODE).sdc
 $(call flat_summaries,strip): FLAT_PORT_SDC        = $(FLAT_TOP_TIMING_DIR)/$(FLAT_MODE)/$(FLAT_CORNER)/effective.sdc
+$(call flat_summaries,strip): FLAT_BOUNDARY        = $(FLAT_INSTANCES)
+
+# ------------------------------------------------------------------------------
+# The top on the partition's timing views, as its sign-off reads it
+# ------------------------------------------------------------------------------
+
+FLAT_PIPE_VIEW_DIR  ?= $(BUILD)/kurtatsch_pipe/abstract
+FLAT_VIEW_LIBS_views_SS = $(FLAT_PIPE_VIEW_DIR)/kurtatsch_pipe_slow.lib
+FLAT_VIEW_LIBS_views_FF = $(FLAT_PIPE_VIEW_DIR)/kurtatsch_pipe_fast.lib
+FLAT_INPUTS_views    = $(FLAT_TOP_NETLIST) $(FLAT_VIEW_LIBS_views_SS) $(FLAT_VIEW_LIBS_views_FF) \
+                       $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_SPEF_DIR)/$(corner).spef)
+
+$(call flat_summaries,views): FLAT_TOP             = kurtatsch
+$(call flat_summaries,views): FLAT_NETLISTS        = $(FLAT_TOP_NETLIST)
+$(call flat_summaries,views): FLAT_SPEF            = $(strip_spef)
+$(call flat_summaries,views): FLAT_BLOCK_SPEF      =
+$(call flat_summaries,views): FLAT_BLOCK_INSTANCES =
+$(call flat_summaries,views): FLAT_SDC             = $(FLAT_TOP_SDC_DIR)/$(FLAT_MODE).sdc
+$(call flat_summaries,views): FLAT_PORT_SDC        = $(FLAT_TOP_TIMING_DIR)/$(FLAT_MODE)/$(FLAT_CORNER)/effective.sdc
+$(call flat_summaries,views): FLAT_BOUNDARY        = $(FLAT_INSTANCES)
 
 # ------------------------------------------------------------------------------
 # The partition alone, under its own constraints
@@ -100,18 +120,23 @@ $(call flat_summaries,pipe): FLAT_BLOCK_SPEF       =
 $(call flat_summaries,pipe): FLAT_BLOCK_INSTANCES  =
 $(call flat_summaries,pipe): FLAT_SDC              = $(FLAT_PIPE_SDC_DIR)/$(FLAT_MODE).sdc
 $(call flat_summaries,pipe): FLAT_PORT_SDC         =
+$(call flat_summaries,pipe): FLAT_BOUNDARY         =
 
-$(foreach view,strip pipe,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+$(foreach view,strip views pipe,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
   $(eval $(call flat_session,$(view),$(mode),$(corner))))))
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: flat-timing flat-timing-pipe flat-timing-extract flat-timing-cases
+.PHONY: flat-timing flat-timing-pipe flat-timing-extract flat-timing-cases boundary-timing
 
 flat-timing: $(call flat_summaries,strip)
 	@python3 scripts/timing/summary.py $(FLAT_BUILD)/strip $(FLAT_MODES) -- $(FLAT_CORNERS)
+
+# Partition boundary paths through the views against the flat strip
+boundary-timing: $(call flat_summaries,strip) $(call flat_summaries,views)
+	@python3 scripts/timing/boundary.py $(FLAT_BUILD)/views $(FLAT_BUILD)/strip $(FLAT_MODES) -- $(FLAT_CORNERS)
 
 flat-timing-pipe: $(call flat_summaries,pipe)
 	@python3 scripts/timing/summary.py $(FLAT_BUILD)/pipe $(FLAT_MODES) -- $(FLAT_CORNERS)
