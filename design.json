@@ -70,6 +70,7 @@
   "bench": {
     "top": "kurtatsch_tb",
     "files": [
+      "tb/models/kt_fault_pkg.sv",
       "tb/kt_model_pkg.sv",
       "tb/kurtatsch_tb.sv"
     ],

@@ -50,6 +50,7 @@
   "bench": {
     "top": "kurtatsch_pipe_tb",
     "files": [
+      "tb/models/kt_fault_pkg.sv",
       "tb/kt_model_pkg.sv",
       "tb/kurtatsch_pipe_tb.sv"
     ],

@@ -437,6 +437,24 @@ partition sets ``bist_done`` and ``bist_fail`` and initializes as after a
 core reset (window fill state, histograms, counter clear) before
 ``desc_ready`` rises.
 
+A run has a fixed length, so a tester can wait for it instead of polling
+the status. Let e be the edge at which the partition sees the rising edge
+of ``bist_run`` (Interface Specification, section 11.1). The March elements
+take 3,584 cycles, 28 for each window word. The edges at which
+``bist_done`` and ``desc_ready`` rise are given in the following table. A
+descriptor accepted after edge e - 11 is decided and counted first and
+moves both edges, and under full-rate traffic the last descriptor is
+accepted at edge e + 1. The figures hold when no counter snapshot is in
+progress at the start.
+
+===============================  ============  ============
+Pipeline at the start            bist_done     desc_ready
+===============================  ============  ============
+empty                            e + 3,590     e + 3,625
+last accepted at a > e - 11      a + 3,601     a + 3,636
+full-rate traffic                e + 3,602     e + 3,637
+===============================  ============  ============
+
 Without that initialization the window bytes would keep their last March
 values while the histogram flops kept their counts. For the next 1,024
 arrivals the leaving bins would be wrong, bin counts would wrap and about
@@ -1010,8 +1028,10 @@ partition          counters            back-to-back enqueues and drops of one qu
 partition          counter_read        ring reads of counters under update, a byte count
                                        across a carry of bit 31
 partition          bist_traffic        BIST started in mid-traffic, decisions checked
-                                       against a model restarted at the fill phase, and
-                                       a BIST request during the init after a core reset
+                                       against a model restarted at the fill phase, a
+                                       BIST request during the init after a core reset,
+                                       the run length of section 3.7 to the edge, and
+                                       one stuck read bit in each macro in turn
 partition          resets              each reset alone and together at minimum length,
                                        in mid-traffic, with an access in the first cycle
                                        after each
@@ -1023,7 +1043,9 @@ top                random_routing      random lanes to random pipes, per-pair or
 top                ring                top registers, pass-through, a second request while
                                        one is outstanding
 top                tap_bist            BIST through the TAP under traffic, status read,
-                                       a counter read through BIST in every pipe
+                                       the decision pause of section 3.7, a counter read
+                                       through BIST in every pipe with one stuck read
+                                       bit per pipe and the status read back
 top                tap_random_state    random TAP state with TCK stopped, then core reset
                                        and traffic, no BIST start, and a TRST pulse with
                                        TCK stopped that does not arm BIST

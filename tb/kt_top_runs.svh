@@ -265,11 +265,39 @@
   // tap_bist
   // ---------------------------------------------------------------------------
 
+  // One read bit stuck in every pipe, in macro (pipe + round) mod 4. A
+  // counter macro is never faulty in the word of the round's counter read.
+  function automatic logic [BIST_STATUS_BITS-1:0] plant_faults(int round, int counter);
+    string                       paths [4] = '{"window[0].u_sram", "window[1].u_sram",
+                                               "u_packet_sram", "u_byte_sram"};
+    logic [BIST_STATUS_BITS-1:0] expected;
+    int                          macro;
+    int                          word;
+    int                          bit_index;
+
+    expected = BIST_STATUS_BITS'(8'hff);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      macro = (pipe + round) % 4;
+      if (macro < 2) begin
+        word      = (19 * pipe + 7 * round) % 128;
+        bit_index = (9 * pipe + 5 * round) % 64;
+      end else begin
+        word      = (counter + 1 + 4 * pipe) % 32;
+        bit_index = (7 * pipe + 3 * round) % 46;
+      end
+      kt_fault_pkg::stick($sformatf("u_pipe%0d.%s", pipe, paths[macro]), word, bit_index, (pipe + round) % 2 == 1);
+      expected[8 + 4 * pipe + macro] = 1'b1;
+    end
+    return expected;
+  endfunction
+
   task automatic run_tap_bist();
     logic [BIST_STATUS_BITS-1:0] status;
+    logic [BIST_STATUS_BITS-1:0] expected;
     word_t                       data;
     int                          polls;
     int                          counter;
+    int                          round;
 
     watchdog_ns = 80000;
     power_on(1);
@@ -298,6 +326,8 @@
     configure_pipes(8'b0011_1100, 2, 2048);
     run_cycles(600);
     lane_enable[4] = 0;
+    foreach (longest_pause[pipe])
+      longest_pause[pipe] = 0;
     write_bist_run(1'b1, 1'b0);
     bist_requests.push_back(tap_update_edge);
     foreach (first_after[pipe])
@@ -336,13 +366,22 @@
     // Traffic after BIST, judged against windows restarted from the fill phase
     run_cycles(600);
     check_first_arrivals(bist_requests[0], BIST_REACH + BIST_BOUND, "BIST");
+
+    // All pipes but u_pipe3 were fed at full rate up to the start
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      if (pipe != 3 && longest_pause[pipe] != BIST_PAUSE_EDGES)
+        report_error($sformatf("u_pipe%0d paused %0d edges for BIST under full-rate traffic, expected %0d",
+                               pipe, longest_pause[pipe], BIST_PAUSE_EDGES));
     write_bist_run(1'b0, 1'b0);
     expect_full_rate("after BIST", 600);
     tap_instruction(IR_IDCODE);
     tap_expect_idcode();
 
     // Every other pipe in turn gets a counter read that waits through a
-    // BIST run of its own and then returns the cleared counter
+    // BIST run of its own and then returns the cleared counter. The faults
+    // are planted after the run request, ahead of the first March read, and
+    // taken away when the counter read returns.
+    round = 0;
     for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
       if (pipe == 3)
         continue;
@@ -354,12 +393,19 @@
         counter = busiest_counter(pipe, 1);
       write_bist_run(1'b1, 1'b0);
       bist_requests.push_back(tap_update_edge);
+      expected = plant_faults(round, counter);
       ring_response_limit = 4000;
       ring_read(pipe_address(pipe, REG_COUNTER + 12'(counter * 4)), data);
       ring_response_limit = 600;
+      kt_fault_pkg::release_all();
       if (data !== '0)
         report_error($sformatf("u_pipe%0d counter read through BIST returned %h, not 0", pipe, data));
+      tap_instruction(IR_MBIST_STATUS);
+      read_bist_status(status);
+      if (status !== expected)
+        report_error($sformatf("MBIST_STATUS %h with faults planted, expected %h", status, expected));
       write_bist_run(1'b0, 1'b1);
+      round++;
     end
     drain(3000);
   endtask

@@ -28,6 +28,14 @@
   localparam int PIPE_INIT_BOUND  = 48;
   localparam int BIST_BOUND       = 16384;
 
+  // A partition's bist_done rises BIST_DRAIN_EDGES after the last descriptor
+  // it took, when that was less than 11 edges before the start, and its
+  // desc_ready BIST_INIT_EDGES later. Under full-rate traffic its decisions
+  // therefore pause for BIST_PAUSE_EDGES.
+  localparam int BIST_DRAIN_EDGES = 3601;
+  localparam int BIST_INIT_EDGES  = 35;
+  localparam int BIST_PAUSE_EDGES = BIST_DRAIN_EDGES + BIST_INIT_EDGES + 1;
+
   kt_pipe_model models [NUM_PIPES];
 
   // ---------------------------------------------------------------------------
@@ -79,6 +87,7 @@
   longint decisions_total;
   longint drops_total;
   longint last_arrival   [NUM_PIPES];
+  longint longest_pause  [NUM_PIPES];
   longint first_after    [NUM_PIPES];
   bit     bist_overrun   [NUM_PIPES];
   int     latency_low;
@@ -94,6 +103,7 @@
       model_wait_limit[pipe]     = 0;
       model_events[pipe].delete();
       last_arrival[pipe]         = -1;
+      longest_pause[pipe]        = 0;
       first_after[pipe]          = -1;
       bist_overrun[pipe]         = 0;
       pipe_decisions[pipe]       = 0;
@@ -167,6 +177,8 @@
     decisions_total++;
     if (arrival <= last_arrival[pipe])
       report_error($sformatf("u_pipe%0d: two decisions for edge %0d", pipe, arrival));
+    if (last_arrival[pipe] >= 0 && arrival - last_arrival[pipe] > longest_pause[pipe])
+      longest_pause[pipe] = arrival - last_arrival[pipe];
     last_arrival[pipe] = arrival;
     foreach (bist_requests[i])
       if (arrival >= bist_requests[i] + BIST_REACH && arrival < bist_requests[i] + BIST_QUIET_EDGES

@@ -69,6 +69,9 @@ module kurtatsch_pipe_tb;
   localparam int RING_LIMIT       = 64;
   localparam int BIST_LIMIT       = 16384;
   localparam int BIST_TIMEOUT     = 20000;
+  localparam int BIST_EDGES       = 3590;
+  localparam int BIST_DRAIN_EDGES = 3601;
+  localparam int BIST_INIT_EDGES  = 35;
   localparam int INIT_LIMIT       = 48;
   localparam int WATCHDOG_US      = 800;
 
@@ -185,6 +188,11 @@ module kurtatsch_pipe_tb;
   int           open_edge;
   int           bist_edge;
   int           bist_cycles;
+  int           last_accept;
+  bit           bist_timed;
+  bit           ring_pending;
+  logic [3:0]   bist_expected;
+  logic [3:0]   bist_result;
   bit           disturbed;
   bit           done_cleared;
   int           window_start;
@@ -202,6 +210,12 @@ module kurtatsch_pipe_tb;
     return make_desc(0, port, int'($urandom_range(rank_high, rank_low)), length, handle);
   endfunction
 
+  // Edges from a BIST start to bist_done. A descriptor taken less than 11
+  // edges before the start, or at the edge after it, lengthens the drain.
+  function automatic int bist_length(int accept_offset);
+    return (accept_offset + BIST_DRAIN_EDGES > BIST_EDGES) ? accept_offset + BIST_DRAIN_EDGES : BIST_EDGES;
+  endfunction
+
   always @(negedge core_clk) begin
     bit     accepted;
     bit     rst_applied;
@@ -217,6 +231,8 @@ module kurtatsch_pipe_tb;
     ready_now    = desc_ready;
     done_now     = bist_done;
     accepted     = desc_valid && ready_previous;
+    if (accepted)
+      last_accept = core_count;
 
     // Model step and decision check
     model.step(rst_applied, bist_applied, ready_previous, desc_valid, desc_data, occ_valid, occ_data);
@@ -235,6 +251,7 @@ module kurtatsch_pipe_tb;
       // the first low edge shows in the registers loaded one edge later.
       RESET: begin
         held_counter = -1;
+        bist_result  = '0;
         if (rst_applied) begin
           phase      = INIT;
           phase_edge = core_count;
@@ -247,10 +264,13 @@ module kurtatsch_pipe_tb;
         end
       end
       INIT: begin
+        if (bist_fail != bist_result)
+          error($sformatf("bist_fail %b during init, expected %b", bist_fail, bist_result));
         if (bist_applied && !bist_previous) begin
           phase        = BIST;
           phase_edge   = core_count;
           done_cleared = 0;
+          bist_timed   = 0;
         end else if (ready_now) begin
           init_cycles = core_count - phase_edge;
           if (init_cycles < CLEAR_CYCLES - 1)
@@ -269,6 +289,7 @@ module kurtatsch_pipe_tb;
           phase        = BIST;
           phase_edge   = core_count;
           done_cleared = 0;
+          bist_timed   = !ring_pending;
           if (verbose)
             $display("BIST start at edge %0d, bist_done %0d", core_count, done_now);
         end else begin
@@ -276,6 +297,8 @@ module kurtatsch_pipe_tb;
             ready_low_run++;
           if (done_now && !done_previous)
             error("bist_done rose with no BIST started");
+          if (bist_fail != bist_result)
+            error($sformatf("bist_fail %b changed from %b with no BIST started", bist_fail, bist_result));
         end
       end
       BIST: begin
@@ -287,12 +310,19 @@ module kurtatsch_pipe_tb;
           done_cleared = 1;
         else if (core_count == phase_edge + 2)
           error("bist_done not cleared by the BIST start");
+        if (core_count == phase_edge + 1 && bist_fail != 0)
+          error($sformatf("bist_fail %b not cleared by the BIST start", bist_fail));
         if (core_count > phase_edge + 2 && done_now && done_cleared) begin
-          if (bist_fail != 0)
-            error($sformatf("bist_fail %b with good macro models", bist_fail));
-          phase      = BIST_INIT;
-          bist_edge  = phase_edge;
-          phase_edge = core_count;
+          if (bist_fail != bist_expected)
+            error($sformatf("bist_fail %b, expected %b", bist_fail, bist_expected));
+          if (bist_timed && core_count - phase_edge != bist_length(last_accept - phase_edge))
+            error($sformatf("bist_done rose %0d edges after the start, expected %0d, last descriptor at %0d",
+                            core_count - phase_edge, bist_length(last_accept - phase_edge),
+                            last_accept - phase_edge));
+          phase       = BIST_INIT;
+          bist_edge   = phase_edge;
+          phase_edge  = core_count;
+          bist_result = bist_fail;
         end
         if (core_count == phase_edge + BIST_TIMEOUT)
           error("BIST did not finish");
@@ -300,11 +330,15 @@ module kurtatsch_pipe_tb;
       BIST_INIT: begin
         if (!done_now)
           error("bist_done fell before the next start");
+        if (bist_fail != bist_result)
+          error($sformatf("bist_fail %b changed from %b after bist_done", bist_fail, bist_result));
         if (ready_now) begin
           init_cycles = core_count - phase_edge;
           bist_cycles = core_count - bist_edge;
           if (init_cycles < CLEAR_CYCLES - 1)
             error($sformatf("desc_ready rose %0d edges after bist_done, before the counter clear", init_cycles));
+          if (bist_timed && init_cycles != BIST_INIT_EDGES)
+            error($sformatf("desc_ready rose %0d edges after bist_done, expected %0d", init_cycles, BIST_INIT_EDGES));
           if (bist_cycles > BIST_LIMIT)
             error($sformatf("BIST took %0d edges", bist_cycles));
           phase        = RUN;
@@ -488,11 +522,13 @@ module kurtatsch_pipe_tb;
       @(negedge ring_clk);
     if (tracked)
       model.ring_begin(write, addr, wdata);
-    start     = core_count;
-    first     = ring_count;
-    disturbed = (phase != RUN);
+    start        = core_count;
+    first        = ring_count;
+    disturbed    = (phase != RUN);
+    ring_pending = 1;
     ring_beats(header, write ? wdata : word_t'(0));
     wait_response(message, seen, limit);
+    ring_pending = 0;
     if (seen && !disturbed && ring_count - first > RING_LIMIT)
       error($sformatf("response to %03h after %0d ring cycles", addr, ring_count - first));
     rdata = '0;
@@ -860,6 +896,11 @@ module kurtatsch_pipe_tb;
   // bist_traffic
   // ---------------------------------------------------------------------------
 
+  // Macros by fail bit, each with the word and bit of its planted fault
+  localparam string FAULT_PATHS [4] = '{"window[0].u_sram", "window[1].u_sram", "u_packet_sram", "u_byte_sram"};
+  localparam int    FAULT_WORDS [4] = '{3, 100, 17, 30};
+  localparam int    FAULT_BITS  [4] = '{5, 58, 45, 0};
+
   task automatic run_bist_traffic();
     int    start;
     word_t data;
@@ -950,6 +991,43 @@ module kurtatsch_pipe_tb;
       error($sformatf("%0d BIST runs, expected 11 with one kept from the init", bist_runs));
     program_queues(12000);
     core_cycles(1500);
+    check_registers(1);
+
+    // A lone descriptor offered with the run request, or one edge after it,
+    // is decided and counted before the test starts
+    bist_request = 0;
+    for (int delay = 0; delay < 2; delay++) begin
+      settle();
+      bist_request = 1;
+      core_cycles(delay);
+      scripted.push_back(make_desc(0, delay, int'($urandom_range(65535, 0)),
+                                   int'($urandom_range(1600, 64)), ++handle));
+      wait_bist();
+      wait_run();
+      bist_request = 0;
+      core_cycles(4);
+    end
+
+    // A read bit of one macro stuck during the test sets that macro's fail
+    // bit alone. The fault is planted once the test owns the macros, before
+    // its first read, and taken away at bist_done, before the counter clear.
+    for (int macro = 0; macro < 4; macro++) begin
+      settle();
+      bist_request = 1;
+      wait_bist();
+      core_cycles(16);
+      kt_fault_pkg::stick(FAULT_PATHS[macro], FAULT_WORDS[macro], FAULT_BITS[macro], macro % 2 == 0);
+      bist_expected = 4'(1 << macro);
+      while (phase == BIST)
+        @(negedge core_clk);
+      kt_fault_pkg::release_all();
+      bist_expected = '0;
+      wait_run();
+      bist_request = 0;
+      core_cycles(4);
+    end
+    if (bist_runs != 17)
+      error($sformatf("%0d BIST runs, expected 17", bist_runs));
     check_registers(1);
   endtask
 
@@ -1352,6 +1430,9 @@ module kurtatsch_pipe_tb;
     rank_high    = 65535;
     length_low   = 64;
     length_high  = 1600;
+
+    bist_expected = '0;
+    bist_result   = '0;
 
     start_up();
     case (test_name)

@@ -23,6 +23,12 @@ module fakeregfile_128x64 (
   logic [6:0]      read_addr;
   logic [6:0]      write_addr;
 
+  // Read fault planted by the testbench
+  string                instance_name;
+  int unsigned          fault_version;
+  bit                   faulty;
+  kt_fault_pkg::fault_t fault;
+
   // Random start contents
   initial begin
     for (int word = 0; word < WORDS; word++) begin
@@ -33,12 +39,29 @@ module fakeregfile_128x64 (
     write_time = -2.0;
     read_addr  = '0;
     write_addr = '0;
+
+    instance_name = $sformatf("%m");
+    fault_version = 0;
+    faulty        = 1'b0;
   end
+
+  // The fault list is searched again only when the testbench changes it
+  function automatic logic [BITS-1:0] read_word(logic [6:0] address);
+    logic [BITS-1:0] data;
+    data = memory[address];
+    if (fault_version != kt_fault_pkg::version) begin
+      fault_version = kt_fault_pkg::version;
+      faulty        = kt_fault_pkg::find(instance_name, fault);
+    end
+    if (faulty && int'(address) == fault.word)
+      data[fault.bit_index] = fault.level;
+    return data;
+  endfunction
 
   // Read port
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= read_word(raddr_in);
       read_time <= $realtime;
       read_addr <= raddr_in;
     end
