@@ -11,7 +11,7 @@ TOP_FLOW     := build/flow/kurtatsch
 # Every variable of this make is exported, so a level's sources,
 # constraints and check inputs would reach the sub-makes. Each step is made
 # in an environment without them.
-CI_UNSET      = $(filter RTL_SOURCES SDC_FUNC SCAN_% CHECK_% MBIST_% FLAT_%,$(.VARIABLES))
+CI_UNSET      = $(filter RTL_SOURCES SDC_FUNC SCAN_% CHECK_% MBIST_% FLAT_% HANDOFF_%,$(.VARIABLES))
 CI_MAKE       = env $(addprefix -u ,$(CI_UNSET)) $(MAKE)
 
 # The testbench steps run beside the layout steps, which take 8 threads
