@@ -170,10 +170,13 @@ A partition clocks its ring registers from its ``core_clk`` pin in test
 mode, through its own test multiplexer, but its timing views are written
 in mission mode and time them from its ``ring_clk`` pin. At the top the
 ring trunk reaches the ``ring_clk`` pins 43 ps after the core trunk reaches
-the ``core_clk`` pins at SS (23 ps at FF). In capture mode the top's timing
-therefore reads the partitions' ring outputs that much late and their ring
-inputs that much early. The flat timing of the strip, which times the
-partitions' own netlists, is the check for these paths.
+the ``core_clk`` pins at SS (23 ps at FF), and the ring master's launch
+shares the ring trunk with the pins' clock, not with the ring registers'.
+In capture and shift mode the top's timing therefore reads the ring paths
+into and out of the partitions up to 63 ps optimistic at SS and 23 ps at FF
+(Partition timing views against the flat strip, section 2). The flat
+timing of the strip, which times the partitions' own netlists, is the
+check for these paths.
 
 2.3 Resets
 ----------

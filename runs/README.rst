@@ -86,5 +86,6 @@ handoff.rst                     hand-off views of both levels
 timing-correlation.rst          the layout tool's timing against sign-off's
 hold-buffers.rst                the top's hold buffers by endpoint group
 release-1.0.rst                 release sign-off runs of both levels
-mutants.rst                     surviving mutants of both levels and their reasons
+mutants.rst                     surviving mutants of both levels and the tests added
+boundary-timing.rst             partition timing views against the flat strip
 ==============================  ====================================================
