@@ -386,6 +386,10 @@ BIST runs, for up to 16,384 ``core_clk`` cycles. Descriptors already
 accepted are decided before BIST starts. In the BIST simulation of the
 sign-off run of commit 614c49b on the routed netlists, each partition
 raised ``desc_ready`` again 3,626 core cycles after its ``bist_run`` rose.
+The length of a run is fixed (Design Specification, section 3.7): from the
+edge at which a partition sees ``bist_run`` rise, ``bist_done`` rises after
+3,590 edges and ``desc_ready`` after 3,625 with an empty pipeline, and after
+3,602 and 3,637 edges under full-rate traffic.
 
 
 4 Ring host
