@@ -56,20 +56,20 @@ Results
 The following table gives the figures at each step. Setup is at the slow
 corner and hold the worst over both corners, in mission mode.
 
-===========================  =========  ==========  ===========  ===========
-Figure                       placed     clock tree  global route global route
-                                        stage       before fix   after fix
-===========================  =========  ==========  ===========  ===========
-setup WNS (ps)               +39.0      +0.6        -63.0        +5.0
-setup TNS (ps)               0          0           -692.9       0
-hold WNS (ps)                not timed  +5.1        -1.5         +6.1
-hold buffers                 0          1,390       1,390        2,055
-hold buffer area (um2)       0          98.8        98.8         137.2
-hold buffer share of cells   0          1.96%       1.96%        2.69%
-cell area (um2)              5,665      5,842       5,842        5,898
-utilization                  70%        72%         72%          73%
-overflowing gcell edges      n/a        n/a         3            2
-===========================  =========  ==========  ===========  ===========
+===========================  =========  ==========  ============  ===========
+Figure                       placed     clock tree  global route  global route
+                                        stage       before fix    after fix
+===========================  =========  ==========  ============  ===========
+setup WNS (ps)               +39.0      +0.6        -63.0         +5.0
+setup TNS (ps)               0          0           -692.9        0
+hold WNS (ps)                not timed  +5.1        -1.5          +6.1
+hold buffers                 0          1,390       1,390         2,055
+hold buffer area (um2)       0          98.8        98.8          137.2
+hold buffer share of cells   0          1.96%       1.96%         2.69%
+cell area (um2)              5,665      5,842       5,842         5,898
+utilization                  70%        72%         72%           73%
+overflowing gcell edges      n/a        n/a         3             2
+===========================  =========  ==========  ============  ===========
 
 The first tree with ``ICGx1`` gates gave setup -3.7 ps, hold +5.1 ps and
 1,946 hold buffers (3.00% of the cell area).
@@ -95,14 +95,14 @@ the partition. Before the repair three edges were over, at x = 55 um. No slew, c
 
 The worst paths after global routing are listed below.
 
-========================================================  ====================================  ========
-Start                                                     End                                   Slack
-========================================================  ====================================  ========
-``u_occupancy.occupancy[392]``                            ``u_decision_unit.s4_free[175]``      +5.0 ps
-``u_pipe_regs.request_addr[4]``                           ``u_pipe_regs.core_rdata[8]``         +8.3 ps
-``u_prefix_sum.s4_quantile[7]``                           ``u_decision_unit.s5_negated_sum[33]`` +11.2 ps
-``ring_in_data[8]`` (hold, fast corner)                   ``u_ring_stop.in_data[8]``            +6.1 ps
-========================================================  ====================================  ========
+========================================================  ==========================================  ========
+Start                                                     End                                         Slack
+========================================================  ==========================================  ========
+``u_occupancy.occupancy[392]``                            ``u_decision_unit.s4_free[175]``            +5.0 ps
+``u_pipe_regs.request_addr[4]``                           ``u_pipe_regs.core_rdata[8]``               +8.3 ps
+``u_prefix_sum.s4_quantile[7]``                           ``u_decision_unit.s5_negated_sum[33]``      +11.2 ps
+``ring_in_data[8]`` (hold, fast corner)                   ``u_ring_stop.in_data[8]``                  +6.1 ps
+========================================================  ==========================================  ========
 
 The hold buffer limit of the stage was seen to stop it with
 ``HOLD_AREA_LIMIT=1.0`` on the command line (1.96% against 1.0%).

@@ -36,7 +36,7 @@ equiv, rtl   the inserted-scan entry named the partitions'             entry hol
                                                                        then passed both, 6 of 7 items, the
                                                                        seventh being the stale pending row)
 record       ``runs/signoff.csv`` had no row for the top               run repeated with ``--record``
-clocks       port registers in capture mode 197 ps from the mean      listed as open
+clocks       port registers in capture mode 197 ps from the mean       listed as open
 slack        func and BIST setup -26.7 ps, capture setup -82.5 ps      listed as open
 electrical   slew at 40 pins at SS                                     listed as open
 ===========  ========================================================  ==========================================
