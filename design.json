@@ -88,7 +88,8 @@
       "+test=reset_release",
       "+test=resets",
       "+test=timing",
-      "+test=queues"
+      "+test=queues",
+      "+test=bist_snapshot"
     ]
   },
   "spec": null,

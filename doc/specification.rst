@@ -458,6 +458,13 @@ last accepted at a > e - 11      a + 3,601     a + 3,636
 full-rate traffic                e + 3,602     e + 3,637
 ===============================  ============  ============
 
+A snapshot is given by the edge s at which ``desc_ready`` falls for its
+slot (section 3.5), or would fall if it were not already low. With an empty
+pipeline, a snapshot with s from e - 3 to e + 2 is served before the test,
+which waits for it, so ``desc_ready`` rises at s + 3,629 and the ring read
+returns the counts from before the test. A later snapshot waits through
+BIST (Interface Specification, section 11.3).
+
 Without that initialization the window bytes would keep their last March
 values while the histogram flops kept their counts. For the next 1,024
 arrivals the leaving bins would be wrong, bin counts would wrap and about
@@ -1060,6 +1067,9 @@ top                reset_release       core reset release with traffic queued in
 top                resets              each reset alone and together, random start state
 top                timing              distributor latency, charge lag and release lead
                                        seen from the pins
+top                bist_snapshot       BIST of an empty pipe with a counter snapshot open
+                                       at the start, its run length of section 3.7 to
+                                       the edge and the counter words read back
 =================  ==================  ==================================================
 
 8.2 Project checks

@@ -11,6 +11,7 @@
   localparam int RING_RESPONSE_BOUND = 64;
   localparam int RING_RECOVERY_EDGES = 6;
   localparam int RING_RESET_REACH    = RING_RECOVERY_EDGES + 1;
+  localparam int RING_HISTORY        = 64;
   int          ring_response_limit = 600;
 
   localparam int TAG_PLAIN   = 0;
@@ -18,6 +19,7 @@
   localparam int TAG_EXTRA   = 2;
 
   longint      ring_cycle;
+  longint      ring_core_edge [RING_HISTORY];
   bit          ring_live;
   word_t       ring_transmit     [$];
   int          ring_transmit_tag [$];
@@ -83,6 +85,7 @@
 
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
+    ring_core_edge[ring_cycle % RING_HISTORY] = cycle;
     watch_ring_reset();
     monitor_ring_input();
     monitor_ring_output();

@@ -791,6 +791,201 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // bist_snapshot
+  // ---------------------------------------------------------------------------
+
+  // A counter read of u_pipe6 enters the core domain at the ring edge
+  // SNAPSHOT_CROSSING after the block samples its header beat. Its snapshot
+  // edge s, at which desc_ready falls for the snapshot's slot, is then a
+  // fixed number of core edges after that ring edge, as the BIST start e is
+  // after the TAP update. The run measures both offsets at the pins first.
+  localparam int SNAPSHOT_PIPE     = 6;
+  localparam int SNAPSHOT_LANE     = NUM_PIPES - 1 - SNAPSHOT_PIPE;
+  localparam int SNAPSHOT_CROSSING = 18;
+
+  // A snapshot from e - 3 to e + 2 is served before the test, which waits
+  // for it. An earlier one ends within the drain of an empty pipeline, a
+  // later one waits through BIST.
+  localparam int SNAPSHOT_FIRST       = -3;
+  localparam int SNAPSHOT_LAST        = 2;
+  localparam int SNAPSHOT_READY_EDGES = 3629;
+  localparam int BIST_EMPTY_READY     = 3625;
+  localparam int SNAPSHOT_TRIALS      = 3;
+
+  // Core edges after from_ns, up to to_ns
+  function automatic longint core_edges_between(real from_ns, real to_ns);
+    return longint'($floor((to_ns - CORE_PHASE_NS) / period_ns))
+           - longint'($floor((from_ns - CORE_PHASE_NS) / period_ns));
+  endfunction
+
+  // The header beat is queued between ring edges, so it leaves at the next
+  // edge and is sampled at the one after
+  task automatic snapshot_read(input int counter, input int word, input int ring_edges,
+                               output word_t data, output longint crossing_edge);
+    int responses_before;
+    bit answered;
+    repeat (ring_edges)
+      @(posedge ring_clk);
+    #1ns;
+    responses_before = responses;
+    queue_request(1'b0, pipe_address(SNAPSHOT_PIPE, REG_COUNTER + 12'(counter * 4 + word)), '0, TAG_REQUEST);
+    wait (request_open);
+    wait (ring_cycle >= request_edge + SNAPSHOT_CROSSING);
+    crossing_edge = ring_core_edge[(request_edge + SNAPSHOT_CROSSING) % RING_HISTORY];
+    wait_response(responses_before, answered);
+    if (!answered) begin
+      report_error($sformatf("no response to the read of u_pipe%0d counter %0d word %0d", SNAPSHOT_PIPE,
+                             counter, word));
+      close_request();
+    end
+    data = answered ? response_data : 'x;
+  endtask
+
+  // Ring edges to wait from the start of a data scan, whose Update-DR comes
+  // five TCK cycles later, to place the snapshot nearest the middle of the
+  // window. The ring and TCK edges keep a fixed distance, so only every
+  // fifth core edge or so can be reached.
+  function automatic int snapshot_wait(longint snapshot_lag, longint start_lag, output longint offset);
+    real    start_ns;
+    real    update_ns;
+    real    first_ring_ns;
+    real    crossing_ns;
+    longint best;
+    int     best_wait;
+
+    start_ns      = $realtime;
+    update_ns     = start_ns + 5 * TCK_PERIOD_NS;
+    first_ring_ns = RING_PHASE_NS + RING_PERIOD_NS * $ceil((start_ns - RING_PHASE_NS) / RING_PERIOD_NS);
+    best          = 1 << 30;
+    best_wait     = 0;
+    for (int wait_edges = 0; wait_edges < 60; wait_edges++) begin
+      crossing_ns = first_ring_ns + RING_PERIOD_NS * (wait_edges + 1 + SNAPSHOT_CROSSING);
+      offset      = core_edges_between(update_ns, crossing_ns) + snapshot_lag - start_lag;
+      if (offset >= SNAPSHOT_FIRST && offset <= SNAPSHOT_LAST
+          && (2 * offset - SNAPSHOT_FIRST - SNAPSHOT_LAST) ** 2 < best) begin
+        best      = (2 * offset - SNAPSHOT_FIRST - SNAPSHOT_LAST) ** 2;
+        best_wait = wait_edges;
+      end
+    end
+    crossing_ns = first_ring_ns + RING_PERIOD_NS * (best_wait + 1 + SNAPSHOT_CROSSING);
+    offset      = core_edges_between(update_ns, crossing_ns) + snapshot_lag - start_lag;
+    return best_wait;
+  endfunction
+
+  task automatic run_bist_snapshot();
+    word_t  data;
+    word_t  expected;
+    longint crossing_edge;
+    longint snapshot_lag;
+    longint start_lag;
+    longint snapshot_edge;
+    longint start_edge;
+    longint ready_edge;
+    longint expected_ready;
+    longint offset;
+    longint predicted;
+    int     counter;
+    int     ring_edges;
+    bit     landed;
+    logic [63:0] captured;
+
+    watchdog_ns = 40000;
+    power_on(1);
+    tap_move(1'b0, 1);
+    typical_traffic();
+    configure_pipes(8'b0100_0000, 2, 2048);
+    lane_target[SNAPSHOT_LANE] = SNAPSHOT_PIPE;
+    lane_enable[SNAPSHOT_LANE] = 1;
+    run_cycles(300);
+
+    // Snapshot edge after the crossing, one slot missing under full rate
+    longest_pause[SNAPSHOT_PIPE] = 0;
+    snapshot_read(0, 0, 0, data, crossing_edge);
+    if (longest_pause[SNAPSHOT_PIPE] != 2)
+      report_error($sformatf("u_pipe%0d: a counter read under full-rate traffic paused %0d edges, expected one slot",
+                             SNAPSHOT_PIPE, longest_pause[SNAPSHOT_PIPE] - 1));
+    snapshot_lag = pause_start[SNAPSHOT_PIPE] - crossing_edge;
+
+    // Start edge after the TAP update, one before the last arrival
+    longest_pause[SNAPSHOT_PIPE] = 0;
+    write_bist_run(1'b1, 1'b0);
+    bist_requests.push_back(tap_update_edge);
+    run_cycles(BIST_PAUSE_EDGES + 60);
+    if (longest_pause[SNAPSHOT_PIPE] != BIST_PAUSE_EDGES)
+      report_error($sformatf("u_pipe%0d paused %0d edges for BIST under full-rate traffic, expected %0d",
+                             SNAPSHOT_PIPE, longest_pause[SNAPSHOT_PIPE], BIST_PAUSE_EDGES));
+    start_lag = pause_start[SNAPSHOT_PIPE] - 1 - tap_update_edge;
+    write_bist_run(1'b0, 1'b1);
+    note($sformatf("snapshot %0d core edges after the crossing, BIST start %0d after the TAP update",
+                   snapshot_lag, start_lag));
+
+    // BIST of an empty pipe with a snapshot open at the start. Descriptors
+    // queue up during the test, so the first arrival after it comes one
+    // edge after desc_ready rises.
+    landed = 0;
+    for (int trial = 0; trial < SNAPSHOT_TRIALS && !landed; trial++) begin
+      lane_enable[SNAPSHOT_LANE] = 0;
+      drain(2000);
+      counter  = busiest_counter(SNAPSHOT_PIPE, trial % 2);
+      expected = models[SNAPSHOT_PIPE].counter_packets(counter);
+      first_after[SNAPSHOT_PIPE] = -1;
+      tap_instruction(IR_MBIST_CTRL);
+      fork
+        begin
+          tap_data(64'h1, 1, captured);
+          bist_requests.push_back(tap_update_edge);
+        end
+        begin
+          ring_edges = snapshot_wait(snapshot_lag, start_lag, predicted);
+          ring_response_limit = 4000;
+          snapshot_read(counter, 0, ring_edges, data, crossing_edge);
+          ring_response_limit = 600;
+        end
+      join
+      snapshot_edge = crossing_edge + snapshot_lag;
+      start_edge    = tap_update_edge + start_lag;
+      offset        = snapshot_edge - start_edge;
+      landed        = offset >= SNAPSHOT_FIRST && offset <= SNAPSHOT_LAST;
+      note($sformatf("snapshot at edge %0d, %0d after the BIST start (%0d predicted)", snapshot_edge, offset,
+                     predicted));
+
+      run_cycles(400);
+      lane_target[SNAPSHOT_LANE] = SNAPSHOT_PIPE;
+      lane_enable[SNAPSHOT_LANE] = 1;
+      while (cycle < start_edge + BIST_PAUSE_EDGES + 40)
+        @(posedge core_clk);
+
+      // Run length and snapshot data
+      ready_edge = first_after[SNAPSHOT_PIPE] - 1;
+      if (offset <= SNAPSHOT_LAST) begin
+        expected_ready = start_edge + BIST_EMPTY_READY;
+        if (snapshot_edge + SNAPSHOT_READY_EDGES > expected_ready)
+          expected_ready = snapshot_edge + SNAPSHOT_READY_EDGES;
+        if (ready_edge != expected_ready)
+          report_error($sformatf("u_pipe%0d: desc_ready rose at e + %0d after a snapshot at e %s %0d, expected e + %0d",
+                                 SNAPSHOT_PIPE, ready_edge - start_edge, offset < 0 ? "-" : "+",
+                                 offset < 0 ? -offset : offset, expected_ready - start_edge));
+        if (data !== expected)
+          report_error($sformatf("u_pipe%0d counter %0d read before BIST returned %h, expected %h", SNAPSHOT_PIPE,
+                                 counter, data, expected));
+      end else if (data !== '0) begin
+        report_error($sformatf("u_pipe%0d counter %0d read through BIST returned %h, not 0", SNAPSHOT_PIPE,
+                               counter, data));
+      end
+      write_bist_run(1'b0, 1'b1);
+
+      // Remaining words, from a new snapshot
+      if (landed)
+        for (int word = 1; word < 4; word++)
+          ring_read(pipe_address(SNAPSHOT_PIPE, REG_COUNTER + 12'(counter * 4 + word)), data);
+    end
+    if (!landed)
+      report_error($sformatf("no snapshot of u_pipe%0d fell on its BIST start in %0d runs", SNAPSHOT_PIPE,
+                             SNAPSHOT_TRIALS));
+    drain(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // End of every run
   // ---------------------------------------------------------------------------
 

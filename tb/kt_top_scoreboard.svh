@@ -88,6 +88,7 @@
   longint drops_total;
   longint last_arrival   [NUM_PIPES];
   longint longest_pause  [NUM_PIPES];
+  longint pause_start    [NUM_PIPES];
   longint first_after    [NUM_PIPES];
   bit     bist_overrun   [NUM_PIPES];
   int     latency_low;
@@ -104,6 +105,7 @@
       model_events[pipe].delete();
       last_arrival[pipe]         = -1;
       longest_pause[pipe]        = 0;
+      pause_start[pipe]          = -1;
       first_after[pipe]          = -1;
       bist_overrun[pipe]         = 0;
       pipe_decisions[pipe]       = 0;
@@ -177,8 +179,10 @@
     decisions_total++;
     if (arrival <= last_arrival[pipe])
       report_error($sformatf("u_pipe%0d: two decisions for edge %0d", pipe, arrival));
-    if (last_arrival[pipe] >= 0 && arrival - last_arrival[pipe] > longest_pause[pipe])
+    if (last_arrival[pipe] >= 0 && arrival - last_arrival[pipe] > longest_pause[pipe]) begin
       longest_pause[pipe] = arrival - last_arrival[pipe];
+      pause_start[pipe]   = last_arrival[pipe];
+    end
     last_arrival[pipe] = arrival;
     foreach (bist_requests[i])
       if (arrival >= bist_requests[i] + BIST_REACH && arrival < bist_requests[i] + BIST_QUIET_EDGES

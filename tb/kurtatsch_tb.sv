@@ -230,6 +230,7 @@ module kurtatsch_tb;
       "resets":           run_resets();
       "timing":           run_timing();
       "queues":           run_queues();
+      "bist_snapshot":    run_bist_snapshot();
       default:            report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
