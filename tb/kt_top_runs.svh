@@ -794,14 +794,20 @@
   // bist_snapshot
   // ---------------------------------------------------------------------------
 
-  // A counter read of u_pipe6 enters the core domain at the ring edge
-  // SNAPSHOT_CROSSING after the block samples its header beat. Its snapshot
-  // edge s, at which desc_ready falls for the snapshot's slot, is then a
-  // fixed number of core edges after that ring edge, as the BIST start e is
-  // after the TAP update. The run measures both offsets at the pins first.
-  localparam int SNAPSHOT_PIPE     = 6;
-  localparam int SNAPSHOT_LANE     = NUM_PIPES - 1 - SNAPSHOT_PIPE;
-  localparam int SNAPSHOT_CROSSING = 18;
+  // A counter read enters the core domain of its pipe at a ring edge a fixed
+  // number of edges after the block samples its header beat, two more for
+  // each hop. Its snapshot edge s, at which desc_ready falls for the
+  // snapshot's slot, then follows that ring edge by a fixed number of core
+  // edges, as the BIST start e of each pipe follows the TAP update. The run
+  // measures all three for every pipe at the pins before it places reads.
+  localparam int SNAPSHOT_CROSSING_BOUND = 32;
+  localparam int SNAPSHOT_PROBES         = 8;
+
+  // Five ring periods are 24 core periods to within 8 ps, so a crossing and
+  // its lag are told apart only with the lag below 24 edges, and by reads
+  // placed where the crossings still open predict different snapshot edges.
+  localparam int SNAPSHOT_LAG_BOUND   = 24;
+  localparam int SNAPSHOT_PROBE_WAITS = 20;
 
   // A snapshot from e - 3 to e + 2 is served before the test, which waits
   // for it. An earlier one ends within the drain of an empty pipeline, a
@@ -810,7 +816,12 @@
   localparam int SNAPSHOT_LAST        = 2;
   localparam int SNAPSHOT_READY_EDGES = 3629;
   localparam int BIST_EMPTY_READY     = 3625;
-  localparam int SNAPSHOT_TRIALS      = 3;
+  localparam int SNAPSHOT_RUNS        = 12;
+
+  longint snapshot_core_edge [SNAPSHOT_CROSSING_BOUND];
+  int     snapshot_crossing  [NUM_PIPES];
+  longint snapshot_lag       [NUM_PIPES];
+  longint start_lag          [NUM_PIPES];
 
   // Core edges after from_ns, up to to_ns
   function automatic longint core_edges_between(real from_ns, real to_ns);
@@ -819,33 +830,112 @@
   endfunction
 
   // The header beat is queued between ring edges, so it leaves at the next
-  // edge and is sampled at the one after
-  task automatic snapshot_read(input int counter, input int word, input int ring_edges,
-                               output word_t data, output longint crossing_edge);
+  // edge and is sampled at the one after. The core edge count at each ring
+  // edge after it is kept for the crossing.
+  task automatic snapshot_read(input int pipe, input int counter, input int word, input int ring_edges,
+                               output word_t data, output longint header_edge);
     int responses_before;
     bit answered;
     repeat (ring_edges)
       @(posedge ring_clk);
     #1ns;
     responses_before = responses;
-    queue_request(1'b0, pipe_address(SNAPSHOT_PIPE, REG_COUNTER + 12'(counter * 4 + word)), '0, TAG_REQUEST);
+    queue_request(1'b0, pipe_address(pipe, REG_COUNTER + 12'(counter * 4 + word)), '0, TAG_REQUEST);
     wait (request_open);
-    wait (ring_cycle >= request_edge + SNAPSHOT_CROSSING);
-    crossing_edge = ring_core_edge[(request_edge + SNAPSHOT_CROSSING) % RING_HISTORY];
+    header_edge = request_edge;
+    for (int hop = 0; hop < SNAPSHOT_CROSSING_BOUND; hop++) begin
+      wait (ring_cycle >= header_edge + hop);
+      snapshot_core_edge[hop] = ring_core_edge[(header_edge + hop) % RING_HISTORY];
+    end
     wait_response(responses_before, answered);
     if (!answered) begin
-      report_error($sformatf("no response to the read of u_pipe%0d counter %0d word %0d", SNAPSHOT_PIPE,
-                             counter, word));
+      report_error($sformatf("no response to the read of u_pipe%0d counter %0d word %0d", pipe, counter, word));
       close_request();
     end
     data = answered ? response_data : 'x;
+  endtask
+
+  // Ring edges to wait, from just after a ring edge, so that the crossings
+  // still open predict the most different snapshot edges
+  function automatic int probe_wait(longint candidate_lag [int]);
+    real    edge_ns;
+    real    crossing_ns;
+    bit     predicted [longint];
+    int     most;
+    int     best_wait;
+
+    edge_ns   = RING_PHASE_NS + RING_PERIOD_NS * $floor(($realtime - RING_PHASE_NS) / RING_PERIOD_NS);
+    most      = 0;
+    best_wait = 0;
+    for (int wait_edges = 0; wait_edges < SNAPSHOT_PROBE_WAITS; wait_edges++) begin
+      predicted.delete();
+      foreach (candidate_lag[crossing]) begin
+        crossing_ns = edge_ns + (wait_edges + 2 + crossing) * RING_PERIOD_NS;
+        predicted[core_edges_between(edge_ns, crossing_ns) + candidate_lag[crossing]] = 1;
+      end
+      if (predicted.size() > most) begin
+        most      = predicted.size();
+        best_wait = wait_edges;
+      end
+    end
+    return best_wait;
+  endfunction
+
+  // Reads under full-rate traffic, each missing one slot, until one crossing
+  // and lag fit every read
+  task automatic measure_crossing(input int pipe);
+    word_t  data;
+    longint header_edge;
+    longint response_ring_edge;
+    longint snapshot_edge;
+    longint lag;
+    longint candidate_lag [int];
+    int     ring_edges;
+    int     probe;
+    int     crossing;
+
+    for (probe = 0; probe < SNAPSHOT_PROBES && (probe < 2 || candidate_lag.size() > 1); probe++) begin
+      @(posedge ring_clk);
+      #1ns;
+      ring_edges = probe_wait(candidate_lag);
+      longest_pause[pipe] = 0;
+      snapshot_read(pipe, 0, 0, ring_edges, data, header_edge);
+      response_ring_edge = response_edge;
+      if (longest_pause[pipe] != 2)
+        report_error($sformatf("u_pipe%0d: a counter read under full-rate traffic paused %0d edges, expected one slot",
+                               pipe, longest_pause[pipe] - 1));
+      snapshot_edge = pause_start[pipe];
+
+      for (crossing = 0; crossing < SNAPSHOT_CROSSING_BOUND; crossing++) begin
+        lag = snapshot_edge - snapshot_core_edge[crossing];
+        if (header_edge + crossing >= response_ring_edge || lag < 0 || lag >= SNAPSHOT_LAG_BOUND)
+          candidate_lag.delete(crossing);
+        else if (probe == 0)
+          candidate_lag[crossing] = lag;
+        else if (candidate_lag.exists(crossing) && candidate_lag[crossing] != lag)
+          candidate_lag.delete(crossing);
+      end
+    end
+
+    if (candidate_lag.size() != 1) begin
+      report_error($sformatf("u_pipe%0d: %0d crossings fit %0d counter reads, expected one", pipe,
+                             candidate_lag.size(), probe));
+      snapshot_crossing[pipe] = 0;
+      snapshot_lag[pipe]      = 0;
+      return;
+    end
+    void'(candidate_lag.first(crossing));
+    snapshot_crossing[pipe] = crossing;
+    snapshot_lag[pipe]      = candidate_lag[crossing];
+    note($sformatf("u_pipe%0d: crossing at ring edge %0d after the header, snapshot %0d core edges later, from %0d reads",
+                   pipe, snapshot_crossing[pipe], snapshot_lag[pipe], probe));
   endtask
 
   // Ring edges to wait from the start of a data scan, whose Update-DR comes
   // five TCK cycles later, to place the snapshot nearest the middle of the
   // window. The ring and TCK edges keep a fixed distance, so only every
   // fifth core edge or so can be reached.
-  function automatic int snapshot_wait(longint snapshot_lag, longint start_lag, output longint offset);
+  function automatic int snapshot_wait(int pipe, output longint offset);
     real    start_ns;
     real    update_ns;
     real    first_ring_ns;
@@ -859,25 +949,28 @@
     best          = 1 << 30;
     best_wait     = 0;
     for (int wait_edges = 0; wait_edges < 60; wait_edges++) begin
-      crossing_ns = first_ring_ns + RING_PERIOD_NS * (wait_edges + 1 + SNAPSHOT_CROSSING);
-      offset      = core_edges_between(update_ns, crossing_ns) + snapshot_lag - start_lag;
+      crossing_ns = first_ring_ns + RING_PERIOD_NS * (wait_edges + 1 + snapshot_crossing[pipe]);
+      offset      = core_edges_between(update_ns, crossing_ns) + snapshot_lag[pipe] - start_lag[pipe];
       if (offset >= SNAPSHOT_FIRST && offset <= SNAPSHOT_LAST
           && (2 * offset - SNAPSHOT_FIRST - SNAPSHOT_LAST) ** 2 < best) begin
         best      = (2 * offset - SNAPSHOT_FIRST - SNAPSHOT_LAST) ** 2;
         best_wait = wait_edges;
       end
     end
-    crossing_ns = first_ring_ns + RING_PERIOD_NS * (best_wait + 1 + SNAPSHOT_CROSSING);
-    offset      = core_edges_between(update_ns, crossing_ns) + snapshot_lag - start_lag;
+    crossing_ns = first_ring_ns + RING_PERIOD_NS * (best_wait + 1 + snapshot_crossing[pipe]);
+    offset      = core_edges_between(update_ns, crossing_ns) + snapshot_lag[pipe] - start_lag[pipe];
     return best_wait;
   endfunction
 
-  task automatic run_bist_snapshot();
+  // BIST of an empty pipeline with a snapshot of one pipe open at its
+  // start. Every lane is fed again during the test, so the first arrival
+  // after it comes one edge after desc_ready rises. The models clear their
+  // counters only at that arrival, so each pipe must see one before its own
+  // snapshot run.
+  task automatic snapshot_bist(input int pipe, input int trial, output bit landed);
     word_t  data;
     word_t  expected;
-    longint crossing_edge;
-    longint snapshot_lag;
-    longint start_lag;
+    longint header_edge;
     longint snapshot_edge;
     longint start_edge;
     longint ready_edge;
@@ -886,102 +979,104 @@
     longint predicted;
     int     counter;
     int     ring_edges;
-    bit     landed;
     logic [63:0] captured;
 
-    watchdog_ns = 40000;
+    drain(2000);
+    counter  = busiest_counter(pipe, (pipe + trial) % 2);
+    expected = models[pipe].counter_packets(counter);
+    first_after[pipe] = -1;
+    tap_instruction(IR_MBIST_CTRL);
+    fork
+      begin
+        tap_data(64'h1, 1, captured);
+        bist_requests.push_back(tap_update_edge);
+      end
+      begin
+        ring_edges = snapshot_wait(pipe, predicted);
+        ring_response_limit = 4000;
+        snapshot_read(pipe, counter, 0, ring_edges, data, header_edge);
+        ring_response_limit = 600;
+      end
+    join
+    snapshot_edge = snapshot_core_edge[snapshot_crossing[pipe]] + snapshot_lag[pipe];
+    start_edge    = tap_update_edge + start_lag[pipe];
+    offset        = snapshot_edge - start_edge;
+    landed        = offset >= SNAPSHOT_FIRST && offset <= SNAPSHOT_LAST;
+    note($sformatf("u_pipe%0d: snapshot at edge %0d, %0d after the BIST start (%0d predicted)", pipe,
+                   snapshot_edge, offset, predicted));
+
+    run_cycles(400);
+    set_lanes(1, TARGET_MIRROR, 0);
+    while (cycle < start_edge + BIST_PAUSE_EDGES + 40)
+      @(posedge core_clk);
+
+    // Run length and snapshot data
+    ready_edge = first_after[pipe] - 1;
+    if (offset <= SNAPSHOT_LAST) begin
+      expected_ready = start_edge + BIST_EMPTY_READY;
+      if (snapshot_edge + SNAPSHOT_READY_EDGES > expected_ready)
+        expected_ready = snapshot_edge + SNAPSHOT_READY_EDGES;
+      if (ready_edge != expected_ready)
+        report_error($sformatf("u_pipe%0d: desc_ready rose at e + %0d after a snapshot at e %s %0d, expected e + %0d",
+                               pipe, ready_edge - start_edge, offset < 0 ? "-" : "+",
+                               offset < 0 ? -offset : offset, expected_ready - start_edge));
+      if (data !== expected)
+        report_error($sformatf("u_pipe%0d counter %0d read before BIST returned %h, expected %h", pipe,
+                               counter, data, expected));
+    end else if (data !== '0) begin
+      report_error($sformatf("u_pipe%0d counter %0d read through BIST returned %h, not 0", pipe, counter, data));
+    end
+    write_bist_run(1'b0, 1'b1);
+
+    // Remaining words, from a new snapshot
+    if (landed)
+      for (int word = 1; word < 4; word++)
+        ring_read(pipe_address(pipe, REG_COUNTER + 12'(counter * 4 + word)), data);
+  endtask
+
+  task automatic run_bist_snapshot();
+    int runs;
+    bit landed;
+
+    watchdog_ns = 90000;
     power_on(1);
     tap_move(1'b0, 1);
     typical_traffic();
-    configure_pipes(8'b0100_0000, 2, 2048);
-    lane_target[SNAPSHOT_LANE] = SNAPSHOT_PIPE;
-    lane_enable[SNAPSHOT_LANE] = 1;
+    configure_pipes('1, 1, 2048);
+    set_lanes(1, TARGET_MIRROR, 0);
     run_cycles(300);
 
-    // Snapshot edge after the crossing, one slot missing under full rate
-    longest_pause[SNAPSHOT_PIPE] = 0;
-    snapshot_read(0, 0, 0, data, crossing_edge);
-    if (longest_pause[SNAPSHOT_PIPE] != 2)
-      report_error($sformatf("u_pipe%0d: a counter read under full-rate traffic paused %0d edges, expected one slot",
-                             SNAPSHOT_PIPE, longest_pause[SNAPSHOT_PIPE] - 1));
-    snapshot_lag = pause_start[SNAPSHOT_PIPE] - crossing_edge;
+    // Crossing and snapshot lag of each pipe
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      measure_crossing(pipe);
 
-    // Start edge after the TAP update, one before the last arrival
-    longest_pause[SNAPSHOT_PIPE] = 0;
+    // Start edge of each pipe after the TAP update, one before its last arrival
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      longest_pause[pipe] = 0;
     write_bist_run(1'b1, 1'b0);
     bist_requests.push_back(tap_update_edge);
     run_cycles(BIST_PAUSE_EDGES + 60);
-    if (longest_pause[SNAPSHOT_PIPE] != BIST_PAUSE_EDGES)
-      report_error($sformatf("u_pipe%0d paused %0d edges for BIST under full-rate traffic, expected %0d",
-                             SNAPSHOT_PIPE, longest_pause[SNAPSHOT_PIPE], BIST_PAUSE_EDGES));
-    start_lag = pause_start[SNAPSHOT_PIPE] - 1 - tap_update_edge;
-    write_bist_run(1'b0, 1'b1);
-    note($sformatf("snapshot %0d core edges after the crossing, BIST start %0d after the TAP update",
-                   snapshot_lag, start_lag));
-
-    // BIST of an empty pipe with a snapshot open at the start. Descriptors
-    // queue up during the test, so the first arrival after it comes one
-    // edge after desc_ready rises.
-    landed = 0;
-    for (int trial = 0; trial < SNAPSHOT_TRIALS && !landed; trial++) begin
-      lane_enable[SNAPSHOT_LANE] = 0;
-      drain(2000);
-      counter  = busiest_counter(SNAPSHOT_PIPE, trial % 2);
-      expected = models[SNAPSHOT_PIPE].counter_packets(counter);
-      first_after[SNAPSHOT_PIPE] = -1;
-      tap_instruction(IR_MBIST_CTRL);
-      fork
-        begin
-          tap_data(64'h1, 1, captured);
-          bist_requests.push_back(tap_update_edge);
-        end
-        begin
-          ring_edges = snapshot_wait(snapshot_lag, start_lag, predicted);
-          ring_response_limit = 4000;
-          snapshot_read(counter, 0, ring_edges, data, crossing_edge);
-          ring_response_limit = 600;
-        end
-      join
-      snapshot_edge = crossing_edge + snapshot_lag;
-      start_edge    = tap_update_edge + start_lag;
-      offset        = snapshot_edge - start_edge;
-      landed        = offset >= SNAPSHOT_FIRST && offset <= SNAPSHOT_LAST;
-      note($sformatf("snapshot at edge %0d, %0d after the BIST start (%0d predicted)", snapshot_edge, offset,
-                     predicted));
-
-      run_cycles(400);
-      lane_target[SNAPSHOT_LANE] = SNAPSHOT_PIPE;
-      lane_enable[SNAPSHOT_LANE] = 1;
-      while (cycle < start_edge + BIST_PAUSE_EDGES + 40)
-        @(posedge core_clk);
-
-      // Run length and snapshot data
-      ready_edge = first_after[SNAPSHOT_PIPE] - 1;
-      if (offset <= SNAPSHOT_LAST) begin
-        expected_ready = start_edge + BIST_EMPTY_READY;
-        if (snapshot_edge + SNAPSHOT_READY_EDGES > expected_ready)
-          expected_ready = snapshot_edge + SNAPSHOT_READY_EDGES;
-        if (ready_edge != expected_ready)
-          report_error($sformatf("u_pipe%0d: desc_ready rose at e + %0d after a snapshot at e %s %0d, expected e + %0d",
-                                 SNAPSHOT_PIPE, ready_edge - start_edge, offset < 0 ? "-" : "+",
-                                 offset < 0 ? -offset : offset, expected_ready - start_edge));
-        if (data !== expected)
-          report_error($sformatf("u_pipe%0d counter %0d read before BIST returned %h, expected %h", SNAPSHOT_PIPE,
-                                 counter, data, expected));
-      end else if (data !== '0) begin
-        report_error($sformatf("u_pipe%0d counter %0d read through BIST returned %h, not 0", SNAPSHOT_PIPE,
-                               counter, data));
-      end
-      write_bist_run(1'b0, 1'b1);
-
-      // Remaining words, from a new snapshot
-      if (landed)
-        for (int word = 1; word < 4; word++)
-          ring_read(pipe_address(SNAPSHOT_PIPE, REG_COUNTER + 12'(counter * 4 + word)), data);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      if (longest_pause[pipe] != BIST_PAUSE_EDGES)
+        report_error($sformatf("u_pipe%0d paused %0d edges for BIST under full-rate traffic, expected %0d",
+                               pipe, longest_pause[pipe], BIST_PAUSE_EDGES));
+      start_lag[pipe] = pause_start[pipe] - 1 - tap_update_edge;
     end
-    if (!landed)
-      report_error($sformatf("no snapshot of u_pipe%0d fell on its BIST start in %0d runs", SNAPSHOT_PIPE,
-                             SNAPSHOT_TRIALS));
+    write_bist_run(1'b0, 1'b1);
+    note($sformatf("BIST start after the TAP update, per pipe %0p", start_lag));
+
+    // One run per pipe, and a retry while runs remain for the pipes after it
+    runs = 1;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      landed = 0;
+      for (int trial = 0; !landed && (trial == 0 || runs + NUM_PIPES - pipe <= SNAPSHOT_RUNS); trial++) begin
+        snapshot_bist(pipe, trial, landed);
+        runs++;
+      end
+      if (!landed)
+        report_error($sformatf("no snapshot of u_pipe%0d fell on its BIST start", pipe));
+    end
+    note($sformatf("%0d BIST runs", runs));
     drain(3000);
   endtask
 
