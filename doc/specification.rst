@@ -1067,9 +1067,10 @@ top                reset_release       core reset release with traffic queued in
 top                resets              each reset alone and together, random start state
 top                timing              distributor latency, charge lag and release lead
                                        seen from the pins
-top                bist_snapshot       BIST of an empty pipe with a counter snapshot open
-                                       at the start, its run length of section 3.7 to
-                                       the edge and the counter words read back
+top                bist_snapshot       BIST of an empty pipeline with a counter snapshot
+                                       open at the start, once for every pipe, its run
+                                       length of section 3.7 to the edge and the counter
+                                       words read back
 =================  ==================  ==================================================
 
 8.2 Project checks
