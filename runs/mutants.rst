@@ -16,8 +16,10 @@ and their figures equal those of the whole sign-off runs of that RTL. The
 second runs were made on the benches with the tests of section 2, on the
 same RTL. At the top, a third pair of runs was made on that RTL at commit
 609e2e8, before the snapshot test of section 2, and at commit b91a6fd,
-which adds it. The partition bench was not changed, so the partition was
-not run again. The figures are given in the following table.
+which adds it for ``u_pipe6``. A last top run was made at commit e356e1a,
+which extends the test to every pipe. The partition bench was not
+changed, so the partition was not run again. The figures are given in the
+following table.
 
 =========  =======  ===============  ===================  ===================
 Level      Runs     Bench            All mutants          Control mutants
@@ -28,6 +30,7 @@ top        first    14 of 14 items   27 of 30 (90%)       16 of 20 (80%)
 top        second   14 of 14 items   28 of 30 (93.3%)     17 of 20 (85%)
 top        609e2e8  14 of 14 items   28 of 30 (93.3%)     17 of 20 (85%)
 top        b91a6fd  15 of 15 items   28 of 30 (93.3%)     18 of 20 (90%)
+top        e356e1a  15 of 15 items   28 of 30 (93.3%)     18 of 20 (90%)
 =========  =======  ===============  ===================  ===================
 
 2 Tests added
@@ -66,18 +69,54 @@ one edge later. The mutant therefore starts the test, and raises
 is the last one the drain waits for. The counts and the BIST results stay
 the same.
 
-The top bench has a new run, ``bist_snapshot``, for this case. It measures
-at the pins the core edges from a counter read's crossing into ``u_pipe6``
-(the 18th ring edge after its header beat) to its snapshot slot, from the
-gap that the slot leaves under full-rate traffic, and the edges from the
-TAP update to the BIST start, from the last arrival of a full-rate BIST
-run. With the pipe then empty, it places a read so that its snapshot falls
-on the start of a second BIST run and checks the edge at which
-``desc_ready`` rises, the snapshot's count and the other three words. The
-ring and TCK edges keep a fixed distance, so only about every fifth core
-edge can be reached, and the run retries up to twice if the snapshot
-misses the window. In all runs made for this record (12 seeds and five
-ring phases) the first placement was exact.
+The top bench has a new run, ``bist_snapshot``, for this case. For every
+pipe it measures at the pins the ring edge at which a counter read
+crosses into the partition's core domain, counted from the header beat,
+and the core edges from that crossing to the snapshot slot, from the gap
+that the slot leaves under full-rate traffic. Five ring periods are 24
+core periods to within 8 ps, so one read cannot tell a crossing from the
+next one with a lag 4 or 5 edges shorter. The run therefore takes the lag
+below 24 edges and repeats the read, each time at the ring edge where the
+candidates still open predict different snapshot edges, until one
+remains. One full-rate BIST run then gives the edges from the TAP update
+to the start of each pipe, from its last arrival. With the pipeline
+empty, the run places one read so that its snapshot falls on the start
+of a BIST run, for each pipe in turn, and checks the edge at which
+``desc_ready`` rises, the snapshot's count and the other three words.
+Every lane is fed again during each test, because a pipe's model clears
+its counters only at the first arrival after BIST and the next pipe must
+hold counts of its own. The ring and TCK edges keep a fixed distance, so
+only about every fifth core edge can be reached. A pipe whose snapshot
+misses the window is run again as long as the total stays within 12 BIST
+runs.
+
+The values measured by the run at commit e356e1a with seed 1 are given in
+the following table, together with the result of the drain change forced
+into that pipe alone in a scratch copy of the reset control. The crossing
+is counted in ring edges after the header beat, the lag in core edges
+after the crossing and the start in core edges after the TAP update. The
+crossings follow the ring's hop structure, two ring edges for every hop
+from ``u_pipe0``, and the east pipes start one edge later behind their
+BIST repeater.
+
+====  ========  ===  =====  =====  ====================================
+Pipe  Crossing  Lag  Start  s - e  Drain change, desc_ready rose at
+====  ========  ===  =====  =====  ====================================
+0     6         6    4      -1     e + 3,627, expected e + 3,628
+1     8         6    4      -1     e + 3,627, expected e + 3,628
+2     10        6    4      0      e + 3,628, expected e + 3,629
+3     12        6    4      0      e + 3,628, expected e + 3,629
+4     14        6    5      -1     e + 3,627, expected e + 3,628
+5     16        6    5      -1     e + 3,627, expected e + 3,628
+6     18        6    5      -1     e + 3,627, expected e + 3,628
+7     20        6    5      -1     e + 3,627, expected e + 3,628
+====  ========  ===  =====  =====  ====================================
+
+Each forced run failed with that one error and no other. With seeds 1 to 5
+on the unmutated RTL the run passed, measured the same crossings from 3
+or 4 reads a pipe and placed every snapshot at the first attempt, in 9
+BIST runs. The sign-off bench run at e356e1a placed the snapshots as in
+the table.
 
 The figure now in the Design Specification, section 3.7, was measured with
 this run on the unmutated RTL and with the mutant forced into ``u_pipe6``
@@ -98,19 +137,41 @@ s - e          desc_ready, RTL       desc_ready, mutant
 3              waits through BIST    waits through BIST
 =============  ====================  ====================
 
-At the bench's own clock phases the run reaches s - e of -2 or -1. In the
-mutant draw at b91a6fd, mutant 100 failed this run with the following
-line.
+At the bench's own clock phases the run at b91a6fd reached s - e of -2 or
+-1, and the run at e356e1a reaches -1 or 0. In the mutant draw at
+b91a6fd, mutant 100 failed this run with the following line.
 
 ::
 
   ERROR 8455.240 ns: u_pipe6: desc_ready rose at e + 3626 after a snapshot at e - 2, expected e + 3627
 
-The new run takes 1.8 s of the simulator's wall time. The bench step of
-the sign-off command took 87.1 s at 609e2e8 and 93.6 s at b91a6fd, and
-the sum of its runs (``rtl_simulation_s``) went from 21.4 s to 22.5 s. The
-run uses only ``u_pipe6``, so the same change in another partition would
-still survive.
+In the mutant draw at e356e1a, mutant 100 failed the run with the
+following line. The other survivors are those of b91a6fd, and the
+mutant step took 1,098 s against 1,033 s at b91a6fd.
+
+::
+
+  ERROR 40814.791 ns: u_pipe6: desc_ready rose at e + 3627 after a snapshot at e - 1, expected e + 3628
+
+The bench step of ``signoff run signoff/kurtatsch.toml --only bench`` and
+the run within it took the wall times in the following table. The bench
+step is mostly the build of the simulation model and varies by a few
+seconds from run to run.
+
+=========  ==================  ==================  ==================
+Commit     bist_snapshot       Bench step          rtl_simulation_s
+=========  ==================  ==================  ==================
+609e2e8    none                87.1 s              21.4 s
+b91a6fd    1.8 s               93.6 s              22.5 s
+e356e1a    6.0 s               86.9 s              27.4 s
+=========  ==================  ==================  ==================
+
+Only the drain change in ``u_pipe6`` is in the sign-off command's draw.
+The same change in the other pipes was checked in the scratch copies
+above and not by the sign-off command. Each pipe is tested at one offset
+s - e, -1 or 0 at the bench's clock phases. That is enough for this
+change, which moves ``desc_ready`` at every offset from -3 to 2, but a
+fault that shows only at the other offsets of the window would pass.
 
 The survivors of the first runs fared as the following table gives.
 
