@@ -6,6 +6,10 @@
 include = ["signoff/kurtatsch.limits.toml", "scripts/power/bumps.toml"]
 design  = "design.json"
 
+# Each mode's constraint audit takes about 56 of its 60 minutes at the
+# default patience of 3, and it timed out on a busy machine
+patience = 5
+
 [vars]
 flow = "build/flow/kurtatsch"
 pipe = "build/flow/kurtatsch_pipe"
