@@ -810,11 +810,16 @@ The known limits are the following:
   flat, with such a reference, the FIFO entries of ``g_lane[3]`` missed
   hold by 3.9 ps behind ``desc_data``, where they have +20.0 ps against the
   top's reference.
-- The partition's timing views are written in mission mode. In capture mode
-  the top's timing reads the partitions' ring outputs late and their ring
-  inputs early by the lag of the ring trunk behind the core trunk at the
-  partitions' pins (43 ps at SS, 23 ps at FF, Design Specification,
-  section 2.2). The flat timing covers these paths.
+- The partition's timing views are written in mission mode, so they time
+  the ring registers from the ``ring_clk`` pin, while in capture and shift
+  mode the partition clocks them from ``core_clk`` through its own ring
+  clock multiplexer. Against the flat strip, the top's timing through the
+  views reads the ring inputs up to 62.9 ps and the ring outputs 21.4 ps
+  optimistic in setup at SS, and the ring outputs 23.1 ps optimistic in
+  hold at FF. A chip timing of the test modes must take these paths from a
+  flat run, in which they have 238.1 ps of setup and 55.6 ps of hold. The
+  views read the status outputs about 93 ps pessimistic in mission and
+  BIST mode (Partition timing views against the flat strip, section 2).
 - The typical corner is not timed flat.
 - The DRC deck ran on 241 of the top's 1,204 windows and on 36 of the
   partition's 90 windows. ASAP7 has no LVS deck, so the LVS check traced

@@ -119,7 +119,30 @@ change to a signed-off partition, with new layouts and sign-off of both
 levels, and it was not made for release 1.0. ``make boundary-timing``
 stays failing on these items and is not part of ``make signoff``.
 
-5 Checks seen to fail
+5 Trial view
+============
+
+A view of the slow corner was written from the routed partition of commit
+0223c2b (DEF ``5620b3f2``) in a trial session outside the flow. It held
+``test_mode`` at its mission value on every load but the two select pins of
+``u_ring_clock``, found by tracing the pin's net through its buffers and
+inverters (450 pins held). The ring clock multiplexer then passes both
+clocks, and the view gained ``core_clk`` arcs on every ring pin and on
+``ring_rst_n``, beside those from ``ring_clk``, and setup and hold arcs on
+``test_mode``, which the top holds constant in every mode. No other pin
+changed. The clock-to-output arc of ``ring_out_data[13]`` from ``core_clk``
+lies 13.3 to 14.5 ps after the one from ``ring_clk``. Through the
+``core_clk`` arc the top's timing would also lose the 49.5 ps of
+reconvergence credit of section 3, so the two together would account for
+the 62.9 ps of the table.
+
+Such a view would time the test-mode ring hop from the right pin without
+an RTL change. In mission and BIST mode the top would then need false
+paths for the ``core_clk`` arcs, since the partition's ring registers run
+on ``ring_clk`` there. The trial view was not timed at the top, and the
+flow, the constraints and the layouts were not changed.
+
+6 Checks seen to fail
 =====================
 
 The check fails on the four items above on the release layouts, and
