@@ -9,42 +9,51 @@ Kurtatsch-TM Release Notes 1.0
 1 Release
 =========
 
-Release 1.0 of Kurtatsch-TM is the commit tagged ``release-1.0``, which
-adds these notes. Its sign-off runs were made at commit a4d94b9, and the
-commits between them change the hand-off scripts and the documents only.
-The release holds the partition ``kurtatsch_pipe`` and the top ``kurtatsch`` of the
+Release 1.0 of Kurtatsch-TM is commit 0223c2b, tagged ``release-1.0``. It
+holds the partition ``kurtatsch_pipe`` and the top ``kurtatsch`` of the
 Design Specification, in ASAP7 at 1.2 GHz, with the RTL frozen at commit
-eab2a4a.
+eab2a4a. One ``make signoff`` on a clean clone of that commit, with an
+empty build folder, built both levels from RTL to GDS, signed off both,
+passed the own checks, the flat timing of the strip and the hand-off
+checks, and ended with exit status 0. The routed DEFs have the SHA-256
+prefixes ``5620b3f2`` (partition) and ``5884916a`` (top), as in every clean
+run since commit 614c49b. The commits after 0223c2b change no RTL,
+constraint, flow or script. They add these notes and run records, a run of
+the top testbench that starts BIST with a counter snapshot open in each
+pipe, with the behaviour that it checks stated in the Design
+Specification, section 3.7 (Surviving mutants, section 2), and a patience
+of 5 in the top's sign-off configuration.
 
-The layouts of the release were built by one ``make signoff`` from a clean
-checkout of commit 614c49b. The flow of both levels was run again at commit
-151d615, whose constraint files differ from 614c49b's, and gave the same
-routed DEF of each level byte for byte (SHA-256 ``5620b3f2...`` for the
-partition and ``5884916a...`` for the top). Between 614c49b and the release,
-no RTL, constraint value or flow setting changed. The changes are the flat
-timing's reference register, CI, the records and the documents.
+Release 1.0 was first tagged at commit f7f7550. Its clean ``make signoff``
+stopped at the last step, the top's hand-off set, and the tag was moved to
+the commit that fixes it (Release 1.0 sign-off runs, section 3). Between
+the two, the scan stitching's shared procedures moved into one file (the
+flow gave the same DEFs), the benches gained the BIST tests of Surviving
+mutants, section 2, and the partition boundary comparison was added.
 
 2 Sign-off verdicts
 ===================
 
-``signoff run --release`` was run on each level at commit a4d94b9, on the
-layouts of section 1, one level after the other (Release 1.0 sign-off runs,
-section 1). The verdicts are given in
-the following table.
+The verdicts of the release are given in the following table (Release 1.0
+sign-off runs, sections 1 and 2).
 
-==============  =====================================================  ==============
-Level           Verdict                                                Run time
-==============  =====================================================  ==============
-kurtatsch_pipe  SIGNOFF PASS, 29 passed, 5 not applicable              about 7 min
-kurtatsch       SIGNOFF PASS, 30 passed, 4 not applicable              about 33 min
-==============  =====================================================  ==============
+==============  ======================================  ======================================
+Level           ``make signoff`` (``--record``)          ``signoff run --release``
+==============  ======================================  ======================================
+kurtatsch_pipe  SIGNOFF PASS, 28 passed                 SIGNOFF PASS, 29 passed
+kurtatsch       SIGNOFF PASS, 29 passed                 not repeated [1]_
+==============  ======================================  ======================================
 
-The own checks of ``make signoff`` passed on the same layouts in the run of
-614c49b: layout targets, scan chain checks and shift simulation through
-every chain, memory BIST through the TAP (good models pass, the stuck bit is
-flagged) and the four-state reset check with TCK running and stopped. The
-flat timing of the strip passed at commit 151d615 on the netlists and SPEF
-of that sign-off run (Flat timing of the strip, section 6).
+.. [1] SIGNOFF PASS with 30 checks passed at commit a4d94b9 on the same
+   layouts. The top's release run at commit 0223c2b ended with the machine
+   that ran it, before its verdict, and was not repeated on the present
+   machine, where the top's sign-off takes about 70 minutes.
+
+The own checks of the same ``make signoff`` passed: layout targets, scan
+chain checks and shift simulation through every chain, memory BIST through
+the TAP (good models pass, the stuck bit is flagged), the four-state reset
+check with TCK running and stopped, the flat timing of the strip in all
+four modes at SS and FF, and the hand-off sets of both levels.
 
 3 Figures
 =========
@@ -65,33 +74,54 @@ Flat strip, hold at FF        n/a                              +7.5 ps
 Static drop                   0.31%                            1.44%
 Power on the workload at TT   21.1 mW                          233.1 mW
 Hold buffers                  1.88% of cell area               2.31% of cell area
+Mutants, all and control      29 of 30, 20 of 20               28 of 30, 17 of 20 [2]_
 ============================  ===============================  ==================================
+
+.. [2] 28 of 30 and 18 of 20 on the testbench of commit e356e1a, which adds
+   the BIST snapshot run (Surviving mutants, section 1).
 
 4 Open items
 ============
 
 The following items are open at the release:
 
-- Surviving mutants: 4 of the partition's and 7 of the top's draw survive.
-  Three of them remove part of BIST's fault detection and show only with
-  faulty register file models.
-- The partition's timing views are written in mission mode. In capture mode
-  the top's timing reads the partitions' ring registers 43 ps late at SS;
-  the flat timing checks those paths, and a table of view against flat slack
-  on the boundary paths was not made.
+- Surviving mutants: 1 of the partition's and 5 of the top's draw survive
+  at the release commit. The BIST snapshot run added to the top testbench
+  after the release catches top 100. The other five are equivalent under
+  legal stimulus (Surviving mutants, sections 3 and 4).
+- The partition's timing views are written in mission mode. In capture and
+  shift mode the top's timing reads the ring paths into and out of the
+  partitions up to 62.9 ps optimistic at SS and 23.1 ps at FF, because the
+  partition clocks its ring registers through its own ring clock
+  multiplexer there. The flat timing meets them with 238.1 ps and 55.6 ps.
+  The status crossing is read 92.8 ps pessimistic. ``make
+  boundary-timing`` fails on these items. Removing the partition's
+  multiplexer would fix the first, and was not done for this release
+  (Partition timing views against the flat strip, section 4). A trial view
+  with that multiplexer left free of the mission-mode constant carries the
+  ring pins' arcs from both clock pins, which would fix it without an RTL
+  change. It was not timed at the top (same record, section 5).
+- The top's release run was not repeated at commit 0223c2b (section 2).
+  On the present machine each mode's constraint audit in the top's
+  sign-off takes about 56 of the 60 minutes that the default patience
+  allows, and it ran out of time once when the machine was shared. The
+  patience of 5 set after the release has not yet been used by a whole
+  run.
 - The layout tool reads output-port hold against another reference register
   than sign-off and is up to 14 ps pessimistic there.
 - The DRC deck of the sign-off command runs on a sample of windows (241 of
   the top's 1,204, 36 of the partition's 90). ASAP7 has no LVS deck.
 - Capture patterns were not generated or simulated, so the fault coverage
   of the scan chains is not known.
-- ``make signoff`` as one command last ran on commit 614c49b, before the
-  flat timing's reference register changed, and stopped there on the flat
-  hold at FF. It has not been run whole since.
 - The port budgets count from the top's registers. The partitions'
   registers are clocked about 24 ps ahead of the top's reference register
   at FF, so a chip timing that counts the descriptor inputs from them sees
   that much less hold (Kurtatsch-TM Integration Notes, section 10).
+- Repeated code left in place: the two levels' power grid scripts, floorplan
+  and clock tree settings and stage report lists, the benches' port lists
+  and the two register file models share runs of lines. They are kept as
+  each level's own sequence of commands and settings. The scan stitching's
+  shared procedures and the hold group script's corner loading were merged.
 
 5 Tool versions
 ===============

@@ -17,8 +17,8 @@ rests on the register files' typical-only views and is an estimate.
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
 Commit      Level           Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC    Area (um2)   Record
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
-63a8023     kurtatsch_pipe  synthesis  not timed                                          5,012        synthesis-size.rst
-d3756b7     kurtatsch       RTL        reset check, see record                                        reset-check-bist-arming.rst
+63a8023     kurtatsch_pipe  synthesis  n/a       n/a       n/a        n/a         n/a    5,012        synthesis-size.rst
+d3756b7     kurtatsch       RTL        n/a       n/a       n/a        n/a         n/a    n/a          reset-check-bist-arming.rst
 7cf666b     kurtatsch_pipe  placement  +39.0     0         not run    not run     n/a    5,665        partition-cts-groute.rst
 7cf666b     kurtatsch_pipe  groute     +5.0      0         +6.1       2 edges     n/a    5,898        partition-cts-groute.rst
 71ed8f0     kurtatsch       placement  0 (met)   0         not run    not run     n/a    80,230 [1]_  scan-hop-constraints.rst
@@ -41,9 +41,14 @@ c4b513f     kurtatsch_pipe  sign-off   +32.1     0         +8.3       none      
 151d615     kurtatsch       flat       0 (met)   0         +7.5       none        0      n/a          flat-timing.rst
 a4d94b9     kurtatsch_pipe  release    +32.1     0         +8.3       none        0      4,994        release-1.0.rst
 a4d94b9     kurtatsch       release    0 (met)   0         +7.5       none        0      14,076 [2]_  release-1.0.rst
+0223c2b     kurtatsch_pipe  sign-off   +32.1     0         +8.3       none        0      4,994        release-1.0.rst
+0223c2b     kurtatsch       sign-off   0 (met)   0         +7.5       none        0      14,076 [2]_  release-1.0.rst
+0223c2b     kurtatsch       flat       0 (met)   0         +7.5       none        0      n/a          release-1.0.rst
+0223c2b     kurtatsch_pipe  release    +32.1     0         +8.3       none        0      4,994        release-1.0.rst
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
 
-DRC is the router's count and is "n/a" until detailed routing.
+DRC is the router's count and is "n/a" until detailed routing. The
+synthesis row was not timed, and the RTL row is the reset check of its record.
 
 .. [1] Design area of the top including the eight partitions.
 .. [2] Cell area of the top's own cells.
@@ -59,8 +64,10 @@ layout tool's extraction of the top, and that of 614c49b on both sign-off
 runs' netlists and SPEF. The rows of 614c49b come from one ``make signoff``
 on a clean clone of that commit. The flat row of 151d615 times the same
 netlists and SPEF with the top's budgets counted from the top's reference
-register, and the release rows are ``signoff run --release`` on the same
-layouts.
+register, and the release rows of a4d94b9 are ``signoff run --release``
+on the same layouts. The rows of 0223c2b come from one ``make signoff`` on
+a clean clone of that commit, which built the same routed DEFs again, and
+from the partition's ``signoff run --release`` in the same checkout.
 
 2 Records
 =========

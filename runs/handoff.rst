@@ -145,6 +145,27 @@ of the partition built nothing and took 1.8 s for the check. With the good
 BIST log removed, ``make LEVEL=kurtatsch handoff`` ran ``mbist-sim`` again
 and rebuilt that result and the manifest in 8 s.
 
+The release sets were built by ``make signoff`` on a clean clone of commit
+0223c2b with an empty build folder, as its last two steps, and both checks
+passed::
+
+  handoff-check: kurtatsch_pipe PASS, 16 files match build/handoff/kurtatsch_pipe/manifest.txt,
+    commit 0223c2b (clean), run kurtatsch_pipe 6ce69cdd1c6c
+  handoff-check: kurtatsch PASS, 18 files match build/handoff/kurtatsch/manifest.txt,
+    commit 0223c2b (clean), run kurtatsch 32cc4e3e4820, kurtatsch_pipe 6ce69cdd1c6c
+
+The same command on a clean clone of commit f7f7550 had stopped at the
+top's set. The partition's step had exported its hand-off settings, and
+the top's step took them, wrote the top's views into the partition's
+folder and failed its chain file check::
+
+  handoff: kurtatsch_scan_chains.txt: build/scan/final/kurtatsch_pipe/scan_chains.txt does not name
+    traced from build/flow/kurtatsch/final/kurtatsch.def
+
+The steps of ``make signoff`` now run without the hand-off settings of the
+calling make, as they already did without the scan, check, BIST and flat
+timing settings.
+
 4 Checks seen to fail
 =====================
 

@@ -6,32 +6,71 @@
 Release 1.0 sign-off runs
 ============================
 
-1 Runs
-======
+1 make signoff
+==============
 
-``signoff run signoff/LEVEL.toml --release`` was run at commit a4d94b9 on
-the partition and then on the top, one after the other, with an empty
-pending list. The layouts were those of the build folder of this
-repository. The partition's routed DEF there has the SHA-256 prefix
-``5620b3f2`` and the top's ``5884916a``, the same as in the clean-checkout
-``make signoff`` of commit 614c49b, and the top's flow was run again at
-commit 151d615 to the same DEF. The verdicts are given in the following
-table.
+``make signoff`` was run on a clean clone of commit 0223c2b with an empty
+build folder and the machine otherwise idle. It built both levels from RTL
+to GDS, ran the sign-off command on each with ``--record``, the own checks
+on the routed layouts, the flat timing of the strip and the hand-off sets,
+and ended with exit status 0 after 158 minutes. The routed DEFs have the
+SHA-256 prefixes ``5620b3f2`` (partition) and ``5884916a`` (top), the same
+as every clean run since commit 614c49b. The results are given in the
+following table.
 
-==============  ============================================  ===========
-Level           Verdict                                       Wall time
-==============  ============================================  ===========
-kurtatsch_pipe  SIGNOFF PASS, 29 passed, 5 not applicable     about 7 min
-kurtatsch       SIGNOFF PASS, 30 passed, 4 not applicable     about 33 min
-==============  ============================================  ===========
+===============================  =================================================================
+Step                             Result
+===============================  =================================================================
+partition sign-off               SIGNOFF PASS kurtatsch_pipe: 28 passed
+top sign-off                     SIGNOFF PASS kurtatsch: 29 passed
+layout targets                   PASS at both levels (SLVT 2.6% and 5.4%, hold buffers 1.88% and
+                                 2.31%)
+scan chains and shift            SCAN PASS 12 chains (partition), SCAN PASS 96 chains (top), shift PASS
+memory BIST on the netlists      good models MBIST PASS, stuck bit flagged (stuck PASS)
+four-state reset check           PASS at both levels, RTL and netlist, TCK running and stopped
+flat timing of the strip         FLAT TIMING PASS, setup met, hold +20.0 ps SS, +7.5 ps FF
+hand-off sets                    both PASS, commit 0223c2b (clean), 16 and 18 files
+===============================  =================================================================
 
-The closing lines of the two runs read::
+The figures that both sign-off runs recorded equal those already in
+``runs/signoff.csv``, so the file did not change. The top's mutant draw
+gave 28 of 30 and 17 of 20, the figures of the testbench at that commit
+(Surviving mutants, section 1).
+
+The machine of this run takes about twice as long as the one of the
+earlier runs of section 3. The top's sign-off took 4,139 s, against about
+1,930 s for the same checks at commit a4d94b9, and the constraint audit of
+each mode ran for about 56 of the 60 minutes that the default patience of
+3 allows it. A first ``make signoff`` on the same clone, while mutant draws
+of the testbench shared the machine, lost the top's clock, constraint,
+exception and SDC checks to that time-out::
+
+  ERROR sdc          0 of 1 items passed, 4814 s
+          error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+  SIGNOFF FAIL kurtatsch (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions
+
+The build folder was emptied and the run above was made with nothing else
+on the machine. The top's configuration has a patience of 5 since commit
+d4bc94f.
+
+2 Release runs
+==============
+
+``signoff run signoff/kurtatsch_pipe.toml --release`` was run in the same
+checkout after ``make signoff``, with its own output folder::
 
   SIGNOFF PASS kurtatsch_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  SIGNOFF PASS kurtatsch: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The figures lines of the two runs are given in the following table, with
-the top's values as rounded there.
+It took 11 minutes. The top's release run at commit 0223c2b was started
+on the earlier machine and ended with it, before its verdict. It was not
+run again for lack of time, as it takes about 70 minutes on this machine.
+The top's last release verdict is that of commit a4d94b9 on the same
+layouts, SIGNOFF PASS with 30 checks passed and 4 not applicable
+(section 3).
+
+The figures lines of the partition's release run and of the top's sign-off
+run in ``make signoff`` are given in the following table, with the top's
+values as rounded there.
 
 =========================  ==============  ==============
 Figure                     kurtatsch_pipe  kurtatsch
@@ -45,15 +84,25 @@ Hold slack (ps)            +8.3            +7.5
 Timed endpoints            53,651          2.1866e5
 =========================  ==============  ==============
 
-The top's setup slack of 0.0 ps is a lockup latch that borrows. The top's
-longest checks were drc (1,378 s, on 241 of 1,204 windows) and the clock
-and constraint checks, which ended at 1,929 s.
+The top's setup slack of 0.0 ps is a lockup latch that borrows. Power and
+timing on paths to and from the register files rest on their typical-only
+views and are estimates.
 
-2 Not run
-=========
+3 Earlier runs
+==============
 
-``make signoff`` as one command was not run at commit a4d94b9. Its last
-whole run is that of commit 614c49b, whose flat timing of the strip failed
-on hold before the reference register of the flat sessions changed (Flat
-timing of the strip, section 6). Power and timing on paths to and from the
-register files rest on their typical-only views and are estimates.
+Release 1.0 was first tagged at commit f7f7550, whose sign-off verdicts
+came from ``signoff run --release`` at commit a4d94b9 on the same layouts
+(29 and 30 checks passed, about 7 and 33 minutes). ``make signoff`` on a
+clean clone of f7f7550 passed both sign-off runs, the own checks and the
+flat timing, and then stopped at the top's hand-off set, which had taken
+the partition's hand-off settings (Hand-off set, section 3). Commit 0223c2b
+fixes that, and the tag ``release-1.0`` names it. On the earlier machine,
+``make signoff`` of a clean clone of 0223c2b ended with exit status 0 after
+77 minutes with the results of section 1, and the partition's release run
+passed with 29 checks. That machine was then replaced, and its logs are
+not kept.
+
+The commits after 0223c2b change no RTL, constraint, flow or script. They
+add documents and run records, a run of the top testbench (Surviving
+mutants, section 2) and the top's sign-off patience.

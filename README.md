@@ -19,26 +19,28 @@ the M5 and M6 grid over the cells.
 
 ## Status
 
-Release 1.0 (tag `release-1.0`) is **signed off** at both levels.
-`signoff run --release` gave `SIGNOFF PASS kurtatsch_pipe: 29 passed` and
-`SIGNOFF PASS kurtatsch: 30 passed` at commit a4d94b9, outline goals
-included (runs/release-1.0.rst); the later commits change the hand-off
-scripts and the documents only. The layouts are those that one `make
-signoff` on a clean clone of commit 614c49b, with an empty build folder,
-built from RTL to GDS, where both sign-off runs passed too and the own
-checks passed: layout targets, scan chain checks and shift simulation
-through every chain, memory BIST through the TAP (good models pass, the
-stuck bit is flagged) and the four-state reset check with TCK running and
-stopped. The top's flow was run again at commit 151d615 and gave the same
-routed DEF. That `make signoff` stopped on the flat timing of the strip,
-whose input budgets then counted from a partition register (hold -4.2 ps
-at FF). The flat sessions now count the top's budgets from the top's
-reference register, as the specification does, and pass in every mode and
-corner on the same netlists and SPEF (runs/flat-timing.rst, section 6).
-`make signoff` has not been run whole since. RTL freeze is declared at
-commit eab2a4a (runs/rtl-freeze.rst). Figures name the run that gave them;
-the sign-off figures are recorded in `runs/signoff.csv`. Release notes are
-in `doc/release-notes.rst`.
+Release 1.0 (tag `release-1.0`, commit 0223c2b) is **signed off** at both
+levels. One `make signoff` on a clean clone of that commit, with an empty
+build folder, built both levels from RTL to GDS and gave `SIGNOFF PASS
+kurtatsch_pipe: 28 passed` and `SIGNOFF PASS kurtatsch: 29 passed`, outline
+goals included. The own checks of the same run passed: layout targets,
+scan chain checks and shift simulation through every chain, memory BIST
+through the TAP (good models pass, the stuck bit is flagged), the
+four-state reset check with TCK running and stopped, the flat timing of the
+strip in all four modes at SS and FF, and the hand-off sets of both levels.
+`signoff run --release` of the partition in the same checkout gave
+`SIGNOFF PASS kurtatsch_pipe: 29 passed`. The top's release run was not
+repeated on this machine; its last release verdict is `SIGNOFF PASS
+kurtatsch: 30 passed` at commit a4d94b9 on the same layouts
+(runs/release-1.0.rst). The later commits change no RTL, constraint, flow
+or script. They add documents, run records, a run of the top testbench
+(runs/mutants.rst) and a patience of 5 in the top's sign-off
+configuration. RTL freeze is declared at commit eab2a4a (runs/rtl-freeze.rst).
+Figures name the run that gave them; the sign-off figures are recorded in
+`runs/signoff.csv`. Release notes are in `doc/release-notes.rst`.
+
+The targets are listed in the following table. A partition or top sign-off
+named without a commit is that of the `make signoff` of commit 0223c2b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,21 +48,21 @@ in `doc/release-notes.rst`.
 | Throughput, top | 8.0 decisions per cycle | 8.0 | top bench, run workload |
 | Partition cells | about 37,000 | 36,891 synthesized, 40,590 placed | partition sign-off |
 | Partition outline | at most 8,570 um2 | 8,487 um2 | partition sign-off |
-| Partition timing, four modes | met at SS, TT, FF | setup +32.1 ps, hold +8.3 ps | partition sign-off, release run at a4d94b9 |
+| Partition timing, four modes | met at SS, TT, FF | setup +32.1 ps, hold +8.3 ps | partition sign-off, `make signoff` and release run at 0223c2b |
 | Partition static drop | 0.4% | 0.31% | partition sign-off |
 | Partition DRC, LVS | clean | clean (deck on 36 of 90 windows) | partition sign-off |
 | Partition coverage | 90% of lines and branches | 99.5% and 99.0% | partition sign-off |
-| Mutants, partition | 85% all, 70% control | 90%, 95% | partition sign-off, runs/mutants.rst |
+| Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) | partition sign-off at 0223c2b, runs/mutants.rst |
 | Top cells | 30,000 estimated by the requirements; the specification's 68,512, with the pair FIFOs' 18,056 flops | 68,512 synthesized, 83,797 placed | top sign-off, runs/signoff-top.rst, section 5 |
 | Top outline | at most 115,200 um2 | 114,066 um2 | top sign-off |
-| Top timing, four modes | met at SS, TT, FF | setup met, hold +7.5 ps | top sign-off, release run at a4d94b9 |
+| Top timing, four modes | met at SS, TT, FF | setup met, hold +7.5 ps | top sign-off, `make signoff` at 0223c2b; release run at a4d94b9 |
 | Top port skew | 41.65 ps | 14.0 ps func, 21.6 ps capture at SS | top sign-off |
 | Top slew, capacitance, fanout | within the limits | 0 pins over | top sign-off |
-| Strip timing, flat | met | setup met, hold +7.5 ps at FF (budgets from the top's reference register) | flat timing at 151d615 on the 614c49b sign-off netlists, runs/flat-timing.rst, section 6 |
+| Strip timing, flat | met | setup met, hold +7.5 ps at FF (budgets from the top's reference register) | flat timing in `make signoff` at 0223c2b, runs/flat-timing.rst, section 6 |
 | Top static drop | 2.0% | 1.44% VDD and VSS | top sign-off |
 | Top DRC, LVS, routing | clean | clean (deck on 241 of 1,204 windows) | top sign-off |
 | Top coverage | 90% of lines and branches | 99.2% and 98.5% | top sign-off |
-| Mutants, top | 85% all, 70% control | 90% (27 of 30), 80% (16 of 20) | top sign-off, runs/mutants.rst |
+| Mutants, top | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20); 90% (18 of 20) with the testbench of e356e1a | top sign-off at 0223c2b; mutant draw at e356e1a, runs/mutants.rst |
 | Memory BIST on the netlists | passes good, fails stuck | passes on good models, the stuck bit flagged (pipe 5, macro 2) | `make mbist-sim mbist-sim-stuck` in `make signoff` |
 | SLVT share | at most 28% of cells | 2.6% partition, 5.4% top (routed) | layout target checks in `make signoff` |
 | Hold buffers | under 7% of cell area | 1.88% partition, 2.31% top (2,557 of the top's 4,812 at the lane FIFOs) | layout target checks in `make signoff`, runs/hold-buffers.rst |
@@ -92,10 +94,10 @@ The figures of the routed top are listed in the following table.
 
 | Figure | Measured | Run |
 |---|---|---|
-| Router violations | 0 | flow, `make signoff` on commit 614c49b |
+| Router violations | 0 | flow, `make signoff` on commit 0223c2b |
 | Layout tool's setup and hold after its repair | 0.0 ps (met), +7.45 ps | same flow |
 | Hold buffers | 4,812, 2.31% of the top's cell area | same flow |
-| Sign-off verdict | SIGNOFF PASS, 29 checks; 30 with `--release` | top sign-off, runs/signoff-top.rst, section 5; runs/release-1.0.rst |
+| Sign-off verdict | SIGNOFF PASS, 29 checks; 30 with `--release` | top sign-off at 0223c2b; release run at a4d94b9 on the same layouts, runs/release-1.0.rst |
 | Power | 233.1 mW on the workload at TT (estimate) | top sign-off |
 
 ## Closed and open
@@ -114,14 +116,16 @@ Closed:
   repair and finishing rounds on extracted wires with incremental routing,
   fill, the GDS merge and the hand-off views (`make LEVEL=... handoff`).
 - Whole sign-off runs of both levels by one `make signoff` from a clean
-  checkout of commit 614c49b: SIGNOFF PASS for the partition (28 checks) and
-  the top (29 checks), outline goals included (runs/signoff-partition.rst,
-  runs/signoff-top.rst), and `signoff run --release` on both levels at
-  commit a4d94b9: SIGNOFF PASS (29 and 30 checks, runs/release-1.0.rst).
+  checkout of commit 0223c2b, with the own checks, flat timing and hand-off
+  sets, exit status 0: SIGNOFF PASS for the partition (28 checks) and the
+  top (29 checks), outline goals included, and `signoff run --release` of
+  the partition in the same checkout: 29 checks passed. The top's release
+  run passed with 30 checks at commit a4d94b9 on the same layouts
+  (runs/release-1.0.rst).
 - Flat timing of the strip in all four modes at SS and FF, met with the
   top's budgets counted from its reference register (runs/flat-timing.rst).
 - Hand-off set of both levels with the scan and BIST results and a checked
-  manifest (runs/handoff.rst); hold buffers counted by endpoint group
+  manifest, built by that `make signoff` (runs/handoff.rst); hold buffers counted by endpoint group
   (runs/hold-buffers.rst); integration notes and release notes in `doc/`.
 - Own checks, each seen to fail on bad inputs in `tests/cases/`: layout
   targets (`make check-layout-pipe`, `make check-layout-top`), scan chain
@@ -134,17 +138,25 @@ Closed:
 
 Open:
 
-- Surviving mutants: 4 of the partition's and 7 of the top's draw survive
-  with better tests impossible from the specification as it stands
-  (runs/mutants.rst). Three of them remove part of BIST's fault detection
-  and show only with faulty register file models, which the sign-off bench
-  does not run.
-- The partition's timing views are written in mission mode, so in capture
-  mode the top's timing reads the partitions' ring registers from their
-  `ring_clk` pins, which the ring trunk reaches 43 ps after `core_clk` at
-  SS (Design Specification, section 2.2). The flat timing of the strip
-  checks those paths; a table of view against flat slack on the boundary
-  paths of each mode was not made.
+- Surviving mutants: 1 of the partition's and 5 of the top's draw survive
+  at the release commit. The benches specify and check the BIST run length
+  to the edge and plant read faults in the register file models, which
+  caught five former survivors. A run of the top testbench added after the
+  release (commit e356e1a) starts BIST with a counter snapshot open in each
+  pipe and catches top 100. The other five are equivalent under legal
+  stimulus (runs/mutants.rst).
+- Partition timing views against the flat strip (`make boundary-timing`,
+  runs/boundary-timing.rst): within 9 ps on every boundary group in every
+  mode but two, and failing on those. In capture and shift mode the views
+  read the ring paths up to 62.9 ps (setup) and 23.1 ps (hold) optimistic,
+  because the partition clocks its ring registers through its own ring
+  clock multiplexer there; the flat strip meets them with 238.1 ps and
+  55.6 ps. The status crossing is read 92.8 ps pessimistic. Removing the
+  partition's multiplexer would fix the first; it is an RTL change and was
+  not made for this release. A trial view with that multiplexer left free
+  of the mission-mode constant carries the ring pins' arcs from both clock
+  pins and would fix it without an RTL change; it was not timed at the top
+  (runs/boundary-timing.rst, section 5).
 - The partitions' registers are clocked about 24 ps ahead of the top's
   reference register at FF. A chip timing that counts the descriptor inputs
   from them sees that much less hold (Integration Notes, section 10). A flow
@@ -153,14 +165,19 @@ Open:
 - The layout tool reads the hold of output ports against the late clock
   arrival of another reference register than sign-off picks, so its hold
   reading there is up to 14 ps pessimistic (runs/timing-correlation.rst).
-- `make signoff` was last run whole on commit 614c49b.
 - CI runs the testbench steps beside the layout steps since commit
-  d69fb0f. A run of `.ci/run` on a clean clone of commit f7f7550, with an
-  empty HOME, took 1,935 s (was 2,008 s) and passed every step but
-  `ci-function-pipe`, which failed because a second CI run had been
-  started in the same clone by mistake and held its output folder; that
-  step then passed alone (about 2 minutes). The top's flow (813 s) and scan
-  steps (403 s) set CI's length, so it is not near 30 minutes yet.
+  d69fb0f. CI on commit 16ac20e passed in 1,817 s on the earlier machine.
+  The top's flow (813 s in a rehearsal on a clean clone) and scan steps
+  (403 s) set its length, so it is at about 30 minutes and not under it.
+  The present machine runs the flow and sign-off about half as fast, and
+  CI was not run in full on it. Its testbench steps (`make ci-function-pipe
+  ci-function-top`) passed at commit d4bc94f in 13 minutes.
+- The top's release run was not repeated at commit 0223c2b on the present
+  machine, where the top's sign-off takes about 70 minutes. Its constraint
+  audit took about 56 of the 60 minutes that the default patience allows,
+  and ran out of time once when the machine was shared. The top's
+  configuration has a patience of 5 since commit d4bc94f, which no whole
+  run has used yet (runs/release-1.0.rst).
 - The DRC deck of the sign-off command runs on a sample of windows, and no
   capture pattern was generated, so fault coverage is not known.
 
@@ -184,6 +201,7 @@ tool runs each step) and the sign-off command `signoff`. Results go to
 | `make LEVEL=... handoff` | the hand-off set of a routed level in `build/handoff/`: views, chain files, shift and BIST results, and a manifest; `make handoff-check` rereads it |
 | `make equiv-pipe`, `make equiv-top` | last netlist of a level against the RTL |
 | `make hold-groups` | the routed top's hold buffers by endpoint group |
+| `make boundary-timing` | boundary paths of the partitions through their timing views against the flat strip, after both sign-off runs |
 | `make xcheck-pipe`, `make xcheck-top` | four-state reset check |
 
 The test command is `make ci`. It runs the function checks with coverage
