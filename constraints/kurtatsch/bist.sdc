@@ -22,7 +22,6 @@ set_false_path -to [get_ports {scan_out[*]}]
 # The MBIST enable registers sit inside the partitions and are held by their
 # own BIST mode
 
-source $sdc_dir/ring_clocking.sdc
 source $sdc_dir/ports.sdc
 source $sdc_dir/resets.sdc
 source $sdc_dir/crossings.sdc

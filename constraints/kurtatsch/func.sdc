@@ -19,7 +19,6 @@ set_false_path -from [get_ports {scan_in[*]}]
 # Scan enable is low, so scan_out carries no data in this mode
 set_false_path -to [get_ports {scan_out[*]}]
 
-source $sdc_dir/ring_clocking.sdc
 source $sdc_dir/ports.sdc
 source $sdc_dir/resets.sdc
 source $sdc_dir/crossings.sdc

@@ -12,6 +12,5 @@ source $sdc_dir/clocks.sdc
 # Test mode clocks every register from core_clk, so ring_clk and tap_tck reach none
 set_case_analysis 1 [get_ports test_mode]
 
-source $sdc_dir/ring_clocking.sdc
 source $sdc_dir/ports.sdc
 source $sdc_dir/resets.sdc

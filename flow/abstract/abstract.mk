@@ -40,7 +40,7 @@ KIT_MACRO_LEFS           = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 abstract: $(PIPE_ABSTRACT)/done
 
 abstract_files := Makefile flow/common/platform.mk $(TOOL_FILES) flow/abstract/abstract.mk \
-                  flow/abstract/views.tcl flow/abstract/merge_views.py $(wildcard $(PIPE_SDC_DIR)/*.sdc) $(PIPE_ABSTRACT_DB)
+                  flow/abstract/views.tcl $(wildcard $(PIPE_SDC_DIR)/*.sdc) $(PIPE_ABSTRACT_DB)
 
 $(PIPE_ABSTRACT)/inputs.sha256: FORCE
 	@test -f $(PIPE_ABSTRACT_DB) || { echo "flow: no $(PIPE_ABSTRACT_DB), place the partition first"; exit 1; }
@@ -52,10 +52,6 @@ $(PIPE_ABSTRACT)/inputs.sha256: FORCE
 # writes the slow clock-to-output into every corner's view.
 abstract_view = @echo "flow: $(PIPE_TOP) $(1) view, log $(PIPE_ABSTRACT)/$(1).log"; ABSTRACT_VIEW=$(1) ABSTRACT_LIBS="$(2)" ABSTRACT_MACRO_LEFS="$(KIT_MACRO_LEFS)" $(call run_pnr,flow/abstract/views.tcl,$(PIPE_ABSTRACT)/$(1).log)
 
-# Each timing view is written in the mission and the test ring clocking, and
-# the test clocking's ring arcs are added to the mission view
-abstract_merge = python3 flow/abstract/merge_views.py $(PIPE_ABSTRACT)/$(PIPE_TOP)_$(1)_mission.lib $(PIPE_ABSTRACT)/$(PIPE_TOP)_$(1)_test.lib $(PIPE_ABSTRACT)/$(PIPE_TOP)_$(1).lib > $(PIPE_ABSTRACT)/$(1)_merge.log
-
 $(PIPE_ABSTRACT)/done: $(PIPE_ABSTRACT)/inputs.sha256
 	@echo "flow: $(PIPE_TOP) abstract, logs in $(@D)"
 	@rm -f $@
@@ -63,37 +59,4 @@ $(PIPE_ABSTRACT)/done: $(PIPE_ABSTRACT)/inputs.sha256
 	$(call abstract_view,slow,$(call cell_libs,SS) $(KIT_MACRO_LIBS))
 	$(call abstract_view,typical,$(call cell_libs,TT) $(KIT_MACRO_LIBS))
 	$(call abstract_view,fast,$(call cell_libs,FF) $(KIT_MACRO_LIBS))
-	$(call abstract_merge,slow)
-	$(call abstract_merge,typical)
-	$(call abstract_merge,fast)
 	@touch $@
-
-# ------------------------------------------------------------------------------
-# Checks of the view sessions, seen to fail on bad inputs
-# ------------------------------------------------------------------------------
-
-.PHONY: abstract-cases
-
-ABSTRACT_CASE_DIR := $(PIPE_ABSTRACT)/cases
-
-# A merge that adds no arc, and a partition with one ring register moved
-# onto the core clock, must both fail with their own message
-abstract-cases: $(PIPE_ABSTRACT)/done
-	@rm -rf $(ABSTRACT_CASE_DIR) && mkdir -p $(ABSTRACT_CASE_DIR)
-	@if python3 flow/abstract/merge_views.py $(PIPE_ABSTRACT)/$(PIPE_TOP)_slow_mission.lib \
-	      $(PIPE_ABSTRACT)/$(PIPE_TOP)_slow_mission.lib $(ABSTRACT_CASE_DIR)/same.lib > $(ABSTRACT_CASE_DIR)/same.log 2>&1; \
-	  then echo "abstract cases: FAIL, a merge of the mission view with itself passed"; exit 1; fi
-	@grep -q "the test view adds no arc" $(ABSTRACT_CASE_DIR)/same.log \
-	  || { echo "abstract cases: FAIL, the merge failed without its message"; exit 1; }
-	@echo "abstract cases: merge of the mission view with itself failed as expected"
-	@ABSTRACT_LIBS="$(call cell_libs,SS) $(KIT_MACRO_LIBS)" ABSTRACT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
-	  ABSTRACT_CASE_DB=$(CURDIR)/$(ABSTRACT_CASE_DIR)/bad.odb \
-	  $(call run_pnr,tests/cases/abstract/ring_register_on_core_clock.tcl,$(ABSTRACT_CASE_DIR)/edit.log) \
-	  || { echo "abstract cases: FAIL, the bad partition was not written"; exit 1; }
-	@if ABSTRACT_VIEW=slow ABSTRACT_LIBS="$(call cell_libs,SS) $(KIT_MACRO_LIBS)" ABSTRACT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
-	      ABSTRACT_DB=$(CURDIR)/$(ABSTRACT_CASE_DIR)/bad.odb ABSTRACT_DIR=$(CURDIR)/$(ABSTRACT_CASE_DIR) \
-	      $(call run_pnr,flow/abstract/views.tcl,$(ABSTRACT_CASE_DIR)/slow.log); \
-	  then echo "abstract cases: FAIL, the view session passed a ring register on core_clk"; exit 1; fi
-	@grep -q "in the mission clocking the ring registers are clocked by core_clk, ring_clk" $(ABSTRACT_CASE_DIR)/slow.log \
-	  || { echo "abstract cases: FAIL, the view session failed without its message"; exit 1; }
-	@echo "abstract cases: view session with a ring register on core_clk failed as expected"

@@ -74,64 +74,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_dir/[file tail $::env(ABSTRACT_SDC)]
 set_propagated_clock [all_clocks]
 
-# ------------------------------------------------------------------------------
-# Ring registers in both clockings
-# ------------------------------------------------------------------------------
-
-# The partition clocks its ring registers through u_ring_clock: from the
-# ring_clk pin in mission and BIST mode, from the core_clk pin in capture and
-# shift mode. The view is written once in each clocking, and the test
-# clocking's arcs from clock pins that the mission view has no arc from on a
-# pin are added to the mission view (merge_views.py). The top's constraints
-# of each mode then disable the ring pins' arcs of the other clock pin.
-
-# Clocks at the first registers behind the ring inputs and ahead of the ring
-# outputs
-proc ring_register_clocks {} {
-  set clock_pins {}
-  foreach pin [get_fanout -from [get_ports {ring_in_* ring_rst_n}] -endpoints_only] {
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    lappend clock_pins {*}[get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
-  }
-  foreach pin [get_fanin -to [get_ports {ring_out_*}] -startpoints_only] {
-    if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
-      lappend clock_pins $pin
-    }
-  }
-  if {[llength $clock_pins] == 0} {
-    error "views: no register found at the ring pins"
-  }
-  set clocks {}
-  foreach pin $clock_pins {
-    foreach clock [get_property $pin clocks] {
-      lappend clocks [get_property $clock full_name]
-    }
-  }
-  return [list [llength [lsort -unique $clock_pins]] [lsort -unique $clocks]]
-}
-
-# Each clocking must reach the ring registers from its own clock pin alone,
-# which is what lets the top disable the other pin's ring arcs in each mode
-foreach {clocking value expected} {test 1 core_clk mission 0 ring_clk} {
-  set_case_analysis $value [get_ports test_mode]
-  lassign [ring_register_clocks] count clocks
-  puts "views: $clocking clocking, test_mode $value, $count ring registers clocked by [join $clocks {, }]"
-  if {$clocks ne $expected} {
-    error "views: in the $clocking clocking the ring registers are clocked by [join $clocks {, }], not $expected alone"
-  }
-}
-
 # Parasitics of the routed partition, from the kit's extraction rules
 set spef $out_dir/${top}_$view.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
-
-# The view of each clocking, the mission one last as the SDC leaves it
-foreach {clocking value} {test 1 mission 0} {
-  set_case_analysis $value [get_ports test_mode]
-  write_timing_model -library_name ${top}_$view $out_dir/${top}_${view}_$clocking.lib
-}
+write_timing_model -library_name ${top}_$view $out_dir/${top}_$view.lib
