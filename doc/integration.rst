@@ -820,6 +820,10 @@ The known limits are the following:
   flat run, in which they have 238.1 ps of setup and 55.6 ps of hold. The
   views read the status outputs about 93 ps pessimistic in mission and
   BIST mode (Partition timing views against the flat strip, section 2).
+  Views that carry the ring arcs of both clock pins time those paths
+  within 1.8 ps of the flat run, but did not pass the top's sign-off
+  (same record, sections 6 to 8), so the release keeps the mission-mode
+  views.
 - The typical corner is not timed flat.
 - The DRC deck ran on 241 of the top's 1,204 windows and on 36 of the
   partition's 90 windows. ASAP7 has no LVS deck, so the LVS check traced

@@ -17,8 +17,11 @@ empty build folder, built both levels from RTL to GDS, signed off both,
 passed the own checks, the flat timing of the strip and the hand-off
 checks, and ended with exit status 0. The routed DEFs have the SHA-256
 prefixes ``5620b3f2`` (partition) and ``5884916a`` (top), as in every clean
-run since commit 614c49b. The commits after 0223c2b change no RTL,
-constraint, flow or script. They add these notes and run records, a run of
+run since commit 614c49b. The commits after 0223c2b leave the RTL,
+constraints, flow and scripts as they were: commit 11976a1 changed the
+partition's timing views and the top's mode constraints, and commit
+9f805b3 took that change back after the top's sign-off failed on it
+(section 4). The commits add these notes and run records, a run of
 the top testbench that starts BIST with a counter snapshot open in each
 pipe, with the behaviour that it checks stated in the Design
 Specification, section 3.7 (Surviving mutants, section 2), and a patience
@@ -41,13 +44,15 @@ sign-off runs, sections 1 and 2).
 Level           ``make signoff`` (``--record``)          ``signoff run --release``
 ==============  ======================================  ======================================
 kurtatsch_pipe  SIGNOFF PASS, 28 passed                 SIGNOFF PASS, 29 passed
-kurtatsch       SIGNOFF PASS, 29 passed                 not repeated [1]_
+kurtatsch       SIGNOFF PASS, 29 passed                 SIGNOFF PASS, 30 passed [1]_
 ==============  ======================================  ======================================
 
-.. [1] SIGNOFF PASS with 30 checks passed at commit a4d94b9 on the same
-   layouts. The top's release run at commit 0223c2b ended with the machine
-   that ran it, before its verdict, and was not repeated on the present
-   machine, where the top's sign-off takes about 70 minutes.
+.. [1] Run at commit 9f805b3, whose RTL, constraints and flow equal those
+   of 0223c2b, on the layouts of the clean ``make signoff`` of 0223c2b, with
+   the top's patience of 5 (Release 1.0 sign-off runs, section 4). The
+   top's release run at commit 0223c2b itself ended with the earlier
+   machine, before its verdict; at commit a4d94b9 on the same layouts it
+   passed with 30 checks.
 
 The own checks of the same ``make signoff`` passed: layout targets, scan
 chain checks and shift simulation through every chain, memory BIST through
@@ -95,18 +100,18 @@ The following items are open at the release:
   partition clocks its ring registers through its own ring clock
   multiplexer there. The flat timing meets them with 238.1 ps and 55.6 ps.
   The status crossing is read 92.8 ps pessimistic. ``make
-  boundary-timing`` fails on these items. Removing the partition's
-  multiplexer would fix the first, and was not done for this release
-  (Partition timing views against the flat strip, section 4). A trial view
-  with that multiplexer left free of the mission-mode constant carries the
-  ring pins' arcs from both clock pins, which would fix it without an RTL
-  change. It was not timed at the top (same record, section 5).
-- The top's release run was not repeated at commit 0223c2b (section 2).
-  On the present machine each mode's constraint audit in the top's
-  sign-off takes about 56 of the 60 minutes that the default patience
-  allows, and it ran out of time once when the machine was shared. The
-  patience of 5 set after the release has not yet been used by a whole
-  run.
+  boundary-timing`` fails on these items. Views that carry the ring arcs
+  of both clock pins, with the other pin's arcs disabled or made
+  conditional on ``test_mode`` in each mode, read every ring group within
+  1.8 ps of the flat strip, but the top's sign-off on them failed its
+  crossing check, which reads a view pin with arcs from both clock pins as
+  a clock-domain crossing in mission and BIST mode; that layout also
+  missed setup by 0.9 ps and one slew limit by 3 ps. The change was taken
+  back (Partition timing views against the flat strip, sections 6 to 8).
+  Removing the partition's multiplexer, an RTL change, is the fix left.
+- The top's release run passed at commit 9f805b3 on the release layouts,
+  not at commit 0223c2b itself (section 2). Its constraint audit took about
+  66 of the 100 minutes that the patience of 5 allows.
 - The layout tool reads output-port hold against another reference register
   than sign-off and is up to 14 ps pessimistic there.
 - The DRC deck of the sign-off command runs on a sample of windows (241 of

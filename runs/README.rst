@@ -45,6 +45,10 @@ a4d94b9     kurtatsch       release    0 (met)   0         +7.5       none      
 0223c2b     kurtatsch       sign-off   0 (met)   0         +7.5       none        0      14,076 [2]_  release-1.0.rst
 0223c2b     kurtatsch       flat       0 (met)   0         +7.5       none        0      n/a          release-1.0.rst
 0223c2b     kurtatsch_pipe  release    +32.1     0         +8.3       none        0      4,994        release-1.0.rst
+11976a1     kurtatsch_pipe  sign-off   +32.1     0         +8.3       none        0      4,994        boundary-timing.rst
+11976a1     kurtatsch       eco        0 (met)   0         +7.4       none        0      14,083 [2]_  boundary-timing.rst
+11976a1     kurtatsch       sign-off   -0.9      -0.9      +7.5       none        0      14,083 [2]_  boundary-timing.rst
+9f805b3     kurtatsch       release    0 (met)   0         +7.5       none        0      14,076 [2]_  release-1.0.rst
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
 
 DRC is the router's count and is "n/a" until detailed routing. The
@@ -67,7 +71,13 @@ netlists and SPEF with the top's budgets counted from the top's reference
 register, and the release rows of a4d94b9 are ``signoff run --release``
 on the same layouts. The rows of 0223c2b come from one ``make signoff`` on
 a clean clone of that commit, which built the same routed DEFs again, and
-from the partition's ``signoff run --release`` in the same checkout.
+from the partition's ``signoff run --release`` in the same checkout. The
+rows of 11976a1 come from one ``make signoff`` on a clean clone of that
+commit, whose partition views of both ring clockings gave another top
+layout; its top sign-off failed (Partition timing views against the flat
+strip, section 7) and commit 9f805b3 took the change back. The release
+row of 9f805b3 is the top's ``signoff run --release`` on the layouts of
+0223c2b.
 
 2 Records
 =========

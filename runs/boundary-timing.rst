@@ -102,22 +102,18 @@ view reads these paths about 93 ps pessimistic. In capture mode the status
 synchroniser is clocked by ``core_clk``, the exception does not apply, and
 the two readings agree within 8.7 ps.
 
-4 Decision
-==========
+4 Decision at release 1.0
+=========================
 
 Both differences leave the sign-off verdict unchanged. The status paths
 are read pessimistic by the views. The ring paths are read optimistic in
 the test modes, by up to 62.9 ps of setup and 23.1 ps of hold, and the
 flat strip, which ``make signoff`` runs on every layout, meets them with
-238.1 ps of setup and 55.6 ps of hold. No single view per corner can time
-the ring registers from the right pin in every mode while the partition
-has its own ring clock multiplexer. The fix lies in the clock structure:
-the top already selects ``core_clk`` for the ``ring_clk`` pins in test
-mode, so the partition's multiplexer can be removed and the partition's
-test-mode constraints given the test clock on ``ring_clk``. That is an RTL
-change to a signed-off partition, with new layouts and sign-off of both
-levels, and it was not made for release 1.0. ``make boundary-timing``
-stays failing on these items and is not part of ``make signoff``.
+238.1 ps of setup and 55.6 ps of hold. Release 1.0 went out with these
+views, and ``make boundary-timing`` was left out of ``make signoff``.
+Removing the partition's ring clock multiplexer would be an RTL change to
+a signed-off partition. Sections 6 to 8 give the fixes that were tried in
+its place, in the views and the top's constraints, and their outcome.
 
 5 Trial view
 ============
@@ -137,16 +133,161 @@ reconvergence credit of section 3, so the two together would account for
 the 62.9 ps of the table.
 
 Such a view would time the test-mode ring hop from the right pin without
-an RTL change. In mission and BIST mode the top would then need false
-paths for the ``core_clk`` arcs, since the partition's ring registers run
-on ``ring_clk`` there. The trial view was not timed at the top, and the
-flow, the constraints and the layouts were not changed.
+an RTL change, but with the multiplexer free its ``ring_clk`` arcs moved
+by up to 3 ps, its ``core_clk`` pin's minimum clock tree path by 6 ps,
+and ``test_mode`` gained arcs. The views of section 6 were built another
+way, which left the mission arcs exactly as they were.
 
-6 Checks seen to fail
+6 Views of both ring clockings
+==============================
+
+At commit 11976a1 each corner's view was built from two views written in
+the same session, on the same extracted parasitics (``flow/abstract``):
+
+- the mission view, with ``test_mode`` held at 0, as before. It was
+  byte-identical to the view of release 1.0 at the slow and fast corners;
+- the test view, with ``test_mode`` held at 1, in which the ring registers
+  run on ``core_clk``.
+
+``merge_views.py`` added to the mission view every arc of the test view
+whose related clock pin has no arc on that pin in the mission view. At
+each corner that was 134 arcs on 67 pins, all from ``core_clk``: setup and
+hold on ``ring_in_data``, ``ring_in_valid`` and ``ring_rst_n``, and
+clock-to-output on ``ring_out_data`` and ``ring_out_valid``. No other pin
+gained or lost an arc. Before the views were written, the session checked
+that in each clocking the 78 registers behind the ring inputs and ahead of
+the ring outputs are clocked by one clock alone: ``core_clk`` with
+``test_mode`` at 1, ``ring_clk`` with it at 0. The session stopped if not.
+
+The top's mode constraints (``ring_clocking.sdc``) then disabled the ring
+pins' arcs of the clock pin that clocks no ring register in the mode: the
+``core_clk`` arcs in mission and BIST mode, the ``ring_clk`` arcs in
+capture and shift mode. The session check above is what showed that each
+disabled arc belonged to no path of its mode. A session that reads the
+partitions' netlists, as the flat strip does, had no view cell and
+disabled nothing.
+
+The boundary comparison was run on the release layouts with these views
+and constraints::
+
+  make -j 3 boundary-timing FLAT_SIGNOFF=<sign-off folder of the make signoff of 0223c2b> \
+    FLAT_PIPE_VIEW_DIR=<views of 11976a1>
+
+The run was made in a working copy whose files equal those of commit
+11976a1 but for the name of the new constraint file (``partitions.sdc``
+there); it took 22 minutes beside a run of the top's flow. Its results on
+the ring and status groups are given in the following table, in ps, with
+the release 1.0 reading before each. Every other group is as in section 2.
+
+=================================  ===============  ===============  ===============
+Item                               Release 1.0      Views, 11976a1   Flat
+=================================  ===============  ===============  ===============
+ring_in setup, capture SS          301.0            236.8            238.1
+ring_out setup, capture SS         284.1            262.1            262.7
+ring_in hold, capture FF           78.7             74.3             72.6
+ring_out hold, capture FF          78.7             55.4             55.6
+ring_in setup, shift SS            not taken        9403.8           9405.1
+ring_out hold, shift FF            78.7             55.4             55.6
+ring_in setup, func SS             3468.0           3468.0           3466.9
+ring_in hold, func FF              78.7             78.7             76.9
+bist_status setup, func SS         33.8             33.8             126.6
+bist_status setup, capture SS      117.9            117.9            126.6
+=================================  ===============  ===============  ===============
+
+With these views every ring group read within 1.8 ps of the flat strip in
+all four modes, and mission and BIST mode read as before. The status
+crossing was unchanged and was the one item on which the check still
+failed, 92.8 ps
+pessimistic in mission and BIST mode, from the cause given in section 3:
+a timing view cannot take the partition's internal clock latency out of a
+clock-to-output arc, which ``-ignore_clock_latency`` asks for. The top's
+sign-off reads that crossing with 33.8 ps of slack through the views.
+
+With the new views and constraints the top's flow, from synthesis, gave
+the same netlist, floorplan, placement and clock tree as release 1.0, and
+its repair in the test modes then took another course: in shift mode it
+found 95 hold misses and placed 317 hold buffers where release 1.0 placed
+977, and its setup repair stopped unfinished. After routing and the ECO
+rounds the flow read 0.0 ps of setup, +7.4 ps of hold and no router
+violation, with 4,962 hold buffers (2.39% of the cell area, against
+2.31%). The routed top DEF has the SHA-256 prefix ``f76bff48``.
+
+7 Sign-off of those views
+=========================
+
+``make signoff`` was run on a clean clone of commit 11976a1 with an empty
+build folder. It rebuilt the partition with the same routed DEF
+(``5620b3f2``) and ``SIGNOFF PASS kurtatsch_pipe: 28 passed``, and the top
+with the DEF ``f76bff48`` above. The top's sign-off failed, and the make
+stopped there after 110 minutes, before the own checks::
+
+  FAIL  crossings    11 of 13 items passed, 634 s
+          fail unlisted/func: 74 crossings with no [[crossing]] entry:
+          g_spine[7].u_ring_reset.stage[0] (ring_clk) to u_pipe7.ring_rst_n (core_clk+ring_clk), ...
+  FAIL  electrical   21 of 25 items passed, 1043 s
+          fail slew/func/SS: 1 pins over; worst load_slew79858/A 0.3229 ns (at most 0.32)
+  FAIL  slack        69 of 72 items passed, 1103 s
+          fail setup/func/SS: -0.000874 ns (at least 0), desc_data[231] to
+          g_lane[3].u_lane_fifo.g_entry[1].word[39]$_DFFE_PP_/D; 1 of 48314 endpoints miss
+  SIGNOFF FAIL kurtatsch (not signed off): 26 passed; failed: crossings, slack, electrical
+
+The constraint audit passed with the disabled arcs (``exceptions``,
+``constrained``, ``clocks`` and ``sdc``, each mode in about 70 minutes),
+and so did every other check. Three causes:
+
+- The crossing check takes the clocks of a view pin from every arc of the
+  pin, in every mode. It reads each ring pin as related to both
+  ``core_clk`` and ``ring_clk`` and the ring hop, the ring return and the
+  ring reset as crossings between them in mission and BIST mode, although
+  the mode's constraints disable the ``core_clk`` arcs there and no timed
+  path of those modes has them.
+- The setup miss of 0.9 ps at SS and the slew of 0.3229 ns come from the
+  other course of the test-mode hold repair above; neither is on a ring
+  path. The flow read the same endpoint at 0.0 ps.
+
+A third form of the views was tried on the same layout: the merged view
+with a ``when`` condition on ``test_mode`` in each arc of the ring pins
+(``test_mode`` on the ``core_clk`` arcs, its inverse on the ``ring_clk``
+arcs) and no disabled arc in the constraints. The layout tool's timer,
+with the top's case analysis on ``test_mode``, then times the ring pins
+from ``ring_clk`` alone in mission mode and from ``core_clk`` alone in
+capture mode, as with the disabled arcs. The sign-off command's crossing
+check, run alone on it, failed with the same 74 crossings in mission and
+BIST mode: it does not evaluate the conditions either.
+
+8 Decision after the trials
+===========================
+
+Commit 9f805b3 took the views of both clockings and their constraints
+back, so that main builds the release 1.0 layouts again; the record of
+section 4 holds. Three forms of the views have now been tried: the free
+multiplexer (section 5), the merged views with disabled arcs, and the
+merged views with conditional arcs (sections 6 and 7). Each times the
+test-mode ring hop right through one view per corner, and none passes the
+top's sign-off while the partition has its own ring clock multiplexer: the
+crossing check reads a view pin's arcs from both clock pins as a crossing.
+What is left is the fix in the clock structure of section 4, which takes
+the partition's ring clock multiplexer out of the RTL and times its ring
+registers from ``ring_clk`` in every mode. A ``[[crossing]]`` entry of
+scheme ``other`` for the five ring groups in mission and BIST mode would
+be taken by the check on its reason alone, unverified; it was not written.
+The status crossing stays 92.8 ps pessimistic through any of these views,
+from the cause of section 3.
+
+9 Checks seen to fail
 =====================
 
-The check fails on the four items above on the release layouts, and
-``make boundary-timing`` stops with an error. With the flat folder of one
+At commit 11976a1, ``make LEVEL=kurtatsch abstract-cases`` ran the view
+checks of section 6 on two bad inputs, and both failed with their own
+message: a merge of the mission view
+with itself ("the test view adds no arc"), and a view session on the
+routed partition with the clock pin of the first register behind
+``ring_in_valid`` moved onto the ``core_clk`` net, in which the mission
+clocking finds the ring registers clocked by ``core_clk`` and ``ring_clk``
+and stops. These checks left with the views at commit 9f805b3.
+
+The boundary check failed on the four items of section 2 on the release
+layouts, and ``make boundary-timing`` stopped with an error. With the flat folder of one
 mode and corner removed from a copy of the results, it also names that
 session::
 

@@ -103,6 +103,45 @@ fixes that, and the tag ``release-1.0`` names it. On the earlier machine,
 passed with 29 checks. That machine was then replaced, and its logs are
 not kept.
 
-The commits after 0223c2b change no RTL, constraint, flow or script. They
-add documents and run records, a run of the top testbench (Surviving
-mutants, section 2) and the top's sign-off patience.
+The commits after 0223c2b leave the RTL, constraints, flow and scripts as
+they were: commit 11976a1 changed the partition's timing views and the
+top's mode constraints, and commit 9f805b3 took that change back after the
+top's sign-off failed on it (Partition timing views against the flat
+strip, section 7). They add documents and run records, a run of the top
+testbench (Surviving mutants, section 2) and the top's sign-off patience.
+
+4 Top release run on the release layouts
+========================================
+
+``signoff run signoff/kurtatsch.toml --release`` was run at commit 9f805b3,
+with the top's patience of 5, in a clone whose build folder held copies of
+the flow folders of the clean ``make signoff`` of 0223c2b (routed DEFs
+``5620b3f2`` and ``5884916a``). The RTL, constraints and flow of 9f805b3
+equal those of 0223c2b; its bench adds the BIST snapshot run.
+
+The first such run had no run of the partition's own in its build folder,
+and failed on that alone, after 68 minutes::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail kurtatsch_pipe: no run of its own has judged this GDS; see 'signoff help levels'
+  FAIL  record       17 of 18 items passed, 0 s
+          fail power_mw: 64.631, recorded as 233.15 (within 4.66)
+  SIGNOFF FAIL kurtatsch (not signed off): 28 passed; failed: levels, record
+
+Without the partition's run, the top counts no partition power, hence the
+64.6 mW. Every other check passed, among them the constraint audit of each
+mode in about 67 minutes, within the 100 that the patience of 5 allows,
+and the mutants at 28 of 30 and 18 of 20.
+
+The partition's sign-off folder of the same ``make signoff`` (``SIGNOFF
+PASS kurtatsch_pipe: 28 passed`` on the same GDS and RTL) was then copied
+into the build folder and the run repeated::
+
+  SIGNOFF PASS kurtatsch: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It took 66 minutes, the constraint audit of each mode about 66 of them.
+Its figures equal the recorded ones: 68,512 synthesized cells, 233.15 mW
+at TT (an estimate), 0.0 ps of setup at a lockup latch that borrows and
++7.5 ps of hold. This is the top's release verdict on the release 1.0
+layouts on the present machine, at commit 9f805b3 rather than 0223c2b.
+

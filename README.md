@@ -29,13 +29,15 @@ through the TAP (good models pass, the stuck bit is flagged), the
 four-state reset check with TCK running and stopped, the flat timing of the
 strip in all four modes at SS and FF, and the hand-off sets of both levels.
 `signoff run --release` of the partition in the same checkout gave
-`SIGNOFF PASS kurtatsch_pipe: 29 passed`. The top's release run was not
-repeated on this machine; its last release verdict is `SIGNOFF PASS
-kurtatsch: 30 passed` at commit a4d94b9 on the same layouts
-(runs/release-1.0.rst). The later commits change no RTL, constraint, flow
-or script. They add documents, run records, a run of the top testbench
-(runs/mutants.rst) and a patience of 5 in the top's sign-off
-configuration. RTL freeze is declared at commit eab2a4a (runs/rtl-freeze.rst).
+`SIGNOFF PASS kurtatsch_pipe: 29 passed`. The top's release run, at
+commit 9f805b3 on the same layouts with the top's patience of 5, gave
+`SIGNOFF PASS kurtatsch: 30 passed` (runs/release-1.0.rst, section 4).
+The commits after 0223c2b leave the RTL, constraints, flow and scripts as
+they were: partition views of both ring clockings (commit 11976a1) failed
+the top's sign-off and were taken back by commit 9f805b3
+(runs/boundary-timing.rst, sections 6 to 8). The other commits add
+documents, run records, a run of the top testbench (runs/mutants.rst) and
+a patience of 5 in the top's sign-off configuration. RTL freeze is declared at commit eab2a4a (runs/rtl-freeze.rst).
 Figures name the run that gave them; the sign-off figures are recorded in
 `runs/signoff.csv`. Release notes are in `doc/release-notes.rst`.
 
@@ -55,7 +57,7 @@ named without a commit is that of the `make signoff` of commit 0223c2b.
 | Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) | partition sign-off at 0223c2b, runs/mutants.rst |
 | Top cells | 30,000 estimated by the requirements; the specification's 68,512, with the pair FIFOs' 18,056 flops | 68,512 synthesized, 83,797 placed | top sign-off, runs/signoff-top.rst, section 5 |
 | Top outline | at most 115,200 um2 | 114,066 um2 | top sign-off |
-| Top timing, four modes | met at SS, TT, FF | setup met, hold +7.5 ps | top sign-off, `make signoff` at 0223c2b; release run at a4d94b9 |
+| Top timing, four modes | met at SS, TT, FF | setup met, hold +7.5 ps | top sign-off, `make signoff` at 0223c2b; release run at 9f805b3 |
 | Top port skew | 41.65 ps | 14.0 ps func, 21.6 ps capture at SS | top sign-off |
 | Top slew, capacitance, fanout | within the limits | 0 pins over | top sign-off |
 | Strip timing, flat | met | setup met, hold +7.5 ps at FF (budgets from the top's reference register) | flat timing in `make signoff` at 0223c2b, runs/flat-timing.rst, section 6 |
@@ -97,7 +99,7 @@ The figures of the routed top are listed in the following table.
 | Router violations | 0 | flow, `make signoff` on commit 0223c2b |
 | Layout tool's setup and hold after its repair | 0.0 ps (met), +7.45 ps | same flow |
 | Hold buffers | 4,812, 2.31% of the top's cell area | same flow |
-| Sign-off verdict | SIGNOFF PASS, 29 checks; 30 with `--release` | top sign-off at 0223c2b; release run at a4d94b9 on the same layouts, runs/release-1.0.rst |
+| Sign-off verdict | SIGNOFF PASS, 29 checks; 30 with `--release` | top sign-off at 0223c2b; release run at 9f805b3 on the same layouts, runs/release-1.0.rst |
 | Power | 233.1 mW on the workload at TT (estimate) | top sign-off |
 
 ## Closed and open
@@ -120,8 +122,8 @@ Closed:
   sets, exit status 0: SIGNOFF PASS for the partition (28 checks) and the
   top (29 checks), outline goals included, and `signoff run --release` of
   the partition in the same checkout: 29 checks passed. The top's release
-  run passed with 30 checks at commit a4d94b9 on the same layouts
-  (runs/release-1.0.rst).
+  run passed with 30 checks at commit 9f805b3 on the same layouts
+  (runs/release-1.0.rst, section 4).
 - Flat timing of the strip in all four modes at SS and FF, met with the
   top's budgets counted from its reference register (runs/flat-timing.rst).
 - Hand-off set of both levels with the scan and BIST results and a checked
@@ -151,12 +153,18 @@ Open:
   read the ring paths up to 62.9 ps (setup) and 23.1 ps (hold) optimistic,
   because the partition clocks its ring registers through its own ring
   clock multiplexer there; the flat strip meets them with 238.1 ps and
-  55.6 ps. The status crossing is read 92.8 ps pessimistic. Removing the
-  partition's multiplexer would fix the first; it is an RTL change and was
-  not made for this release. A trial view with that multiplexer left free
-  of the mission-mode constant carries the ring pins' arcs from both clock
-  pins and would fix it without an RTL change; it was not timed at the top
-  (runs/boundary-timing.rst, section 5).
+  55.6 ps. The status crossing is read 92.8 ps pessimistic. Three forms of
+  views were tried after the release. Views that carry the ring arcs of
+  both clock pins, with the other pin's arcs disabled in each mode
+  (commit 11976a1), read every ring group within 1.8 ps of the flat strip,
+  but the top's sign-off on the layout that they gave failed: its crossing
+  check reads a view pin with arcs from both clock pins as a crossing in
+  mission and BIST mode, and the flow's other course of hold repair left
+  0.9 ps of setup and one slew 3 ps over. Conditional arcs in place of the
+  disabled ones failed the crossing check the same way. Commit 9f805b3
+  took them back. What is left is the change in the clock structure, an
+  RTL change to the partition that was not made (runs/boundary-timing.rst,
+  sections 6 to 8).
 - The partitions' registers are clocked about 24 ps ahead of the top's
   reference register at FF. A chip timing that counts the descriptor inputs
   from them sees that much less hold (Integration Notes, section 10). A flow
@@ -166,18 +174,14 @@ Open:
   arrival of another reference register than sign-off picks, so its hold
   reading there is up to 14 ps pessimistic (runs/timing-correlation.rst).
 - CI runs the testbench steps beside the layout steps since commit
-  d69fb0f. CI on commit 16ac20e passed in 1,817 s on the earlier machine.
-  The top's flow (813 s in a rehearsal on a clean clone) and scan steps
-  (403 s) set its length, so it is at about 30 minutes and not under it.
-  The present machine runs the flow and sign-off about half as fast, and
-  CI was not run in full on it. Its testbench steps (`make ci-function-pipe
-  ci-function-top`) passed at commit d4bc94f in 13 minutes.
-- The top's release run was not repeated at commit 0223c2b on the present
-  machine, where the top's sign-off takes about 70 minutes. Its constraint
-  audit took about 56 of the 60 minutes that the default patience allows,
-  and ran out of time once when the machine was shared. The top's
-  configuration has a patience of 5 since commit d4bc94f, which no whole
-  run has used yet (runs/release-1.0.rst).
+  d69fb0f. CI of commit ed5385c passed in 3,276 s on the present machine,
+  against the aim of 30 minutes; the flows and the scan steps of both
+  levels run one after the other. Running the partition's checks beside
+  the top's flow was not done, since both makes would check and rewrite
+  the same stage stamps at once.
+- The top's release run passed at commit 9f805b3 on the release layouts,
+  not at commit 0223c2b itself; the RTL, constraints and flow of the two
+  commits are the same (runs/release-1.0.rst, section 4).
 - The DRC deck of the sign-off command runs on a sample of windows, and no
   capture pattern was generated, so fault coverage is not known.
 
