@@ -7,7 +7,7 @@
 # ------------------------------------------------------------------------------
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name ring_clk -period 4000         [get_ports ring_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
