@@ -7,6 +7,8 @@ set core_period     833
 # The top drives the ring_clk pin from core_clk in test mode, so the ring
 # domain captures at the core clock's period
 set ring_period     $core_period
+# Lag of the ring_clk pin behind core_clk at the top, with margin for SS
+set ring_pin_lag    100
 
 source $sdc_dir/clocks.sdc
 

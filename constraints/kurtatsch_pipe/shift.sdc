@@ -9,6 +9,8 @@
 set sdc_dir         [file dirname [info script]]
 set core_period     4000
 set ring_period     4000
+# Lag of the ring_clk pin behind core_clk at the top, with margin for SS
+set ring_pin_lag    100
 
 source $sdc_dir/clocks.sdc
 
