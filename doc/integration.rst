@@ -823,7 +823,10 @@ The known limits are the following:
   Views that carry the ring arcs of both clock pins time those paths
   within 1.8 ps of the flat run, but did not pass the top's sign-off
   (same record, sections 6 to 8), so the release keeps the mission-mode
-  views.
+  views. A partition that clocks its ring registers from its ``ring_clk``
+  pin in every mode timed the ring paths within 4.2 ps of the flat run,
+  but missed hold flat on its register bridges in the test modes and was
+  not taken into the release (same record, sections 10 and 11).
 - The typical corner is not timed flat.
 - The DRC deck ran on 241 of the top's 1,204 windows and on 36 of the
   partition's 90 windows. ASAP7 has no LVS deck, so the LVS check traced

@@ -20,8 +20,9 @@ prefixes ``5620b3f2`` (partition) and ``5884916a`` (top), as in every clean
 run since commit 614c49b. The commits after 0223c2b leave the RTL,
 constraints, flow and scripts as they were: commit 11976a1 changed the
 partition's timing views and the top's mode constraints, and commit
-9f805b3 took that change back after the top's sign-off failed on it
-(section 4). The commits add these notes and run records, a run of
+9f805b3 took that change back after the top's sign-off failed on it, and
+commits 0c64914 to f77d863 changed the partition's ring clocking, which
+commit 55db95f took back after the flat strip failed on it (section 4). The commits add these notes and run records, a run of
 the top testbench that starts BIST with a counter snapshot open in each
 pipe, with the behaviour that it checks stated in the Design
 Specification, section 3.7 (Surviving mutants, section 2), and a patience
@@ -108,7 +109,14 @@ The following items are open at the release:
   a clock-domain crossing in mission and BIST mode; that layout also
   missed setup by 0.9 ps and one slew limit by 3 ps. The change was taken
   back (Partition timing views against the flat strip, sections 6 to 8).
-  Removing the partition's multiplexer, an RTL change, is the fix left.
+  Removing the partition's multiplexer, an RTL change, was tried after the
+  release (commit 0c64914). Its layouts passed both sign-offs, and the
+  views read the ring groups within 4.2 ps and the status within 6.5 ps of
+  the flat strip, but the flat strip missed hold in capture and shift mode
+  at FF by 20.5 ps on the register bridges, because the top's ring trunk
+  reaches the ``ring_clk`` pins 61 ps after its core trunk reaches
+  ``core_clk``. Its repairs were not carried through a whole run, and
+  commit 55db95f took the change back (same record, sections 10 and 11).
 - The top's release run passed at commit 9f805b3 on the release layouts,
   not at commit 0223c2b itself (section 2). Its constraint audit took about
   66 of the 100 minutes that the patience of 5 allows.

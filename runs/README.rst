@@ -49,6 +49,11 @@ a4d94b9     kurtatsch       release    0 (met)   0         +7.5       none      
 11976a1     kurtatsch       eco        0 (met)   0         +7.4       none        0      14,083 [2]_  boundary-timing.rst
 11976a1     kurtatsch       sign-off   -0.9      -0.9      +7.5       none        0      14,083 [2]_  boundary-timing.rst
 9f805b3     kurtatsch       release    0 (met)   0         +7.5       none        0      14,076 [2]_  release-1.0.rst
+f7b8f75     kurtatsch_pipe  sign-off   +22.6     0         +8.0       none        0      4,995        boundary-timing.rst
+f7b8f75     kurtatsch       sign-off   0 (met)   0         +1.2       none        0      14,044 [2]_  boundary-timing.rst
+dcd3cf5     kurtatsch       flat       0 (met)   0         -20.5      none        0      n/a          boundary-timing.rst
+c3e2181     kurtatsch_pipe  sign-off   +37.9     0         +6.9       none        0      4,989        boundary-timing.rst
+f77d863     kurtatsch_pipe  sign-off   +37.9     0         +6.9       none        0      4,989        boundary-timing.rst
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
 
 DRC is the router's count and is "n/a" until detailed routing. The
@@ -77,7 +82,13 @@ commit, whose partition views of both ring clockings gave another top
 layout; its top sign-off failed (Partition timing views against the flat
 strip, section 7) and commit 9f805b3 took the change back. The release
 row of 9f805b3 is the top's ``signoff run --release`` on the layouts of
-0223c2b.
+0223c2b. The rows of f7b8f75 to f77d863 are the runs of the partition's
+ring clocking on its ``ring_clk`` pin (Partition timing views against the
+flat strip, sections 10 and 11), which commit 55db95f took back: the
+sign-off rows of f7b8f75 come from one ``make signoff`` on a clean clone
+of that commit, the flat row of dcd3cf5 from the flat strip on those
+layouts, the partition's sign-off of c3e2181 failed on slew alone, and
+that of f77d863 passed.
 
 2 Records
 =========

@@ -293,3 +293,122 @@ session::
 
   func FF: no boundary figures in .../strip/func/FF
   BOUNDARY FAIL
+
+10 Ring registers on the ring clock pin
+=======================================
+
+Commit 0c64914 made the change in the clock structure that section 8
+left. The partition has no ring clock multiplexer, and its ring registers
+are clocked from the ``ring_clk`` pin in every mode. The top, which already
+drives that pin from ``core_clk`` in test mode, registers the done and fail
+outputs of ``u_pipe0`` to ``u_pipe3`` once in the core domain
+(``u_bist_status_west``), as it did for the other four pipes, so that every
+status crossing into the TCK domain starts at a top register. The
+partition's test modes create ``ring_clk`` on its pin (833 ps in capture
+mode, and both clocks at the specification's 4.0 ns ring period in shift
+mode), and its scan bench drives the pin with the shift clock. Both
+benches passed on the new RTL with the coverage of release 1.0 and the
+mutant figures of the top testbench of commit e356e1a (Surviving mutants,
+section 1).
+
+The first ``make signoff`` of the change, on a clean clone with an empty
+build folder, stopped at the top's clock tree stage: the layout tool moves
+a cell's box by one row height when it changes the cell's orientation
+after its location, and the ring clock multiplexer, which global placement
+had left flipped, ended above the top row (DPL-0033). Commit f7b8f75 sets
+the orientation first. The top's trunk cells of the release layouts all
+sit on rows of their own orientation, so these layouts were not affected.
+
+The second run, on a clean clone of commit f7b8f75 with an empty build
+folder, gave ``SIGNOFF PASS kurtatsch_pipe: 28 passed`` and ``SIGNOFF PASS
+kurtatsch: 29 passed`` (routed DEFs ``bf4ac37d`` and ``0820ff3d``). The
+partition came out 0.216 um wider (94.608 um, 8,506 um2 against the goal
+of 8,570 um2), the strip 3.24 um wider (114,499 um2 against 115,200 um2),
+and the top's layout target check then failed on the bump list, which
+still held the feed points of the narrower die::
+
+  FAIL  bumps  306 feed points, 39 faults, such as VDD point (119.1, 12.8) on M9 outside every pad
+
+Commit dcd3cf5 wrote the bump list again from the floorplan. On the same
+layouts the layout target checks, the scan chain checks and shift
+simulation of both levels, memory BIST through the TAP and the four-state
+reset check then passed, and the top's drop check passed on the new feed
+points; that sign-off run was stopped after its drop check, the other
+checks having passed in the run before on the same layout.
+
+The boundary comparison on these layouts gave the following figures, in
+ps, for the ring groups and for every other group that differed by more
+than 4.2 ps. The four modes read alike on the groups that they share.
+
+=================================  ===============  ===============  ===============
+Item                               Release 1.0      Views, dcd3cf5   Flat, dcd3cf5
+                                   views / flat
+=================================  ===============  ===============  ===============
+ring_in setup, capture SS          301.0 / 238.1    268.4            269.9
+ring_out setup, capture SS         284.1 / 262.7    346.2            350.4
+ring_out hold, capture FF          78.7 / 55.6      30.5             31.2
+bist_status setup, func SS         33.8 / 126.6     199.7            206.3
+bist_status hold, func FF          149.8 / 146.9    103.0            97.4
+decisions setup, func SS           130.3 / 138.2    122.7            132.5
+lane_in setup, func SS             213.9 / 215.3    232.8            241.3
+lane_ready setup, func SS          129.9 / 138.0    101.6            113.9
+lane_ready hold, func FF           31.9 / 29.2      55.3             50.8
+=================================  ===============  ===============  ===============
+
+The ring hop now reads within 4.2 ps of the flat strip in every mode, and
+the status crossing within 6.5 ps. The check still failed, on the
+``lane_ready`` outputs, which the views read 12.3 ps pessimistic (8.1 ps
+at release 1.0): a view folds the partition's clock tree into its output
+arcs, so the launch loses the reconvergence credit that the flat strip
+gives on the shared core trunk.
+
+The flat strip of the same run found a real miss that the partition's own
+sign-off cannot see. In capture mode at FF, hold from ``u_pipe7``'s
+``u_reg_bridge.response_rdata[5]`` to ``u_reg_bridge.ring_rdata[5]`` failed
+by 20.5 ps. The top's ring trunk, which starts behind the ring clock
+multiplexer, reaches the ``ring_clk`` pin of ``u_pipe7`` 60.9 ps after its
+core trunk reaches ``core_clk`` (247.9 against 187.0 ps), and the register
+bridge's paths between the two domains are ordinary timed paths in the
+test modes. At release 1.0 both ends of these paths hung on the
+partition's core tree::
+
+  trunk_u_pipe7/Y                         187.0
+  u_pipe7/...response_rdata[5]/CLK        286.3
+  trunk_branch0_u_pipe7/Y                 247.9
+  u_pipe7/...ring_rdata[5]/CLK            344.7
+  slack (VIOLATED)                        -20.5
+
+Commit c3e2181 gives these paths the lag as clock uncertainty in the
+partition's capture and shift constraints: 100 ps on hold from
+``core_clk`` to ``ring_clk`` and on setup from ``ring_clk`` to
+``core_clk``. The partition's sign-off of that commit then failed on
+slew::
+
+  fail slew/func/SS: 8 pins over; worst _47386_/B1 0.3527 ns (at most 0.32)
+
+The eight pins are the bypass selects of a register file's read
+multiplexer, behind ``test_mode``. The flow holds ``test_mode`` by case
+analysis, under which those nets have no slew, so its repair left the net
+alone, while sign-off reads 352 ps. Commit f77d863 frees the port from
+case analysis for the slew repair of the finishing rounds. The repair
+resized the driver, and the pins then read 115 ps on the flow's
+extraction.
+
+11 Decision
+===========
+
+The flat strip of commit dcd3cf5 missed hold in capture and shift mode at
+FF at 259 endpoints of the register bridges (-20.5 ps, total -3,024 ps),
+where release 1.0 meets every mode. Commit 55db95f took the changes of
+commits 0c64914 to f77d863 back, so that main builds the release 1.0
+layouts again and section 4 holds. The ``make signoff`` of commit f77d863,
+which carries both repairs, gave ``SIGNOFF PASS kurtatsch_pipe: 28 passed``
+in a clean clone that reused the build folder of commit c3e2181, whose
+stages were redone where their inputs changed. Its top had not been signed
+off when main was taken back.
+
+What the change needs before it can replace release 1.0 is one ``make
+signoff`` of commit f77d863, or a later one, that passes with the flat
+strip met in every mode, and a boundary check within 10 ps: the
+``lane_ready`` outputs read 12.3 ps pessimistic through the views of commit
+dcd3cf5, so that check would still fail there on pessimism alone.

@@ -17,9 +17,10 @@ second runs were made on the benches with the tests of section 2, on the
 same RTL. At the top, a third pair of runs was made on that RTL at commit
 609e2e8, before the snapshot test of section 2, and at commit b91a6fd,
 which adds it for ``u_pipe6``. A last top run was made at commit e356e1a,
-which extends the test to every pipe. The partition bench was not
-changed, so the partition was not run again. The figures are given in the
-following table.
+which extends the test to every pipe. Both levels were run again with
+``--only design,bench,coverage,mutants`` on the RTL change of commit
+0c64914 (RTL freeze, section 3), later taken back, with the same survivors
+as before. The figures are given in the following table.
 
 =========  =======  ===============  ===================  ===================
 Level      Runs     Bench            All mutants          Control mutants
@@ -31,6 +32,8 @@ top        second   14 of 14 items   28 of 30 (93.3%)     17 of 20 (85%)
 top        609e2e8  14 of 14 items   28 of 30 (93.3%)     17 of 20 (85%)
 top        b91a6fd  15 of 15 items   28 of 30 (93.3%)     18 of 20 (90%)
 top        e356e1a  15 of 15 items   28 of 30 (93.3%)     18 of 20 (90%)
+partition  0c64914  12 of 12 items   29 of 30 (96.7%)     20 of 20 (100%)
+top        0c64914  15 of 15 items   28 of 30 (93.3%)     18 of 20 (90%)
 =========  =======  ===============  ===================  ===================
 
 2 Tests added

@@ -53,3 +53,33 @@ which would then be made under the rule above.
   and the partition.
 - Port skew of the TAP registers in capture mode, a matter of the TCK
   tree alone.
+
+3 Change after the freeze
+=========================
+
+The RTL of both levels was changed once after the freeze, at commit
+0c64914, and taken back at commit 55db95f (Partition timing views against
+the flat strip, sections 10 and 11). The reason came from the boundary
+check of the same record, sections 2 and 8. Through its timing views the
+top read the test-mode ring hop up to 62.9 ps optimistic, because the
+partition's own ring clock multiplexer clocked its ring registers from
+``core_clk`` in test mode while its views time them from ``ring_clk``. It
+read the BIST status crossing 92.8 ps pessimistic, because a view folds the
+partition's internal clock latency into the output arcs that the
+crossing's latency-free bound reads. Three forms of views had not closed
+the first. The changes are the following:
+
+- ``kurtatsch_pipe`` has no ring clock multiplexer. Its ring registers are
+  clocked from the ``ring_clk`` pin in every mode, which the top already
+  drives from ``core_clk`` in test mode.
+- ``kurtatsch`` registers the done and fail outputs of ``u_pipe0`` to
+  ``u_pipe3`` once in the core domain (``u_bist_status_west``), as it
+  already did for the other four pipes, so that every status crossing
+  into the TCK domain starts at a top register.
+
+Both benches passed on the changed RTL with coverage of 99.5% and 99.0%
+(partition) and 99.2% and 98.5% (top), and the mutant draws gave the
+survivors of Surviving mutants, section 1. The layouts of the change passed
+both sign-offs, but the flat strip missed hold on the register bridges in
+capture and shift mode, so main builds the frozen RTL of commit eab2a4a
+again.

@@ -35,7 +35,10 @@ commit 9f805b3 on the same layouts with the top's patience of 5, gave
 The commits after 0223c2b leave the RTL, constraints, flow and scripts as
 they were: partition views of both ring clockings (commit 11976a1) failed
 the top's sign-off and were taken back by commit 9f805b3
-(runs/boundary-timing.rst, sections 6 to 8). The other commits add
+(runs/boundary-timing.rst, sections 6 to 8), and the partition's ring
+clocking on its `ring_clk` pin (commits 0c64914 to f77d863) passed both
+sign-offs but missed hold flat in the test modes and was taken back by
+commit 55db95f (same record, sections 10 and 11). The other commits add
 documents, run records, a run of the top testbench (runs/mutants.rst) and
 a patience of 5 in the top's sign-off configuration. RTL freeze is declared at commit eab2a4a (runs/rtl-freeze.rst).
 Figures name the run that gave them; the sign-off figures are recorded in
@@ -154,17 +157,22 @@ Open:
   because the partition clocks its ring registers through its own ring
   clock multiplexer there; the flat strip meets them with 238.1 ps and
   55.6 ps. The status crossing is read 92.8 ps pessimistic. Three forms of
-  views were tried after the release. Views that carry the ring arcs of
-  both clock pins, with the other pin's arcs disabled in each mode
-  (commit 11976a1), read every ring group within 1.8 ps of the flat strip,
-  but the top's sign-off on the layout that they gave failed: its crossing
-  check reads a view pin with arcs from both clock pins as a crossing in
-  mission and BIST mode, and the flow's other course of hold repair left
-  0.9 ps of setup and one slew 3 ps over. Conditional arcs in place of the
-  disabled ones failed the crossing check the same way. Commit 9f805b3
-  took them back. What is left is the change in the clock structure, an
-  RTL change to the partition that was not made (runs/boundary-timing.rst,
-  sections 6 to 8).
+  views were tried after the release, and none passed the top's sign-off
+  (sections 6 to 8). A fourth attempt changed the RTL (commit 0c64914): the
+  partition clocks its ring registers from its `ring_clk` pin in every mode
+  and the top registers every pipe's BIST status before the crossing. Its
+  layouts passed both sign-offs (`SIGNOFF PASS kurtatsch_pipe: 28 passed`,
+  `SIGNOFF PASS kurtatsch: 29 passed` at commit f7b8f75), and the views
+  then read the ring groups within 4.2 ps and the status within 6.5 ps of
+  the flat strip, with the `lane_ready` outputs 12.3 ps pessimistic. The
+  flat strip, however, missed hold in capture and shift mode at FF by
+  20.5 ps at 259 register bridge endpoints, because the top's ring trunk
+  reaches the `ring_clk` pins 61 ps after its core trunk reaches
+  `core_clk`. The repairs of commits c3e2181 (that lag as clock
+  uncertainty on the bridge in the test modes) and f77d863 (the slew
+  repair of the static `test_mode` nets) were not carried through a whole
+  run in the time, and commit 55db95f took the change back (sections 10
+  and 11).
 - The partitions' registers are clocked about 24 ps ahead of the top's
   reference register at FF. A chip timing that counts the descriptor inputs
   from them sees that much less hold (Integration Notes, section 10). A flow
