@@ -116,7 +116,7 @@ Port                Dir  Width  Clock     Edge    Meaning
 ==================  ===  =====  ========  ======  =======================================
 core_clk            in   1      none      north   core clock
 core_rst_n          in   1      core_clk  north   core reset, synchronous
-ring_clk            in   1      none      north   ring clock
+ring_clk            in   1      none      north   ring clock; the test clock in test mode
 ring_rst_n          in   1      ring_clk  north   ring reset, synchronous
 test_mode           in   1      static    north   scan test mode
 scan_en             in   1      core_clk  north   scan shift enable

@@ -126,12 +126,16 @@ reaches both ends of the strip with equal latency. The partitions
 receive ``core_clk`` and ``ring_clk`` on their north edge from the spine.
 
 In test mode (``test_mode`` = 1) all registers are clocked from
-``core_clk``. The ring and TCK domains receive their clock through a test
-clock multiplexer (``kt_clock_mux``) that selects ``core_clk``. The top has
-one for its ring master and one for its TAP, and each partition has one
-in front of its ring domain, so that a partition can be timed and tested
-alone. Scan shift and capture therefore use the core tree in all domains,
-and the ring and TCK logic is designed to meet 833 ps as well.
+``core_clk``. The top's ring and TCK domains receive their clock through a
+test clock multiplexer (``kt_clock_mux``) that selects ``core_clk``: one
+for the ring clock, which feeds the ring master, the ring returns and the
+partitions' ``ring_clk`` pins, and one for the TAP. A partition has no
+multiplexer of its own. It clocks its ring registers from its ``ring_clk``
+pin in every mode, so that its timing views time the ring pins from the
+pin that clocks them in every mode; timed or tested alone, it takes the
+test clock on both clock pins. Scan shift and capture therefore use
+``core_clk`` in all domains, and the ring and TCK logic is designed to meet
+833 ps as well.
 
 2.2 Modes
 ---------
@@ -166,17 +170,15 @@ a full period after that edge. The ring master's and the TAP's registers
 hang on taps of their own on the core trunk, which bring them within the
 port skew limit of that mean.
 
-A partition clocks its ring registers from its ``core_clk`` pin in test
-mode, through its own test multiplexer, but its timing views are written
-in mission mode and time them from its ``ring_clk`` pin. At the top the
-ring trunk reaches the ``ring_clk`` pins 43 ps after the core trunk reaches
-the ``core_clk`` pins at SS (23 ps at FF), and the ring master's launch
-shares the ring trunk with the pins' clock, not with the ring registers'.
-In capture and shift mode the top's timing therefore reads the ring paths
-into and out of the partitions up to 63 ps optimistic at SS and 23 ps at FF
-(Partition timing views against the flat strip, section 2). The flat
-timing of the strip, which times the partitions' own netlists, is the
-check for these paths.
+A partition's own constraints create ``ring_clk`` on its pin in every
+mode, with the waveform that the top gives the pin: 833 ps in capture mode.
+In shift mode both of its clocks are timed at 4.0 ns, the specification's
+ring clock period, which is shorter than the top's 10 ns shift clock. Its
+timing views are written in mission mode and time the ring paths from the
+``ring_clk`` pin, which clocks the ring registers in every mode, so the
+top's timing of the ring paths into and out of the partitions in capture
+and shift mode holds as it does in mission mode (Partition timing views
+against the flat strip, section 10).
 
 2.3 Resets
 ----------
@@ -630,8 +632,13 @@ partition in that simulation, and no decisions were made.
 
 The armed run bit reaches the partitions' ``bist_run`` pins through
 repeater flops, with one more stage for ``u_pipe4`` to ``u_pipe7``. Done and
-fail return the same way and are synchronized into the TCK domain for the
-MBIST_STATUS capture.
+fail of every partition pass one core-domain repeater flop in the spine
+(``u_bist_status_west`` for ``u_pipe0`` to ``u_pipe3``,
+``u_bist_status_east`` for the others) and are then synchronized into the
+TCK domain for the MBIST_STATUS capture. Each crossing into the TCK domain
+therefore starts at a top register, and its latency-free bound does not
+depend on a partition's internal clock latency, which a timing view can
+only give folded into its output arcs.
 
 The TAP controller is one-hot, and ``tap_tms`` and ``tap_tdi`` enter its
 next-state and shift logic at the last gates, so that they meet the input

@@ -127,8 +127,8 @@ reason = "MBIST run bit and Test-Logic-Reset flag, both TAP registers, into the 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bist_status_east.stage", "u_pipe*.bist_done", "u_pipe*.bist_fail"]
-reason = "MBIST done and fail are held until the next run and enter the TCK domain bit by bit, done one stage after fail"
+from   = ["u_bist_status_west.stage", "u_bist_status_east.stage"]
+reason = "MBIST done and fail are registered at the top, held until the next run and enter the TCK domain bit by bit, done one stage after fail"
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -4,7 +4,7 @@
 
 set sdc_dir         [file dirname [info script]]
 set core_period     833
-set ring_port_clock ring_clk
+set ring_period     4000
 
 source $sdc_dir/clocks.sdc
 

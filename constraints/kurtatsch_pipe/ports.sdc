@@ -11,7 +11,7 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set ring [at_mean_arrival $ring_port_clock]
+set ring [at_mean_arrival ring_clk]
 
 # ------------------------------------------------------------------------------
 # Descriptors, resets and BIST from the spine
@@ -41,7 +41,7 @@ set_input_delay  -min 0   {*}$core [get_ports {occ_valid occ_data[*]}]
 # Configuration ring
 # ------------------------------------------------------------------------------
 
-set ring_period [get_property [get_clocks $ring_port_clock] period]
+set ring_period [get_property [get_clocks ring_clk] period]
 set ring_budget [expr {0.55 * $ring_period}]
 set ring_reset  [expr {0.50 * $ring_period}]
 

@@ -75,12 +75,15 @@ proc trunk_place {inst x y} {
     }
   }
   lappend ::trunk_used $row_y $left $right
-  $inst setLocation $left $row_y
+  # The orientation is set first: a later change of it keeps the cell's
+  # origin, which moves its box by one row height when it flips. The ring
+  # clock multiplexer, placed flipped, so ended above the top row.
   if {(($row_y - [$core yMin]) / $rows) % 2} {
     $inst setOrient MX
   } else {
     $inst setOrient R0
   }
+  $inst setLocation $left $row_y
   $inst setPlacementStatus FIRM
 }
 

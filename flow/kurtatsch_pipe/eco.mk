@@ -11,3 +11,6 @@ ECO_HOLD_MARGIN       := 5
 # in percent
 ECO_FINISH_ROUNDS     := 2
 ECO_SLEW_MARGIN       := 5
+
+# Static ports with their mission value, freed for the slew repair
+ECO_STATIC_PORTS      := test_mode=0

@@ -155,7 +155,19 @@ while {$finish < $::env(ECO_FINISH_ROUNDS)} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  # Case analysis leaves the nets behind a static port without a slew, while
+  # sign-off judges their slew, so the ports are freed for this repair.
+  set static_ports {}
+  if {[info exists ::env(ECO_STATIC_PORTS)]} {
+    set static_ports [string map {= " "} $::env(ECO_STATIC_PORTS)]
+  }
+  foreach {port value} $static_ports {
+    unset_case_analysis [get_ports $port]
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  foreach {port value} $static_ports {
+    set_case_analysis $value [get_ports $port]
+  }
 
   set moved {}
   set faulty {}

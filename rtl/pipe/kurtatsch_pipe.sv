@@ -94,7 +94,6 @@ module kurtatsch_pipe
   // Configuration ring
   // ---------------------------------------------------------------------------
 
-  logic                       ring_domain_clk;
   logic                       access_valid;
   logic                       access_write;
   logic [PIPE_ADDR_BITS-1:0]  access_addr;
@@ -108,15 +107,13 @@ module kurtatsch_pipe
   logic                       core_done;
   logic [RING_BITS-1:0]       core_rdata;
 
-  kt_clock_mux u_ring_clock (
-    .functional_clk  (ring_clk),
-    .test_clk        (core_clk),
-    .test_mode       (test_mode),
-    .clk             (ring_domain_clk)
-  );
-
+  // The ring domain runs on the ring_clk pin in every mode. In test mode the
+  // top drives that pin from core_clk through its own ring clock
+  // multiplexer, so the partition has none: its timing views then time the
+  // ring pins from the clock pin that clocks the ring registers in every
+  // mode.
   kt_ring_stop u_ring_stop (
-    .ring_clk        (ring_domain_clk),
+    .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
@@ -131,7 +128,7 @@ module kurtatsch_pipe
   );
 
   kt_reg_bridge u_reg_bridge (
-    .ring_clk        (ring_domain_clk),
+    .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .core_clk        (core_clk),
     .core_rst_n      (pipe_rst_n),

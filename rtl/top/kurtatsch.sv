@@ -384,9 +384,21 @@ module kurtatsch
              bist_done[NUM_PIPES-1:SEGMENT_PITCHES]})
   );
 
+  // The western pipes' status is registered once in the core domain as
+  // well, so that every status crossing into the TCK domain starts at a top
+  // register and the partition pins see an ordinary core_clk path.
+  kt_repeater #(
+    .WIDTH (5*SEGMENT_PITCHES)
+  ) u_bist_status_west (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     ({pipe_bist_fail[4*SEGMENT_PITCHES-1:0],
+             pipe_bist_done[SEGMENT_PITCHES-1:0]}),
+    .q     ({bist_fail[4*SEGMENT_PITCHES-1:0],
+             bist_done[SEGMENT_PITCHES-1:0]})
+  );
+
   assign pipe_bist_run = {{EAST_PIPES{bist_run_east}}, {SEGMENT_PITCHES{bist_run}}};
-  assign bist_done[SEGMENT_PITCHES-1:0]   = pipe_bist_done[SEGMENT_PITCHES-1:0];
-  assign bist_fail[4*SEGMENT_PITCHES-1:0] = pipe_bist_fail[4*SEGMENT_PITCHES-1:0];
 
   // ---------------------------------------------------------------------------
   // Partitions

@@ -14,10 +14,10 @@ module kt_scan_pipe_tb;
   // Pins
   // ---------------------------------------------------------------------------
 
-  // Shift mode. The ring clock is held still, since test mode takes every
-  // register onto the core clock.
+  // Shift mode. The ring clock pin takes the shift clock, as the top's ring
+  // clock multiplexer gives it in test mode.
   logic                        core_clk;
-  logic                        ring_clk       = 1'b0;
+  logic                        ring_clk;
   logic                        core_rst_n     = 1'b1;
   logic                        ring_rst_n     = 1'b1;
   logic                        test_mode      = 1'b1;
@@ -67,6 +67,8 @@ module kt_scan_pipe_tb;
   // ---------------------------------------------------------------------------
   // Shift
   // ---------------------------------------------------------------------------
+
+  assign ring_clk = core_clk;
 
   kt_scan_shifter #(
     .CHAINS (PIPE_SCAN_CHAINS),
