@@ -28,7 +28,11 @@ Interface Specification states. Each figure names the run that gave it.
 "The sign-off run" is the one ``make signoff`` on a clean checkout of
 commit 614c49b, which built both levels from RTL to GDS and judged each
 with the sign-off command. The hand-off views were built from the layouts
-of that run (section 9).
+of that run (section 9). Those are the layouts of release 1.0. The layouts
+of commit f77d863, whose partition clocks its ring registers from its
+``ring_clk`` pin (section 5.1), are 3.24 um wider (856.71 um for the top,
+94.608 um for the partition), with bump columns from x = 28.355 um. The
+other figures of these notes were not taken again from them.
 
 1.1 Outline
 -----------
@@ -117,8 +121,9 @@ Pins                                            Count   y (um)
 
 The partition's pins face the top only. Its LEF places 102 pins on the
 north edge and 83 on the south edge on M5, ``ring_in_*`` (33) on the west
-edge and ``ring_out_*`` (33) on the east edge on M4, and 51 VDD and 51 VSS
-straps on M6 across its width as supply pins.
+edge and ``ring_out_*`` (33) on the east edge on M4, and 17 VDD and 17 VSS
+straps on M6 across its width as supply pins. The LEF gives each strap as
+three shapes, the full strap and a short piece at either end.
 
 1.3 Blockages and keep-outs
 ---------------------------
@@ -431,20 +436,39 @@ Clock         Pin        Period                   Registers
 ``core_clk``  north, M5  833 ps, 10 ns in scan    distributor, partitions, MBIST,
                          shift                    and every register in test mode
 ``ring_clk``  west, M4   4.0 ns                   ring master, ring return, the
-                                                  partitions' ring stops, in
-                                                  mission mode and BIST
+                                                  partitions' ring stops and the
+                                                  ring side of their register
+                                                  bridges, in mission mode and
+                                                  BIST
 ``tap_tck``   west, M4   20 ns                    TAP, in mission mode and BIST
 ============  =========  =======================  ===============================
 
-In test mode (``test_mode`` = 1) the test clock multiplexers select
+In test mode (``test_mode`` = 1) the top's test clock multiplexers select
 ``core_clk`` for the ring and TAP registers, so ``ring_clk`` and
-``tap_tck`` reach no register. The ring clock multiplexer stands at the
-``core_clk`` pin, and the functional ring clock is carried there from its
-west pin through five repeaters, which is why the ring clock's latency
-exceeds the core clock's. The block's constraints include a clock
-uncertainty of 25 ps for setup and 8 ps for hold and a derate of 5% on
-cells and wires. The clock slew at the top's registers is at most 25.6 ps
-at TT (limit 60 ps) in the sign-off run of commit 614c49b.
+``tap_tck`` reach no register. The top's ring clock multiplexer also drives
+the partitions' ``ring_clk`` pins. A partition has no clock multiplexer of
+its own and clocks its ring registers from its ``ring_clk`` pin in every
+mode, so in test mode they run on ``core_clk`` through the top's ring
+trunk. The ring clock multiplexer stands at the ``core_clk`` pin, and the
+functional ring clock is carried there from its west pin through five
+repeaters, which is why the ring clock's latency exceeds the core clock's.
+
+The block's constraints include a clock uncertainty of 25 ps for setup and
+8 ps for hold and a derate of 5% on cells and wires. The clock slew at the
+top's registers is at most 25.6 ps at TT (limit 60 ps) in the sign-off run
+of commit 614c49b.
+
+The partition's own constraints create ``ring_clk`` on its pin in every
+mode. In capture mode it has the period of ``core_clk``, 833 ps. In shift
+mode both of the partition's clocks are timed at 4.0 ns, the specified ring
+clock period, which is tighter than the top's 10 ns shift clock. In test
+mode the top's ring trunk reaches the partitions' ``ring_clk`` pins later
+than its core trunk reaches their ``core_clk`` pins (61 ps at FF at
+``u_pipe7`` in the flat timing of the layouts of commit dcd3cf5). The
+partition's capture and shift constraints therefore add 100 ps of clock
+uncertainty to the register bridge's paths between the two domains, for
+hold from ``core_clk`` to ``ring_clk`` and for setup from ``ring_clk`` to
+``core_clk``.
 
 5.2 Insertion latency
 ---------------------
@@ -633,8 +657,11 @@ takes at most 16,384 core cycles per partition.
 -------------------
 
 MBIST_STATUS holds the synchronized results of all pipes (Interface
-Specification, section 10.3). Its fields are given in the following table,
-with p the pipe.
+Specification, section 10.3). The done and fail outputs of every partition
+are registered once in the core domain at the top (``u_bist_status_west``
+for ``u_pipe0`` to ``u_pipe3``, ``u_bist_status_east`` for ``u_pipe4`` to
+``u_pipe7``) and then synchronized into the TCK domain. The fields are
+given in the following table, with p the pipe.
 
 ==========  ==========================================================
 Bit         Field
@@ -703,7 +730,10 @@ Code    Instruction     Bits    Use
 --------
 
 Scan test is run with ``test_mode`` at 1 for its whole length, so that every
-register is clocked from ``core_clk``. ``scan_en`` at 1 shifts at 100 MHz
+register is clocked from ``core_clk``. The partitions' ring registers
+receive it on their ``ring_clk`` pins through the top's ring clock
+multiplexer (section 5.1). A partition tested alone takes the scan clock
+on both of its clock pins. ``scan_en`` at 1 shifts at 100 MHz
 (10 ns), and ``scan_en`` at 0 captures at 833 ps (1.2 GHz). In test mode
 the register file wrappers return a registered copy of their write data,
 so the logic around the register files is scan-tested and the register
@@ -741,8 +771,8 @@ The tester must hold the following during scan test:
 
 - ``test_mode`` at 1 from before the first shift to after the last
   capture. It is static and is not timed.
-- ``ring_clk`` and ``tap_tck`` still. They reach no register in test mode,
-  and the shift simulation held them at 0.
+- ``ring_clk`` and ``tap_tck`` still. They reach no register in test mode
+  (section 5.1), and the shift simulation of the top held them at 0.
 - ``core_rst_n``, ``ring_rst_n`` and ``tap_trst_n`` high during shift, as
   the shift simulation did. In capture mode they are timed as inputs
   (section 6.2), so patterns may drive them.
@@ -803,30 +833,27 @@ The following figures rest on estimates:
 
 The known limits are the following:
 
-- The port budgets count from the top's registers (section 6). The
-  partitions' registers are clocked about 24 ps ahead of the top's
-  reference register at FF. A chip timing that counts the descriptor
-  inputs from the partitions' registers instead sees that much less hold:
-  flat, with such a reference, the FIFO entries of ``g_lane[3]`` missed
-  hold by 3.9 ps behind ``desc_data``, where they have +20.0 ps against the
-  top's reference.
-- The partition's timing views are written in mission mode, so they time
-  the ring registers from the ``ring_clk`` pin, while in capture and shift
-  mode the partition clocks them from ``core_clk`` through its own ring
-  clock multiplexer. Against the flat strip, the top's timing through the
-  views reads the ring inputs up to 62.9 ps and the ring outputs 21.4 ps
-  optimistic in setup at SS, and the ring outputs 23.1 ps optimistic in
-  hold at FF. A chip timing of the test modes must take these paths from a
-  flat run, in which they have 238.1 ps of setup and 55.6 ps of hold. The
-  views read the status outputs about 93 ps pessimistic in mission and
-  BIST mode (Partition timing views against the flat strip, section 2).
-  Views that carry the ring arcs of both clock pins time those paths
-  within 1.8 ps of the flat run, but did not pass the top's sign-off
-  (same record, sections 6 to 8), so the release keeps the mission-mode
-  views. A partition that clocks its ring registers from its ``ring_clk``
-  pin in every mode timed the ring paths within 4.2 ps of the flat run,
-  but missed hold flat on its register bridges in the test modes and was
-  not taken into the release (same record, sections 10 and 11).
+- The port budgets count from the top's registers (section 6). A chip
+  timing that counts the descriptor inputs from the partitions' registers
+  instead sees less hold. In the flat timing at commit 151d615 on the
+  layouts of release 1.0, the partitions' registers were clocked about
+  24 ps ahead of the top's reference register at FF. With such a
+  reference, the FIFO entries of ``g_lane[3]`` missed hold by 3.9 ps
+  behind ``desc_data``, where they had +20.0 ps against the top's
+  reference. These figures were not measured again on later layouts.
+- The partition's timing views of release 1.0 are written in mission mode,
+  so they time the ring registers from the ``ring_clk`` pin, while in
+  capture and shift mode that partition clocks them from ``core_clk``
+  through its own ring clock multiplexer. Against the flat strip, the
+  top's timing through the views reads the ring inputs up to 62.9 ps and
+  the ring outputs 21.4 ps optimistic in setup at SS, and the ring outputs
+  23.1 ps optimistic in hold at FF. A chip timing of the test modes must
+  take these paths from a flat run, in which they have 238.1 ps of setup
+  and 55.6 ps of hold. The views read the status outputs about 93 ps
+  pessimistic in mission and BIST mode (Partition timing views against
+  the flat strip, section 2). The partition of commit f77d863 has no ring
+  clock multiplexer, and its views read the ring paths within 2.0 ps and
+  the status within 7.2 ps of the flat run (same record, section 11).
 - The typical corner is not timed flat.
 - The DRC deck ran on 241 of the top's 1,204 windows and on 36 of the
   partition's 90 windows. ASAP7 has no LVS deck, so the LVS check traced

@@ -21,8 +21,10 @@ run since commit 614c49b. The commits after 0223c2b leave the RTL,
 constraints, flow and scripts as they were: commit 11976a1 changed the
 partition's timing views and the top's mode constraints, and commit
 9f805b3 took that change back after the top's sign-off failed on it, and
-commits 0c64914 to f77d863 changed the partition's ring clocking, which
-commit 55db95f took back after the flat strip failed on it (section 4). The commits add these notes and run records, a run of
+commits 0c64914 to f77d863 changed the RTL and the partition's ring
+clocking, which commit 55db95f took back and commit 7a572fb applied again
+once its repairs had passed (section 4). Main therefore differs from the
+release in RTL, constraints and flow. The commits add these notes and run records, a run of
 the top testbench that starts BIST with a counter snapshot open in each
 pipe, with the behaviour that it checks stated in the Design
 Specification, section 3.7 (Surviving mutants, section 2), and a patience
@@ -115,8 +117,15 @@ The following items are open at the release:
   the flat strip, but the flat strip missed hold in capture and shift mode
   at FF by 20.5 ps on the register bridges, because the top's ring trunk
   reaches the ``ring_clk`` pins 61 ps after its core trunk reaches
-  ``core_clk``. Its repairs were not carried through a whole run, and
-  commit 55db95f took the change back (same record, sections 10 and 11).
+  ``core_clk``. With two repairs (the bridge timed against that lag in
+  the test modes, and a slew repair of the static ``test_mode`` nets), one
+  ``make signoff`` of commit f77d863 passed both sign-offs, the own checks
+  and the flat strip, and main carries the change since commit 7a572fb.
+  On its layouts the views read the ring groups within 2.0 ps and the
+  status within 7.2 ps of the flat strip, and ``make boundary-timing``
+  fails on the ``lane_ready`` outputs alone, read 10.2 ps pessimistic
+  against its limit of 10 ps. Release 1.0 keeps the mission-mode views of its own partition
+  (same record, sections 10 and 11).
 - The top's release run passed at commit 9f805b3 on the release layouts,
   not at commit 0223c2b itself (section 2). Its constraint audit took about
   66 of the 100 minutes that the patience of 5 allows.

@@ -173,7 +173,13 @@ port skew limit of that mean.
 A partition's own constraints create ``ring_clk`` on its pin in every
 mode, with the waveform that the top gives the pin: 833 ps in capture mode.
 In shift mode both of its clocks are timed at 4.0 ns, the specification's
-ring clock period, which is shorter than the top's 10 ns shift clock. Its
+ring clock period, which is shorter than the top's 10 ns shift clock. At
+the top the ring trunk, which starts behind the ring clock multiplexer,
+reaches the ``ring_clk`` pins about 60 ps after the core trunk reaches the
+``core_clk`` pins, so in capture and shift mode the partition times its
+register bridge with 100 ps of added clock uncertainty, on hold from
+``core_clk`` to ``ring_clk`` and on setup from ``ring_clk`` to
+``core_clk``. Its
 timing views are written in mission mode and time the ring paths from the
 ``ring_clk`` pin, which clocks the ring registers in every mode, so the
 top's timing of the ring paths into and out of the partitions in capture

@@ -54,6 +54,8 @@ f7b8f75     kurtatsch       sign-off   0 (met)   0         +1.2       none      
 dcd3cf5     kurtatsch       flat       0 (met)   0         -20.5      none        0      n/a          boundary-timing.rst
 c3e2181     kurtatsch_pipe  sign-off   +37.9     0         +6.9       none        0      4,989        boundary-timing.rst
 f77d863     kurtatsch_pipe  sign-off   +37.9     0         +6.9       none        0      4,989        boundary-timing.rst
+f77d863     kurtatsch       sign-off   0 (met)   0         +0.7       none        0      14,123 [2]_  boundary-timing.rst
+f77d863     kurtatsch       flat       0 (met)   0         +0.7       none        0      n/a          boundary-timing.rst
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
 
 DRC is the router's count and is "n/a" until detailed routing. The
@@ -84,11 +86,13 @@ strip, section 7) and commit 9f805b3 took the change back. The release
 row of 9f805b3 is the top's ``signoff run --release`` on the layouts of
 0223c2b. The rows of f7b8f75 to f77d863 are the runs of the partition's
 ring clocking on its ``ring_clk`` pin (Partition timing views against the
-flat strip, sections 10 and 11), which commit 55db95f took back: the
-sign-off rows of f7b8f75 come from one ``make signoff`` on a clean clone
-of that commit, the flat row of dcd3cf5 from the flat strip on those
-layouts, the partition's sign-off of c3e2181 failed on slew alone, and
-that of f77d863 passed.
+flat strip, sections 10 and 11), which commit 55db95f took back and
+commit 7a572fb applied again: the sign-off rows of f7b8f75 come from one
+``make signoff`` on a clean clone of that commit, the flat row of dcd3cf5
+from the flat strip on those layouts, the partition's sign-off of c3e2181
+failed on slew alone, and the rows of f77d863 come from one ``make
+signoff`` of that commit in a clean clone that reused the build folder of
+c3e2181.
 
 2 Records
 =========

@@ -394,21 +394,71 @@ case analysis for the slew repair of the finishing rounds. The repair
 resized the driver, and the pins then read 115 ps on the flow's
 extraction.
 
-11 Decision
-===========
+11 Repairs carried through
+==========================
 
 The flat strip of commit dcd3cf5 missed hold in capture and shift mode at
 FF at 259 endpoints of the register bridges (-20.5 ps, total -3,024 ps),
-where release 1.0 meets every mode. Commit 55db95f took the changes of
-commits 0c64914 to f77d863 back, so that main builds the release 1.0
-layouts again and section 4 holds. The ``make signoff`` of commit f77d863,
-which carries both repairs, gave ``SIGNOFF PASS kurtatsch_pipe: 28 passed``
-in a clean clone that reused the build folder of commit c3e2181, whose
-stages were redone where their inputs changed. Its top had not been signed
-off when main was taken back.
+where release 1.0 meets every mode. Commits c3e2181 and f77d863 carry the
+two repairs of section 10. One ``make signoff`` of commit f77d863 ran in a
+clean clone that reused the build folder of commit c3e2181, whose stages
+were redone where their inputs changed. It gave ``SIGNOFF PASS
+kurtatsch_pipe: 28 passed`` and ``SIGNOFF PASS kurtatsch: 29
+passed``, and its own checks, flat strip and hand-off sets passed. The
+flat strip met every mode, with +0.7 ps of hold at FF. Commit 55db95f had
+taken the change back while that run went on, and commit 7a572fb applied
+it again.
 
-What the change needs before it can replace release 1.0 is one ``make
-signoff`` of commit f77d863, or a later one, that passes with the flat
-strip met in every mode, and a boundary check within 10 ps: the
-``lane_ready`` outputs read 12.3 ps pessimistic through the views of commit
-dcd3cf5, so that check would still fail there on pessimism alone.
+The run ended with exit status 0 after 141 minutes. Its routed DEFs have
+the SHA-256 prefixes ``37e11582`` (partition) and ``a561afa4`` (top). Four
+of the eight flat strip sessions (capture and shift at FF, mission and
+capture at SS) were made by the same make rules in the same build folder
+while the top's sign-off ran, and the run's flat timing step reused them.
+The hand-off manifests name the commit as ``f77d863 (dirty)``, because the
+sign-off runs had rewritten ``runs/signoff.csv``, which this record
+commits. The main figures of the run are given in the following table.
+
+=========================  ==================  ==================
+Figure                     kurtatsch_pipe      kurtatsch
+=========================  ==================  ==================
+Synthesized cells          37,176              68,488
+Die area                   8,506 um2           114,499 um2
+Setup slack, worst mode    +37.9 ps            met
+Hold slack, worst mode     +6.9 ps             +0.7 ps
+Flat strip, hold at FF     n/a                 +0.7 ps
+Static drop                0.32%               1.65%
+Power on the workload, TT  20.8 mW             231.7 mW
+Hold buffers               1.56% of cell area  1.90% of cell area
+=========================  ==================  ==================
+
+The boundary comparison on these layouts gave the following figures, in
+ps.
+
+=================================  ===============  ===============  ===============
+Item                               Release 1.0      Views, f77d863   Flat, f77d863
+                                   views / flat
+=================================  ===============  ===============  ===============
+ring_in setup, capture SS          301.0 / 238.1    290.7            290.2
+ring_out setup, capture SS         284.1 / 262.7    311.1            313.2
+ring_out hold, capture FF          78.7 / 55.6      39.6             40.1
+bist_status setup, func SS         33.8 / 126.6     89.3             96.5
+decisions setup, func SS           130.3 / 138.2    154.2            163.9
+lane_in setup, func SS             213.9 / 215.3    231.8            227.5
+lane_ready setup, func SS          129.9 / 138.0    85.1             95.4
+lane_ready hold, func FF           31.9 / 29.2      37.5             33.4
+=================================  ===============  ===============  ===============
+
+The ring groups read within 2.0 ps of the flat strip in every mode, and
+the status crossing within 7.2 ps. The check failed on the ``lane_ready``
+outputs alone, which the views read 10.2 ps pessimistic against the limit
+of 10 ps, for the cause given in section 10: a view folds the partition's
+clock tree into its output arcs, so the launch loses the reconvergence
+credit that the flat strip gives on the shared core trunk. The
+``decisions`` outputs read 9.7 ps pessimistic for the same cause. No
+group reads optimistic by more than 4.3 ps (``lane_in``). The run was::
+
+  make -j 4 boundary-timing
+
+in the checkout of that ``make signoff``, whose flat strip sessions it
+reused, and the view sessions of the top were run beside the top's sign-off
+in the same build folder.

@@ -19,7 +19,7 @@ same RTL. At the top, a third pair of runs was made on that RTL at commit
 which adds it for ``u_pipe6``. A last top run was made at commit e356e1a,
 which extends the test to every pipe. Both levels were run again with
 ``--only design,bench,coverage,mutants`` on the RTL change of commit
-0c64914 (RTL freeze, section 3), later taken back, with the same survivors
+0c64914 (RTL freeze, section 3), which main carries, with the same survivors
 as before. The figures are given in the following table.
 
 =========  =======  ===============  ===================  ===================

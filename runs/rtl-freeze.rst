@@ -58,8 +58,8 @@ which would then be made under the rule above.
 =========================
 
 The RTL of both levels was changed once after the freeze, at commit
-0c64914, and taken back at commit 55db95f (Partition timing views against
-the flat strip, sections 10 and 11). The reason came from the boundary
+0c64914, taken back at commit 55db95f and applied again at commit 7a572fb
+(Partition timing views against the flat strip, sections 10 and 11). The reason came from the boundary
 check of the same record, sections 2 and 8. Through its timing views the
 top read the test-mode ring hop up to 62.9 ps optimistic, because the
 partition's own ring clock multiplexer clocked its ring registers from
@@ -79,7 +79,8 @@ the first. The changes are the following:
 
 Both benches passed on the changed RTL with coverage of 99.5% and 99.0%
 (partition) and 99.2% and 98.5% (top), and the mutant draws gave the
-survivors of Surviving mutants, section 1. The layouts of the change passed
-both sign-offs, but the flat strip missed hold on the register bridges in
-capture and shift mode, so main builds the frozen RTL of commit eab2a4a
-again.
+survivors of Surviving mutants, section 1. The first layouts of the change
+passed both sign-offs, but the flat strip missed hold on the register
+bridges in capture and shift mode. With the repairs of commits c3e2181 and
+f77d863, which change constraints and the flow but not the RTL, both
+sign-offs and the flat strip passed, and main carries the changed RTL.

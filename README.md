@@ -32,20 +32,31 @@ strip in all four modes at SS and FF, and the hand-off sets of both levels.
 `SIGNOFF PASS kurtatsch_pipe: 29 passed`. The top's release run, at
 commit 9f805b3 on the same layouts with the top's patience of 5, gave
 `SIGNOFF PASS kurtatsch: 30 passed` (runs/release-1.0.rst, section 4).
-The commits after 0223c2b leave the RTL, constraints, flow and scripts as
-they were: partition views of both ring clockings (commit 11976a1) failed
-the top's sign-off and were taken back by commit 9f805b3
-(runs/boundary-timing.rst, sections 6 to 8), and the partition's ring
-clocking on its `ring_clk` pin (commits 0c64914 to f77d863) passed both
-sign-offs but missed hold flat in the test modes and was taken back by
-commit 55db95f (same record, sections 10 and 11). The other commits add
-documents, run records, a run of the top testbench (runs/mutants.rst) and
-a patience of 5 in the top's sign-off configuration. RTL freeze is declared at commit eab2a4a (runs/rtl-freeze.rst).
-Figures name the run that gave them; the sign-off figures are recorded in
-`runs/signoff.csv`. Release notes are in `doc/release-notes.rst`.
 
-The targets are listed in the following table. A partition or top sign-off
-named without a commit is that of the `make signoff` of commit 0223c2b.
+Main has changed the design since release 1.0. The partition clocks its
+ring registers from its `ring_clk` pin in every mode, and the top
+registers every pipe's BIST status before it crosses into the TCK domain
+(commits 0c64914 to f77d863, taken back by commit 55db95f and applied
+again by commit 7a572fb; runs/boundary-timing.rst, sections 10 and 11).
+One `make signoff` of commit f77d863, in a clean clone that reused the
+build folder of commit c3e2181 with its stages redone where their inputs
+changed, gave `SIGNOFF PASS kurtatsch_pipe: 28 passed` and `SIGNOFF PASS
+kurtatsch: 29 passed`, outline goals included, and its own checks, the flat
+timing of the strip in all four modes and the hand-off sets passed. The
+boundary check of its views against the flat strip failed by 0.2 ps on
+pessimism alone (see Open). The release runs of these layouts were not
+made, so release 1.0 remains the release, and the integration notes give its figures. Main's
+figures are in the second table below. The other commits after 0223c2b
+add partition views of both ring clockings (commit 11976a1, taken back by
+commit 9f805b3), documents, run records, a run of the top testbench
+(runs/mutants.rst) and a patience of 5 in the top's sign-off
+configuration. RTL freeze is declared at commit eab2a4a, and the RTL changed once after it, at commit 0c64914 (runs/rtl-freeze.rst).
+Figures name the run that gave them; the sign-off figures of the
+`make signoff` of commit f77d863 are recorded in `runs/signoff.csv`. Release notes are in `doc/release-notes.rst`.
+
+The targets of release 1.0 are listed in the following table. A partition
+or top sign-off named without a commit is that of the `make signoff` of
+commit 0223c2b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,6 +83,25 @@ named without a commit is that of the `make signoff` of commit 0223c2b.
 | SLVT share | at most 28% of cells | 2.6% partition, 5.4% top (routed) | layout target checks in `make signoff` |
 | Hold buffers | under 7% of cell area | 1.88% partition, 2.31% top (2,557 of the top's 4,812 at the lane FIFOs) | layout target checks in `make signoff`, runs/hold-buffers.rst |
 | Scan chains | at most 1,000 flops, within 2% | 12 of 486 to 487 (partition), 96 of 731 to 733 (top) | runs/scan-chains.rst |
+
+The figures of main, from the `make signoff` of commit f77d863
+(runs/boundary-timing.rst, section 11), are listed in the following table.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Partition cells | about 37,000 | 37,176 synthesized |
+| Partition outline | at most 8,570 um2 | 8,506 um2 |
+| Partition timing, four modes | met at SS, TT, FF | setup +37.9 ps, hold +6.9 ps |
+| Partition static drop | 0.4% | 0.32% |
+| Top cells | the specification's 68,512 | 68,488 synthesized |
+| Top outline | at most 115,200 um2 | 114,499 um2 |
+| Top timing, four modes | met at SS, TT, FF | setup met, hold +0.7 ps |
+| Strip timing, flat | met | setup met, hold +0.7 ps at FF |
+| Top static drop | 2.0% | 1.65% |
+| Power | none | 231.7 mW on the workload at TT (estimate) |
+| Hold buffers | under 7% of cell area | 1.56% partition, 1.90% top |
+| SLVT share | at most 28% of cells | 7.5% partition, 6.1% top |
+| Partition views against the flat strip | within 10 ps | ring groups within 2.0 ps, status 7.2 ps; `lane_ready` 10.2 ps pessimistic (fails) |
 
 Timing on paths to and from the register files rests on their typical-only
 views with a 10% derate, and is an estimate; so are power and drop.
@@ -110,7 +140,8 @@ The figures of the routed top are listed in the following table.
 Closed:
 
 - Specification, interface, integration notes and review table in `doc/`.
-- Full-size RTL of both levels, frozen at commit eab2a4a, the reference
+- Full-size RTL of both levels, frozen at commit eab2a4a and changed once
+  since (commit 0c64914), the reference
   model and a self-checking bench per level (`tb/`), all runs passing on
   RTL and on the synthesized and routed netlists of both levels.
 - Constraints in four modes for both levels (`constraints/`), sign-off
@@ -151,28 +182,26 @@ Open:
   pipe and catches top 100. The other five are equivalent under legal
   stimulus (runs/mutants.rst).
 - Partition timing views against the flat strip (`make boundary-timing`,
-  runs/boundary-timing.rst): within 9 ps on every boundary group in every
-  mode but two, and failing on those. In capture and shift mode the views
-  read the ring paths up to 62.9 ps (setup) and 23.1 ps (hold) optimistic,
-  because the partition clocks its ring registers through its own ring
-  clock multiplexer there; the flat strip meets them with 238.1 ps and
-  55.6 ps. The status crossing is read 92.8 ps pessimistic. Three forms of
-  views were tried after the release, and none passed the top's sign-off
-  (sections 6 to 8). A fourth attempt changed the RTL (commit 0c64914): the
-  partition clocks its ring registers from its `ring_clk` pin in every mode
-  and the top registers every pipe's BIST status before the crossing. Its
-  layouts passed both sign-offs (`SIGNOFF PASS kurtatsch_pipe: 28 passed`,
-  `SIGNOFF PASS kurtatsch: 29 passed` at commit f7b8f75), and the views
-  then read the ring groups within 4.2 ps and the status within 6.5 ps of
-  the flat strip, with the `lane_ready` outputs 12.3 ps pessimistic. The
-  flat strip, however, missed hold in capture and shift mode at FF by
-  20.5 ps at 259 register bridge endpoints, because the top's ring trunk
-  reaches the `ring_clk` pins 61 ps after its core trunk reaches
-  `core_clk`. The repairs of commits c3e2181 (that lag as clock
-  uncertainty on the bridge in the test modes) and f77d863 (the slew
-  repair of the static `test_mode` nets) were not carried through a whole
-  run in the time, and commit 55db95f took the change back (sections 10
-  and 11).
+  runs/boundary-timing.rst). At release 1.0 the views read the test-mode
+  ring paths up to 62.9 ps (setup) and 23.1 ps (hold) optimistic, because
+  the partition clocked its ring registers through its own ring clock
+  multiplexer, and the status crossing 92.8 ps pessimistic. Three forms of
+  views did not pass the top's sign-off (sections 6 to 8). Main changes
+  the RTL instead (sections 10 and 11): the partition clocks its ring
+  registers from its `ring_clk` pin in every mode, and the top registers
+  every pipe's BIST status before the crossing. The first layouts of that
+  change missed hold flat by 20.5 ps on the register bridges in the test
+  modes, because the top's ring trunk reaches the `ring_clk` pins about
+  60 ps after its core trunk reaches `core_clk`; the partition now times
+  the bridge with that lag, and its static `test_mode` nets get a slew
+  repair. On the layouts of commit f77d863 the views read the ring groups
+  within 2.0 ps and the status within 7.2 ps of the flat strip, and the
+  check fails on the `lane_ready` outputs alone, read 10.2 ps pessimistic
+  against its limit of 10 ps, because a view's output arcs lose the
+  reconvergence credit of the shared core trunk.
+- The release runs (`signoff run --release`) of main's layouts were not
+  made, so release 1.0 stays the release. The integration notes and the
+  README's first targets table give its figures.
 - The partitions' registers are clocked about 24 ps ahead of the top's
   reference register at FF. A chip timing that counts the descriptor inputs
   from them sees that much less hold (Integration Notes, section 10). A flow
