@@ -43,7 +43,7 @@ check-cases-top:
 	$(MAKE) --no-print-directory LEVEL=kurtatsch check-cases
 
 # ------------------------------------------------------------------------------
-# Picture of the routed top
+# Pictures of the routed levels
 # ------------------------------------------------------------------------------
 
 picture-routed-top: PICTURE_DEF        = $(CURDIR)/build/flow/kurtatsch/final/kurtatsch.def
@@ -51,7 +51,17 @@ picture-routed-top: PICTURE            = $(CURDIR)/runs/kurtatsch_final.png
 picture-routed-top: PICTURE_RESOLUTION = 0.6
 picture-routed-top: PICTURE_HIDE       = Nets/Signal Nets/Power Nets/Ground Layers/M7 Layers/M8 Layers/M9
 picture-routed-top:
+	@mkdir -p $(CHECK_BUILD)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture/routed.tcl > $(CHECK_BUILD)/picture-routed-top.log 2>&1
+
+# The partition keeps its M5 and M6 grid over the cells
+picture-routed-pipe: PICTURE_DEF        = $(CURDIR)/build/flow/kurtatsch_pipe/final/kurtatsch_pipe.def
+picture-routed-pipe: PICTURE            = $(CURDIR)/runs/kurtatsch_pipe_final.png
+picture-routed-pipe: PICTURE_RESOLUTION = 0.08
+picture-routed-pipe: PICTURE_HIDE       = Nets/Signal
+picture-routed-pipe:
+	@mkdir -p $(CHECK_BUILD)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture/routed.tcl > $(CHECK_BUILD)/picture-routed-pipe.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Hold buffers of the routed top
