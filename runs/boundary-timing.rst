@@ -462,3 +462,56 @@ group reads optimistic by more than 4.3 ps (``lane_in``). The run was::
 in the checkout of that ``make signoff``, whose flat strip sessions it
 reused, and the view sessions of the top were run beside the top's sign-off
 in the same build folder.
+
+12 Extraction behind the output arcs
+====================================
+
+The cause given in sections 10 and 11 for the pessimism on the
+``lane_ready`` and decision outputs is wrong. The worst ``lane_ready``
+path of mission mode at SS (``u_pipe1`` to
+``g_spine[1].g_pair[6].u_pair_fifo.read_select[3][1]``) was reported in
+full in a views session and a flat strip session on the layouts of commit
+f77d863. Both give it the same launch clock up to ``trunk_u_pipe1`` and
+the same 26.3 ps of reconvergence credit. The difference lies in the
+partition itself. The view's arc from ``core_clk`` to ``desc_ready`` takes
+421.1 ps, and the path reaches the top's first gate (``_073238_/B``) at
+808.9 ps through the view and at 799.3 ps through the partition's
+netlist.
+
+The views are written from the layout tool's own extraction of the routed
+partition, while the flat strip and both sign-off runs use the sign-off
+parasitics. Over the 40,995 nets that both files hold, the layout tool's
+extraction gives 35.6 pF of net capacitance against 32.6 pF, 9.0% more.
+The partition's clock root net reads 6.08 fF against 5.56 fF. A view's
+setup and hold arcs carry that extra delay on both the data and the clock
+side, so it largely cancels there, while its clock-to-output arcs carry it
+whole.
+
+As a probe, the slow and fast views were written again from the routed
+partition of that run with the sign-off parasitics read in place of the
+extraction, and the top's views sessions of mission mode were run on them
+against the same top netlist and parasitics. The ``desc_ready`` arc at its
+first table point fell from 337.7 to 330.9 ps at SS. The figures are
+listed in the following table, in ps, against the flat strip.
+
+=================================  ==================  ==================  ==========
+Item                               Views, extraction   Views, sign-off     Flat
+                                   (difference)        parasitics
+=================================  ==================  ==================  ==========
+lane_ready setup, func SS          85.1 (-10.2)        93.1 (-2.2)         95.4
+decisions setup, func SS           154.2 (-9.7)        162.3 (-1.5)        163.9
+bist_status setup, func SS         89.3 (-7.2)         94.6 (-1.9)         96.5
+lane_in setup, func SS             231.8 (+4.3)        228.7 (+1.1)        227.5
+lane_ready hold, func FF           37.5 (+4.1)         34.3 (+0.9)         33.4
+bist_status hold, func FF          128.2 (+3.0)        126.0 (+0.8)        125.2
+=================================  ==================  ==================  ==========
+
+With the sign-off parasitics every group of mission mode read within
+2.2 ps of the flat strip at SS and FF. Writing the views from them would
+change the top's flow, which times against the views, so it needs a
+layout and sign-off run of its own, and the flow must then build the
+partition's sign-off parasitics before the top starts. This was not done.
+The probe left the other three modes unrun. It also showed that the views
+are written with the partition's derates in their setup and hold arcs
+(16 ps on ``desc_valid``) and without them in their delay arcs, which the
+top derates itself, as intended.
