@@ -26,38 +26,34 @@ These notes give the rules that the chip around the block must follow. A
 block that is integrated against them decides each descriptor as the
 Interface Specification states. Each figure names the run that gave it.
 "The sign-off run" is the one ``make signoff`` on a clean checkout of
-commit 614c49b, which built both levels from RTL to GDS and judged each
-with the sign-off command. The hand-off views were built from the layouts
-of that run (section 9). Those are the layouts of release 1.0. The layouts
-of commit f77d863, whose partition clocks its ring registers from its
-``ring_clk`` pin (section 5.1), are 3.24 um wider (856.71 um for the top,
-94.608 um for the partition), with bump columns from x = 28.355 um. The
-other figures of these notes were not taken again from them.
+commit 3063122 (release 1.1), which built both levels from RTL to GDS and
+judged each with the sign-off command. The hand-off views were built from
+the layouts of that run (section 9).
 
 1.1 Outline
 -----------
 
-The outlines of both levels, from the sign-off run of commit 614c49b, are
-given in the following table.
+The outlines of both levels, from the sign-off run, are given in the
+following table.
 
 ==============  ===================  ===================  ============
 Level           Die (um)             Core (um)            Die area
 ==============  ===================  ===================  ============
-kurtatsch       853.47 x 133.65      851.31 x 131.49      114,066 um2
-kurtatsch_pipe  94.392 x 89.910      92.232 x 87.750      8,487 um2
+kurtatsch       856.71 x 133.65      854.55 x 131.49      114,499 um2
+kurtatsch_pipe  94.608 x 89.910      92.448 x 87.750      8,506 um2
 ==============  ===================  ===================  ============
 
 The die origin is the lower left corner of the LEF abstract. Inside the
 top, partition ``u_pipe<i>`` is placed in orientation R0 with its origin at
-x = 21.168 + 104.544 i um and y = 6.480 um. The partitions' placement and
-the strips around them, read from the final DEF of the sign-off run of
-commit 614c49b, are listed in the following table.
+x = 21.168 + 104.976 i um and y = 6.480 um. The partitions' placement and
+the strips around them, read from the final DEF of the sign-off run, are
+listed in the following table.
 
 =====================  ==========  ===============================================
 Item                   Size        Content
 =====================  ==========  ===============================================
-partition pitch        104.544 um  eight partitions in one row
-channels               10.152 um   wires only, no cells
+partition pitch        104.976 um  eight partitions in one row
+channels               10.368 um   wires only, no cells
 spine                  36.18 um    lane FIFOs, lane buses, pair FIFOs, arbiters,
                                    clock trunks, above the partitions
 south strip            5.40 um     port buffers of the decision and occupancy pins
@@ -71,20 +67,20 @@ east end               5.022 um    ring return of ``u_pipe7``
 All signal pins of the top lie on its die edge. Those on M5 are 0.024 um
 wide and 0.084 um deep, those on M4 0.084 um deep and 0.024 um wide, and
 neighbouring pins are 0.096 um apart. The pins of the top by edge and
-layer, from the hand-off LEF of the sign-off run of commit 614c49b, are
-given in the following table.
+layer, from the hand-off LEF of the sign-off run, are given in the
+following table.
 
 =======  =====  ======  ==========================================================
 Edge     Layer  Pins    Signals
 =======  =====  ======  ==========================================================
 north    M5     529     ``desc_valid``, ``desc_data`` and ``desc_ready`` of each
-                        lane, ``core_clk`` at x = 433.836 um in the channel
+                        lane, ``core_clk`` at x = 435.468 um in the channel
                         between ``u_pipe3`` and ``u_pipe4``
 south    M5     664     ``dec_valid``, ``dec_data``, ``occ_valid`` and
                         ``occ_data`` of each pipe
 west     M4     268     ring, TAP, scan, ``test_mode``, resets, ``ring_clk``,
                         from y = 26.304 to 113.376 um
-top      M9     213     supply straps, 106 VDD and 107 VSS (section 1.4)
+top      M9     214     supply straps, 107 VDD and 107 VSS (section 1.4)
 =======  =====  ======  ==========================================================
 
 The pins of lane and pipe i lie within the width of ``u_pipe<i>``. Their
@@ -93,14 +89,14 @@ x ranges, from the same LEF, are given in the following table.
 ====  =====================  =====================  =====================
 i     North pins, x (um)     South pins, x (um)     ``u_pipe<i>``, x (um)
 ====  =====================  =====================  =====================
-0     107.232 to 113.472     32.784 to 92.688       21.168 to 115.560
-1     211.776 to 218.016     137.328 to 197.232     125.712 to 220.104
-2     313.056 to 319.296     241.872 to 301.776     230.256 to 324.648
-3     399.936 to 406.176     346.416 to 406.320     334.800 to 429.192
-4     482.112 to 488.352     450.960 to 510.864     439.344 to 533.736
-5     561.504 to 567.744     555.504 to 615.408     543.888 to 638.280
-6     650.496 to 656.736     660.048 to 719.952     648.432 to 742.824
-7     755.040 to 761.280     764.592 to 824.496     752.976 to 847.368
+0     107.520 to 113.760     34.992 to 93.552       21.168 to 115.776
+1     210.240 to 216.480     139.968 to 198.528     126.144 to 220.752
+2     314.304 to 320.544     244.944 to 303.504     231.120 to 325.728
+3     406.656 to 412.896     349.920 to 408.480     336.096 to 430.704
+4     449.664 to 455.904     454.896 to 513.456     441.072 to 535.680
+5     571.296 to 577.536     559.872 to 618.432     546.048 to 640.656
+6     654.528 to 660.768     664.848 to 723.408     651.024 to 745.632
+7     758.016 to 764.256     769.824 to 828.384     756.000 to 850.608
 ====  =====================  =====================  =====================
 
 The west pins are grouped from south to north as listed in the following
@@ -110,7 +106,7 @@ table, from the same LEF.
 Pins                                            Count   y (um)
 ==============================================  ======  ====================
 ``ring_in_valid``, ``ring_in_data``             33      26.304 to 29.376
-``ring_out_valid``, ``ring_out_data``           33      33.120 to 36.192
+``ring_out_valid``, ``ring_out_data``           33      38.016 to 41.088
 ``ring_clk``, ``ring_rst_n``                    2       58.656 to 58.752
 ``tap_tck``, ``tap_tms``, ``tap_tdi``,          5       69.024 to 69.408
 ``tap_trst_n``, ``tap_tdo``
@@ -149,8 +145,8 @@ chip chooses its own spacing for access to the edge pins.
 
 The block has one supply, VDD and VSS, at 0.7 V at the typical corner. The
 grid layers of both levels, as set in the floorplan settings and held by
-the layout target check of the sign-off run of commit 614c49b, are given in
-the following table.
+the layout target check of the sign-off run, are given in the following
+table.
 
 ==============  =======  ========  =========  =====================================
 Level           Layer    Width     Pitch      Region
@@ -171,13 +167,13 @@ kurtatsch       M9       1.6 um    8 um       whole strip, the block's supply pi
 
 On M9 the VDD and VSS straps alternate every 4 um. The bumps sit on a
 50 um grid of 17 columns and 3 rows, centred on the die, with pads of
-16 um on M9. The bump map, from the bump list of the sign-off run of
-commit 614c49b, is given in the following table.
+16 um on M9. The bump map, from the bump list of the sign-off run, is
+given in the following table.
 
 ==============  ================================================================
 Item            Value
 ==============  ================================================================
-columns c       x = 26.735 + 50 c um, c = 0 to 16
+columns c       x = 28.355 + 50 c um, c = 0 to 16
 rows r          y = 16.825 + 50 r um, r = 0 to 2
 net             VDD where c + r is even (26 bumps), VSS where it is odd (25)
 feed points     three on each of the two straps of the bump's own net under
@@ -194,38 +190,38 @@ apply. The list is written from the top's floorplan by
 
 Power was measured at the typical corner in mission mode on the workload
 run, which offers full-rate random-rank arrivals on all pipes. The figures
-of the sign-off run of commit 614c49b are given in the following table,
-with 1.25 times each as computed from them.
+of the sign-off run are given in the following table, with 1.25 times each
+as computed from them.
 
 ==============  ===========  ==============================  =============
 Level           Workload     Of which                        1.25 times
 ==============  ===========  ==============================  =============
-kurtatsch       233.1 mW     168.5 mW in the eight           291.4 mW
+kurtatsch       231.7 mW     166.8 mW in the eight           289.6 mW
                              partitions
-kurtatsch_pipe  21.06 mW     9.03 mW in the four register    26.33 mW
+kurtatsch_pipe  20.85 mW     9.03 mW in the four register    26.06 mW
                              files
 ==============  ===========  ==============================  =============
 
-The top's workload power is 2.04 W per mm2 of its die. The requirement
+The top's workload power is 2.02 W per mm2 of its die. The requirement
 allows a static drop of 3% per rail at 1.25 times the workload power, for
 both levels together. Static drop scales with current, so each level's
 drop at 1.25 times the power is 1.25 times its measured drop. The measured
-drops of the sign-off run of commit 614c49b, and the drops and shares of
-the 3% limit computed from them, are given in the following table.
+drops of the sign-off run, and the drops and shares of the 3% limit
+computed from them, are given in the following table.
 
 ==============  ====  ==================  ========  ==========  ============
 Level           Rail  Workload            Limit     1.25 times  Share of 3%
 ==============  ====  ==================  ========  ==========  ============
-kurtatsch_pipe  VDD   0.311% (2.18 mV)    0.4%      0.389%      13.0%
-kurtatsch_pipe  VSS   0.259% (1.81 mV)    0.4%      0.323%      10.8%
-kurtatsch       VDD   1.435% (10.0 mV)    2.0%      1.794%      59.8%
-kurtatsch       VSS   1.436% (10.1 mV)    2.0%      1.795%      59.8%
-both            VDD   1.747%              2.4%      2.183%      72.8%
-both            VSS   1.695%              2.4%      2.119%      70.6%
+kurtatsch_pipe  VDD   0.325% (2.27 mV)    0.4%      0.406%      13.5%
+kurtatsch_pipe  VSS   0.298% (2.09 mV)    0.4%      0.373%      12.4%
+kurtatsch       VDD   1.224% (8.56 mV)    2.0%      1.530%      51.0%
+kurtatsch       VSS   1.648% (11.5 mV)    2.0%      2.060%      68.7%
+both            VDD   1.548%              2.4%      1.935%      64.5%
+both            VSS   1.946%              2.4%      2.432%      81.1%
 ==============  ====  ==================  ========  ==========  ============
 
 The partition's drop is taken with its M6 pins as ideal sources, and the
-top's drop ends at those pins (its worst VDD point lies in ``u_pipe4``), so
+top's drop ends at those pins (its worst VSS point lies in ``u_pipe7``), so
 the two add. The sum assumes that the worst points of both levels meet,
 which is pessimistic. Dynamic drop was not analysed.
 
@@ -389,8 +385,8 @@ A BIST run keeps the occupancy and goes on applying occupancy updates, so
 the buffer sends its releases as usual. The pipe takes no descriptors while
 BIST runs, for up to 16,384 ``core_clk`` cycles. Descriptors already
 accepted are decided before BIST starts. In the BIST simulation of the
-sign-off run of commit 614c49b on the routed netlists, each partition
-raised ``desc_ready`` again 3,626 core cycles after its ``bist_run`` rose.
+sign-off run on the routed netlists, each partition raised ``desc_ready``
+again 3,626 core cycles after its ``bist_run`` rose.
 The length of a run is fixed (Design Specification, section 3.7): from the
 edge at which a partition sees ``bist_run`` rise, ``bist_done`` rises after
 3,590 edges and ``desc_ready`` after 3,625 with an empty pipeline, and after
@@ -455,8 +451,7 @@ repeaters, which is why the ring clock's latency exceeds the core clock's.
 
 The block's constraints include a clock uncertainty of 25 ps for setup and
 8 ps for hold and a derate of 5% on cells and wires. The clock slew at the
-top's registers is at most 25.6 ps at TT (limit 60 ps) in the sign-off run
-of commit 614c49b.
+top's registers is at most 25.3 ps at TT (limit 60 ps) in the sign-off run.
 
 The partition's own constraints create ``ring_clk`` on its pin in every
 mode. In capture mode it has the period of ``core_clk``, 833 ps. In shift
@@ -476,20 +471,19 @@ hold from ``core_clk`` to ``ring_clk`` and for setup from ``ring_clk`` to
 The insertion latency is the mean clock arrival at a level's registers,
 counted from the edge at the clock pin and taken midway between early and
 late arrival. The port budgets of section 6 count from it. The latencies
-of the top, from the sign-off run of commit 614c49b, are given in the
-following table in ps.
+of the top, from the sign-off run, are given in the following table in ps.
 
 ============  =======  ======  ======  ======
 Clock         Mode     SS      TT      FF
 ============  =======  ======  ======  ======
-``core_clk``  func     623.9   452.1   352.3
-``core_clk``  capture  623.8   452.1   352.3
-``core_clk``  shift    623.8   452.1   352.3
-``core_clk``  bist     623.9   452.1   352.3
-``ring_clk``  func     902.4   664.8   525.0
-``ring_clk``  bist     902.4   664.8   525.0
-``tap_tck``   func     141.5   96.9    72.1
-``tap_tck``   bist     141.5   96.9    72.1
+``core_clk``  func     627.6   455.2   354.7
+``core_clk``  capture  627.5   455.2   354.7
+``core_clk``  shift    627.5   455.2   354.7
+``core_clk``  bist     627.6   455.2   354.7
+``ring_clk``  func     921.3   681.2   539.5
+``ring_clk``  bist     921.3   681.2   539.5
+``tap_tck``   func     141.0   96.5    71.8
+``tap_tck``   bist     141.0   96.5    71.8
 ============  =======  ======  ======  ======
 
 In capture and shift modes the mean takes in the ring and TAP registers,
@@ -500,24 +494,27 @@ table in ps.
 ============  ================  =====  =====  =====  ======
 Clock         Modes             SS     TT     FF     Limit
 ============  ================  =====  =====  =====  ======
-``core_clk``  func, bist        14.0   9.0    8.5    41.65
-``core_clk``  capture           21.6   13.4   9.0    41.65
-``core_clk``  shift, every      86.9   60.6   45.1   500
+``core_clk``  func, bist        16.6   13.6   11.8   41.65
+``core_clk``  capture           32.7   21.9   15.8   41.65
+``core_clk``  shift, every      63.7   45.6   34.3   500
               register
-``ring_clk``  func, bist        19.7   13.0   8.9    200
-``tap_tck``   func, bist        5.6    1.6    1.0    1,000
+``ring_clk``  func, bist        17.3   13.4   11.1   200
+``tap_tck``   func, bist        6.2    2.0    0.6    1,000
 ============  ================  =====  =====  =====  ======
 
-The partition's latencies, from the partition's sign-off run of the same
-commit, are given in the following table in ps. They count from the
-partition's own pins, which the top's trunks drive.
+The partition's latencies, from its sign-off in the same run, are given in
+the following table in ps. They count from the partition's own pins, which
+the top's trunks drive. The ring registers are clocked from the
+``ring_clk`` pin in every mode, so that clock has a latency in the test
+modes as well.
 
 ============  ================  ======  ======  ======
 Clock         Modes             SS      TT      FF
 ============  ================  ======  ======  ======
-``core_clk``  func, bist        205.0   143.1   108.4
-``core_clk``  capture, shift    204.8   142.9   108.4
-``ring_clk``  func, bist        180.1   126.8   96.5
+``core_clk``  func, bist        222.8   155.2   117.5
+``core_clk``  capture, shift    222.8   155.2   117.5
+``ring_clk``  func, bist        156.7   113.3   88.3
+``ring_clk``  capture, shift    156.7   113.3   88.3
 ============  ================  ======  ======  ======
 
 The hand-off timing views also carry the minimum and maximum clock tree
@@ -543,25 +540,23 @@ setup included, before the next edge at the reference, and the chip must
 not need it held past that edge (minimum budget 0).
 
 For example, at SS in mission mode the edge at the reference lies about
-623.9 ps after the ``core_clk`` edge at the pin. ``desc_data`` must then
-arrive by 998.9 ps after the pin edge that launched it, which is 165.9 ps
-after the next pin edge, and must not change before 623.9 ps after the
+627.6 ps after the ``core_clk`` edge at the pin. ``desc_data`` must then
+arrive by 1,002.6 ps after the pin edge that launched it, which is 169.6 ps
+after the next pin edge, and must not change before 627.6 ps after the
 launching pin edge.
 
 The reference registers of the top, from the hand-off constraints built
-from the layouts of the sign-off run of commit 614c49b, are given in the
-following table.
+from the layouts of the sign-off run, are given in the following table.
 
 ================  ============  =================================================
 Modes             Clock         Reference register
 ================  ============  =================================================
-func, bist        ``core_clk``  ``g_spine[4].g_pair[4].u_pair_fifo.g_entry[1].``
-                                ``word[12]``
-func, bist        ``ring_clk``  ``g_spine[7].g_ring_return.u_ring_return.``
-                                ``stage[0][11]``
-func, bist        ``tap_tck``   ``u_tap.dr[32]``
-capture, shift    ``core_clk``  ``g_spine[4].g_pair[0].u_pair_fifo.g_entry[1].``
-                                ``word[50]``
+func, bist        ``core_clk``  ``g_spine[2].g_pair[3].u_pair_fifo.g_entry[3].``
+                                ``word[13]``
+func, bist        ``ring_clk``  ``u_ring_master.in_data[4]``
+func, bist        ``tap_tck``   ``u_tap.dr[18]``
+capture, shift    ``core_clk``  ``g_spine[2].g_pair[6].u_pair_fifo.g_entry[1].``
+                                ``word[5]``
 ================  ============  =================================================
 
 The budgets assume inputs driven by a ``BUFx4_ASAP7_75t_R`` and outputs
@@ -610,28 +605,40 @@ bounded to its budget plus 833 ps.
 6.3 Timing results
 ------------------
 
-The worst slack of each level over all four modes, from the sign-off runs
-of both levels of commit 614c49b, is given in the following table in ps. A setup slack of 0
-is a lockup latch that borrows time.
+The worst slack of each level over all four modes, from the sign-off run,
+is given in the following table in ps. A setup slack of 0 is a lockup
+latch that borrows time.
 
 ==============  =====  ======  ======  ======
 Level           Check  SS      TT      FF
 ==============  =====  ======  ======  ======
 kurtatsch       setup  0.0     0.0     0.0
-kurtatsch       hold   +20.0   +13.6   +7.5
-kurtatsch_pipe  setup  +32.1   +98.6   +123.5
-kurtatsch_pipe  hold   +25.4   +15.2   +8.3
+kurtatsch       hold   +13.3   +5.5    +0.7
+kurtatsch_pipe  setup  +37.9   +116.1  +130.1
+kurtatsch_pipe  hold   +21.0   +13.0   +6.9
 ==============  =====  ======  ======  ======
 
-At the top's output pins the worst setup slack at SS is +129.6 ps
-(``desc_ready[3]``) in mission mode and BIST, +112.5 ps
-(``ring_out_data[28]``) in capture mode and +5,612.7 ps in shift mode. The
-worst output hold slack at FF is +65.7 ps (``dec_valid[5]``) in mission
-mode and BIST and +64.7 ps in capture and shift modes. Timed flat with both
-levels' netlists and parasitics, and the budgets counted from the top's
-reference registers, the strip meets setup and hold in every mode and
-corner, with +7.5 ps of hold at FF (flat timing at commit 151d615 on the
-netlists and parasitics of the sign-off run of commit 614c49b).
+The top's hold slack of +0.7 ps at FF is that of capture and shift mode,
+and it is the thinnest margin of the block. Mission mode and BIST have
++2.0 ps there.
+
+At the top's output pins the worst setup slack at SS is +148.5 ps
+(``desc_ready[3]``) in mission mode and BIST, +148.2 ps (``desc_ready[3]``)
+in capture mode and +5,652.5 ps (``ring_out_data[27]``) in shift mode. The
+worst output hold slack at FF is +62.2 ps (``dec_data[92]``) in mission
+mode and BIST and +63.4 ps in capture and shift modes.
+
+The strip was also timed flat, with both levels' netlists and parasitics
+and the budgets counted from the top's reference registers. It meets
+setup and hold in every mode and corner. Its worst hold slack, from the
+flat timing of the sign-off run, is given in the following table in ps.
+
+================  ======  ======
+Modes             SS      FF
+================  ======  ======
+func, bist        +13.3   +2.0
+capture, shift    +13.4   +0.7
+================  ======  ======
 
 
 7 Memory BIST
@@ -690,7 +697,7 @@ until BIST has ended.
 ----------------
 
 BIST was run through the TAP pins on the routed netlists of both levels in
-the sign-off run of commit 614c49b, with TCK at 20 ns and without timing.
+the sign-off run, with TCK at 20 ns and without timing.
 The results are given in the following table.
 
 =====================  ================  =============================================
@@ -746,17 +753,17 @@ wherever a chain changes clock tree, which includes every hop between the
 top and a partition. Both latches at a hop are open in the low phase of
 the clock, so a chain shifts in as many cycles as it holds flops. Some
 chains invert their data. The chain figures, from the chain check and
-shift simulation of the sign-off run of commit 614c49b on the routed
-layouts, are given in the following table.
+shift simulation of the sign-off run on the routed layouts, are given in
+the following table.
 
 =========================  ==================  ==================
 Figure                     kurtatsch           kurtatsch_pipe
 =========================  ==================  ==================
 chains                     96                  12
-scan flops                 23,571 own          5,834
+scan flops                 23,591 own          5,834
 chain length               731 to 733 flops    486 to 487 flops
-lockup latches on chains   236, 2 to 5 each    14, 1 to 3 each
-inverting chains           45                  2
+lockup latches on chains   238, 2 to 5 each    14, 1 to 3 each
+inverting chains           31                  2
 shift simulation           847 cycles, pass    pass
 =========================  ==================  ==================
 
@@ -788,8 +795,8 @@ strobed a full period after the falling edge of ``core_clk``.
 ==========
 
 The hand-off views of both levels were built with
-``make LEVEL=... handoff`` from the layouts of the sign-off run of commit
-614c49b, into ``build/handoff/`` with one folder per level and a
+``make LEVEL=... handoff`` from the layouts of the sign-off run, into
+``build/handoff/`` with one folder per level and a
 ``manifest.txt`` that gives each file's checksum, the commit and the flow
 run that built it. The views are listed in the following
 table.
@@ -835,25 +842,24 @@ The known limits are the following:
 
 - The port budgets count from the top's registers (section 6). A chip
   timing that counts the descriptor inputs from the partitions' registers
-  instead sees less hold. In the flat timing at commit 151d615 on the
-  layouts of release 1.0, the partitions' registers were clocked about
-  24 ps ahead of the top's reference register at FF. With such a
-  reference, the FIFO entries of ``g_lane[3]`` missed hold by 3.9 ps
-  behind ``desc_data``, where they had +20.0 ps against the top's
-  reference. These figures were not measured again on later layouts.
-- The partition's timing views of release 1.0 are written in mission mode,
-  so they time the ring registers from the ``ring_clk`` pin, while in
-  capture and shift mode that partition clocks them from ``core_clk``
-  through its own ring clock multiplexer. Against the flat strip, the
-  top's timing through the views reads the ring inputs up to 62.9 ps and
-  the ring outputs 21.4 ps optimistic in setup at SS, and the ring outputs
-  23.1 ps optimistic in hold at FF. A chip timing of the test modes must
-  take these paths from a flat run, in which they have 238.1 ps of setup
-  and 55.6 ps of hold. The views read the status outputs about 93 ps
-  pessimistic in mission and BIST mode (Partition timing views against
-  the flat strip, section 2). The partition of commit f77d863 has no ring
-  clock multiplexer, and its views read the ring paths within 2.0 ps and
-  the status within 7.2 ps of the flat run (same record, section 11).
+  instead sees less hold. In the flat timing at commit 151d615, the
+  partitions' registers were clocked about 24 ps ahead of the top's
+  reference register at FF. With such a reference, the FIFO entries of
+  ``g_lane[3]`` missed hold by 3.9 ps behind ``desc_data``, where they had
+  +20.0 ps against the top's reference. These figures come from the
+  release 1.0 layouts and were not measured on those of release 1.1.
+- The partition's timing views are written in mission mode. The partition
+  clocks its ring registers from its ``ring_clk`` pin in every mode, so
+  the views also apply in the test modes, in which the top drives that
+  pin from ``core_clk``. Against the flat strip, the top's timing through
+  the views reads the ring groups within 2.0 ps in every mode and the
+  status crossing within 7.2 ps. It reads the ``lane_ready``
+  (``desc_ready``) outputs 10.2 ps and the decision outputs 9.7 ps
+  pessimistic in setup at SS, because the views are written from the
+  layout tool's own extraction of the partition, which gives its nets 9.0%
+  more capacitance than the sign-off parasitics. No group reads more than
+  4.3 ps optimistic (Partition timing views against the flat strip,
+  sections 11 and 12).
 - The typical corner is not timed flat.
 - The DRC deck ran on 241 of the top's 1,204 windows and on 36 of the
   partition's 90 windows. ASAP7 has no LVS deck, so the LVS check traced

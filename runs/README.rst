@@ -56,6 +56,11 @@ c3e2181     kurtatsch_pipe  sign-off   +37.9     0         +6.9       none      
 f77d863     kurtatsch_pipe  sign-off   +37.9     0         +6.9       none        0      4,989        boundary-timing.rst
 f77d863     kurtatsch       sign-off   0 (met)   0         +0.7       none        0      14,123 [2]_  boundary-timing.rst
 f77d863     kurtatsch       flat       0 (met)   0         +0.7       none        0      n/a          boundary-timing.rst
+3063122     kurtatsch_pipe  sign-off   +37.9     0         +6.9       none        0      4,989        release-1.1.rst
+3063122     kurtatsch       sign-off   0 (met)   0         +0.7       none        0      14,123 [2]_  release-1.1.rst
+3063122     kurtatsch       flat       0 (met)   0         +0.7       none        0      n/a          release-1.1.rst
+3063122     kurtatsch_pipe  release    +37.9     0         +6.9       none        0      4,989        release-1.1.rst
+3063122     kurtatsch       release    0 (met)   0         +0.7       none        0      14,123 [2]_  release-1.1.rst
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
 
 DRC is the router's count and is "n/a" until detailed routing. The
@@ -93,6 +98,10 @@ from the flat strip on those layouts, the partition's sign-off of c3e2181
 failed on slew alone, and the rows of f77d863 come from one ``make
 signoff`` of that commit in a clean clone that reused the build folder of
 c3e2181.
+The rows of 3063122, release 1.1, come from one ``make signoff`` on a
+clean clone of that commit with an empty build folder, which built the
+routed DEFs of f77d863 again, and from ``signoff run --release`` of both
+levels in the same checkout.
 
 2 Records
 =========
@@ -118,6 +127,7 @@ handoff.rst                     hand-off views of both levels
 timing-correlation.rst          the layout tool's timing against sign-off's
 hold-buffers.rst                the top's hold buffers by endpoint group
 release-1.0.rst                 release sign-off runs of both levels
+release-1.1.rst                 release 1.1 sign-off runs of both levels
 mutants.rst                     surviving mutants of both levels and the tests added
 boundary-timing.rst             partition timing views against the flat strip
 ==============================  ====================================================

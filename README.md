@@ -19,7 +19,7 @@ the M5 and M6 grid over the cells.
 
 ## Status
 
-Release 1.0 (tag `release-1.0`, commit 0223c2b) is **signed off** at both
+Release 1.1 (tag `release-1.1`, commit 3063122) is **signed off** at both
 levels. One `make signoff` on a clean clone of that commit, with an empty
 build folder, built both levels from RTL to GDS and gave `SIGNOFF PASS
 kurtatsch_pipe: 28 passed` and `SIGNOFF PASS kurtatsch: 29 passed`, outline
@@ -28,87 +28,62 @@ scan chain checks and shift simulation through every chain, memory BIST
 through the TAP (good models pass, the stuck bit is flagged), the
 four-state reset check with TCK running and stopped, the flat timing of the
 strip in all four modes at SS and FF, and the hand-off sets of both levels.
-`signoff run --release` of the partition in the same checkout gave
-`SIGNOFF PASS kurtatsch_pipe: 29 passed`. The top's release run, at
-commit 9f805b3 on the same layouts with the top's patience of 5, gave
-`SIGNOFF PASS kurtatsch: 30 passed` (runs/release-1.0.rst, section 4).
+`signoff run --release` in the same checkout gave `SIGNOFF PASS
+kurtatsch_pipe: 29 passed` and `SIGNOFF PASS kurtatsch: 30 passed` (runs/release-1.1.rst).
 
-Main has changed the design since release 1.0. The partition clocks its
-ring registers from its `ring_clk` pin in every mode, and the top
-registers every pipe's BIST status before it crosses into the TCK domain
-(commits 0c64914 to f77d863, taken back by commit 55db95f and applied
-again by commit 7a572fb; runs/boundary-timing.rst, sections 10 and 11).
-One `make signoff` of commit f77d863, in a clean clone that reused the
-build folder of commit c3e2181 with its stages redone where their inputs
-changed, gave `SIGNOFF PASS kurtatsch_pipe: 28 passed` and `SIGNOFF PASS
-kurtatsch: 29 passed`, outline goals included, and its own checks, the flat
-timing of the strip in all four modes and the hand-off sets passed. The
-boundary check of its views against the flat strip failed by 0.2 ps on
-pessimism alone (see Open). The release runs of these layouts were not
-made, so release 1.0 remains the release, and the integration notes give its figures. Main's
-figures are in the second table below. The other commits after 0223c2b
-add partition views of both ring clockings (commit 11976a1, taken back by
-commit 9f805b3), documents, run records, a run of the top testbench
-(runs/mutants.rst) and a patience of 5 in the top's sign-off
-configuration. RTL freeze is declared at commit eab2a4a, and the RTL changed once after it, at commit 0c64914 (runs/rtl-freeze.rst).
-Figures name the run that gave them; the sign-off figures of the
-`make signoff` of commit f77d863 are recorded in `runs/signoff.csv`. Release notes are in `doc/release-notes.rst`.
+Release 1.1 differs from release 1.0 (tag `release-1.0`, commit 0223c2b,
+runs/release-1.0.rst) in its clocking. The partition clocks its ring
+registers from its `ring_clk` pin in every mode and has no ring clock
+multiplexer of its own, and the top registers every pipe's BIST status
+before it crosses into the TCK domain (commits 0c64914 to f77d863;
+runs/boundary-timing.rst, sections 10 and 11). RTL freeze is declared at
+commit eab2a4a, and the RTL changed once after it, at commit 0c64914
+(runs/rtl-freeze.rst). The commits after 3063122 add the release records,
+the integration notes' figures of the release layouts, a probe of the
+partition views' parasitics (runs/boundary-timing.rst, section 12), the
+pending row of the boundary check and the pictures of the routed release
+layouts (`make picture-routed-pipe`, `make LEVEL=kurtatsch
+picture-routed-top`). Figures name the run that gave them.
+The sign-off figures of release 1.1 are recorded in `runs/signoff.csv`, and
+the release notes are in `doc/release-notes.rst`.
 
-The targets of release 1.0 are listed in the following table. A partition
+The targets of release 1.1 are listed in the following table. A partition
 or top sign-off named without a commit is that of the `make signoff` of
-commit 0223c2b.
+commit 3063122.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, partition | 1.0 decisions per cycle | 1.0 | partition bench, run workload |
 | Throughput, top | 8.0 decisions per cycle | 8.0 | top bench, run workload |
-| Partition cells | about 37,000 | 36,891 synthesized, 40,590 placed | partition sign-off |
-| Partition outline | at most 8,570 um2 | 8,487 um2 | partition sign-off |
-| Partition timing, four modes | met at SS, TT, FF | setup +32.1 ps, hold +8.3 ps | partition sign-off, `make signoff` and release run at 0223c2b |
-| Partition static drop | 0.4% | 0.31% | partition sign-off |
+| Partition cells | about 37,000 | 37,176 synthesized, 40,628 placed | partition sign-off |
+| Partition outline | at most 8,570 um2 | 8,506 um2 | partition sign-off |
+| Partition timing, four modes | met at SS, TT, FF | setup +37.9 ps, hold +6.9 ps | partition sign-off and release run |
+| Partition static drop | 0.4% | 0.32% | partition sign-off |
 | Partition DRC, LVS | clean | clean (deck on 36 of 90 windows) | partition sign-off |
 | Partition coverage | 90% of lines and branches | 99.5% and 99.0% | partition sign-off |
-| Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) | partition sign-off at 0223c2b, runs/mutants.rst |
-| Top cells | 30,000 estimated by the requirements; the specification's 68,512, with the pair FIFOs' 18,056 flops | 68,512 synthesized, 83,797 placed | top sign-off, runs/signoff-top.rst, section 5 |
-| Top outline | at most 115,200 um2 | 114,066 um2 | top sign-off |
-| Top timing, four modes | met at SS, TT, FF | setup met, hold +7.5 ps | top sign-off, `make signoff` at 0223c2b; release run at 9f805b3 |
-| Top port skew | 41.65 ps | 14.0 ps func, 21.6 ps capture at SS | top sign-off |
+| Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 100% (20 of 20) | partition sign-off, runs/mutants.rst |
+| Top cells | 30,000 estimated by the requirements; the specification's 68,512, with the pair FIFOs' 18,056 flops | 68,488 synthesized, 83,171 placed | top sign-off, runs/signoff-top.rst, section 5 |
+| Top outline | at most 115,200 um2 | 114,499 um2 | top sign-off |
+| Top timing, four modes | met at SS, TT, FF | setup met, hold +0.7 ps (capture and shift at FF) | top sign-off and release run |
+| Top port skew | 41.65 ps | 16.6 ps func, 32.7 ps capture at SS | top sign-off |
 | Top slew, capacitance, fanout | within the limits | 0 pins over | top sign-off |
-| Strip timing, flat | met | setup met, hold +7.5 ps at FF (budgets from the top's reference register) | flat timing in `make signoff` at 0223c2b, runs/flat-timing.rst, section 6 |
-| Top static drop | 2.0% | 1.44% VDD and VSS | top sign-off |
+| Strip timing, flat | met | setup met, hold +0.7 ps at FF (budgets from the top's reference register) | flat timing in `make signoff` |
+| Top static drop | 2.0% | 1.65% VSS, 1.22% VDD | top sign-off |
 | Top DRC, LVS, routing | clean | clean (deck on 241 of 1,204 windows) | top sign-off |
 | Top coverage | 90% of lines and branches | 99.2% and 98.5% | top sign-off |
-| Mutants, top | 85% all, 70% control | 93.3% (28 of 30), 85% (17 of 20); 90% (18 of 20) with the testbench of e356e1a | top sign-off at 0223c2b; mutant draw at e356e1a, runs/mutants.rst |
+| Mutants, top | 85% all, 70% control | 93.3% (28 of 30), 90% (18 of 20) | top sign-off, runs/mutants.rst |
 | Memory BIST on the netlists | passes good, fails stuck | passes on good models, the stuck bit flagged (pipe 5, macro 2) | `make mbist-sim mbist-sim-stuck` in `make signoff` |
-| SLVT share | at most 28% of cells | 2.6% partition, 5.4% top (routed) | layout target checks in `make signoff` |
-| Hold buffers | under 7% of cell area | 1.88% partition, 2.31% top (2,557 of the top's 4,812 at the lane FIFOs) | layout target checks in `make signoff`, runs/hold-buffers.rst |
-| Scan chains | at most 1,000 flops, within 2% | 12 of 486 to 487 (partition), 96 of 731 to 733 (top) | runs/scan-chains.rst |
-
-The figures of main, from the `make signoff` of commit f77d863
-(runs/boundary-timing.rst, section 11), are listed in the following table.
-
-| Target | Specification | Measured |
-|---|---|---|
-| Partition cells | about 37,000 | 37,176 synthesized |
-| Partition outline | at most 8,570 um2 | 8,506 um2 |
-| Partition timing, four modes | met at SS, TT, FF | setup +37.9 ps, hold +6.9 ps |
-| Partition static drop | 0.4% | 0.32% |
-| Top cells | the specification's 68,512 | 68,488 synthesized |
-| Top outline | at most 115,200 um2 | 114,499 um2 |
-| Top timing, four modes | met at SS, TT, FF | setup met, hold +0.7 ps |
-| Strip timing, flat | met | setup met, hold +0.7 ps at FF |
-| Top static drop | 2.0% | 1.65% |
-| Power | none | 231.7 mW on the workload at TT (estimate) |
-| Hold buffers | under 7% of cell area | 1.56% partition, 1.90% top |
-| SLVT share | at most 28% of cells | 7.5% partition, 6.1% top |
-| Partition views against the flat strip | within 10 ps | ring groups within 2.0 ps, status 7.2 ps; `lane_ready` 10.2 ps pessimistic (fails) |
+| SLVT share | at most 28% of cells | 7.5% partition, 6.1% top (routed) | layout target checks in `make signoff` |
+| Hold buffers | under 7% of cell area | 1.56% partition, 1.90% top | layout target checks in `make signoff` |
+| Scan chains | at most 1,000 flops, within 2% | 12 of 486 to 487 (partition), 96 of 731 to 733 (top) | scan chain checks in `make signoff` |
+| Partition views against the flat strip | within 10 ps | ring groups within 2.0 ps, status 7.2 ps; `lane_ready` 10.2 ps pessimistic (fails, pending) | `make boundary-timing`, runs/boundary-timing.rst, section 11 |
 
 Timing on paths to and from the register files rests on their typical-only
 views with a 10% derate, and is an estimate; so are power and drop.
 
 ### Top
 
-The top is an 853.47 x 133.65 um strip: the eight partitions in one row,
+The top is an 856.71 x 133.65 um strip: the eight partitions in one row,
 the spine above them with the lane FIFOs, lane buses, pair FIFOs and
 arbiters, and the ring master, TAP, BIST and reset control at the west
 end. The picture shows the routed top with its clock nets alone: the core
@@ -122,18 +97,19 @@ second trunk of the same shape. The TCK multiplexer and the ring master's
 registers hang on taps of their own, and each tap's delay chain is set
 after the local trees are built so that its registers meet the mean clock
 arrival (runs/top-clock-trunk.rst, section 7). The layout tool times by the
-tables alone, as sign-off does, and reads the 20 worst endpoints of every
-mode within 0.7 ps of sign-off (runs/timing-correlation.rst).
+tables alone, as sign-off does, and read the 20 worst endpoints of every
+mode within 0.7 ps of sign-off on the layouts of release 1.0
+(runs/timing-correlation.rst).
 
 The figures of the routed top are listed in the following table.
 
 | Figure | Measured | Run |
 |---|---|---|
-| Router violations | 0 | flow, `make signoff` on commit 0223c2b |
-| Layout tool's setup and hold after its repair | 0.0 ps (met), +7.45 ps | same flow |
-| Hold buffers | 4,812, 2.31% of the top's cell area | same flow |
-| Sign-off verdict | SIGNOFF PASS, 29 checks; 30 with `--release` | top sign-off at 0223c2b; release run at 9f805b3 on the same layouts, runs/release-1.0.rst |
-| Power | 233.1 mW on the workload at TT (estimate) | top sign-off |
+| Router violations | 0 | flow, `make signoff` on commit 3063122 |
+| Layout tool's setup and hold after its repair | 0.0 ps (met), +7.81 ps | same flow |
+| Hold buffers | 3,955, 1.90% of the top's cell area | same flow |
+| Sign-off verdict | SIGNOFF PASS, 29 checks; 30 with `--release` | top sign-off and release run at 3063122, runs/release-1.1.rst |
+| Power | 231.7 mW on the workload at TT (estimate) | top sign-off |
 
 ## Closed and open
 
@@ -152,73 +128,59 @@ Closed:
   repair and finishing rounds on extracted wires with incremental routing,
   fill, the GDS merge and the hand-off views (`make LEVEL=... handoff`).
 - Whole sign-off runs of both levels by one `make signoff` from a clean
-  checkout of commit 0223c2b, with the own checks, flat timing and hand-off
-  sets, exit status 0: SIGNOFF PASS for the partition (28 checks) and the
-  top (29 checks), outline goals included, and `signoff run --release` of
-  the partition in the same checkout: 29 checks passed. The top's release
-  run passed with 30 checks at commit 9f805b3 on the same layouts
-  (runs/release-1.0.rst, section 4).
+  checkout of commit 3063122 with an empty build folder, with the own
+  checks, flat timing and hand-off sets, exit status 0: SIGNOFF PASS for
+  the partition (28 checks) and the top (29 checks), outline goals
+  included, and `signoff run --release` of both levels in the same
+  checkout (runs/release-1.1.rst).
 - Flat timing of the strip in all four modes at SS and FF, met with the
-  top's budgets counted from its reference register (runs/flat-timing.rst).
+  top's budgets counted from its reference register (runs/flat-timing.rst,
+  runs/release-1.1.rst).
 - Hand-off set of both levels with the scan and BIST results and a checked
-  manifest, built by that `make signoff` (runs/handoff.rst); hold buffers counted by endpoint group
-  (runs/hold-buffers.rst); integration notes and release notes in `doc/`.
+  manifest, built by that `make signoff` (runs/handoff.rst); hold buffers
+  counted by endpoint group (runs/hold-buffers.rst); integration notes and
+  release notes in `doc/`, with the figures of release 1.1.
 - Own checks, each seen to fail on bad inputs in `tests/cases/`: layout
   targets (`make check-layout-pipe`, `make check-layout-top`), scan chain
   files and checks (`make scan-chains`), scan shift simulation
   (`make scan-sim`), memory BIST through the TAP on the netlists
   (`make mbist-sim`, `make mbist-sim-stuck`), flat timing of the strip
-  (`make flat-timing`), flow slack and router faults against the pending
-  list (`scripts/ci/slack.tcl`), equivalence of the last netlist to the
-  RTL and the four-state reset check.
+  (`make flat-timing`), the partition views against the flat strip
+  (`make boundary-timing`), flow slack and router faults against the
+  pending list (`scripts/ci/slack.tcl`), equivalence of the last netlist to
+  the RTL and the four-state reset check.
 
 Open:
 
-- Surviving mutants: 1 of the partition's and 5 of the top's draw survive
-  at the release commit. The benches specify and check the BIST run length
-  to the edge and plant read faults in the register file models, which
-  caught five former survivors. A run of the top testbench added after the
-  release (commit e356e1a) starts BIST with a counter snapshot open in each
-  pipe and catches top 100. The other five are equivalent under legal
-  stimulus (runs/mutants.rst).
 - Partition timing views against the flat strip (`make boundary-timing`,
-  runs/boundary-timing.rst). At release 1.0 the views read the test-mode
-  ring paths up to 62.9 ps (setup) and 23.1 ps (hold) optimistic, because
-  the partition clocked its ring registers through its own ring clock
-  multiplexer, and the status crossing 92.8 ps pessimistic. Three forms of
-  views did not pass the top's sign-off (sections 6 to 8). Main changes
-  the RTL instead (sections 10 and 11): the partition clocks its ring
-  registers from its `ring_clk` pin in every mode, and the top registers
-  every pipe's BIST status before the crossing. The first layouts of that
-  change missed hold flat by 20.5 ps on the register bridges in the test
-  modes, because the top's ring trunk reaches the `ring_clk` pins about
-  60 ps after its core trunk reaches `core_clk`; the partition now times
-  the bridge with that lag, and its static `test_mode` nets get a slew
-  repair. On the layouts of commit f77d863 the views read the ring groups
-  within 2.0 ps and the status within 7.2 ps of the flat strip, and the
-  check fails on the `lane_ready` outputs alone, read 10.2 ps pessimistic
-  against its limit of 10 ps, because a view's output arcs lose the
-  reconvergence credit of the shared core trunk.
-- The release runs (`signoff run --release`) of main's layouts were not
-  made, so release 1.0 stays the release. The integration notes and the
-  README's first targets table give its figures.
-- The partitions' registers are clocked about 24 ps ahead of the top's
-  reference register at FF. A chip timing that counts the descriptor inputs
-  from them sees that much less hold (Integration Notes, section 10). A flow
-  hold margin of 30 ps on those inputs cost their setup at SS and was
-  dropped (runs/flat-timing.rst, section 6).
+  runs/boundary-timing.rst, listed in `signoff/pending`). On the release
+  layouts the views read the ring groups within 2.0 ps and the status
+  crossing within 7.2 ps of the flat strip, and the check fails on the
+  `lane_ready` outputs, read 10.2 ps pessimistic in setup at SS against its
+  limit of 10 ps (decision outputs 9.7 ps). The views are written from the
+  layout tool's own extraction of the routed partition, which gives its
+  nets 9.0% more capacitance than the sign-off parasitics. Views written
+  from the sign-off parasitics read every group of mission mode within
+  2.2 ps in a probe on the same layouts (section 12). That change alters
+  the top's flow and needs a layout and sign-off run of its own, which was
+  not made.
+- Surviving mutants: 1 of the partition's draw (13) and 4 of the top's (5,
+  20, 94, 104) survive at the release commit. They are equivalent under
+  legal stimulus (runs/mutants.rst).
+- The top's hold margin is +0.7 ps at FF in capture and shift mode, and
+  +2.0 ps in mission mode. The flat strip reads the same.
+- The partitions' registers were clocked about 24 ps ahead of the top's
+  reference register at FF on the layouts of release 1.0. A chip timing
+  that counts the descriptor inputs from them sees that much less hold
+  (Integration Notes, section 10). This was not measured again on the
+  release 1.1 layouts.
 - The layout tool reads the hold of output ports against the late clock
   arrival of another reference register than sign-off picks, so its hold
   reading there is up to 14 ps pessimistic (runs/timing-correlation.rst).
-- CI runs the testbench steps beside the layout steps since commit
-  d69fb0f. CI of commit ed5385c passed in 3,276 s on the present machine,
-  against the aim of 30 minutes; the flows and the scan steps of both
-  levels run one after the other. Running the partition's checks beside
-  the top's flow was not done, since both makes would check and rewrite
-  the same stage stamps at once.
-- The top's release run passed at commit 9f805b3 on the release layouts,
-  not at commit 0223c2b itself; the RTL, constraints and flow of the two
-  commits are the same (runs/release-1.0.rst, section 4).
+- CI of commit 3063122 passed in 3,312 s, against the aim of 30 minutes;
+  the flows and the scan steps of both levels run one after the other.
+  Running the partition's checks beside the top's flow was not done, since
+  both makes would check and rewrite the same stage stamps at once.
 - The DRC deck of the sign-off command runs on a sample of windows, and no
   capture pattern was generated, so fault coverage is not known.
 
@@ -235,6 +197,7 @@ tool runs each step) and the sign-off command `signoff`. Results go to
 | `make LEVEL=kurtatsch gds` | the partition's views, then the top from RTL to GDS |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the own checks, flat timing and hand-off |
 | `make LEVEL=kurtatsch picture-routed-top` | the picture of the routed top in `runs/` |
+| `make picture-routed-pipe` | the picture of the routed partition in `runs/` |
 | `make check-layout-pipe CHECK_STAGE=final` | layout targets of a routed level (`-top` for the top) |
 | `make LEVEL=... SCAN_STAGE=final scan-chains scan-sim` | chain file, chain checks and shift simulation |
 | `make mbist-sim mbist-sim-stuck` | memory BIST through the TAP on the routed netlists |
