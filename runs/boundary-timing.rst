@@ -515,3 +515,23 @@ The probe left the other three modes unrun. It also showed that the views
 are written with the partition's derates in their setup and hold arcs
 (16 ps on ``desc_valid``) and without them in their delay arcs, which the
 top derates itself, as intended.
+
+The difference lies in the extractor, not in the layout. The routed
+partition DEF of the release 1.1 run (``37e11582``) was read with the
+kit's LEFs and extracted with the same rules file by the layout tool and
+by OpenROAD, which the sign-off command runs. The totals over the nets
+that the sign-off parasitics hold are given in the following table.
+
+================================================  ============
+Extraction of the routed partition                Capacitance
+================================================  ============
+layout tool, from the flow's database             35.56 pF
+layout tool, from the DEF                         35.56 pF
+OpenROAD, from the DEF                            32.61 pF
+sign-off parasitics (SS)                          32.61 pF
+================================================  ============
+
+The views can therefore be written from an OpenROAD extraction of the
+routed partition's DEF, which needs no sign-off run before the top's flow
+and serves CI as well. That change and its layout and sign-off runs are
+the next step for this item.

@@ -161,9 +161,10 @@ Open:
   layout tool's own extraction of the routed partition, which gives its
   nets 9.0% more capacitance than the sign-off parasitics. Views written
   from the sign-off parasitics read every group of mission mode within
-  2.2 ps in a probe on the same layouts (section 12). That change alters
-  the top's flow and needs a layout and sign-off run of its own, which was
-  not made.
+  2.2 ps in a probe on the same layouts, and an OpenROAD extraction of the
+  partition's DEF gives the sign-off parasitics' capacitance (section 12).
+  Writing the views from that extraction alters the top's flow and needs a
+  layout and sign-off run of its own, which was not made.
 - Surviving mutants: 1 of the partition's draw (13) and 4 of the top's (5,
   20, 94, 104) survive at the release commit. They are equivalent under
   legal stimulus (runs/mutants.rst).
