@@ -56,12 +56,27 @@ module kt_pipe_regs
   // The bridge holds address and data while core_valid is high. They are
   // copied once and decoded from the copy.
   logic                       served;
+  logic                       live;
+  logic                       abandoned;
   logic                       request_write;
   logic [PIPE_ADDR_BITS-1:0]  request_addr;
   logic [BYTES_BITS-1:0]      request_data;
   logic                       accept;
 
   assign accept = (state == IDLE) & core_valid & ~served & regs_open;
+
+  // The bridge abandons an access that a ring reset cuts by dropping
+  // core_valid. The access ends here too, in whatever state it waits: it is
+  // neither performed nor answered, and a snapshot in flight completes
+  // without a reply, so no later access is taken for it.
+  always_ff @(posedge core_clk) begin
+    if (!pipe_rst_n || state == IDLE)
+      abandoned <= 1'b0;
+    else if (!core_valid)
+      abandoned <= 1'b1;
+  end
+
+  assign live = core_valid & ~abandoned;
 
   always_ff @(posedge core_clk) begin
     if (accept) begin
@@ -105,7 +120,7 @@ module kt_pipe_regs
   logic                  write_now;
   logic [FLAG_BITS-1:0]  status;
 
-  assign write_now = (state == DECODE) & request_write & regs_open;
+  assign write_now = (state == DECODE) & live & request_write & regs_open;
 
   for (genvar p = 0; p < PORTS_PER_PIPE; p++) begin : port
     always_ff @(posedge core_clk) begin
@@ -209,6 +224,8 @@ module kt_pipe_regs
       reply_now = 1'b1;
     if (state == DECODE && counters_open && is_counter && !request_write && !need_snapshot)
       reply_now = 1'b1;
+    if (!live)
+      reply_now = 1'b0;
   end
 
   always_ff @(posedge core_clk) begin
@@ -231,7 +248,7 @@ module kt_pipe_regs
           if (accept)
             state <= DECODE;
         DECODE:
-          if (reply_now)
+          if (reply_now || !live)
             state <= IDLE;
           else if (counters_open && is_counter && !request_write) begin
             state        <= SNAP;
@@ -240,7 +257,7 @@ module kt_pipe_regs
           end
         SNAP:
           if (snap_done)
-            state <= REPLY;
+            state <= live ? REPLY : IDLE;
         default:
           state <= IDLE;
       endcase
