@@ -8,6 +8,7 @@ module kt_bist_sync
   input  logic                        core_clk,
   input  logic                        rst_n,
   input  logic                        tck,
+  input  logic                        tck_sense,
   input  logic                        trst_n,
 
   input  logic                        tap_run,
@@ -23,34 +24,56 @@ module kt_bist_sync
   // Run request into the core domain
   // ---------------------------------------------------------------------------
 
+  // A TRST pulse resets the TAP only on TCK: the TCK-side synchroniser takes
+  // two rising edges and the controller enters Test-Logic-Reset at the third.
+  localparam int TRST_EDGES = 3;
+
   logic                       run_synced;
   logic                       reset_synced;
   logic                       trst_synced;
-  logic                       trst_seen;
+  logic                       tck_synced;
+  logic                       tck_previous;
+  logic [1:0]                 trst_edges;
+  logic                       trst_taken;
   logic                       trst_released;
   logic                       armed;
   logic [BIST_ARM_CYCLES-1:0] quiet_history;
   logic                       quiet;
 
   kt_sync #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) u_run_sync (
     .clk (core_clk),
-    .d   ({tap_run, tap_reset_state, trst_n}),
-    .q   ({run_synced, reset_synced, trst_synced})
+    .d   ({tap_run, tap_reset_state, trst_n, tck_sense}),
+    .q   ({run_synced, reset_synced, trst_synced, tck_synced})
   );
 
-  // The TAP state counts only after a TRST pulse seen since the end of core
-  // reset, because a TAP whose TCK never ran keeps a random state that may
-  // hold a run bit of 1. Taking TRST from its pin keeps the gate known even
-  // in a four-state simulation with TCK stopped.
+  // The TAP state counts only after a TRST pulse that the TAP has taken on
+  // TCK since the end of core reset. A TAP whose TCK never ran keeps a
+  // random state, which may show Test-Logic-Reset with a run bit of 0 and
+  // still hold a 1 in the run register. The core domain therefore counts
+  // falling edges of the TCK pin while the TRST pin is low. TRST changes
+  // within 40% of a period after a rising edge, so a falling edge seen while
+  // it is low is followed by a rising edge that samples it low, and
+  // TRST_EDGES of them prove the reset. The count reads only pins, so it
+  // stays at a known 0 in a four-state simulation with TCK stopped, TRST
+  // pulse or not.
+  always_ff @(posedge core_clk) begin
+    tck_previous <= tck_synced;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      trst_seen     <= 1'b0;
+      trst_edges    <= '0;
+      trst_taken    <= 1'b0;
       trst_released <= 1'b0;
     end else begin
-      trst_seen     <= trst_seen || !trst_synced;
-      trst_released <= trst_released || (trst_seen && trst_synced);
+      if (trst_synced)
+        trst_edges <= '0;
+      else if (!tck_synced && tck_previous && trst_edges != 2'(TRST_EDGES))
+        trst_edges <= trst_edges + 2'd1;
+      trst_taken    <= trst_taken || (trst_edges == 2'(TRST_EDGES));
+      trst_released <= trst_released || (trst_taken && trst_synced);
     end
   end
 

@@ -13,6 +13,7 @@ module kt_test_ctrl
 
   output logic                 ring_clock,
   output logic                 tck_clock,
+  output logic                 tck_sense,
   output logic [NUM_PIPES-1:0] pipe_test_mode,
   output logic [NUM_PIPES-1:0] pipe_scan_en
 );
@@ -33,6 +34,11 @@ module kt_test_ctrl
     .test_mode      (test_mode),
     .clk            (tck_clock)
   );
+
+  // The TCK pin as data for the BIST arming in the core domain, which counts
+  // its edges during a TRST pulse. The test modes hold it low, since TCK
+  // clocks no register there.
+  assign tck_sense = tap_tck & ~test_mode;
 
   assign pipe_test_mode = {NUM_PIPES{test_mode}};
   assign pipe_scan_en   = {NUM_PIPES{scan_en}};

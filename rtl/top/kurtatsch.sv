@@ -87,6 +87,7 @@ module kurtatsch
 
   logic                 ring_clock;
   logic                 tck_clock;
+  logic                 tck_sense;
   logic [NUM_PIPES-1:0] pipe_test_mode;
   logic [NUM_PIPES-1:0] pipe_scan_en;
   logic                 core_west_rst_n;
@@ -105,6 +106,7 @@ module kurtatsch
     .scan_en        (scan_en),
     .ring_clock     (ring_clock),
     .tck_clock      (tck_clock),
+    .tck_sense      (tck_sense),
     .pipe_test_mode (pipe_test_mode),
     .pipe_scan_en   (pipe_scan_en)
   );
@@ -352,6 +354,7 @@ module kurtatsch
     .core_clk        (core_clk),
     .rst_n           (core_west_rst_n),
     .tck             (tck_clock),
+    .tck_sense       (tck_sense),
     .trst_n          (tap_trst_n),
     .tap_run         (tap_run),
     .tap_reset_state (tap_reset_state),
