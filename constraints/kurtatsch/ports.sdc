@@ -72,8 +72,8 @@ set_output_delay -min 0           {*}$tap {*}$tdo_edge [get_ports tap_tdo]
 # Scan
 # ------------------------------------------------------------------------------
 
-# Each chain ends in a lockup latch, which passes its data on in the low
-# phase of the clock, so scan_out leaves half a period late.
+# Each chain ends at a flop of the core_clk tree, without a lockup latch.
+# The chip places one where scan_out joins a chain on another clock tree.
 set scan_input  [expr {0.40 * $core_period}]
 set scan_output [expr {0.25 * $core_period}]
 
