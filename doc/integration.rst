@@ -591,8 +591,10 @@ Ports                              Dir   func, bist          capture            
 =================================  ====  ==================  ==================  ==================
 
 The ring and TAP budgets are 40% of the period of the clock they are timed
-against, and the scan budgets 40% in and 25% out, because each chain ends
-in a lockup latch that passes its data half a period late. The descriptor,
+against, and the scan budgets 40% in and 25% out. Each chain ends at a flop
+of the ``core_clk`` tree that drives ``scan_out`` without a lockup latch.
+Where ``scan_out`` joins a chain on another clock tree, the chip must place
+a lockup latch. The descriptor,
 decision and occupancy budgets keep their mission-mode values in shift
 mode, because the neighbouring blocks drive and sample them from the same
 registers. In capture mode TDO leaves on the falling edge of ``core_clk``,

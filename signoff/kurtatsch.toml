@@ -70,7 +70,7 @@ name      = "dec_*"
 modes     = ["shift"]
 output_ns = [0.0, 0.335]
 
-# Each scan chain ends in a lockup latch, so scan_out leaves half a period late
+# Each scan chain ends at a core_clk flop, without a lockup latch
 [[timing.port]]
 name       = "scan_out*"
 output_pct = [0.0, 25.0]
@@ -137,7 +137,7 @@ reason = "MBIST done and fail are registered at the top, held until the next run
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain changes clock tree and at each chain end"
+reason = "lockup latches where a scan chain changes clock tree, including the hop out of each partition chain"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0, "u_pipe*/scan_in*" = 0 }
