@@ -309,10 +309,14 @@ other clocks. The chip must handle a reset of one domain as follows:
   pending at the pipe is performed after the reset, or is undone by it if
   it was performed just before. BIST arming is lost, and the next BIST run
   needs a TRST pulse first (section 2.3).
-- Ring reset. Messages in flight are lost. A pending access may or may not
-  have taken effect and gets no response. The host resets its beat
-  parity, waits as in step 4 of section 2.1 and reads back the register
-  before it repeats a write.
+- Ring reset. Messages in flight are lost, and one that the reset cuts,
+  the response of a pending access included, may leave ``ring_out_*`` as
+  its header alone at the sixth ``ring_clk`` edge after the top samples the
+  reset (Interface Specification, section 12.3). A pending access may or
+  may not have taken effect. The next block on the ring, and the host,
+  restart their beat parity with the first beat after that edge. The host
+  waits as in step 4 of section 2.1 and reads back the register before it
+  repeats a write.
 - TAP reset. The run bit is cleared, and a BIST run in progress continues.
   A reset by TRST also arms BIST if the core reset has ended (section 2.3).
 
@@ -718,8 +722,11 @@ packet counter                           pipe 5
 8.1 TAP
 -------
 
-The TAP follows IEEE 1149.1 except for TRST (section 2.2). Its instruction
-register has 4 bits and captures 0101. TMS and TDI are sampled on the
+The TAP follows IEEE 1149.1 in its controller, instruction register, TDO
+timing and BYPASS and IDCODE registers. It has no boundary-scan register,
+so a board test that loads SAMPLE/PRELOAD or EXTEST gets BYPASS, as for
+every unused code. TRST departs from the standard (section 2.2). The
+instruction register has 4 bits and captures 0101. TMS and TDI are sampled on the
 rising edge of TCK, and TDO changes on the falling edge, is always driven
 and is 0 outside Shift-IR and Shift-DR. Data registers shift out bit 0
 first. The instructions (Interface Specification, section 10.1) are listed

@@ -485,6 +485,7 @@ Address [15:12]   Target
 9 to 15           unmapped
 ================  ==============================================================
 
+Offsets that the tables of sections 9.2 and 9.3 do not list are unmapped.
 Reads of unmapped addresses, and of unused bits of any register, return 0.
 Writes to unmapped addresses and to read-only registers or bits are
 ignored. The register of pipe p at offset A has the ring address
@@ -564,11 +565,15 @@ run.
 10.1 Instructions
 -----------------
 
-The TAP follows IEEE 1149.1, with a 4-bit instruction register that
-captures 0101. It is at the top only and runs on ``tap_tck``. TMS and TDI
-are sampled on the rising edge, and TDO changes on the falling edge. TDO is
-driven at all times, and its value outside Shift-IR and Shift-DR is 0. The
-instructions are listed in the following table.
+The TAP follows IEEE 1149.1 in its controller, its 4-bit instruction
+register, which captures 0101, its TDO timing and its BYPASS and IDCODE
+registers. It has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST,
+which the standard requires, are not implemented, and their codes select
+BYPASS like every unused code. TRST departs from the standard as stated in
+section 12.1. The TAP is at the top only and runs on ``tap_tck``. TMS and
+TDI are sampled on the rising edge, and TDO changes on the falling edge.
+TDO is driven at all times, and its value outside Shift-IR and Shift-DR is
+0. The instructions are listed in the following table.
 
 ======  ==============  ==============  ======  =========================================
 Code    Instruction     Data register   Bits    Use
@@ -730,8 +735,9 @@ core         Resets the distributor, histograms, windows, occupancy, CAPACITY,
              performed after the initialization.
 ring         Resets the ring master, the top registers, the ring stops and
              the ring side of each register bridge. Messages in flight are
-             lost. A pending access may or may not take effect and receives
-             no response.
+             lost or end after their header (section 12.3). A pending access
+             may or may not take effect, and its response is lost or ends
+             after its header.
 TAP          Puts the TAP in Test-Logic-Reset with IDCODE selected and the
              run bit 0. A running BIST continues to its end.
 ===========  ===================================================================
@@ -761,7 +767,10 @@ master and every partition sample the new level from edge r + 6. After a
 release, the first beat that the master takes is the one sampled at
 ``ring_in_*`` at edge r + 6. After an assertion, the next block may sample
 beats on ``ring_out_*`` up to edge r + 6 and samples it idle from edge
-r + 7 on.
+r + 7 on. Beats sampled at ``ring_in_*`` up to edge r + 4 still pass. A
+message that the reset cuts, a response included, may end after its header
+at edge r + 6, so the next block must restart its beat parity with the
+first beat after edge r + 6.
 
 12.4 Core reset at a partition
 ------------------------------
@@ -813,7 +822,8 @@ Configuration write under      Descriptors accepted before the first request bea
 traffic (RANK_MAP,             enters ``ring_in`` use the old value, and those
 CAPACITY)                      accepted after the last response beat leaves
                                ``ring_out`` use the new value. In between the
-                               decision is free (any queue or drop), and its
+                               decision is free (any queue or drop, but a
+                               descriptor of length 0 is dropped), and its
                                charge follows the decision that was made.
 RANK_MAP write under traffic   Each arrival in that interval is binned with the
                                old or the new map, and that bin stays in the

@@ -262,8 +262,9 @@ The design keeps the other domains consistent as follows:
   in flight and send no releases for them afterwards, or the releases of
   old packets would cancel the charges of new ones. BIST arming is lost,
   so a TRST pulse with TCK running is needed before the next BIST run.
-- A ring reset alone loses the messages in flight. The core side of each
-  bridge completes or abandons its access, and the host sends again.
+- A ring reset alone loses the messages in flight, or cuts them after
+  their header (Interface Specification, section 12.3). The core side of
+  each bridge completes or abandons its access, and the host sends again.
 - A TAP reset alone clears the run bit, which has no effect on a running
   BIST, because a fall of ``bist_run`` is ignored.
 
@@ -455,23 +456,39 @@ take 3,584 cycles, 28 for each window word. The edges at which
 ``bist_done`` and ``desc_ready`` rise are given in the following table. A
 descriptor accepted after edge e - 11 is decided and counted first and
 moves both edges, and under full-rate traffic the last descriptor is
-accepted at edge e + 1. The figures hold when no counter snapshot is in
-progress at the start.
+accepted at edge e + 1. The first three rows hold when no counter snapshot
+is in progress at the start, and the last row is the bound with one.
 
-===============================  ============  ============
-Pipeline at the start            bist_done     desc_ready
-===============================  ============  ============
-empty                            e + 3,590     e + 3,625
-last accepted at a > e - 11      a + 3,601     a + 3,636
-full-rate traffic                e + 3,602     e + 3,637
-===============================  ============  ============
+=================================  ===============  ===============
+Pipeline at the start              bist_done        desc_ready
+=================================  ===============  ===============
+empty                              e + 3,590        e + 3,625
+last accepted at a > e - 11        a + 3,601        a + 3,636
+full-rate traffic                  e + 3,602        e + 3,637
+any traffic, snapshot at start     e + 3,604 at     e + 3,639 at
+                                   the latest       the latest
+=================================  ===============  ===============
+
+The test starts when DRAIN ends, 13 edges after the last acceptance or at
+e + 2 with an empty pipeline. ``bist_done`` rises 3,588 edges and
+``desc_ready`` 3,623 edges after that start.
 
 A snapshot is given by the edge s at which ``desc_ready`` falls for its
-slot (section 3.5), or would fall if it were not already low. With an empty
-pipeline, a snapshot with s from e - 3 to e + 2 is served before the test,
-which waits for it, so ``desc_ready`` rises at s + 3,629 and the ring read
-returns the counts from before the test. A later snapshot waits through
-BIST (Interface Specification, section 11.3).
+slot (section 3.5), or would fall if it were not already low. The register
+unit can start one only while RUN lasts, so s is at most e + 2. The
+snapshot enters the counter pipeline in the first cycle without an update.
+DRAIN also waits until the register unit has received the snapshot, 5 edges
+after it enters, so the test starts 6 edges after the snapshot enters. With
+an empty pipeline it enters at s, and a snapshot with s from e - 3 to e + 2
+is served before the test, so ``desc_ready`` rises at s + 3,629 and the
+ring read returns the counts from before the test. Under traffic it enters
+at s + 9 at the latest, in the gap that its own slot leaves, and at e + 10
+at the latest, after the update of a descriptor accepted at e + 1. The test
+therefore starts at e + 16 at the latest, two edges after the full-rate
+start of e + 14, which gives the last row. Under full-rate traffic a
+snapshot with s up to e - 1 moves neither edge, one with s = e moves both
+by one edge, and one with s = e + 1 or e + 2 by two. A later snapshot waits
+through BIST (Interface Specification, section 11.3).
 
 Without that initialization the window bytes would keep their last March
 values while the histogram flops kept their counts. For the next 1,024
@@ -511,9 +528,10 @@ DRAIN, TEST and the CLEAR after TEST a rising edge is ignored.
 ---------------
 
 Each ingress lane has a two-entry skid FIFO at its north pins with a
-registered ``desc_ready``. Two entries are needed because the source sees
-``desc_ready`` one cycle late and may send once more after the FIFO has
-filled. The head of the lane FIFO goes onto the lane bus when the pair of
+registered ``desc_ready``. Two entries are needed because ``desc_ready`` is
+set for the next edge before the lane knows whether the present edge takes
+a descriptor. The lane counts the present edge as taking one, so with a
+single entry it could take a descriptor at most every other edge. The head of the lane FIFO goes onto the lane bus when the pair of
 that lane and the descriptor's pipe has a credit. A lane whose head has no
 credit waits, and the other lanes go on.
 
@@ -1006,7 +1024,7 @@ in all four modes.
 
 Each partition has an MBIST controller, which tests its four macros at
 1.2 GHz with March C- and a byte-mask test on the window rings. BIST is run
-and read through the IEEE 1149.1 TAP at the top (Interface Specification,
+and read through the TAP at the top (Interface Specification,
 sections 10 and 11). It must pass in simulation of the routed netlist and
 must fail with a macro model that has a stuck bit.
 
