@@ -595,18 +595,18 @@ Ports                              Dir   func, bist          capture            
 =================================  ====  ==================  ==================  ==================
 
 The ring and TAP budgets are 40% of the period of the clock they are timed
-against, and the scan budgets 40% in and 25% out. Each chain ends at a flop
-of the ``core_clk`` tree that drives ``scan_out`` without a lockup latch.
-Where ``scan_out`` joins a chain on another clock tree, the chip must place
-a lockup latch. The descriptor,
-decision and occupancy budgets keep their mission-mode values in shift
-mode, because the neighbouring blocks drive and sample them from the same
-registers. In capture mode TDO leaves on the falling edge of ``core_clk``,
-and the tester strobes it a full period after that edge. In mission mode
-and BIST, ``scan_en`` is held at 0, so no register samples ``scan_in`` and
-``scan_out`` carries no data. In capture mode ``scan_en`` is held at 0 as
-well. ``tap_trst_n`` also enters the BIST arming synchronizer, on a path
-bounded to its budget plus 833 ps.
+against, and the scan budgets 40% in and 25% out. Each chain ends at a
+flop of the ``core_clk`` tree that drives ``scan_out`` without a lockup
+latch. Where ``scan_out`` joins a chain on another clock tree, the chip
+must place a lockup latch. The descriptor, decision and occupancy budgets
+keep their mission-mode values in shift mode, because the neighbouring
+blocks drive and sample them from the same registers. In capture mode TDO
+leaves on the falling edge of ``core_clk``, and the tester strobes it a
+full period after that edge. In mission mode and BIST, ``scan_en`` is held
+at 0, so no register samples ``scan_in`` and ``scan_out`` carries no data.
+In capture mode ``scan_en`` is held at 0 as well. ``tap_trst_n`` also
+enters the BIST arming synchronizer, on a path bounded to its budget plus
+833 ps.
 
 6.3 Timing results
 ------------------
