@@ -691,7 +691,8 @@ high, takes at most 16,384 core cycles.
 Occupancy, CAPACITY, RANK_MAP and STATUS are kept. Occupancy updates are
 applied during BIST as at any other time, so an underflow during BIST sets
 its STATUS bit. Register accesses other than counter reads are served
-during BIST. A counter read waits until the initialization after BIST has
+during BIST, also after a ring reset has cut a counter read that was
+waiting. A counter read waits until the initialization after BIST has
 ended and then returns the cleared counter.
 
 

@@ -264,7 +264,8 @@ The design keeps the other domains consistent as follows:
   so a TRST pulse with TCK running is needed before the next BIST run.
 - A ring reset alone loses the messages in flight, or cuts them after
   their header (Interface Specification, section 12.3). The core side of
-  each bridge completes or abandons its access, and the host sends again.
+  each bridge completes or abandons its access, the register file drops an
+  abandoned access (section 3.6), and the host sends again.
 - A TAP reset alone clears the run bit, which has no effect on a running
   BIST, because a fall of ``bist_run`` is ignored.
 
@@ -436,6 +437,15 @@ The register bridge carries the access into the core domain by a
 four-phase handshake. The core-domain register file serves it, holds
 ``core_done`` low during reset and initialization, and for a counter read
 also during BIST.
+
+When a ring reset cuts the request of an access, the bridge abandons the
+access and drops ``core_valid``. The register file then drops the access
+in whatever state it waits. The access is neither performed nor answered,
+and a counter snapshot already in flight completes without a reply. The
+next access is taken as usual, so accesses other than counter reads are
+served during BIST within the 64-cycle response bound (Interface
+Specification, section 8.2) even after a ring reset has cut a waiting
+counter read.
 
 3.7 Memory BIST in a running partition
 --------------------------------------
@@ -1102,6 +1112,9 @@ top                bist_snapshot       BIST of an empty pipeline with a counter 
                                        open at the start, once for every pipe, its run
                                        length of section 3.7 to the edge and the counter
                                        words read back
+top                ring_reset_bist     a ring reset that cuts a counter read waiting
+                                       through BIST, then register accesses other than
+                                       counter reads served during the same BIST
 =================  ==================  ==================================================
 
 8.2 Project checks
