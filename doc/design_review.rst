@@ -48,13 +48,15 @@ R2    BIST in mid-traffic leaves the      serious  A BIST start lowers ``desc_re
       counts. Bin counts wrap, q passes            (DS 3.7).
       1,024 and about 7/8 of the traffic
       is dropped with free queues.
-R3    With TRST sampled on TCK and TCK    serious  A partition starts BIST only on a       top bench, run
-      stopped, the TAP keeps a random              rising edge of ``bist_run`` after its   tap_random_state. Four-state
-      run bit, which reaches all                   core reset. The west end arms BIST      reset check of the top on RTL.
-      partitions when core reset ends.             only after a TRST pulse seen in the     The same check on the netlist
-                                                   core domain since core reset, so a      (planned)
-                                                   TAP whose TCK never ran cannot start
-                                                   it (DS 4.3, IN 2.2, 2.3).
+R3    With TRST sampled on TCK and TCK    serious  A partition starts BIST only on a       top bench, runs
+      stopped, the TAP keeps a random              rising edge of ``bist_run`` after its   tap_random_state, tap_bist and
+      run bit, which reaches all                   core reset. The west end arms BIST      tap_stopped_trst (planned).
+      partitions when core reset ends.             only after a TRST pulse during which    Four-state reset check of the
+                                                   the core domain has seen 3 rising       top on RTL, runs tck_running,
+                                                   edges of TCK since core reset, so a     tck_stopped and
+                                                   TAP whose TCK never ran cannot start    tck_stopped_trst (planned).
+                                                   it (DS 4.3, IN 2.2, 2.3).               The same check on the netlist
+                                                                                           (planned)
 R4    The kit's fakeregfile models        serious  Project models with the LEF pins, two   macro check of both sign-off
       cannot carry the simulations. The            clocks, per-bit mask, overwrite,        configurations (planned).
       128x64 model is single-port with             random start, an assertion on a         Routed MBIST with the good and
@@ -108,25 +110,28 @@ R13   After a core reset alone the        serious  Settled as an integration rul
       charges of new ones.                         releases for them afterwards (IN 3.4).
                                                    BIST keeps the occupancy and goes on
                                                    applying updates, so it needs no rule.
-R14   Resetting the TAP with TMS can      serious  A TAP reset by TMS alone never arms     top bench, run
-      start BIST in live traffic. A                BIST. Arming needs a TRST pulse seen    tap_random_state
-      random power-up state in Exit1-DR            since the end of core reset, and then
-      with 1 shifted into the run bit              the TAP seen in Test-Logic-Reset with
-      reaches Update-DR at the first               the run bit low for 4 consecutive core
-      TMS-high cycle.                              cycles (DS 4.3).
+R14   Resetting the TAP with TMS can      serious  A TAP reset by TMS alone, or a TRST     top bench, runs
+      start BIST in live traffic. A                pulse with TCK stopped, never arms      tap_random_state, tap_bist and
+      random power-up state in Exit1-DR            BIST. Arming needs a TRST pulse with 3  tap_stopped_trst (planned)
+      with 1 shifted into the run bit              TCK edges seen in the core domain
+      reaches Update-DR at the first               since the end of core reset, and then
+      TMS-high cycle.                              the TAP seen in Test-Logic-Reset with
+                                                   the run bit low for 4 consecutive core
+                                                   cycles (DS 4.3).
 R15   A staggered reset release lets a    serious  A balanced core reset tree, so that     top bench, run reset_release
       lane send into a pair FIFO still             all distributor segments and
       in reset, or return a credit to a            partitions leave reset at the same
       lane still in reset, which loses             edge (DS 2.3, 4.4).
       descriptors and credits.
-R16   In a four-state simulation with     serious  The TRST pin has its own synchronizer   four-state reset check of the
-      TCK stopped, arming from the TAP's           into the core domain, and arming waits  top on RTL, and top bench, run
-      unknown state made ``bist_run``              for a TRST pulse seen there, so it      tap_random_state. The same
-      unknown at every partition, which            stays at a known 0 with TCK stopped.    check on the netlist (planned)
-      then made no decisions. On the               The pin's path is bounded from the pin
-      netlist the same happened with TCK           (DS 2.6, 4.3).
-      running, because core reset ended
-      before the TAP reset.
+R16   In a four-state simulation with     serious  The TRST and TCK pins have their own    four-state reset check of the
+      TCK stopped, arming from the TAP's           synchronizers into the core domain,     top on RTL, runs tck_running,
+      unknown state made ``bist_run``              and arming waits for a TRST pulse with  tck_stopped and
+      unknown at every partition, which            3 TCK edges seen there, so it stays at  tck_stopped_trst (planned),
+      then made no decisions. On the               a known 0 with TCK stopped, with or     and top bench, runs
+      netlist the same happened with TCK           without a TRST pulse. The TRST pin's    tap_random_state and
+      running, because core reset ended            path is bounded from the pin (DS 2.6,   tap_stopped_trst (planned).
+      before the TAP reset.                        4.3).                                   The same check on the netlist
+                                                                                           (planned)
 ====  ==================================  =======  ======================================  ==============================
 
 

@@ -241,7 +241,8 @@ Pin             Minimum length
 ==============  =========================================================
 ``core_rst_n``  low for 4 ``core_clk`` cycles
 ``ring_rst_n``  low for 4 ``ring_clk`` cycles
-``tap_trst_n``  low for 3 ``tap_tck`` cycles, with ``tap_tck`` running
+``tap_trst_n``  low for 3 ``tap_tck`` cycles, with ``tap_tck`` running,
+                4 before a BIST run (section 2.3)
 ==============  =========================================================
 
 A shorter pulse may be lost or may reset only part of the logic. The
@@ -275,25 +276,34 @@ Step  Action
 This departs from the asynchronous TRST of IEEE 1149.1. TCK must run while
 TRST is low, or the TAP keeps its power-up state. Where TCK cannot run
 during reset, the TAP can be reset later by five TCK cycles with TMS high,
-but that reset does not arm memory BIST (section 2.3).
+but that reset does not arm memory BIST, and neither does a TRST pulse with
+TCK stopped (section 2.3).
 
 2.3 BIST after a core reset
 ---------------------------
 
 After each core reset a BIST run needs a TRST pulse with TCK running. The
-block also takes the ``tap_trst_n`` pin into the core domain through its
-own synchronizer. It arms BIST once it has seen the pin low and then high
-since the end of the core reset, and after that the TAP in
-Test-Logic-Reset with the run bit low for 4 consecutive core cycles. Until
-then a run bit of 1 has no effect. A TAP reset by TMS alone never arms
-BIST. The pin must be low after the end of the core reset, so a TRST pulse
-that ends within the core reset at power-up does not arm BIST either.
+block also takes the ``tap_trst_n`` and ``tap_tck`` pins into the core
+domain through synchronizers of their own. It arms BIST once it has seen,
+since the end of the core reset, at least 3 rising edges of TCK while TRST
+was low and then TRST high, and after that the TAP in Test-Logic-Reset
+with the run bit low for 4 consecutive core cycles. Until then a run bit
+of 1 has no effect. A TAP reset by TMS alone never arms BIST, and neither
+does a TRST pulse with TCK stopped. Of a pulse that starts within the core
+reset only the TCK edges after its end count, so a pulse that ends within
+the core reset at power-up does not arm BIST either. The host therefore
+holds TRST low for at least 4 TCK cycles with TCK running after the core
+reset has ended. A pulse of 3 cycles resets the TAP, but the core domain
+may see its last TCK edge together with the rise of TRST and not count it.
 
 The rule keeps a TAP that powered up in a random state, or whose TCK never
-ran, from starting BIST in live traffic. It also keeps ``bist_run`` at a
-known 0 in a four-state simulation with TCK stopped. Arming completes a few
-core cycles after TRST rises, well before the TAP can load an instruction,
-so the host needs no wait between the pulse and the run.
+ran, from starting BIST in live traffic. The TAP enters Test-Logic-Reset at
+the third TCK edge of a pulse, so 3 edges seen in the core domain show that
+it took the reset. The rule also keeps ``bist_run`` at a known 0 in a
+four-state simulation with TCK stopped, with or without a TRST pulse.
+Arming completes a few core cycles after TRST rises, well before the TAP
+can load an instruction, so the host needs no wait between the pulse and
+the run.
 
 2.4 One reset alone
 -------------------
@@ -318,7 +328,8 @@ other clocks. The chip must handle a reset of one domain as follows:
   waits as in step 4 of section 2.1 and reads back the register before it
   repeats a write.
 - TAP reset. The run bit is cleared, and a BIST run in progress continues.
-  A reset by TRST also arms BIST if the core reset has ended (section 2.3).
+  A TRST pulse with TCK running after the end of the core reset also arms
+  BIST (section 2.3). A TRST pulse with TCK stopped has no effect.
 
 When resets overlap, each has the effect it has alone, and the block is in
 its reset state once the last has ended.
@@ -606,7 +617,7 @@ full period after that edge. In mission mode and BIST, ``scan_en`` is held
 at 0, so no register samples ``scan_in`` and ``scan_out`` carries no data.
 In capture mode ``scan_en`` is held at 0 as well. ``tap_trst_n`` also
 enters the BIST arming synchronizer, on a path bounded to its budget plus
-833 ps.
+833 ps, and ``tap_tck`` enters the same synchronizer as data.
 
 6.3 Timing results
 ------------------
@@ -655,8 +666,9 @@ capture, shift    +13.4   +0.7
 
 BIST is run and read through the TAP in these steps:
 
-1. After the last core reset, hold ``tap_trst_n`` low for at least 3 TCK
-   cycles with TCK running. A TAP reset by TMS alone does not arm BIST.
+1. After the last core reset, hold ``tap_trst_n`` low for at least 4 TCK
+   cycles with TCK running. A TAP reset by TMS alone, or a TRST pulse with
+   TCK stopped, does not arm BIST.
 2. Load MBIST_CTRL (1000) into the instruction register, shift 1 into the
    run bit and pass Update-DR. All partitions start BIST.
 3. Load MBIST_STATUS (1001) and capture and shift its 40 bits until bits

@@ -207,8 +207,8 @@ top are handled as follows:
   reset assert and release at the same ring edge.
 - ``tap_trst_n`` passes a two-stage synchronizer clocked by ``tap_tck``.
   The TAP also resets after five TCK cycles with TMS high. A second
-  synchronizer, clocked by ``core_clk``, takes the pin into the BIST
-  arming logic of section 4.3.
+  synchronizer, clocked by ``core_clk``, takes the pin and the ``tap_tck``
+  pin, sampled as data, into the BIST arming logic of section 4.3.
 
 The partition pins ``core_rst_n`` and ``ring_rst_n`` are synchronous and
 active low in their clock domains. Each partition registers them once more
@@ -245,8 +245,11 @@ recovers by its handshake rules. Its ring side raises a new request only
 once its synchronized acknowledge is low, and its core side serves a request
 that is still high after a core reset as a new access. The TAP reset needs
 TCK, because it is sampled on TCK. This departs from the asynchronous TRST
-of IEEE 1149.1, and the Integration Notes state it. The core-domain copy of
-the pin needs no longer pulse, because 3 TCK cycles are 72 core cycles.
+of IEEE 1149.1, and the Integration Notes state it. The BIST arming needs
+3 rising edges of TCK inside the pulse as the core domain sees it. A pulse
+of 3 TCK cycles (72 core cycles) holds 3, but the last may reach the core
+domain together with the rise of TRST, so a pulse before a BIST run is
+held for 4 TCK cycles (section 4.3).
 
 2.5 Resets alone and together
 -----------------------------
@@ -285,9 +288,10 @@ crossings are listed in the following table.
 Crossing                 Place             Scheme
 =======================  ================  ==========================================
 core_rst_n, ring_rst_n   west end          two-stage synchronizer per pin
-tap_trst_n               west end          two-stage synchronizer on TCK, and a
-                                           second one on ``core_clk`` for the
-                                           arming filter of section 4.3
+tap_trst_n, tap_tck      west end          two-stage synchronizer of TRST on TCK,
+                                           and one of both pins on ``core_clk``
+                                           for the arming filter of section 4.3,
+                                           where TCK is sampled as data
 ring to core             each partition    four-phase req and ack. Address, write
                                            bit and write data are held in ring
                                            registers while req is high.
@@ -647,22 +651,39 @@ Test-Logic-Reset flag and the ``tap_trst_n`` pin cross into the core domain
 at the west end (``kt_bist_sync``). The BIST control arms in two steps
 after the end of each core reset:
 
-1. It waits until it has seen ``tap_trst_n`` low and then high.
+1. It waits until it has seen at least 3 rising edges of the ``tap_tck``
+   pin while ``tap_trst_n`` was low, and then ``tap_trst_n`` high.
 2. It then waits until it has seen the TAP in Test-Logic-Reset with the run
    bit low for 4 consecutive core cycles.
 
 Until armed it holds the core-domain ``bist_run`` low. A TAP reset by TMS
-alone never arms BIST, so a BIST run after a core reset needs a TRST pulse
-with TCK running.
+alone never arms BIST, and neither does a TRST pulse with TCK stopped, so a
+BIST run after a core reset needs a TRST pulse with TCK running.
 
 Arming is needed because TRST is sampled on TCK. A TAP whose TCK was
 stopped keeps its power-up state, and a random state in Exit1-DR with a 1
 shifted into the run register reaches Update-DR at the first TMS-high
-cycle of a TMS reset. Without arming that would start BIST in live traffic.
-The first step takes the pin itself rather than the TAP state, so that the
-arming stays at a known 0 in a four-state simulation with TCK stopped.
-Armed from the TAP state alone, ``bist_run`` went unknown at every
-partition in that simulation, and no decisions were made.
+cycle of a TMS reset. A random state can also show Test-Logic-Reset with a
+run bit of 0 while the controller sits in Shift-DR with MBIST_CTRL
+selected, and the first two TCK cycles of a TMS reset then set the run bit.
+Without arming either would start BIST in live traffic.
+
+The first step therefore counts TCK edges during the pulse. The TAP takes
+TRST through a two-stage synchronizer on TCK and enters Test-Logic-Reset at
+the third edge, so 3 edges seen while TRST is low show that the TAP took
+the reset. Both pins pass two-stage synchronizers into ``core_clk``. The
+TCK pin is sampled there as data, and it is held low in the test modes,
+where TCK clocks no register. The count starts again when TRST rises, and
+only edges after the end of the core reset count, so a pulse that starts
+within the core reset counts only its later edges. A pulse of 3 TCK cycles
+holds 3 edges, but the core domain may see the last one together with the
+rise of TRST, so the host holds TRST low for 4 cycles.
+
+Because the first step reads only the two pins until it has seen a pulse
+with TCK running, the arming stays at a known 0 in a four-state simulation
+with TCK stopped, with or without a TRST pulse. Armed from the TAP state
+alone, ``bist_run`` would go unknown at every partition in that
+simulation, and no decisions would be made.
 
 The armed run bit reaches the partitions' ``bist_run`` pins through
 repeater flops, with one more stage for ``u_pipe4`` to ``u_pipe7``. Done and
@@ -1100,6 +1121,8 @@ top                tap_bist            BIST through the TAP under traffic, statu
 top                tap_random_state    random TAP state with TCK stopped, then core reset
                                        and traffic, no BIST start, and a TRST pulse with
                                        TCK stopped that does not arm BIST
+top                tap_stopped_trst    a TRST pulse with TCK stopped after core reset,
+                                       which neither resets the TAP nor arms BIST
 top                queues              every queue of every pipe at small capacities, rank
                                        maps, counters and STATUS read back from every
                                        pipe, a counter read through a long core reset
@@ -1136,7 +1159,8 @@ Routed MBIST            BIST through the TAP on the routed          ``make mbist
                         netlists, passing with the good register    ``make
                         file models and flagging the stuck-bit one  mbist-sim-stuck``
 Four-state reset        no control output unknown after reset,      ``make xcheck-pipe``,
-                        also with TCK stopped                       ``make xcheck-top``
+                        also with TCK stopped, with and without a   ``make xcheck-top``
+                        TRST pulse
 Flat timing             the whole strip in all modes at SS and FF,  ``make flat-timing``
                         across both levels
 Layout targets          utilization, channels, pin sides, macro     ``make
