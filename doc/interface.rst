@@ -485,6 +485,7 @@ Address [15:12]   Target
 9 to 15           unmapped
 ================  ==============================================================
 
+Offsets that the tables of sections 9.2 and 9.3 do not list are unmapped.
 Reads of unmapped addresses, and of unused bits of any register, return 0.
 Writes to unmapped addresses and to read-only registers or bits are
 ignored. The register of pipe p at offset A has the ring address
@@ -564,11 +565,15 @@ run.
 10.1 Instructions
 -----------------
 
-The TAP follows IEEE 1149.1, with a 4-bit instruction register that
-captures 0101. It is at the top only and runs on ``tap_tck``. TMS and TDI
-are sampled on the rising edge, and TDO changes on the falling edge. TDO is
-driven at all times, and its value outside Shift-IR and Shift-DR is 0. The
-instructions are listed in the following table.
+The TAP follows IEEE 1149.1 in its controller, its 4-bit instruction
+register, which captures 0101, its TDO timing and its BYPASS and IDCODE
+registers. It has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST,
+which the standard requires, are not implemented, and their codes select
+BYPASS like every unused code. TRST departs from the standard as stated in
+section 12.1. The TAP is at the top only and runs on ``tap_tck``. TMS and
+TDI are sampled on the rising edge, and TDO changes on the falling edge.
+TDO is driven at all times, and its value outside Shift-IR and Shift-DR is
+0. The instructions are listed in the following table.
 
 ======  ==============  ==============  ======  =========================================
 Code    Instruction     Data register   Bits    Use
@@ -633,16 +638,21 @@ not change the TAP.
 ----------
 
 The run bit of the TAP reaches the ``bist_run`` pins of all partitions once
-BIST is armed. BIST is armed once, since the end of the last core reset,
-``tap_trst_n`` has been sampled low and then high in the core domain (the
-pin has its own synchronizer into ``core_clk``), and the TAP has then been
+BIST is armed. BIST is armed in two steps after the end of the last core
+reset. First, the core domain sees at least 3 rising edges of ``tap_tck``
+while ``tap_trst_n`` is low, and then ``tap_trst_n`` high. Both pins pass
+synchronizers into ``core_clk``, only the edges after the end of the core
+reset count, and the count starts again with each pulse. Second, the TAP is
 seen in Test-Logic-Reset with the run bit low for 4 consecutive core
-cycles. A TAP reset by TMS alone never arms BIST. Until BIST is armed
-``bist_run`` stays low at all partitions, whatever the run bit. The host
-therefore starts BIST after each core reset as follows:
+cycles. A TAP reset by TMS alone never arms BIST, and neither does a TRST
+pulse with ``tap_tck`` stopped. Until BIST is armed ``bist_run`` stays low
+at all partitions, whatever the run bit. The host therefore starts BIST
+after each core reset as follows:
 
-1. Pulse ``tap_trst_n`` low for at least 3 ``tap_tck`` cycles with
-   ``tap_tck`` running, ending after the core reset has ended.
+1. After the core reset has ended, hold ``tap_trst_n`` low for at least 4
+   ``tap_tck`` cycles with ``tap_tck`` running. A pulse of 3 cycles resets
+   the TAP, but its last ``tap_tck`` edge may reach the core domain together
+   with the rise of ``tap_trst_n`` and then does not count.
 2. Load MBIST_CTRL into the instruction register.
 3. Shift 1 into the run bit and pass Update-DR.
 
@@ -686,7 +696,8 @@ high, takes at most 16,384 core cycles.
 Occupancy, CAPACITY, RANK_MAP and STATUS are kept. Occupancy updates are
 applied during BIST as at any other time, so an underflow during BIST sets
 its STATUS bit. Register accesses other than counter reads are served
-during BIST. A counter read waits until the initialization after BIST has
+during BIST, also after a ring reset has cut a counter read that was
+waiting. A counter read waits until the initialization after BIST has
 ended and then returns the cleared counter.
 
 
@@ -705,14 +716,14 @@ Pin             Level            Minimum length
 core_rst_n      top              low for 4 ``core_clk`` cycles
 ring_rst_n      top              low for 4 ``ring_clk`` cycles
 tap_trst_n      top              low for 3 ``tap_tck`` cycles with ``tap_tck``
-                                 running
+                                 running, 4 to arm BIST (section 11.1)
 core_rst_n      partition        sampled low at 3 consecutive edges
 ring_rst_n      partition        sampled low at 3 consecutive ``ring_clk`` edges
 ==============  ===============  ===============================================
 
 ``tap_trst_n`` is sampled on ``tap_tck``, which departs from the
-asynchronous TRST of IEEE 1149.1. Without ``tap_tck`` it does not reset the
-TAP, but it still counts for BIST arming (section 11.1).
+asynchronous TRST of IEEE 1149.1. Without ``tap_tck`` it neither resets the
+TAP nor arms BIST (section 11.1).
 
 12.2 Each reset alone
 ---------------------
@@ -730,8 +741,9 @@ core         Resets the distributor, histograms, windows, occupancy, CAPACITY,
              performed after the initialization.
 ring         Resets the ring master, the top registers, the ring stops and
              the ring side of each register bridge. Messages in flight are
-             lost. A pending access may or may not take effect and receives
-             no response.
+             lost or end after their header (section 12.3). A pending access
+             may or may not take effect, and its response is lost or ends
+             after its header.
 TAP          Puts the TAP in Test-Logic-Reset with IDCODE selected and the
              run bit 0. A running BIST continues to its end.
 ===========  ===================================================================
@@ -761,7 +773,10 @@ master and every partition sample the new level from edge r + 6. After a
 release, the first beat that the master takes is the one sampled at
 ``ring_in_*`` at edge r + 6. After an assertion, the next block may sample
 beats on ``ring_out_*`` up to edge r + 6 and samples it idle from edge
-r + 7 on.
+r + 7 on. Beats sampled at ``ring_in_*`` up to edge r + 4 still pass. A
+message that the reset cuts, a response included, may end after its header
+at edge r + 6, so the next block must restart its beat parity with the
+first beat after edge r + 6.
 
 12.4 Core reset at a partition
 ------------------------------
@@ -813,7 +828,8 @@ Configuration write under      Descriptors accepted before the first request bea
 traffic (RANK_MAP,             enters ``ring_in`` use the old value, and those
 CAPACITY)                      accepted after the last response beat leaves
                                ``ring_out`` use the new value. In between the
-                               decision is free (any queue or drop), and its
+                               decision is free (any queue or drop, but a
+                               descriptor of length 0 is dropped), and its
                                charge follows the decision that was made.
 RANK_MAP write under traffic   Each arrival in that interval is binned with the
                                old or the new map, and that bin stays in the

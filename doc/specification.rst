@@ -207,8 +207,8 @@ top are handled as follows:
   reset assert and release at the same ring edge.
 - ``tap_trst_n`` passes a two-stage synchronizer clocked by ``tap_tck``.
   The TAP also resets after five TCK cycles with TMS high. A second
-  synchronizer, clocked by ``core_clk``, takes the pin into the BIST
-  arming logic of section 4.3.
+  synchronizer, clocked by ``core_clk``, takes the pin and the ``tap_tck``
+  pin, sampled as data, into the BIST arming logic of section 4.3.
 
 The partition pins ``core_rst_n`` and ``ring_rst_n`` are synchronous and
 active low in their clock domains. Each partition registers them once more
@@ -245,8 +245,11 @@ recovers by its handshake rules. Its ring side raises a new request only
 once its synchronized acknowledge is low, and its core side serves a request
 that is still high after a core reset as a new access. The TAP reset needs
 TCK, because it is sampled on TCK. This departs from the asynchronous TRST
-of IEEE 1149.1, and the Integration Notes state it. The core-domain copy of
-the pin needs no longer pulse, because 3 TCK cycles are 72 core cycles.
+of IEEE 1149.1, and the Integration Notes state it. The BIST arming needs
+3 rising edges of TCK inside the pulse as the core domain sees it. A pulse
+of 3 TCK cycles (72 core cycles) holds 3, but the last may reach the core
+domain together with the rise of TRST, so a pulse before a BIST run is
+held for 4 TCK cycles (section 4.3).
 
 2.5 Resets alone and together
 -----------------------------
@@ -262,8 +265,10 @@ The design keeps the other domains consistent as follows:
   in flight and send no releases for them afterwards, or the releases of
   old packets would cancel the charges of new ones. BIST arming is lost,
   so a TRST pulse with TCK running is needed before the next BIST run.
-- A ring reset alone loses the messages in flight. The core side of each
-  bridge completes or abandons its access, and the host sends again.
+- A ring reset alone loses the messages in flight, or cuts them after
+  their header (Interface Specification, section 12.3). The core side of
+  each bridge completes or abandons its access, the register file drops an
+  abandoned access (section 3.6), and the host sends again.
 - A TAP reset alone clears the run bit, which has no effect on a running
   BIST, because a fall of ``bist_run`` is ignored.
 
@@ -283,9 +288,10 @@ crossings are listed in the following table.
 Crossing                 Place             Scheme
 =======================  ================  ==========================================
 core_rst_n, ring_rst_n   west end          two-stage synchronizer per pin
-tap_trst_n               west end          two-stage synchronizer on TCK, and a
-                                           second one on ``core_clk`` for the
-                                           arming filter of section 4.3
+tap_trst_n, tap_tck      west end          two-stage synchronizer of TRST on TCK,
+                                           and one of both pins on ``core_clk``
+                                           for the arming filter of section 4.3,
+                                           where TCK is sampled as data
 ring to core             each partition    four-phase req and ack. Address, write
                                            bit and write data are held in ring
                                            registers while req is high.
@@ -436,6 +442,15 @@ four-phase handshake. The core-domain register file serves it, holds
 ``core_done`` low during reset and initialization, and for a counter read
 also during BIST.
 
+When a ring reset cuts the request of an access, the bridge abandons the
+access and drops ``core_valid``. The register file then drops the access
+in whatever state it waits. The access is neither performed nor answered,
+and a counter snapshot already in flight completes without a reply. The
+next access is taken as usual, so accesses other than counter reads are
+served during BIST within the 64-cycle response bound (Interface
+Specification, section 8.2) even after a ring reset has cut a waiting
+counter read.
+
 3.7 Memory BIST in a running partition
 --------------------------------------
 
@@ -455,23 +470,39 @@ take 3,584 cycles, 28 for each window word. The edges at which
 ``bist_done`` and ``desc_ready`` rise are given in the following table. A
 descriptor accepted after edge e - 11 is decided and counted first and
 moves both edges, and under full-rate traffic the last descriptor is
-accepted at edge e + 1. The figures hold when no counter snapshot is in
-progress at the start.
+accepted at edge e + 1. The first three rows hold when no counter snapshot
+is in progress at the start, and the last row is the bound with one.
 
-===============================  ============  ============
-Pipeline at the start            bist_done     desc_ready
-===============================  ============  ============
-empty                            e + 3,590     e + 3,625
-last accepted at a > e - 11      a + 3,601     a + 3,636
-full-rate traffic                e + 3,602     e + 3,637
-===============================  ============  ============
+=================================  ===============  ===============
+Pipeline at the start              bist_done        desc_ready
+=================================  ===============  ===============
+empty                              e + 3,590        e + 3,625
+last accepted at a > e - 11        a + 3,601        a + 3,636
+full-rate traffic                  e + 3,602        e + 3,637
+any traffic, snapshot at start     e + 3,604 at     e + 3,639 at
+                                   the latest       the latest
+=================================  ===============  ===============
+
+The test starts when DRAIN ends, 13 edges after the last acceptance or at
+e + 2 with an empty pipeline. ``bist_done`` rises 3,588 edges and
+``desc_ready`` 3,623 edges after that start.
 
 A snapshot is given by the edge s at which ``desc_ready`` falls for its
-slot (section 3.5), or would fall if it were not already low. With an empty
-pipeline, a snapshot with s from e - 3 to e + 2 is served before the test,
-which waits for it, so ``desc_ready`` rises at s + 3,629 and the ring read
-returns the counts from before the test. A later snapshot waits through
-BIST (Interface Specification, section 11.3).
+slot (section 3.5), or would fall if it were not already low. The register
+unit can start one only while RUN lasts, so s is at most e + 2. The
+snapshot enters the counter pipeline in the first cycle without an update.
+DRAIN also waits until the register unit has received the snapshot, 5 edges
+after it enters, so the test starts 6 edges after the snapshot enters. With
+an empty pipeline it enters at s, and a snapshot with s from e - 3 to e + 2
+is served before the test, so ``desc_ready`` rises at s + 3,629 and the
+ring read returns the counts from before the test. Under traffic it enters
+at s + 9 at the latest, in the gap that its own slot leaves, and at e + 10
+at the latest, after the update of a descriptor accepted at e + 1. The test
+therefore starts at e + 16 at the latest, two edges after the full-rate
+start of e + 14, which gives the last row. Under full-rate traffic a
+snapshot with s up to e - 1 moves neither edge, one with s = e moves both
+by one edge, and one with s = e + 1 or e + 2 by two. A later snapshot waits
+through BIST (Interface Specification, section 11.3).
 
 Without that initialization the window bytes would keep their last March
 values while the histogram flops kept their counts. For the next 1,024
@@ -511,9 +542,10 @@ DRAIN, TEST and the CLEAR after TEST a rising edge is ignored.
 ---------------
 
 Each ingress lane has a two-entry skid FIFO at its north pins with a
-registered ``desc_ready``. Two entries are needed because the source sees
-``desc_ready`` one cycle late and may send once more after the FIFO has
-filled. The head of the lane FIFO goes onto the lane bus when the pair of
+registered ``desc_ready``. Two entries are needed because ``desc_ready`` is
+set for the next edge before the lane knows whether the present edge takes
+a descriptor. The lane counts the present edge as taking one, so with a
+single entry it could take a descriptor at most every other edge. The head of the lane FIFO goes onto the lane bus when the pair of
 that lane and the descriptor's pipe has a credit. A lane whose head has no
 credit waits, and the other lanes go on.
 
@@ -619,22 +651,39 @@ Test-Logic-Reset flag and the ``tap_trst_n`` pin cross into the core domain
 at the west end (``kt_bist_sync``). The BIST control arms in two steps
 after the end of each core reset:
 
-1. It waits until it has seen ``tap_trst_n`` low and then high.
+1. It waits until it has seen at least 3 rising edges of the ``tap_tck``
+   pin while ``tap_trst_n`` was low, and then ``tap_trst_n`` high.
 2. It then waits until it has seen the TAP in Test-Logic-Reset with the run
    bit low for 4 consecutive core cycles.
 
 Until armed it holds the core-domain ``bist_run`` low. A TAP reset by TMS
-alone never arms BIST, so a BIST run after a core reset needs a TRST pulse
-with TCK running.
+alone never arms BIST, and neither does a TRST pulse with TCK stopped, so a
+BIST run after a core reset needs a TRST pulse with TCK running.
 
 Arming is needed because TRST is sampled on TCK. A TAP whose TCK was
 stopped keeps its power-up state, and a random state in Exit1-DR with a 1
 shifted into the run register reaches Update-DR at the first TMS-high
-cycle of a TMS reset. Without arming that would start BIST in live traffic.
-The first step takes the pin itself rather than the TAP state, so that the
-arming stays at a known 0 in a four-state simulation with TCK stopped.
-Armed from the TAP state alone, ``bist_run`` went unknown at every
-partition in that simulation, and no decisions were made.
+cycle of a TMS reset. A random state can also show Test-Logic-Reset with a
+run bit of 0 while the controller sits in Shift-DR with MBIST_CTRL
+selected, and the first two TCK cycles of a TMS reset then set the run bit.
+Without arming either would start BIST in live traffic.
+
+The first step therefore counts TCK edges during the pulse. The TAP takes
+TRST through a two-stage synchronizer on TCK and enters Test-Logic-Reset at
+the third edge, so 3 edges seen while TRST is low show that the TAP took
+the reset. Both pins pass two-stage synchronizers into ``core_clk``. The
+TCK pin is sampled there as data, and it is held low in the test modes,
+where TCK clocks no register. The count starts again when TRST rises, and
+only edges after the end of the core reset count, so a pulse that starts
+within the core reset counts only its later edges. A pulse of 3 TCK cycles
+holds 3 edges, but the core domain may see the last one together with the
+rise of TRST, so the host holds TRST low for 4 cycles.
+
+Because the first step reads only the two pins until it has seen a pulse
+with TCK running, the arming stays at a known 0 in a four-state simulation
+with TCK stopped, with or without a TRST pulse. Armed from the TAP state
+alone, ``bist_run`` would go unknown at every partition in that
+simulation, and no decisions would be made.
 
 The armed run bit reaches the partitions' ``bist_run`` pins through
 repeater flops, with one more stage for ``u_pipe4`` to ``u_pipe7``. Done and
@@ -1006,7 +1055,7 @@ in all four modes.
 
 Each partition has an MBIST controller, which tests its four macros at
 1.2 GHz with March C- and a byte-mask test on the window rings. BIST is run
-and read through the IEEE 1149.1 TAP at the top (Interface Specification,
+and read through the TAP at the top (Interface Specification,
 sections 10 and 11). It must pass in simulation of the routed netlist and
 must fail with a macro model that has a stuck bit.
 
@@ -1072,6 +1121,8 @@ top                tap_bist            BIST through the TAP under traffic, statu
 top                tap_random_state    random TAP state with TCK stopped, then core reset
                                        and traffic, no BIST start, and a TRST pulse with
                                        TCK stopped that does not arm BIST
+top                tap_stopped_trst    a TRST pulse with TCK stopped after core reset,
+                                       which neither resets the TAP nor arms BIST
 top                queues              every queue of every pipe at small capacities, rank
                                        maps, counters and STATUS read back from every
                                        pipe, a counter read through a long core reset
@@ -1084,6 +1135,9 @@ top                bist_snapshot       BIST of an empty pipeline with a counter 
                                        open at the start, once for every pipe, its run
                                        length of section 3.7 to the edge and the counter
                                        words read back
+top                ring_reset_bist     a ring reset that cuts a counter read waiting
+                                       through BIST, then register accesses other than
+                                       counter reads served during the same BIST
 =================  ==================  ==================================================
 
 8.2 Project checks
@@ -1105,7 +1159,8 @@ Routed MBIST            BIST through the TAP on the routed          ``make mbist
                         netlists, passing with the good register    ``make
                         file models and flagging the stuck-bit one  mbist-sim-stuck``
 Four-state reset        no control output unknown after reset,      ``make xcheck-pipe``,
-                        also with TCK stopped                       ``make xcheck-top``
+                        also with TCK stopped, with and without a   ``make xcheck-top``
+                        TRST pulse
 Flat timing             the whole strip in all modes at SS and FF,  ``make flat-timing``
                         across both levels
 Layout targets          utilization, channels, pin sides, macro     ``make
