@@ -52,7 +52,7 @@ R3    With TRST sampled on TCK and TCK    serious  A partition starts BIST only 
       stopped, the TAP keeps a random              rising edge of ``bist_run`` after its   tap_random_state, tap_bist and
       run bit, which reaches all                   core reset. The west end arms BIST      tap_stopped_trst (planned).
       partitions when core reset ends.             only after a TRST pulse during which    Four-state reset check of the
-                                                   the core domain has seen 3 rising       top on RTL, runs tck_running,
+                                                   the core domain has seen 3 falling      top on RTL, runs tck_running,
                                                    edges of TCK since core reset, so a     tck_stopped and
                                                    TAP whose TCK never ran cannot start    tck_stopped_trst (planned).
                                                    it (DS 4.3, IN 2.2, 2.3).               The same check on the netlist

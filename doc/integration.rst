@@ -285,21 +285,22 @@ TCK stopped (section 2.3).
 After each core reset a BIST run needs a TRST pulse with TCK running. The
 block also takes the ``tap_trst_n`` and ``tap_tck`` pins into the core
 domain through synchronizers of their own. It arms BIST once it has seen,
-since the end of the core reset, at least 3 rising edges of TCK while TRST
-was low and then TRST high, and after that the TAP in Test-Logic-Reset
+since the end of the core reset, at least 3 falling edges of TCK while
+TRST was low and then TRST high, and after that the TAP in Test-Logic-Reset
 with the run bit low for 4 consecutive core cycles. Until then a run bit
 of 1 has no effect. A TAP reset by TMS alone never arms BIST, and neither
 does a TRST pulse with TCK stopped. Of a pulse that starts within the core
 reset only the TCK edges after its end count, so a pulse that ends within
 the core reset at power-up does not arm BIST either. The host therefore
-holds TRST low for at least 4 TCK cycles with TCK running after the core
-reset has ended. A pulse of 3 cycles resets the TAP, but the core domain
-may see its last TCK edge together with the rise of TRST and not count it.
+holds TRST low for at least 3 TCK cycles with TCK running after the core
+reset has ended, and changes TRST within its port budget after a rising
+edge of TCK (section 6.2).
 
 The rule keeps a TAP that powered up in a random state, or whose TCK never
 ran, from starting BIST in live traffic. The TAP enters Test-Logic-Reset at
-the third TCK edge of a pulse, so 3 edges seen in the core domain show that
-it took the reset. The rule also keeps ``bist_run`` at a known 0 in a
+the third rising edge of TCK that samples TRST low. Each falling edge seen
+while TRST is low is followed by such a rising edge, so 3 of them seen in
+the core domain show that the TAP took the reset. The rule also keeps ``bist_run`` at a known 0 in a
 four-state simulation with TCK stopped, with or without a TRST pulse.
 Arming completes a few core cycles after TRST rises, well before the TAP
 can load an instruction, so the host needs no wait between the pulse and
@@ -666,7 +667,7 @@ capture, shift    +13.4   +0.7
 
 BIST is run and read through the TAP in these steps:
 
-1. After the last core reset, hold ``tap_trst_n`` low for at least 4 TCK
+1. After the last core reset, hold ``tap_trst_n`` low for at least 3 TCK
    cycles with TCK running. A TAP reset by TMS alone, or a TRST pulse with
    TCK stopped, does not arm BIST.
 2. Load MBIST_CTRL (1000) into the instruction register, shift 1 into the

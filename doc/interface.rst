@@ -639,7 +639,7 @@ not change the TAP.
 
 The run bit of the TAP reaches the ``bist_run`` pins of all partitions once
 BIST is armed. BIST is armed in two steps after the end of the last core
-reset. First, the core domain sees at least 3 rising edges of ``tap_tck``
+reset. First, the core domain sees at least 3 falling edges of ``tap_tck``
 while ``tap_trst_n`` is low, and then ``tap_trst_n`` high. Both pins pass
 synchronizers into ``core_clk``, only the edges after the end of the core
 reset count, and the count starts again with each pulse. Second, the TAP is
@@ -649,10 +649,8 @@ pulse with ``tap_tck`` stopped. Until BIST is armed ``bist_run`` stays low
 at all partitions, whatever the run bit. The host therefore starts BIST
 after each core reset as follows:
 
-1. After the core reset has ended, hold ``tap_trst_n`` low for at least 4
-   ``tap_tck`` cycles with ``tap_tck`` running. A pulse of 3 cycles resets
-   the TAP, but its last ``tap_tck`` edge may reach the core domain together
-   with the rise of ``tap_trst_n`` and then does not count.
+1. After the core reset has ended, hold ``tap_trst_n`` low for at least 3
+   ``tap_tck`` cycles with ``tap_tck`` running.
 2. Load MBIST_CTRL into the instruction register.
 3. Shift 1 into the run bit and pass Update-DR.
 
@@ -716,7 +714,7 @@ Pin             Level            Minimum length
 core_rst_n      top              low for 4 ``core_clk`` cycles
 ring_rst_n      top              low for 4 ``ring_clk`` cycles
 tap_trst_n      top              low for 3 ``tap_tck`` cycles with ``tap_tck``
-                                 running, 4 to arm BIST (section 11.1)
+                                 running
 core_rst_n      partition        sampled low at 3 consecutive edges
 ring_rst_n      partition        sampled low at 3 consecutive ``ring_clk`` edges
 ==============  ===============  ===============================================

@@ -246,10 +246,9 @@ once its synchronized acknowledge is low, and its core side serves a request
 that is still high after a core reset as a new access. The TAP reset needs
 TCK, because it is sampled on TCK. This departs from the asynchronous TRST
 of IEEE 1149.1, and the Integration Notes state it. The BIST arming needs
-3 rising edges of TCK inside the pulse as the core domain sees it. A pulse
-of 3 TCK cycles (72 core cycles) holds 3, but the last may reach the core
-domain together with the rise of TRST, so a pulse before a BIST run is
-held for 4 TCK cycles (section 4.3).
+3 falling edges of TCK inside the pulse as the core domain sees it, which a
+pulse of 3 TCK cycles (72 core cycles) holds with 2 ns to spare at each end
+(section 4.3).
 
 2.5 Resets alone and together
 -----------------------------
@@ -651,7 +650,7 @@ Test-Logic-Reset flag and the ``tap_trst_n`` pin cross into the core domain
 at the west end (``kt_bist_sync``). The BIST control arms in two steps
 after the end of each core reset:
 
-1. It waits until it has seen at least 3 rising edges of the ``tap_tck``
+1. It waits until it has seen at least 3 falling edges of the ``tap_tck``
    pin while ``tap_trst_n`` was low, and then ``tap_trst_n`` high.
 2. It then waits until it has seen the TAP in Test-Logic-Reset with the run
    bit low for 4 consecutive core cycles.
@@ -670,14 +669,18 @@ Without arming either would start BIST in live traffic.
 
 The first step therefore counts TCK edges during the pulse. The TAP takes
 TRST through a two-stage synchronizer on TCK and enters Test-Logic-Reset at
-the third edge, so 3 edges seen while TRST is low show that the TAP took
-the reset. Both pins pass two-stage synchronizers into ``core_clk``. The
+the third rising edge that samples it low. TRST changes within its port
+budget, 40% of the TCK period, after a rising edge, so a falling edge seen
+while TRST is low is followed by a rising edge that samples it low, and 3
+falling edges seen while TRST is low show that the TAP took the reset.
+Falling edges lie half a period from the rising edges at which TRST
+changes, so a pulse of 3 TCK cycles holds 3 of them with a tenth of a
+period (2 ns) to spare at each end, against one core cycle of uncertainty
+in each synchronizer. Both pins pass two-stage synchronizers into ``core_clk``. The
 TCK pin is sampled there as data, and it is held low in the test modes,
 where TCK clocks no register. The count starts again when TRST rises, and
 only edges after the end of the core reset count, so a pulse that starts
-within the core reset counts only its later edges. A pulse of 3 TCK cycles
-holds 3 edges, but the core domain may see the last one together with the
-rise of TRST, so the host holds TRST low for 4 cycles.
+within the core reset counts only its later edges.
 
 Because the first step reads only the two pins until it has seen a pulse
 with TCK running, the arming stays at a known 0 in a four-state simulation
