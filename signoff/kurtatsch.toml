@@ -116,9 +116,9 @@ reason = "asynchronous reset pins, each into a two-stage synchroniser of its own
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["tap_trst_n"]
+from   = ["tap_trst_n", "tap_tck"]
 to     = ["u_bist_sync.u_run_sync.sync_stage0"]
-reason = "the TRST pin gates BIST arming and is synchronised into the core domain at the west end"
+reason = "BIST arming counts TCK edges while TRST is low, so both pins are synchronised into the core domain at the west end, the TCK pin as data held low in the test modes"
 
 [[crossing]]
 scheme = "synchroniser"

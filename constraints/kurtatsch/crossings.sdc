@@ -22,6 +22,10 @@ set_false_path -hold -from [get_clocks tap_tck] -to $run_sync
 # TAP port budget after the TCK edge that launched it.
 set_max_delay [expr {$tap_budget + $crossing_bound}] -ignore_clock_latency -from [get_ports tap_trst_n] -to $run_sync
 
+# The arming counts TCK edges during a TRST pulse, so the TCK pin enters the
+# same synchroniser as data. Its path starts at the clock's source and is
+# bounded by the first line of this group.
+
 # ------------------------------------------------------------------------------
 # MBIST status, core_clk to tap_tck
 # ------------------------------------------------------------------------------
