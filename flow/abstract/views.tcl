@@ -74,9 +74,5 @@ set ::clock_tree_built 1
 read_sdc $sdc_dir/[file tail $::env(ABSTRACT_SDC)]
 set_propagated_clock [all_clocks]
 
-# Parasitics of the routed partition, from the kit's extraction rules
-set spef $out_dir/${top}_$view.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+read_spef $::env(ABSTRACT_SPEF)
 write_timing_model -library_name ${top}_$view $out_dir/${top}_$view.lib

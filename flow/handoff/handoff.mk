@@ -21,6 +21,7 @@ HANDOFF_THREADS        := 4
 # another database, and the set at another folder, through the environment
 # instead.
 HANDOFF_DB             ?= $(HANDOFF_FINAL).odb
+HANDOFF_DEF            ?= $(HANDOFF_FINAL).def
 
 # Runs of the flow that a set is built from. The top's GDS, scan chains and
 # BIST runs read the partition's layout and netlist.
@@ -58,7 +59,7 @@ HANDOFF_COPIES         := $(HANDOFF_STEM).gds $(HANDOFF_STEM).v
 HANDOFF_TIMING         := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).lib $(HANDOFF_STEM)_$(corner).spef)
 HANDOFF_SDC            := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STEM)_$(mode).sdc)
 HANDOFF_VIEWS          := $(HANDOFF_COPIES) $(HANDOFF_STEM).lef $(HANDOFF_TIMING) $(HANDOFF_SDC)
-HANDOFF_INPUTS          = $(HANDOFF_DB) $(HANDOFF_SCRIPT) flow/handoff/handoff.mk
+HANDOFF_INPUTS          = $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SCRIPT) flow/abstract/extract.tcl flow/handoff/handoff.mk
 
 # Scan and BIST results. The partition has no TAP, so its register files
 # are run through the top's TAP, and those runs go into the top's set.
@@ -122,10 +123,19 @@ $(HANDOFF_STEM).lef: $(HANDOFF_INPUTS)
 # ------------------------------------------------------------------------------
 
 # One session for each corner, since a session with several corners loaded
-# writes the slow delays into every corner's view
+# writes the slow delays into every corner's view. The parasitics come from
+# OpenROAD's extraction, which sign-off also runs, because the layout tool's
+# own gives 9% more capacitance with the same rules (tools/README.rst).
 define handoff_corner
 $(HANDOFF_STEM)_$(1).lib $(HANDOFF_STEM)_$(1).spef &: $(HANDOFF_INPUTS) $(HANDOFF_SDC_FILES)
-	$$(call handoff_session,timing,$(1),$(HANDOFF_STEM)_$(1).lib $(HANDOFF_STEM)_$(1).spef,HANDOFF_CORNER=$(1) HANDOFF_LIBS="$$(HANDOFF_LIBS_$(1))")
+	@echo "handoff: $(LEVEL) $(1) parasitics, log $(HANDOFF_WORK)/extract_$(1).log"
+	@rm -f $(HANDOFF_STEM)_$(1).lib $(HANDOFF_STEM)_$(1).spef $(HANDOFF_MANIFEST); mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@EXTRACT_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" EXTRACT_DEF=$(HANDOFF_DEF) EXTRACT_SPEF=$(HANDOFF_STEM)_$(1).spef \
+	  $(OPENROAD) flow/abstract/extract.tcl > $(HANDOFF_WORK)/extract_$(1).log 2>&1 \
+	  || { tail -3 $(HANDOFF_WORK)/extract_$(1).log; rm -f $(HANDOFF_STEM)_$(1).spef; exit 1; }
+	@$$(call handoff_check,$(HANDOFF_STEM)_$(1).spef)
+	@$$(call handoff_stamp,$(HANDOFF_STEM)_$(1).spef,$$^)
+	$$(call handoff_session,timing,$(1),$(HANDOFF_STEM)_$(1).lib,HANDOFF_CORNER=$(1) HANDOFF_LIBS="$$(HANDOFF_LIBS_$(1))")
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))

@@ -55,7 +55,7 @@ if {$view eq "sdc"} {
 }
 
 # ------------------------------------------------------------------------------
-# Timing view and parasitics of one corner
+# Timing view of one corner
 # ------------------------------------------------------------------------------
 
 # The constraints are read without their input drivers. A driving cell
@@ -79,7 +79,5 @@ set ::clock_tree_built 1
 read_sdc $sdc_dir/$::env(HANDOFF_TIMING_MODE).sdc
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef ${stem}_$corner.spef
 read_spef ${stem}_$corner.spef
 write_timing_model -library_name ${top}_$corner ${stem}_$corner.lib
