@@ -1081,6 +1081,181 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // ring_reset_bist
+  // ---------------------------------------------------------------------------
+
+  localparam logic [11:0] WAITING_COUNTER = REG_COUNTER + 12'h004;
+  localparam word_t       CAPACITY_VALUE  = 32'h0001_3df6;
+
+  // Waits for the end of a BIST run in every pipe, then clears the run bit
+  task automatic finish_bist();
+    logic [BIST_STATUS_BITS-1:0] status;
+    int                          polls;
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      read_bist_status(status);
+      polls++;
+    end while (status[7:0] !== 8'hff && polls < 20);
+    if (status !== BIST_STATUS_BITS'(8'hff))
+      report_error($sformatf("BIST did not end cleanly in every pipe: MBIST_STATUS %h", status));
+    write_bist_run(1'b0, 1'b1);
+  endtask
+
+  // A counter read of u_pipe2 waits through BIST until a ring reset cuts it.
+  // The next access of that pipe, sent during the same run, is served at
+  // once: a read of PIPE_INFO, or a write of CAPACITY read back after it.
+  task automatic ring_reset_in_bist(input bit write);
+    word_t  data;
+    longint latency;
+    longint access_edge;
+
+    write_bist_run(1'b1, 1'b0);
+    bist_requests.push_back(tap_update_edge);
+    run_cycles(200);
+    queue_request(1'b0, pipe_address(2, WAITING_COUNTER), '0, TAG_REQUEST);
+    run_cycles(300);
+    if (!request_open || request_header[15:0] != pipe_address(2, WAITING_COUNTER))
+      report_error("the counter read of u_pipe2 is not waiting when the ring reset comes");
+    ring_reset_pulse(RING_RESET_CYCLES);
+    repeat (8)
+      @(posedge ring_clk);
+
+    // A late answer still arrives within the limit, so the bound check sees it
+    ring_response_limit = 4000;
+    if (write) begin
+      set_capacity(2, 0, 7, int'(CAPACITY_VALUE));
+      latency     = response_edge - request_edge;
+      access_edge = request_core_edge;
+      ring_read(pipe_address(2, REG_CAPACITY + 12'(NUM_QUEUES - 1)), data);
+      if (data !== CAPACITY_VALUE)
+        report_error($sformatf("CAPACITY of u_pipe2 port 0 queue 7 reads %h after its write, expected %h",
+                               data, CAPACITY_VALUE));
+    end else begin
+      ring_read(pipe_address(2, REG_PIPE_INFO), data);
+      latency     = response_edge - request_edge;
+      access_edge = request_core_edge;
+      if (data !== word_t'(HIST_BINS))
+        report_error($sformatf("PIPE_INFO of u_pipe2 reads %h after the ring reset, expected %h", data,
+                               word_t'(HIST_BINS)));
+    end
+    ring_response_limit = 600;
+    if (latency > RING_RESPONSE_BOUND)
+      report_error($sformatf("%s of u_pipe2 after the ring reset answered after %0d ring cycles, bound %0d",
+                             write ? "CAPACITY write" : "PIPE_INFO read", latency, RING_RESPONSE_BOUND));
+    if (access_edge >= bist_requests[bist_requests.size()-1] + BIST_DRAIN_EDGES)
+      report_error("the access after the ring reset was not made during BIST");
+    note($sformatf("%s after the ring reset answered in %0d ring cycles", write ? "write" : "read", latency));
+    finish_bist();
+  endtask
+
+  task automatic run_ring_reset_bist();
+    watchdog_ns = 30000;
+    power_on(1);
+
+    // Arming after a core reset
+    core_reset_pulse(CORE_RESET_CYCLES);
+    tap_trst(TRST_CYCLES);
+    tap_move(1'b1, 5);
+    tap_move(1'b0, 1);
+
+    typical_traffic();
+    set_lanes(1, TARGET_MIRROR, 0);
+    configure_pipes(8'b0000_0100, 2, 2048);
+    run_cycles(300);
+
+    ring_reset_in_bist(1'b0);
+    run_cycles(200);
+    ring_reset_in_bist(1'b1);
+    drain(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tap_stopped_trst
+  // ---------------------------------------------------------------------------
+
+  // Counter of a pipe under traffic, which reads 0 only if it was cleared
+  task automatic expect_counting(input int pipe);
+    word_t data;
+    int    counter;
+    counter = busiest_counter(pipe, 0);
+    ring_read(pipe_address(pipe, REG_COUNTER + 12'(counter * 4)), data);
+    if (models[pipe].counter_packets(counter) > 0 && data === '0)
+      report_error($sformatf("u_pipe%0d counter %0d reads 0: cleared under traffic", pipe, counter));
+  endtask
+
+  task automatic expect_no_bist(input string where);
+    logic [BIST_STATUS_BITS-1:0] status;
+    tap_instruction(IR_MBIST_STATUS);
+    read_bist_status(status);
+    if (status !== '0)
+      report_error($sformatf("MBIST_STATUS %h %s: a BIST ran", status, where));
+  endtask
+
+  // A TRST pulse given with TCK stopped leaves the TAP as it was and must
+  // not arm BIST. The first part starts from the TAP's power-up state, which
+  // TCK then leaves with TMS and TDI high. A four-state start leaves that
+  // state unknown until a TRST pulse on a running TCK. The second part
+  // gives the pulse with the TAP resting in Test-Logic-Reset and then sets
+  // the run bit.
+  task automatic run_tap_stopped_trst();
+    bit tdo;
+
+    watchdog_ns = 40000;
+    tap_tdi = 1'b1;
+    power_on(0);
+
+    // TRST rises after the core reset, with TCK still stopped
+    run_cycles(8);
+    #0.31ns;
+    tap_trst_n = 1'b1;
+
+    configure_pipes(8'b0100_0010, 2, 2048);
+    typical_traffic();
+    set_lanes(1, TARGET_MIRROR, 0);
+    run_cycles(300);
+    expect_full_rate("after TRST with TCK stopped", 400);
+
+    // TCK starts with TMS and TDI high
+    tck_running = 1;
+    repeat (6)
+      tap_step(1'b1, 1'b1, tdo);
+    expect_full_rate("TCK started after TRST with TCK stopped", BIST_PAUSE_EDGES + 200);
+
+    // A TRST pulse on TCK makes the TAP known, and BIST status is kept
+    tap_trst(TRST_CYCLES);
+    tap_move(1'b1, 5);
+    tdo_checked = 1;
+    tap_move(1'b0, 1);
+    expect_no_bist("after TCK started");
+    expect_counting(1);
+
+    // Second part, with the TAP in Test-Logic-Reset
+    tap_move(1'b1, 5);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    run_cycles(INIT_EDGES + RESET_REACH);
+    tck_running = 0;
+    tdo_checked = 0;
+    #(2 * TCK_PERIOD_NS * 1ns);
+    tap_trst_n = 1'b0;
+    #(4 * TCK_PERIOD_NS * 1ns);
+    tap_trst_n = 1'b1;
+    configure_pipes(8'b0100_0010, 2, 2048);
+    run_cycles(200);
+
+    tck_running = 1;
+    tap_move(1'b1, 5);
+    tdo_checked = 1;
+    tap_move(1'b0, 1);
+    write_bist_run(1'b1, 1'b0);
+    expect_full_rate("run bit set after TRST with TCK stopped", BIST_PAUSE_EDGES + 200);
+    expect_no_bist("after the run bit was set");
+    expect_counting(6);
+    write_bist_run(1'b0, 1'b1);
+    drain(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // End of every run
   // ---------------------------------------------------------------------------
 

@@ -231,6 +231,8 @@ module kurtatsch_tb;
       "timing":           run_timing();
       "queues":           run_queues();
       "bist_snapshot":    run_bist_snapshot();
+      "ring_reset_bist":  run_ring_reset_bist();
+      "tap_stopped_trst": run_tap_stopped_trst();
       default:            report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
