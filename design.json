@@ -89,7 +89,9 @@
       "+test=resets",
       "+test=timing",
       "+test=queues",
-      "+test=bist_snapshot"
+      "+test=bist_snapshot",
+      "+test=ring_reset_bist",
+      "+test=tap_stopped_trst"
     ]
   },
   "spec": null,
