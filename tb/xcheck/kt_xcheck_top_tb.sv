@@ -24,6 +24,8 @@ module kt_xcheck_top_tb;
   localparam int      CORE_SETTLE       = 8;
   localparam int      RING_SETTLE       = 8;
   localparam int      TAP_SETTLE        = 4;
+  localparam int      TRST_DELAY        = 4;
+  localparam int      TRST_STOPPED      = 4;
   localparam int      READY_TIMEOUT     = 400;
   localparam int      LANE_DESCRIPTORS  = 4;
   localparam int      RING_TIMEOUT      = 128;
@@ -100,16 +102,22 @@ module kt_xcheck_top_tb;
 
   always #RING_HALF ring_clk = ~ring_clk;
 
-  // +tck=stopped holds TCK low and never asserts TRST, so the TAP keeps its
-  // power-up state for the whole run. tap_tdo then holds its power-up value,
-  // unknown in a netlist, and is not judged. BIST must not start, and every
-  // other control output must be known.
+  // +tck=stopped holds TCK low, so the TAP keeps its power-up state for the
+  // whole run. tap_tdo then holds its power-up value, unknown in a netlist,
+  // and is not judged. TRST stays high unless +trst=pulse adds a pulse after
+  // the core reset. BIST must not start, and every other control output
+  // must be known.
   bit tck_stopped;
+  bit trst_pulse;
 
   initial begin
     string tck_mode;
+    string trst_mode;
     if ($value$plusargs("tck=%s", tck_mode)) begin
       tck_stopped = tck_mode == "stopped";
+    end
+    if ($value$plusargs("trst=%s", trst_mode)) begin
+      trst_pulse = trst_mode == "pulse";
     end
     while (!tck_stopped) begin
       #TCK_HALF tap_tck = ~tap_tck;
@@ -259,6 +267,13 @@ module kt_xcheck_top_tb;
   endtask
 
   task automatic pulse_tap_reset();
+    if (tck_stopped && trst_pulse) begin
+      repeat (CORE_RESET + 1 + TRST_DELAY) @(negedge core_clk);
+      tap_trst_n = 1'b0;
+      repeat (TRST_STOPPED) @(negedge core_clk);
+      tap_trst_n = 1'b1;
+      return;
+    end
     if (tck_stopped) begin
       return;
     end
