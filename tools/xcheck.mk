@@ -50,14 +50,15 @@ xcheck_cell_files   = $(foreach tag,$(XCHECK_VT_TAGS),$(foreach file,$(XCHECK_KI
 # Levels
 # ------------------------------------------------------------------------------
 
-# A run is a name and the plusargs of the testbench
+# A run is a name and the plusargs of the testbench, separated by commas
 XCHECK_kurtatsch_pipe_RTL      = $(call xcheck_sources,rtl/common rtl/pipe)
 XCHECK_kurtatsch_pipe_TB      := tb/xcheck/kt_xcheck_pipe_tb.sv
 XCHECK_kurtatsch_pipe_RUNS    := resets:
 
 XCHECK_kurtatsch_RTL           = $(call xcheck_sources,rtl/common rtl/pipe rtl/top)
 XCHECK_kurtatsch_TB           := tb/xcheck/kt_xcheck_top_tb.sv
-XCHECK_kurtatsch_RUNS         := tck_running:+tck=running tck_stopped:+tck=stopped
+XCHECK_kurtatsch_RUNS         := tck_running:+tck=running tck_stopped:+tck=stopped \
+                                 tck_stopped_trst:+tck=stopped,+trst=pulse
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -81,7 +82,7 @@ define xcheck_view
 	@[ ! -f $(XCHECK_DIR)/$(1)/$(2)/files.f ] || \
 	for run in $(XCHECK_$(1)_RUNS); do \
 	  name=$${run%%:*}; \
-	  plusargs=$${run#*:}; \
+	  plusargs=$$(printf '%s' "$${run#*:}" | tr ',' ' '); \
 	  log=$(XCHECK_DIR)/$(1)/$(2)/$$name.log; \
 	  $(SIM) sim -f $(XCHECK_DIR)/$(1)/$(2)/files.f --top $(basename $(notdir $(XCHECK_$(1)_TB))) \
 	    --seed $(XCHECK_SEED) --threads $(XCHECK_THREADS) $(3) $$plusargs > $$log 2>&1; \
