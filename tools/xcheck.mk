@@ -149,3 +149,35 @@ xcheck-top: $(XCHECK_CELLS)/done
 unexport $(filter XCHECK_% xcheck_%,$(.VARIABLES))
 
 .DEFAULT_GOAL := $(xcheck_default_goal)
+
+# ------------------------------------------------------------------------------
+# Top bench from a set TAP power-up state
+# ------------------------------------------------------------------------------
+
+# The power-up state reaches inside the design, so this run stands beside the
+# bench list of design.json, which the sign-off command also runs.
+POWER_UP_DIR        := $(XCHECK_DIR)/power_up
+POWER_UP_TESTS      := tap_stopped_trst
+POWER_UP_FILES       = $(shell python3 -c "import json; d = json.load(open('design.json')); \
+                         print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: bench-power-up
+
+bench-power-up: $(XCHECK_CELLS)/done
+	@rm -rf $(POWER_UP_DIR)
+	@mkdir -p $(POWER_UP_DIR)
+	@printf '%s\n' +incdir+$(abspath tb) $(abspath $(POWER_UP_FILES)) $(abspath $(wildcard tb/models/fakeregfile_*.sv)) \
+	  $(call xcheck_cell_files) $(abspath tb/kt_tap_power_up.sv) > $(POWER_UP_DIR)/files.f
+	@for test in $(POWER_UP_TESTS); do \
+	  log=$(POWER_UP_DIR)/$$test.log; \
+	  $(SIM) sim -f $(POWER_UP_DIR)/files.f --top kurtatsch_tb --seed $(XCHECK_SEED) --threads 1 \
+	    +test=$$test > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "bench: $$test from the set power-up state PASS"; \
+	  else \
+	    echo "bench: $$test from the set power-up state FAIL, exit $$status, see $$log"; \
+	    grep -h '^BENCH' $$log | tail -2 | sed 's/^/  /'; \
+	    exit 1; \
+	  fi; \
+	done
