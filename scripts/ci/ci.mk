@@ -19,7 +19,7 @@ CI_SIDE_STEPS := ci-function-pipe ci-function-top
 CI_STEPS     := ci-lock \
                 ci-flow-pipe ci-early-pipe ci-slack-pipe ci-check-pipe ci-scan-pipe \
                 ci-flow-top ci-early-top ci-slack-top ci-check-top ci-scan-top ci-mbist \
-                equiv-pipe equiv-top xcheck-pipe xcheck-top
+                equiv-pipe equiv-top xcheck-pipe xcheck-top bench-power-up
 
 .PHONY: ci signoff signoff-pipe signoff-top $(CI_STEPS) $(CI_SIDE_STEPS) views
 
@@ -94,7 +94,7 @@ ci-mbist:
 # hand-off views of both levels. The strip's sessions take one thread and
 # 6.7 GB each, so four run at a time.
 signoff: signoff-pipe signoff-top
-	$(CI_MAKE) ci-check-pipe ci-check-top ci-scan-pipe ci-scan-top ci-mbist xcheck-pipe xcheck-top
+	$(CI_MAKE) ci-check-pipe ci-check-top ci-scan-pipe ci-scan-top ci-mbist xcheck-pipe xcheck-top bench-power-up
 	$(CI_MAKE) -j 4 flat-timing
 	$(CI_MAKE) LEVEL=kurtatsch_pipe handoff
 	$(CI_MAKE) LEVEL=kurtatsch handoff
