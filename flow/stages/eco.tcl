@@ -106,21 +106,26 @@ while {($setup < 0 || $hold < $::env(ECO_HOLD_FLOOR) * 1e-12) && $round < $::env
 # Slews that the rounds left over the limit are repaired, and the cell of a
 # faulty net nearest to each router violation moves by two sites, since
 # routing the net again from the same pin gave the same end-of-line fault.
-# The nets of both are routed again.
+# A cell that the router names beside the net moves too, because the fault
+# can lie against its own pin shapes. The nets of all of them are routed
+# again.
 if {$round == 0} {
   file copy -force $::env(FLOW_LEVEL_DIR)/droute/reports/drc.rpt $::env(FLOW_STAGE_DIR)/reports/drc.rpt
 }
 
-# Faulty nets and the middle of each violation, in database units
+# Faulty nets, the cells named with them and the middle of each violation,
+# in database units
 proc eco_violations {report} {
   set file [open $report]
   set found {}
   set nets {}
+  set insts {}
   foreach line [split [read $file] \n] {
     if {[string match "*srcs:*" $line]} {
-      set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+      set nets  [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+      set insts [lmap {match name} [regexp -all -inline {inst:(\S+)} $line] {set name}]
     } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line match x1 y1 x2 y2]} {
-      lappend found [list $nets [flow_dbu [expr {($x1 + $x2) / 2}]] [flow_dbu [expr {($y1 + $y2) / 2}]]]
+      lappend found [list $nets $insts [flow_dbu [expr {($x1 + $x2) / 2}]] [flow_dbu [expr {($y1 + $y2) / 2}]]]
     }
   }
   close $file
@@ -172,7 +177,23 @@ while {$finish < $::env(ECO_FINISH_ROUNDS)} {
   set moved {}
   set faulty {}
   foreach violation [eco_violations $report] {
-    lassign $violation names x y
+    lassign $violation names inst_names x y
+    foreach inst_name $inst_names {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no cell $inst_name of the router's report"
+      }
+      if {[$inst getName] in $moved || [[$inst getMaster] getType] ne "CORE"
+          || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      $inst setLocation [expr {$inst_x + 2 * [$site getWidth]}] $inst_y
+      lappend moved [$inst getName]
+    }
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
