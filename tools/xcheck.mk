@@ -156,17 +156,25 @@ unexport $(filter XCHECK_% xcheck_%,$(.VARIABLES))
 
 # The power-up state reaches inside the design, so this run stands beside the
 # bench list of design.json, which the sign-off command also runs.
-POWER_UP_DIR        := $(XCHECK_DIR)/power_up
+POWER_UP_DIR        ?= $(XCHECK_DIR)/power_up
 POWER_UP_TESTS      := tap_stopped_trst
 POWER_UP_FILES       = $(shell python3 -c "import json; d = json.load(open('design.json')); \
                          print(' '.join(d['files'] + d['bench']['files']))")
 
-.PHONY: bench-power-up
+# Files given here replace the design files of the same name
+POWER_UP_REPLACE    ?=
+power_up_sources     = $(foreach file,$(POWER_UP_FILES), \
+                         $(abspath $(or $(filter %/$(notdir $(file)),$(POWER_UP_REPLACE)),$(file))))
+
+# The bad case arms from the TAP state alone, as the arming once did
+POWER_UP_CASE       := tests/cases/power_up/kt_bist_sync.sv
+
+.PHONY: bench-power-up bench-power-up-case
 
 bench-power-up: $(XCHECK_CELLS)/done
 	@rm -rf $(POWER_UP_DIR)
 	@mkdir -p $(POWER_UP_DIR)
-	@printf '%s\n' +incdir+$(abspath tb) $(abspath $(POWER_UP_FILES)) $(abspath $(wildcard tb/models/fakeregfile_*.sv)) \
+	@printf '%s\n' +incdir+$(abspath tb) $(power_up_sources) $(abspath $(wildcard tb/models/fakeregfile_*.sv)) \
 	  $(call xcheck_cell_files) $(abspath tb/kt_tap_power_up.sv) > $(POWER_UP_DIR)/files.f
 	@for test in $(POWER_UP_TESTS); do \
 	  log=$(POWER_UP_DIR)/$$test.log; \
@@ -181,3 +189,16 @@ bench-power-up: $(XCHECK_CELLS)/done
 	    exit 1; \
 	  fi; \
 	done
+
+# Passes when the run fails on the bad case with its bench's verdict
+bench-power-up-case: $(XCHECK_CELLS)/done
+	@if $(MAKE) --no-print-directory bench-power-up POWER_UP_REPLACE=$(POWER_UP_CASE) \
+	     POWER_UP_DIR=$(XCHECK_DIR)/power_up_case > /dev/null 2>&1; then \
+	  echo "bench: bad case $(POWER_UP_CASE) passed, expected a failure"; \
+	  exit 1; \
+	fi
+	@for test in $(POWER_UP_TESTS); do \
+	  grep -q '^BENCH FAIL' $(XCHECK_DIR)/power_up_case/$$test.log \
+	    || { echo "bench: bad case $(POWER_UP_CASE) failed without a bench verdict in $$test"; exit 1; }; \
+	done
+	@echo "bench: bad case $(POWER_UP_CASE) fails as expected"
