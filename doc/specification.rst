@@ -1124,8 +1124,10 @@ top                tap_bist            BIST through the TAP under traffic, statu
 top                tap_random_state    random TAP state with TCK stopped, then core reset
                                        and traffic, no BIST start, and a TRST pulse with
                                        TCK stopped that does not arm BIST
-top                tap_stopped_trst    a TRST pulse with TCK stopped after core reset,
-                                       which neither resets the TAP nor arms BIST
+top                tap_stopped_trst    a TRST pulse with TCK stopped after core reset
+                                       under full-rate traffic, then TCK with TMS high,
+                                       and a second pulse with TCK stopped before the run
+                                       bit is set: no BIST starts
 top                queues              every queue of every pipe at small capacities, rank
                                        maps, counters and STATUS read back from every
                                        pipe, a counter read through a long core reset
@@ -1164,6 +1166,10 @@ Routed MBIST            BIST through the TAP on the routed          ``make mbist
 Four-state reset        no control output unknown after reset,      ``make xcheck-pipe``,
                         also with TCK stopped, with and without a   ``make xcheck-top``
                         TRST pulse
+TAP power-up state      top bench run tap_stopped_trst from a TAP   ``make
+                        that powered up in Shift-DR with            bench-power-up``
+                        MBIST_CTRL selected, its Test-Logic-Reset
+                        flag at 1 and its run bit at 0
 Flat timing             the whole strip in all modes at SS and FF,  ``make flat-timing``
                         across both levels
 Layout targets          utilization, channels, pin sides, macro     ``make
