@@ -923,8 +923,8 @@ ring_in, ring_out         55% in and  partition to partition through a 10 um
                                       two budgets must add to more than the
                                       period plus the channel.
 ring_rst_n                50% in      from a ring-domain leaf flop in the spine
-scan_in, scan_en          65% in      from a lockup latch of the top or the scan
-                                      enable tree
+scan_in, scan_en          65% in      from the top's ``scan_in`` port buffer or
+                                      the scan enable tree
 scan_out                  25% out     from the lockup latch at the end of the
                                       partition's chain, into the top
 ========================  ==========  ============================================
@@ -1041,9 +1041,10 @@ in 12 chains give at most 486, well inside that limit and within 2% of each
 other.
 
 A lockup latch (``DLLx1``, added by the stitching) sits wherever a chain
-crosses between clock trees. That includes each hop between a partition
-and the top, in both directions, and each crossing between the core tree
-and the trees behind the ring and TCK multiplexers. The partition's clock
+crosses between clock trees. That includes the hop out of each partition
+chain into the top's flops and each crossing between the core tree and the
+trees behind the ring and TCK multiplexers. A top chain enters its
+partition chain straight from its ``scan_in`` port, with no latch. The partition's clock
 gates in front of the register files are opened by ``scan_en`` during
 shift.
 
