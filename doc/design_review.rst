@@ -50,13 +50,12 @@ R2    BIST in mid-traffic leaves the      serious  A BIST start lowers ``desc_re
       is dropped with free queues.
 R3    With TRST sampled on TCK and TCK    serious  A partition starts BIST only on a       top bench, runs
       stopped, the TAP keeps a random              rising edge of ``bist_run`` after its   tap_random_state, tap_bist and
-      run bit, which reaches all                   core reset. The west end arms BIST      tap_stopped_trst (planned).
-      partitions when core reset ends.             only after a TRST pulse during which    Four-state reset check of the
-                                                   the core domain has seen 3 falling      top on RTL, runs tck_running,
-                                                   edges of TCK since core reset, so a     tck_stopped and
-                                                   TAP whose TCK never ran cannot start    tck_stopped_trst (planned).
-                                                   it (DS 4.3, IN 2.2, 2.3).               The same check on the netlist
-                                                                                           (planned)
+      run bit, which reaches all                   core reset. The west end arms BIST      tap_stopped_trst, and make
+      partitions when core reset ends.             only after a TRST pulse during which    bench-power-up. Four-state
+                                                   the core domain has seen 3 falling      reset check of the top on RTL
+                                                   edges of TCK since core reset, so a     and netlist, runs tck_running,
+                                                   TAP whose TCK never ran cannot start    tck_stopped and
+                                                   it (DS 4.3, IN 2.2, 2.3).               tck_stopped_trst
 R4    The kit's fakeregfile models        serious  Project models with the LEF pins, two   macro check of both sign-off
       cannot carry the simulations. The            clocks, per-bit mask, overwrite,        configurations (planned).
       128x64 model is single-port with             random start, an assertion on a         Routed MBIST with the good and
@@ -112,8 +111,8 @@ R13   After a core reset alone the        serious  Settled as an integration rul
                                                    applying updates, so it needs no rule.
 R14   Resetting the TAP with TMS can      serious  A TAP reset by TMS alone, or a TRST     top bench, runs
       start BIST in live traffic. A                pulse with TCK stopped, never arms      tap_random_state, tap_bist and
-      random power-up state in Exit1-DR            BIST. Arming needs a TRST pulse with 3  tap_stopped_trst (planned)
-      with 1 shifted into the run bit              TCK edges seen in the core domain
+      random power-up state in Exit1-DR            BIST. Arming needs a TRST pulse with 3  tap_stopped_trst, and make
+      with 1 shifted into the run bit              TCK edges seen in the core domain       bench-power-up
       reaches Update-DR at the first               since the end of core reset, and then
       TMS-high cycle.                              the TAP seen in Test-Logic-Reset with
                                                    the run bit low for 4 consecutive core
@@ -124,25 +123,24 @@ R15   A staggered reset release lets a    serious  A balanced core reset tree, s
       lane still in reset, which loses             edge (DS 2.3, 4.4).
       descriptors and credits.
 R16   In a four-state simulation with     serious  The TRST and TCK pins have their own    four-state reset check of the
-      TCK stopped, arming from the TAP's           synchronizers into the core domain,     top on RTL, runs tck_running,
-      unknown state made ``bist_run``              and arming waits for a TRST pulse with  tck_stopped and
-      unknown at every partition, which            3 TCK edges seen there, so it stays at  tck_stopped_trst (planned),
-      then made no decisions. On the               a known 0 with TCK stopped, with or     and top bench, runs
-      netlist the same happened with TCK           without a TRST pulse. The TRST pin's    tap_random_state and
-      running, because core reset ended            path is bounded from the pin (DS 2.6,   tap_stopped_trst (planned).
-      before the TAP reset.                        4.3).                                   The same check on the netlist
-                                                                                           (planned)
+      TCK stopped, arming from the TAP's           synchronizers into the core domain,     top on RTL and netlist, runs
+      unknown state made ``bist_run``              and arming waits for a TRST pulse with  tck_running, tck_stopped and
+      unknown at every partition, which            3 TCK edges seen there, so it stays at  tck_stopped_trst, and top
+      then made no decisions. On the               a known 0 with TCK stopped, with or     bench, runs tap_random_state
+      netlist the same happened with TCK           without a TRST pulse. The TRST pin's    and tap_stopped_trst
+      running, because core reset ended            path is bounded from the pin (DS 2.6,
+      before the TAP reset.                        4.3).
 ====  ==================================  =======  ======================================  ==============================
 
 
 3 Status
 ========
 
-Nothing has been routed in detail, and no sign-off run beyond the lock,
-design, bench and early checks has been made. The results of the runs
-named above are given in the following table. The sign-off runs were made
-with ``signoff run CONFIG --only design,bench`` on a clean export of commit
-c4ae318.
+The results of the runs named above as they stood at commit c4ae318,
+before any layout was routed in detail, are given in the following table.
+The sign-off runs were made with ``signoff run CONFIG --only design,bench``
+on a clean export of that commit. The sign-off runs of the routed layouts
+are recorded with the project's runs.
 
 ==============================  ============================================================
 Run                             Result
