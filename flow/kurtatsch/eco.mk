@@ -11,3 +11,8 @@ ECO_HOLD_MARGIN       := 5
 # in percent
 ECO_FINISH_ROUNDS     := 2
 ECO_SLEW_MARGIN       := 5
+
+# Clock ports that also reach logic as data, each with the clock multiplexer
+# that stays on the pin, and the buffer for the data loads
+ECO_DATA_PORTS        := tap_tck=u_test_ctrl.u_tck_clock_mux.u_mux
+ECO_DATA_PORT_BUFFER  := BUFx2_ASAP7_75t_R

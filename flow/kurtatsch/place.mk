@@ -18,9 +18,6 @@ SCAN_PAIR_MAP        := sync_stage0 sync_stage1
 # Global placement
 PLACE_DENSITY        := 0.60
 
-# Buffer between the TCK pin and the BIST arming's sample of it
-TCK_SENSE_BUFFER     := BUFx2_ASAP7_75t_R
-
 # Routing layers, which the placer's congestion estimate uses too
 ROUTE_LAYERS_SIGNAL  := M2-M7
 ROUTE_LAYERS_CLOCK   := M4-M7

@@ -46,26 +46,6 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 estimate_parasitics -placement
 buffer_ports
 
-# buffer_ports leaves clock ports alone. The TCK pin also reaches the BIST
-# arming as data, and that load gets a buffer of its own, as the logic of
-# every other port does. The clock multiplexer stays on the pin.
-set block    [ord::get_db_block]
-set tck_mux  [$block findInst u_test_ctrl.u_tck_clock_mux.u_mux]
-if {$tck_mux eq "NULL"} {
-  error "place: no TCK clock multiplexer"
-}
-set tck_loads {}
-foreach iterm [[$block findNet tap_tck] getITerms] {
-  if {[$iterm getInst] ne $tck_mux} {
-    lappend tck_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-}
-if {![llength $tck_loads]} {
-  error "place: the TCK pin has no load besides its clock multiplexer"
-}
-insert_buffer -buffer_cell $::env(TCK_SENSE_BUFFER) -load_pins $tck_loads \
-  -buffer_name tck_sense_buffer -net_name tck_sense_pin
-
 # The static test control chains go in ahead of the repair, which would
 # otherwise grow a tree of its own on them, and the clock multiplexers'
 # selects take their nearest repeater after the trunk is built

@@ -152,6 +152,48 @@ proc eco_nearest_cell {net x y} {
 
 set block [ord::get_db_block]
 set site  [[lindex [$block getRows] 0] getSite]
+
+# buffer_ports leaves clock ports alone. A clock port that also reaches
+# logic as data gets a buffer in front of those loads here, on the routed
+# layout, so that the rest of the layout stays as placed. Its clock
+# multiplexer stays on the pin. The first finishing round places the
+# buffer and routes its nets.
+set port_buffers {}
+if {[info exists ::env(ECO_DATA_PORTS)]} {
+  foreach entry $::env(ECO_DATA_PORTS) {
+    lassign [split $entry =] port_name mux_name
+    set mux [$block findInst $mux_name]
+    set net [$block findNet $port_name]
+    if {$mux eq "NULL" || $net eq "NULL"} {
+      error "eco: no port $port_name or no clock multiplexer $mux_name"
+    }
+    set loads {}
+    set load_terms {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $mux} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend load_terms $iterm
+      }
+    }
+    if {![llength $loads]} {
+      error "eco: $port_name has no load besides its clock multiplexer"
+    }
+    insert_buffer -buffer_cell $::env(ECO_DATA_PORT_BUFFER) -load_pins $loads \
+      -buffer_name ${port_name}_data_buffer -net_name ${port_name}_data
+    set buffer NULL
+    foreach iterm [[[lindex $load_terms 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $::env(ECO_DATA_PORT_BUFFER)} {
+      error "eco: no buffer in front of the data loads of $port_name"
+    }
+    lappend port_buffers [$buffer getName]
+    puts "flow: [$buffer getName] buffers [llength $loads] data loads of $port_name"
+  }
+}
+
 set finish 0
 while {$finish < $::env(ECO_FINISH_ROUNDS)} {
   set report     $::env(FLOW_STAGE_DIR)/reports/drc.rpt
@@ -175,6 +217,9 @@ while {$finish < $::env(ECO_FINISH_ROUNDS)} {
   }
 
   set moved {}
+  if {$finish == 0} {
+    set moved $port_buffers
+  }
   set faulty {}
   foreach violation [eco_violations $report] {
     lassign $violation names inst_names x y
