@@ -66,7 +66,8 @@
       "+test=bist_traffic +seed=5",
       "+test=resets +seed=6",
       "+test=ring_reset_sweep +seed=7",
-      "+test=config +seed=8"
+      "+test=config +seed=8",
+      "+test=ring_reset_bist +seed=9"
     ]
   },
   "spec": null,

@@ -1248,6 +1248,78 @@ module kurtatsch_pipe_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // ring_reset_bist
+  // ---------------------------------------------------------------------------
+
+  // Access during BIST that must be answered within the ring limit. The bench
+  // turns its own limit check off outside RUN, so the count is taken here.
+  task automatic bist_access(bit write, int addr, word_t wdata, output word_t rdata);
+    int start;
+    start         = ring_count;
+    access_cycles = -1;
+    ring_access(write, addr, wdata, rdata);
+    if (access_cycles >= 0 && ring_count - start - 1 > RING_LIMIT)
+      error($sformatf("%s of %03h during BIST answered after %0d ring cycles",
+                      write ? "write" : "read", addr, ring_count - start - 1));
+  endtask
+
+  task automatic run_ring_reset_bist();
+    int    addr;
+    word_t data;
+
+    program_queues(12000);
+    random_traffic(-1, 0, 65535);
+    random_releases(100, 40, 200);
+    core_cycles(1000);
+    stop_traffic();
+
+    // Counter read left waiting in BIST
+    bist_request = 1;
+    wait_bist();
+    responses.delete();
+    @(negedge ring_clk);
+    ring_beats(request_header(1'b0, 0, counter_addr(0, 0, 0, 0)), '0);
+    ring_cycles(2 * RING_LIMIT);
+    if (responses.size() > 0)
+      error("counter read answered during BIST");
+
+    // Ring reset cuts it, then the wait before the first beat
+    ring_reset();
+    ring_cycles(8);
+    if (responses.size() > 0)
+      error($sformatf("response %h to the counter read cut by the ring reset", responses[0].header));
+    responses.delete();
+    if (phase != BIST)
+      error("BIST ended before the ring reset");
+
+    // Other registers still served in the same BIST
+    bist_access(1'b0, int'(REG_PIPE_INFO), '0, data);
+    if (data != word_t'(HIST_BINS))
+      error($sformatf("PIPE_INFO reads %h after the ring reset, expected %h", data, word_t'(HIST_BINS)));
+    addr = capacity_addr(1, 5);
+    bist_access(1'b1, addr, word_t'(23456), data);
+    bist_access(1'b0, addr, '0, data);
+    if (data != word_t'(23456))
+      error($sformatf("capacity %03h reads %h after its write during BIST, expected %h",
+                      addr, data, word_t'(23456)));
+    if (phase != BIST)
+      error("BIST ended before the accesses after the ring reset");
+
+    // Counter read after BIST returns the cleared counter
+    wait_run();
+    if (bist_runs != 1)
+      error($sformatf("%0d BIST runs, expected 1", bist_runs));
+    ring_access(1'b0, counter_addr(0, 0, 0, 0), '0, data);
+    if (data != '0)
+      error($sformatf("counter word reads %h after BIST, expected 0", data));
+    read_register(addr);
+
+    random_traffic(-1, 0, 65535);
+    core_cycles(1500);
+    check_registers(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // config
   // ---------------------------------------------------------------------------
 
@@ -1443,6 +1515,7 @@ module kurtatsch_pipe_tb;
       "bist_traffic":     run_bist_traffic();
       "resets":           run_resets();
       "ring_reset_sweep": run_ring_reset_sweep();
+      "ring_reset_bist":  run_ring_reset_bist();
       "config":           run_config();
       default:            error($sformatf("unknown run %s", test_name));
     endcase
