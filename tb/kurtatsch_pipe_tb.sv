@@ -1263,8 +1263,61 @@ module kurtatsch_pipe_tb;
                       write ? "write" : "read", addr, ring_count - start - 1));
   endtask
 
+  // Counter read of word 0 with a ring reset placed in one ring cycle of it,
+  // on a quiet partition so that a response that beats the reset is exact
+  task automatic cut_counter_read(int offset);
+    int    addr;
+    int    reset_edge;
+    int    count;
+    int    answer;
+    word_t data;
+
+    addr = counter_addr(1, 0, 2, 0);
+    responses.delete();
+    @(negedge ring_clk);
+    reset_edge    = -1;
+    ring_in_valid = 1'b1;
+    ring_in_data  = request_header(1'b0, 0, addr);
+    for (int m = 0; m < offset + 8; m++) begin
+      if (m == offset) begin
+        ring_rst_n = 1'b0;
+        reset_edge = core_count;
+      end
+      if (m == offset + 4)
+        ring_rst_n = 1'b1;
+      @(negedge ring_clk);
+      if (m == 0)
+        ring_in_data = '0;
+      if (m == 1) begin
+        ring_in_valid = 1'b0;
+        ring_in_data  = '0;
+      end
+    end
+    ring_rst_n = 1'b1;
+    ring_cycles(8);
+
+    // No response after the reset, and an early one is exact
+    ring_cycles(RING_TIMEOUT / 4);
+    count  = responses.size();
+    answer = (count > 0) ? responses[0].cycle : 0;
+    if (count > 1 || (count == 1 && answer > reset_edge))
+      error($sformatf("counter read cut at offset %0d: %0d responses, last at edge %0d, reset at %0d",
+                      offset, count, answer, reset_edge));
+    if (count == 1 && responses[0].data != model.register_value(addr))
+      error($sformatf("counter read cut at offset %0d returned %h, expected %h",
+                      offset, responses[0].data, model.register_value(addr)));
+    responses.delete();
+
+    // Next accesses answered in time and exact
+    read_register(int'(REG_PIPE_INFO));
+    ring_access(1'b0, addr, '0, data);
+    write_register(capacity_addr(0, 3), word_t'(4000 + offset));
+    read_register(capacity_addr(0, 3));
+  endtask
+
   task automatic run_ring_reset_bist();
     int    addr;
+    int    length;
     word_t data;
 
     program_queues(12000);
@@ -1313,6 +1366,18 @@ module kurtatsch_pipe_tb;
     if (data != '0)
       error($sformatf("counter word reads %h after BIST, expected 0", data));
     read_register(addr);
+
+    // Ring reset in each cycle of a counter read outside BIST, so that it
+    // also meets the snapshot in flight. The ring clock drifts against
+    // core_clk, so each offset is tried three times at new phases.
+    random_traffic(-1, 0, 65535);
+    core_cycles(800);
+    settle();
+    ring_access(1'b0, counter_addr(1, 0, 2, 0), '0, data);
+    length = (access_cycles * 833) / 4000 + 2;
+    for (int round = 0; round < 3; round++)
+      for (int offset = 0; offset <= length + 1; offset++)
+        cut_counter_read(offset);
 
     random_traffic(-1, 0, 65535);
     core_cycles(1500);
