@@ -1117,7 +1117,8 @@ partition          config              configuration writes under traffic
 partition          ring_reset_bist     a ring reset that cuts a counter read waiting
                                        through BIST, then a PIPE_INFO read and a CAPACITY
                                        write and read-back in the same BIST, each answered
-                                       within 64 ring cycles
+                                       within 64 ring cycles, and a ring reset in each
+                                       cycle of a counter read after BIST
 top                workload            throughput at 8 decisions per cycle
 top                random_routing      random lanes to random pipes, per-pair order
 top                ring                top registers, pass-through, a second request while
