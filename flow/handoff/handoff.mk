@@ -130,8 +130,8 @@ define handoff_corner
 $(HANDOFF_STEM)_$(1).lib $(HANDOFF_STEM)_$(1).spef &: $(HANDOFF_INPUTS) $(HANDOFF_SDC_FILES)
 	@echo "handoff: $(LEVEL) $(1) parasitics, log $(HANDOFF_WORK)/extract_$(1).log"
 	@rm -f $(HANDOFF_STEM)_$(1).lib $(HANDOFF_STEM)_$(1).spef $(HANDOFF_MANIFEST); mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	@EXTRACT_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" EXTRACT_DEF=$(HANDOFF_DEF) EXTRACT_SPEF=$(HANDOFF_STEM)_$(1).spef \
-	  $(OPENROAD) flow/abstract/extract.tcl > $(HANDOFF_WORK)/extract_$(1).log 2>&1 \
+	@EXTRACT_LEFS="$$(CELL_LEFS) $$(MACRO_LEFS)" EXTRACT_DEF=$$(HANDOFF_DEF) EXTRACT_SPEF=$(HANDOFF_STEM)_$(1).spef \
+	  $$(OPENROAD) flow/abstract/extract.tcl > $(HANDOFF_WORK)/extract_$(1).log 2>&1 \
 	  || { tail -3 $(HANDOFF_WORK)/extract_$(1).log; rm -f $(HANDOFF_STEM)_$(1).spef; exit 1; }
 	@$$(call handoff_check,$(HANDOFF_STEM)_$(1).spef)
 	@$$(call handoff_stamp,$(HANDOFF_STEM)_$(1).spef,$$^)
