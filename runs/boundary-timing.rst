@@ -535,3 +535,38 @@ The views can therefore be written from an OpenROAD extraction of the
 routed partition's DEF, which needs no sign-off run before the top's flow
 and serves CI as well. That change and its layout and sign-off runs are
 the next step for this item.
+
+13 Views from OpenROAD's extraction
+===================================
+
+From commit a5f3ec9 the flow extracts the routed partition's DEF in
+OpenROAD, with the kit's rules file and cut resistances, and the view
+sessions read that SPEF. Each corner's view is still written in a session
+of its own. Both levels were laid out again with the mended RTL of release
+1.2, and the check was run as::
+
+  make -j 4 boundary-timing
+
+in the build folder of those sign-off runs, after the flat timing of the
+strip. It reused the strip's sessions and ended with ``BOUNDARY PASS:
+views within 10 ps of flat``. The mission-mode figures at SS are given in
+the following table in ps. A positive difference reads the views
+optimistic.
+
+=============  ========  ========  ==========
+Group          Views     Flat      Difference
+=============  ========  ========  ==========
+bist_run       107.8     110.6     -2.8
+bist_status    89.3      85.9      +3.3
+decisions      95.6      91.0      +4.6
+lane_in        250.2     253.0     -2.9
+lane_ready     81.8      80.0      +1.8
+occupancy      13.5      17.3      -3.8
+ring_in        3,457.3   3,458.3   -1.0
+ring_out       3,489.6   3,486.9   +2.7
+=============  ========  ========  ==========
+
+No group in any mode or corner differs by more than 4.6 ps, which the
+decision outputs read in setup at SS and the occupancy inputs in hold at
+FF, both optimistic. The ``lane_ready`` outputs, 10.2 ps pessimistic with
+the layout tool's extraction, read 1.8 ps optimistic. The item is closed.
