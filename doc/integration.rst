@@ -840,10 +840,8 @@ The same run also wrote the routed DEF of each level, the chain files of
 both levels in shift order, and the logs of the BIST and shift simulations
 of sections 7.4 and 8.2. Test-mode timing at the chip level uses the
 netlist, SPEF and mode SDC, because the timing views are written in
-mission mode. The hand-off SPEF and the timing views come from the layout
-tool's own extraction, which gives the partition's nets 9.0% more
-capacitance than the sign-off parasitics (section 10), so delays read
-through them are slightly longer than sign-off's.
+mission mode. The hand-off SPEF and the timing views come from the same
+extraction and rules as the sign-off parasitics.
 
 
 10 Estimates and known limits

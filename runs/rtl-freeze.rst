@@ -84,3 +84,28 @@ passed both sign-offs, but the flat strip missed hold on the register
 bridges in capture and shift mode. With the repairs of commits c3e2181 and
 f77d863, which change constraints and the flow but not the RTL, both
 sign-offs and the flat strip passed, and main carries the changed RTL.
+
+4 Second change after the freeze
+================================
+
+The RTL changed a second time at commits 949372e and 458b324, for two
+defects that legal input at the top pins reached:
+
+- ``kt_pipe_regs`` kept an access that the ring bridge had abandoned after
+  a ring reset cut a counter read waiting through BIST. It then took no
+  later access, answered the next one after BIST with the cut read's
+  counter word, and left a write in its place unperformed. The unit now
+  drops an access whose ``core_valid`` falls, in any state.
+- ``kt_bist_sync`` armed BIST after a TRST pulse with TCK stopped, from
+  TAP registers that TCK had never clocked. A TAP that powered up in
+  Shift-DR with MBIST_CTRL selected then started BIST in every partition
+  under traffic, and a four-state simulation with TCK stopped and a TRST
+  pulse made the control outputs unknown. The arming now counts falling
+  edges of the TCK pin during the TRST pulse in the core domain, and the
+  test modes hold that sample low (``kt_test_ctrl``).
+
+The top bench runs ``ring_reset_bist`` and ``tap_stopped_trst``, the run
+``tck_stopped_trst`` of the four-state reset check and ``make
+bench-power-up`` fail on the RTL of commit b4422fa and pass on that of
+commit 458b324. Both levels were laid out again from the changed RTL, and
+their sign-off runs are recorded in Release 1.2 sign-off runs.
