@@ -25,10 +25,12 @@ formats and registers are given in the Interface Specification.
 These notes give the rules that the chip around the block must follow. A
 block that is integrated against them decides each descriptor as the
 Interface Specification states. Each figure names the run that gave it.
-"The sign-off run" is the one ``make signoff`` on a clean checkout of
-commit 3063122 (release 1.1), which built both levels from RTL to GDS and
-judged each with the sign-off command. The hand-off views were built from
-the layouts of that run (section 9).
+"The sign-off run" stands for the runs of both levels made in one build
+folder on commit 4f5a5a5. They are ``make signoff-pipe`` for the partition,
+then ``signoff run signoff/kurtatsch.toml --record`` for the top, and the
+own checks, the flat timing and the hand-off sets from the same folder. The
+layouts they judge are those of the flow of commit 951ae03. The hand-off
+views were built from these layouts (section 9).
 
 1.1 Outline
 -----------
@@ -39,21 +41,21 @@ following table.
 ==============  ===================  ===================  ============
 Level           Die (um)             Core (um)            Die area
 ==============  ===================  ===================  ============
-kurtatsch       856.71 x 133.65      854.55 x 131.49      114,499 um2
-kurtatsch_pipe  94.608 x 89.910      92.448 x 87.750      8,506 um2
+kurtatsch       853.524 x 133.65     851.364 x 131.49     114,073 um2
+kurtatsch_pipe  94.446 x 89.910      92.286 x 87.750      8,492 um2
 ==============  ===================  ===================  ============
 
 The die origin is the lower left corner of the LEF abstract. Inside the
 top, partition ``u_pipe<i>`` is placed in orientation R0 with its origin at
-x = 21.168 + 104.976 i um and y = 6.480 um. The partitions' placement and
+x = 21.168 + 104.544 i um and y = 6.480 um. The partitions' placement and
 the strips around them, read from the final DEF of the sign-off run, are
 listed in the following table.
 
 =====================  ==========  ===============================================
 Item                   Size        Content
 =====================  ==========  ===============================================
-partition pitch        104.976 um  eight partitions in one row
-channels               10.368 um   wires only, no cells
+partition pitch        104.544 um  eight partitions in one row
+channels               10.098 um   wires only, no cells
 spine                  36.18 um    lane FIFOs, lane buses, pair FIFOs, arbiters,
                                    clock trunks, above the partitions
 south strip            5.40 um     port buffers of the decision and occupancy pins
@@ -74,13 +76,13 @@ following table.
 Edge     Layer  Pins    Signals
 =======  =====  ======  ==========================================================
 north    M5     529     ``desc_valid``, ``desc_data`` and ``desc_ready`` of each
-                        lane, ``core_clk`` at x = 435.468 um in the channel
+                        lane, ``core_clk`` at x = 433.836 um in the channel
                         between ``u_pipe3`` and ``u_pipe4``
 south    M5     664     ``dec_valid``, ``dec_data``, ``occ_valid`` and
                         ``occ_data`` of each pipe
 west     M4     268     ring, TAP, scan, ``test_mode``, resets, ``ring_clk``,
                         from y = 26.304 to 113.376 um
-top      M9     214     supply straps, 107 VDD and 107 VSS (section 1.4)
+top      M9     213     supply straps, 106 VDD and 107 VSS (section 1.4)
 =======  =====  ======  ==========================================================
 
 The pins of lane and pipe i lie within the width of ``u_pipe<i>``. Their
@@ -89,14 +91,14 @@ x ranges, from the same LEF, are given in the following table.
 ====  =====================  =====================  =====================
 i     North pins, x (um)     South pins, x (um)     ``u_pipe<i>``, x (um)
 ====  =====================  =====================  =====================
-0     107.520 to 113.760     34.992 to 93.552       21.168 to 115.776
-1     210.240 to 216.480     139.968 to 198.528     126.144 to 220.752
-2     314.304 to 320.544     244.944 to 303.504     231.120 to 325.728
-3     406.656 to 412.896     349.920 to 408.480     336.096 to 430.704
-4     449.664 to 455.904     454.896 to 513.456     441.072 to 535.680
-5     571.296 to 577.536     559.872 to 618.432     546.048 to 640.656
-6     654.528 to 660.768     664.848 to 723.408     651.024 to 745.632
-7     758.016 to 764.256     769.824 to 828.384     756.000 to 850.608
+0     107.328 to 113.568     32.496 to 91.536       21.168 to 115.614
+1     211.872 to 218.112     137.040 to 196.080     125.712 to 220.158
+2     290.304 to 296.544     241.584 to 300.624     230.256 to 324.702
+3     397.920 to 404.160     346.128 to 405.168     334.800 to 429.246
+4     469.536 to 475.776     450.672 to 509.712     439.344 to 533.790
+5     589.152 to 595.392     555.216 to 614.256     543.888 to 638.334
+6     651.936 to 658.176     659.760 to 718.800     648.432 to 742.878
+7     755.040 to 761.280     764.304 to 823.344     752.976 to 847.422
 ====  =====================  =====================  =====================
 
 The west pins are grouped from south to north as listed in the following
@@ -106,7 +108,7 @@ table, from the same LEF.
 Pins                                            Count   y (um)
 ==============================================  ======  ====================
 ``ring_in_valid``, ``ring_in_data``             33      26.304 to 29.376
-``ring_out_valid``, ``ring_out_data``           33      38.016 to 41.088
+``ring_out_valid``, ``ring_out_data``           33      32.448 to 35.520
 ``ring_clk``, ``ring_rst_n``                    2       58.656 to 58.752
 ``tap_tck``, ``tap_tms``, ``tap_tdi``,          5       69.024 to 69.408
 ``tap_trst_n``, ``tap_tdo``
@@ -173,7 +175,7 @@ given in the following table.
 ==============  ================================================================
 Item            Value
 ==============  ================================================================
-columns c       x = 28.355 + 50 c um, c = 0 to 16
+columns c       x = 26.762 + 50 c um, c = 0 to 16
 rows r          y = 16.825 + 50 r um, r = 0 to 2
 net             VDD where c + r is even (26 bumps), VSS where it is odd (25)
 feed points     three on each of the two straps of the bump's own net under
@@ -196,13 +198,13 @@ as computed from them.
 ==============  ===========  ==============================  =============
 Level           Workload     Of which                        1.25 times
 ==============  ===========  ==============================  =============
-kurtatsch       231.7 mW     166.8 mW in the eight           289.6 mW
+kurtatsch       231.4 mW     167.1 mW in the eight           289.2 mW
                              partitions
-kurtatsch_pipe  20.85 mW     9.03 mW in the four register    26.06 mW
+kurtatsch_pipe  20.89 mW     9.02 mW in the four register    26.12 mW
                              files
 ==============  ===========  ==============================  =============
 
-The top's workload power is 2.02 W per mm2 of its die. The requirement
+The top's workload power is 2.03 W per mm2 of its die. The requirement
 allows a static drop of 3% per rail at 1.25 times the workload power, for
 both levels together. Static drop scales with current, so each level's
 drop at 1.25 times the power is 1.25 times its measured drop. The measured
@@ -212,16 +214,16 @@ computed from them, are given in the following table.
 ==============  ====  ==================  ========  ==========  ============
 Level           Rail  Workload            Limit     1.25 times  Share of 3%
 ==============  ====  ==================  ========  ==========  ============
-kurtatsch_pipe  VDD   0.325% (2.27 mV)    0.4%      0.406%      13.5%
-kurtatsch_pipe  VSS   0.298% (2.09 mV)    0.4%      0.373%      12.4%
-kurtatsch       VDD   1.224% (8.56 mV)    2.0%      1.530%      51.0%
-kurtatsch       VSS   1.648% (11.5 mV)    2.0%      2.060%      68.7%
-both            VDD   1.548%              2.4%      1.935%      64.5%
-both            VSS   1.946%              2.4%      2.432%      81.1%
+kurtatsch_pipe  VDD   0.292% (2.04 mV)    0.4%      0.365%      12.2%
+kurtatsch_pipe  VSS   0.288% (2.01 mV)    0.4%      0.360%      12.0%
+kurtatsch       VDD   1.424% (9.97 mV)    2.0%      1.780%      59.3%
+kurtatsch       VSS   1.499% (10.5 mV)    2.0%      1.874%      62.5%
+both            VDD   1.716%              2.4%      2.145%      71.5%
+both            VSS   1.787%              2.4%      2.234%      74.5%
 ==============  ====  ==================  ========  ==========  ============
 
 The partition's drop is taken with its M6 pins as ideal sources, and the
-top's drop ends at those pins (its worst VSS point lies in ``u_pipe7``), so
+top's drop ends at those pins (its worst VDD point lies in ``u_pipe4``), so
 the two add. The sum assumes that the worst points of both levels meet,
 which is pessimistic. Dynamic drop was not analysed.
 
@@ -467,7 +469,7 @@ repeaters, which is why the ring clock's latency exceeds the core clock's.
 
 The block's constraints include a clock uncertainty of 25 ps for setup and
 8 ps for hold and a derate of 5% on cells and wires. The clock slew at the
-top's registers is at most 25.3 ps at TT (limit 60 ps) in the sign-off run.
+top's registers is at most 26.2 ps at TT (limit 60 ps) in the sign-off run.
 
 The partition's own constraints create ``ring_clk`` on its pin in every
 mode. In capture mode it has the period of ``core_clk``, 833 ps. In shift
@@ -492,14 +494,14 @@ of the top, from the sign-off run, are given in the following table in ps.
 ============  =======  ======  ======  ======
 Clock         Mode     SS      TT      FF
 ============  =======  ======  ======  ======
-``core_clk``  func     627.6   455.2   354.7
-``core_clk``  capture  627.5   455.2   354.7
-``core_clk``  shift    627.5   455.2   354.7
-``core_clk``  bist     627.6   455.2   354.7
-``ring_clk``  func     921.3   681.2   539.5
-``ring_clk``  bist     921.3   681.2   539.5
-``tap_tck``   func     141.0   96.5    71.8
-``tap_tck``   bist     141.0   96.5    71.8
+``core_clk``  func     633.7   460.9   360.4
+``core_clk``  capture  633.7   460.9   360.4
+``core_clk``  shift    633.7   460.9   360.4
+``core_clk``  bist     633.7   460.9   360.4
+``ring_clk``  func     923.3   684.8   543.2
+``ring_clk``  bist     923.3   684.8   543.2
+``tap_tck``   func     135.8   93.5    69.9
+``tap_tck``   bist     135.8   93.5    69.9
 ============  =======  ======  ======  ======
 
 In capture and shift modes the mean takes in the ring and TAP registers,
@@ -510,12 +512,12 @@ table in ps.
 ============  ================  =====  =====  =====  ======
 Clock         Modes             SS     TT     FF     Limit
 ============  ================  =====  =====  =====  ======
-``core_clk``  func, bist        16.6   13.6   11.8   41.65
-``core_clk``  capture           32.7   21.9   15.8   41.65
-``core_clk``  shift, every      63.7   45.6   34.3   500
+``core_clk``  func, bist        14.4   10.3   7.9    41.65
+``core_clk``  capture           21.5   13.6   9.5    41.65
+``core_clk``  shift, every      68.5   50.1   38.9   500
               register
-``ring_clk``  func, bist        17.3   13.4   11.1   200
-``tap_tck``   func, bist        6.2    2.0    0.6    1,000
+``ring_clk``  func, bist        26.7   17.4   11.8   200
+``tap_tck``   func, bist        7.9    2.9    0.7    1,000
 ============  ================  =====  =====  =====  ======
 
 The partition's latencies, from its sign-off in the same run, are given in
@@ -527,10 +529,10 @@ modes as well.
 ============  ================  ======  ======  ======
 Clock         Modes             SS      TT      FF
 ============  ================  ======  ======  ======
-``core_clk``  func, bist        222.8   155.2   117.5
-``core_clk``  capture, shift    222.8   155.2   117.5
-``ring_clk``  func, bist        156.7   113.3   88.3
-``ring_clk``  capture, shift    156.7   113.3   88.3
+``core_clk``  func, bist        214.4   149.7   113.4
+``core_clk``  capture, shift    214.4   149.7   113.4
+``ring_clk``  func, bist        157.3   113.7   88.6
+``ring_clk``  capture, shift    157.3   113.7   88.6
 ============  ================  ======  ======  ======
 
 The hand-off timing views also carry the minimum and maximum clock tree
@@ -556,9 +558,9 @@ setup included, before the next edge at the reference, and the chip must
 not need it held past that edge (minimum budget 0).
 
 For example, at SS in mission mode the edge at the reference lies about
-627.6 ps after the ``core_clk`` edge at the pin. ``desc_data`` must then
-arrive by 1,002.6 ps after the pin edge that launched it, which is 169.6 ps
-after the next pin edge, and must not change before 627.6 ps after the
+633.7 ps after the ``core_clk`` edge at the pin. ``desc_data`` must then
+arrive by 1,008.7 ps after the pin edge that launched it, which is 175.7 ps
+after the next pin edge, and must not change before 633.7 ps after the
 launching pin edge.
 
 The reference registers of the top, from the hand-off constraints built
@@ -567,12 +569,12 @@ from the layouts of the sign-off run, are given in the following table.
 ================  ============  =================================================
 Modes             Clock         Reference register
 ================  ============  =================================================
-func, bist        ``core_clk``  ``g_spine[2].g_pair[3].u_pair_fifo.g_entry[3].``
-                                ``word[13]``
-func, bist        ``ring_clk``  ``u_ring_master.in_data[4]``
-func, bist        ``tap_tck``   ``u_tap.dr[18]``
-capture, shift    ``core_clk``  ``g_spine[2].g_pair[6].u_pair_fifo.g_entry[1].``
-                                ``word[5]``
+func, bist        ``core_clk``  ``g_spine[4].g_pair[2].u_pair_fifo.g_entry[1].``
+                                ``word[27]``
+func, bist        ``ring_clk``  ``u_ring_master.held_data[2]``
+func, bist        ``tap_tck``   ``u_bist_sync.u_status_sync.sync_stage1[34]``
+capture, shift    ``core_clk``  ``g_spine[5].g_pair[5].u_pair_fifo.g_entry[3].``
+                                ``word[60]``
 ================  ============  =================================================
 
 The budgets assume inputs driven by a ``BUFx4_ASAP7_75t_R`` and outputs
@@ -631,32 +633,33 @@ latch that borrows time.
 Level           Check  SS      TT      FF
 ==============  =====  ======  ======  ======
 kurtatsch       setup  0.0     0.0     0.0
-kurtatsch       hold   +13.3   +5.5    +0.7
-kurtatsch_pipe  setup  +37.9   +116.1  +130.1
-kurtatsch_pipe  hold   +21.0   +13.0   +6.9
+kurtatsch       hold   +18.1   +11.5   +5.2
+kurtatsch_pipe  setup  +32.4   +94.8   +120.4
+kurtatsch_pipe  hold   +24.4   +15.6   +7.9
 ==============  =====  ======  ======  ======
 
-The top's hold slack of +0.7 ps at FF is that of capture and shift mode,
-and it is the thinnest margin of the block. Mission mode and BIST have
-+2.0 ps there.
+The top's hold slack of +5.2 ps at FF is that of shift mode, and it is
+the thinnest margin of the block. Mission mode, capture mode and BIST have
++6.4 ps there.
 
-At the top's output pins the worst setup slack at SS is +148.5 ps
-(``desc_ready[3]``) in mission mode and BIST, +148.2 ps (``desc_ready[3]``)
-in capture mode and +5,652.5 ps (``ring_out_data[27]``) in shift mode. The
-worst output hold slack at FF is +62.2 ps (``dec_data[92]``) in mission
-mode and BIST and +63.4 ps in capture and shift modes.
+At the top's output pins the worst setup slack at SS is +95.6 ps
+(``dec_data[322]``) in mission mode and BIST, +95.7 ps (``dec_data[322]``)
+in capture mode and +5,602.8 ps (``ring_out_data[14]``) in shift mode. The
+worst output hold slack at FF is +58.1 ps (``dec_data[3]``) in mission
+mode and BIST, +58.6 ps (``dec_data[3]``) in capture mode and +55.9 ps
+(``scan_out[0]``) in shift mode.
 
 The strip was also timed flat, with both levels' netlists and parasitics
 and the budgets counted from the top's reference registers. It meets
 setup and hold in every mode and corner. Its worst hold slack, from the
 flat timing of the sign-off run, is given in the following table in ps.
 
-================  ======  ======
-Modes             SS      FF
-================  ======  ======
-func, bist        +13.3   +2.0
-capture, shift    +13.4   +0.7
-================  ======  ======
+=====================  ======  ======
+Modes                  SS      FF
+=====================  ======  ======
+func, capture, bist    +18.1   +6.4
+shift                  +18.1   +5.2
+=====================  ======  ======
 
 
 7 Memory BIST
@@ -782,10 +785,10 @@ the following table.
 Figure                     kurtatsch           kurtatsch_pipe
 =========================  ==================  ==================
 chains                     96                  12
-scan flops                 23,591 own          5,834
+scan flops                 23,596 own          5,835
 chain length               731 to 733 flops    486 to 487 flops
-lockup latches on chains   238, 2 to 5 each    14, 1 to 3 each
-inverting chains           31                  2
+lockup latches on chains   232, 2 to 5 each    14, 1 to 3 each
+inverting chains           28                  3
 shift simulation           847 cycles, pass    pass
 =========================  ==================  ==================
 
@@ -870,19 +873,17 @@ The known limits are the following:
   reference register at FF. With such a reference, the FIFO entries of
   ``g_lane[3]`` missed hold by 3.9 ps behind ``desc_data``, where they had
   +20.0 ps against the top's reference. These figures come from the
-  release 1.0 layouts and were not measured on those of release 1.1.
+  release 1.0 layouts and were not measured on those of the sign-off run.
 - The partition's timing views are written in mission mode. The partition
   clocks its ring registers from its ``ring_clk`` pin in every mode, so
   the views also apply in the test modes, in which the top drives that
-  pin from ``core_clk``. Against the flat strip, the top's timing through
-  the views reads the ring groups within 2.0 ps in every mode and the
-  status crossing within 7.2 ps. It reads the ``lane_ready``
-  (``desc_ready``) outputs 10.2 ps and the decision outputs 9.7 ps
-  pessimistic in setup at SS, because the views are written from the
-  layout tool's own extraction of the partition, which gives its nets 9.0%
-  more capacitance than the sign-off parasitics. No group reads more than
-  4.3 ps optimistic (Partition timing views against the flat strip,
-  sections 11 and 12).
+  pin from ``core_clk``. The views are written from OpenROAD's extraction
+  of the partition, the same as that of the sign-off parasitics. Against
+  the flat strip, the top's timing through the views reads every group
+  within 4.6 ps in every mode. The decision outputs read 4.6 ps optimistic
+  in setup at SS, the occupancy inputs 4.6 ps optimistic in hold at FF and
+  the ``lane_ready`` (``desc_ready``) outputs 1.8 ps optimistic (Partition
+  timing views against the flat strip, section 13).
 - The typical corner is not timed flat.
 - The DRC deck ran on 241 of the top's 1,204 windows and on 36 of the
   partition's 90 windows. ASAP7 has no LVS deck, so the LVS check traced
