@@ -217,7 +217,24 @@ in the RTL. The reasons are these:
   cycles after the request falls, and the acknowledge is low again within
   about 3. A scratch bench with the ring clock down to 0.5 ns still passed.
 
-4 Open
+4 Draw on the mended RTL
+========================
+
+The sign-off runs of release 1.2 (Release 1.2 sign-off runs, section 4)
+drew again on the RTL of commits 949372e and 458b324. The partition gave
+29 of 30 and 20 of 20 with survivor 13 as before. The top gave 28 of 30
+and 17 of 20. Its survivors 6, 21, 94 and 103 are the survivors 5, 20, 94
+and 104 above, under the numbers of the new draw. Survivor 108 inverts
+the test of four quiet cycles in ``kt_bist_sync`` (line 90), so that the
+arming waits for the TAP to leave Test-Logic-Reset instead of for four
+cycles in it. After a TRST pulse that the arming counts, the TAP is in
+Test-Logic-Reset with the run bit at 0, and a run bit of 1 needs
+Update-DR, after the TAP has left that state. Both designs are then armed
+before a run bit of 1 reaches the core domain, so the survivor is
+equivalent at the pins under legal stimulus. No design change was made
+for it.
+
+5 Open
 ======
 
 No survivor is open. The equivalent survivors stay as listed. No design
