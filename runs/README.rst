@@ -61,6 +61,14 @@ f77d863     kurtatsch       flat       0 (met)   0         +0.7       none      
 3063122     kurtatsch       flat       0 (met)   0         +0.7       none        0      n/a          release-1.1.rst
 3063122     kurtatsch_pipe  release    +37.9     0         +6.9       none        0      4,989        release-1.1.rst
 3063122     kurtatsch       release    0 (met)   0         +0.7       none        0      14,123 [2]_  release-1.1.rst
+8cc8b03     kurtatsch_pipe  sign-off   +32.4     0         +7.9       none        0      5,012        release-1.2.rst
+aaf110d     kurtatsch       sign-off   0 (met)   0         +5.2       none        0      14,146 [2]_  release-1.2.rst
+fcf5d2c     kurtatsch       sign-off   -1.4      -5.0      not kept   none        0      13,960 [2]_  release-1.2.rst
+4f5a5a5     kurtatsch_pipe  sign-off   +32.4     0         +7.9       none        0      5,012        release-1.2.rst
+4f5a5a5     kurtatsch       sign-off   0 (met)   0         +5.2       none        0      14,146 [2]_  release-1.2.rst
+4f5a5a5     kurtatsch       flat       0 (met)   0         +5.2       none        0      n/a          release-1.2.rst
+4f5a5a5     kurtatsch_pipe  release    +32.4     0         +7.9       none        0      5,012        release-1.2.rst
+4f5a5a5     kurtatsch       release    0 (met)   0         +5.2       none        0      14,146 [2]_  release-1.2.rst
 ==========  ==============  =========  ========  ========  =========  ==========  =====  ===========  ==============================
 
 DRC is the router's count and is "n/a" until detailed routing. The
