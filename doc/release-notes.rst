@@ -11,9 +11,10 @@ Kurtatsch-TM Release Notes 1.2
 
 Release 1.2 of Kurtatsch-TM is tagged ``release-1.2``. It holds the
 partition ``kurtatsch_pipe`` and the top ``kurtatsch`` of the Design
-Specification, in ASAP7 at 1.2 GHz. Its RTL, constraints, flow and benches
-are those of commit 4f5a5a5, and the later commits up to the tag add the
-release records and documents only. Both levels were laid out from that
+Specification, in ASAP7 at 1.2 GHz. Its RTL, constraints, layout flow and
+benches are those of commit 4f5a5a5. The later commits up to the tag fix
+the hand-off Makefile (commit 2236466) and add the release records and
+documents. Both levels were laid out from that
 RTL and signed off in one build folder, stage by stage: the sign-off
 command, the own checks, the flat timing of the strip, the boundary check
 of the partition views and the hand-off sets all passed, and ``signoff run

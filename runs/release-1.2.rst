@@ -97,8 +97,10 @@ violation, 4,397 hold buffers (2.16% of the cell area).
 ===============
 
 The sign-off runs were made in one build folder on the tree of commit
-4f5a5a5, whose RTL, constraints, flow and benches are those of the
-release, with the layouts of the flow of commit 951ae03. The partition's
+4f5a5a5, whose RTL, constraints, layout flow and benches are those of the
+release, with the layouts of the flow of commit 951ae03. The hand-off sets
+of section 6 were built after the fix of the hand-off Makefile (commit
+2236466). The partition's
 run is ``make signoff-pipe``, made again after its bench gained the run
 ``ring_reset_bist``; the top's is ``signoff run signoff/kurtatsch.toml
 --record``. Their verdicts were::

@@ -22,9 +22,10 @@ the M5 and M6 grid over the cells.
 Release 1.2 (tag `release-1.2`) is **signed off** at both levels. Both
 levels were laid out again from the mended RTL of commits 949372e and
 458b324 and signed off in one build folder on the tree of commit 4f5a5a5,
-whose RTL, constraints, flow and benches are those of the release: `SIGNOFF
-PASS kurtatsch_pipe: 28 passed` and `SIGNOFF PASS kurtatsch: 29 passed`,
-outline goals included. The own checks of the same folder passed: layout
+whose RTL, constraints, layout flow and benches are those of the release,
+with the hand-off sets built after the hand-off Makefile's fix of commit
+2236466: `SIGNOFF PASS kurtatsch_pipe: 28 passed` and `SIGNOFF PASS
+kurtatsch: 29 passed`, outline goals included. The own checks of the same folder passed: layout
 targets, scan chain checks and shift simulation through every chain, memory
 BIST through the TAP (good models pass, the stuck bit is flagged), the
 four-state reset check with TCK running, stopped, and stopped with a TRST
