@@ -42,8 +42,10 @@ The TAP state reaches no other arming or start path.
 =======
 
 Each test below was run on the RTL of commit b4422fa (release 1.1 with its
-records) and on the mended RTL, in the simulator with seed 1 and, for the
-bench runs, in the sign-off command's bench step as well.
+records) and on the mended RTL in the simulator, the bench runs with the
+seeds of their bench lists. The two top bench runs were also run in the
+sign-off command's bench step on both RTLs, where they failed and passed
+in the same way.
 
 ============================================  ==========================================  ========
 Test                                          RTL of b4422fa                              Mended
