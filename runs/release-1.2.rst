@@ -223,7 +223,11 @@ of the runs of section 4.
 
 - No single ``make signoff`` on a clean clone was run on the release's
   tree. Every step that it runs was run in one build folder, stage by
-  stage, as the sections above give.
+  stage, as the sections above give. ``.ci/run`` ran on a clean clone of
+  commit edc8dbc with an empty home folder and ended with ``19 passed, 0
+  failed, 2153 s``. Its flows built both levels to routed DEFs equal to
+  those signed off here (SHA-256 prefixes ``547f4e99`` for the partition
+  and ``fafc97fd`` for the top).
 - The first top sign-off runs on this RTL were stopped or failed as
   section 3 gives: one run was stopped when the bump feed points were
   found stale, one failed the electrical check on the bare TCK port
@@ -233,5 +237,3 @@ of the runs of section 4.
   reference register.
 - The new partition run ``ring_reset_bist`` was checked on the RTL of
   commit b4422fa only in the simulator, not by the sign-off command.
-- CI was run on a clean clone of the release's records only after they
-  were written, and its result is not part of this record.

@@ -167,7 +167,8 @@ Open:
   21, 94, 103, 108) survive. They are equivalent under legal stimulus
   (runs/mutants.rst, sections 3 and 4).
 - Release 1.2 was signed off stage by stage in one build folder, and no
-  single `make signoff` on a clean clone was run on its tree. The hand-off
+  single `make signoff` on a clean clone was run on its tree, though CI's
+  clean-clone flows reproduced its routed DEFs exactly. The hand-off
   manifests name several commits of that folder, whose design inputs are
   the same (runs/release-1.2.rst, section 6).
 - The partitions' registers were clocked about 24 ps ahead of the top's
@@ -180,8 +181,10 @@ Open:
   On an intermediate top layout of this release it read five
   `ring_in_data` inputs met in capture mode where sign-off read them 1.4 ps
   short, for the same reason (runs/release-1.2.rst, section 3).
-- CI of commit b4422fa passed in 3,814 s, against the aim of 30 minutes;
-  the flows and the scan steps of both levels run one after the other.
+- CI (`.ci/run` on a clean clone of commit edc8dbc) passed in 2,153 s,
+  against the aim of 30 minutes; the flows and the scan steps of both
+  levels run one after the other. Its flows gave the routed DEFs that were
+  signed off (runs/release-1.2.rst, section 8).
 - The DRC deck of the sign-off command runs on a sample of windows, and no
   capture pattern was generated, so fault coverage is not known.
 
