@@ -243,8 +243,9 @@ Pin             Minimum length
 ==============  =========================================================
 ``core_rst_n``  low for 4 ``core_clk`` cycles
 ``ring_rst_n``  low for 4 ``ring_clk`` cycles
-``tap_trst_n``  low for 3 ``tap_tck`` cycles, with ``tap_tck`` running,
-                4 before a BIST run (section 2.3)
+``tap_trst_n``  low for 3 ``tap_tck`` cycles with ``tap_tck`` running,
+                and before a BIST run for 3 cycles after the end of the
+                core reset (section 2.3)
 ==============  =========================================================
 
 A shorter pulse may be lost or may reset only part of the logic. The
